@@ -1,0 +1,215 @@
+SBE engine interface
+====================
+
+The engine has a 256-bit problem port and an interrupt on the core clock, and
+a 32-bit AHB-Lite register port on the fabric clock. The host loads couplings
+and initial states through the problem port, writes the run's settings and
+START through the register port, and receives the best sign vector as a
+three-beat packet on the problem port's output.
+
+
+Ports of sbe_engine
+-------------------
+
+======================  ===  =====  ===========  ====================================
+port                    dir  width  clock        function
+======================  ===  =====  ===========  ====================================
+clk                     in   1      --           core clock, 1 GHz
+rst_n                   in   1      async        core reset, active low
+hclk                    in   1      --           fabric clock, 400 MHz
+hresetn                 in   1      async        fabric reset, active low
+s_axis_tdata            in   256    core_clk     frame beats
+s_axis_tvalid           in   1      core_clk
+s_axis_tready           out  1      core_clk
+s_axis_tlast            in   1      core_clk     last beat of a frame
+m_axis_tdata            out  256    core_clk     result packet beats
+m_axis_tvalid           out  1      core_clk
+m_axis_tready           in   1      core_clk
+m_axis_tlast            out  1      core_clk     third beat of the packet
+ahb_hsel                in   1      fabric_clk
+ahb_haddr               in   8      fabric_clk   byte address, bits [1:0] ignored
+ahb_htrans              in   2      fabric_clk   bit 1 set: NONSEQ or SEQ
+ahb_hwrite              in   1      fabric_clk
+ahb_hwdata              in   32     fabric_clk
+ahb_hready              in   1      fabric_clk
+ahb_hrdata              out  32     fabric_clk
+ahb_hreadyout           out  1      fabric_clk
+ahb_hresp               out  1      fabric_clk   ERROR for an unmapped address
+irq_done                out  1      core_clk     level, result taken
+scan_en                 in   1      --           shift enable
+scan_in                 in   6      --           [3:0] tile chains, [5:4] top chains
+scan_out                out  6      --
+======================  ===  =====  ===========  ====================================
+
+The stream and register ports are on the south and west edges. Every port of
+the stream, the interrupt and the register file is registered inside the
+block. All accesses are 32-bit; ``ahb_hsize``, bursts and protection are not
+decoded.
+
+
+Stream frames
+-------------
+
+A frame is a header beat followed by exactly eight payload beats, with
+``s_axis_tlast`` on the last payload beat. Bits [7:0] of the header give its
+type.
+
+Coupling row (type 0x01). Header bits [24:16] give the global row r (0 to 511).
+Payload beat b (0 to 7) carries global columns 64b to 64b+63 of row r. Column
+64b + c is in bits [4c+3:4c], as a 4-bit two's complement value.
+
+State (type 0x02). Header bits [18:16] give the tile t. Payload beat b carries
+the states of local oscillators 8b to 8b+7 of tile t (global 64t + 8b + l). Lane
+l (0 to 7) is bits [32l+31:32l]: X in [11:0], Y in [27:12], [31:28] unused.
+
+Other header bits are ignored. A coupling beat is written in four cycles and a
+state beat in eight, so ``s_axis_tready`` is low for three or seven cycles
+after each payload beat. The loaded values stay in the macros across runs and
+resets.
+
+Frame errors. Each sets its flag in STATUS and is counted once a frame:
+
+============  ================================================  ==================
+error         case                                              what is written
+============  ================================================  ==================
+FRAME_SHORT   TLAST on the header or before the eighth payload  the beats before
+              beat                                              TLAST
+FRAME_LONG    no TLAST on the eighth payload beat               the eight beats;
+                                                                the rest up to
+                                                                TLAST is dropped
+FRAME_TYPE    header type other than 0x01 or 0x02               nothing, up to
+                                                                TLAST
+============  ================================================  ==================
+
+After a core reset the loader drops beats up to and including the next TLAST
+before it takes a header, because the reset may have cut a frame. Beats are
+accepted only while the engine is idle: ``s_axis_tready`` is low while a run
+is in progress, and from the moment ``rst_n`` is asserted until the cycle
+after the reset synchronizer releases.
+
+
+Result packet
+-------------
+
+After each run the engine sends three beats on ``m_axis_*``:
+
+=====  ======================================================  ======
+beat   content                                                 tlast
+=====  ======================================================  ======
+0      [31:0] best energy E (signed), [63:32] step m of the    0
+       best vector, [95:64] step count S of the run, rest 0
+1      sign bits of oscillators 0 to 255 (bit i: s_i = -1)     0
+2      sign bits of oscillators 256 to 511                     1
+=====  ======================================================  ======
+
+E is -s^T J s of the best vector with the diagonal masked. The engine stays
+busy until the third beat is taken; ``irq_done`` then rises if IRQ_ENABLE was
+set when the run started. Back-pressure on ``m_axis_tready`` holds the packet
+as long as needed, and no new run can start while it waits.
+
+
+Register map
+------------
+
+The register file is on the fabric clock. Addresses are byte offsets.
+
+======  ============  ======  =======  ==============================================
+offset  register      access  reset    fields
+======  ============  ======  =======  ==============================================
+0x00    CTRL          W       --       [0] START, [1] CLEAR; reads 0
+0x04    STATUS        R       note     see below
+0x08    IRQ_ENABLE    RW      0        [0] raise irq_done at the end of a run
+0x0C    STEPS         RW      0        [15:0] S, steps of a run
+0x10    DT            RW      0        [15:0] DT, dt x 2^15
+0x14    RAMP          RW      0        [15:0] RAMP, a per step x 2^16
+0x18    CSCALE        RW      0        [15:0] CSCALE, c0 x 2^16
+0x1C    BEST_ENERGY   R       0        E of the best vector of the last run
+0x20    BEST_STEP     R       0        [15:0] step m of the best vector
+0x24    RUN_CYCLES    R       0        core cycles from the accepted start to the
+                                       third result beat taken
+0x28    LATENCY       R       0        [3:0] read-to-field cycles measured by tile 0
+0x2C    ID            R       0x5BE0_0100
+======  ============  ======  =======  ==============================================
+
+Any other offset gives an ERROR response: ``ahb_hreadyout`` low with
+``ahb_hresp`` high, then both high, and the access has no effect.
+
+STATUS bits:
+
+===  ==============  ===========================================================
+bit  name            meaning
+===  ==============  ===========================================================
+0    BUSY            a run is in progress or its result has not been taken
+1    DONE            the last run's result was taken; results are valid
+2    CORE_RESET      the core domain is in reset
+3    START_PENDING   the start handshake is in flight
+4    CLEAR_PENDING   the clear handshake is in flight
+5    START_REFUSED   a START was refused (sticky)
+6    FRAME_SHORT     sticky
+7    FRAME_LONG      sticky
+8    FRAME_TYPE      sticky
+===  ==============  ===========================================================
+
+Bits 0, 1, 2, 6, 7 and 8 cross from the core as levels through two-flop
+synchronizers, so they follow the core by two to three fabric cycles. After
+reset STATUS reads 0x0, or 0x4 while the core is still in reset.
+
+BEST_ENERGY, BEST_STEP, RUN_CYCLES and LATENCY are copied into the fabric when
+DONE rises, and hold until the next DONE. They are valid while DONE is set.
+
+
+Start, clear and configuration
+------------------------------
+
+START (CTRL[0] written as 1) raises the start request. The core captures
+STEPS, DT, RAMP, CSCALE and IRQ_ENABLE when it sees the request, then
+acknowledges. The core accepts the start only if it is idle: no run and no
+result waiting, and the loader between frames with its skid buffer empty. It
+then clears DONE and the error flags and sets BUSY. Otherwise it sets
+START_REFUSED and leaves everything else as it was.
+
+CLEAR (CTRL[1] written as 1) raises the clear request. The core clears DONE,
+``irq_done``, START_REFUSED and the frame error flags. Writing START and CLEAR
+together performs the clear first, then the start.
+
+Where requests meet:
+
+====================================  ==========================================
+case                                  outcome
+====================================  ==========================================
+any write while START_PENDING or      waits (``ahb_hreadyout`` low) until the
+CLEAR_PENDING is set                  handshake has returned to idle, so a write
+                                      right after START cannot be half captured
+                                      and never changes the run just started
+configuration write while BUSY        accepted; it applies to the next start
+START while a run is in progress      refused (START_REFUSED)
+START while a frame is in progress    refused; the frame goes on
+or a beat waits in the skid buffer
+START while the result waits on       refused; the packet goes on
+``m_axis_tready``
+START while CORE_RESET is set         refused at once by the fabric, no request
+CLEAR while DONE and ``irq_done``     both fall when the clear handshake ends
+                                      (CLEAR_PENDING reads 0 again)
+CLEAR while BUSY                      clears only the flags; the run goes on
+core reset during a handshake         the fabric abandons it; START_PENDING and
+                                      CLEAR_PENDING fall within three fabric
+                                      cycles
+fabric reset during a handshake       the core half returns to idle within three
+                                      core cycles; a start already accepted runs
+                                      on
+AHB access during ``hresetn``         ``ahb_hreadyout`` is 1 and the access has
+                                      no effect
+beat offered during ``rst_n``         not accepted (``s_axis_tready`` is 0)
+====================================  ==========================================
+
+A STATUS read right after CLEAR may still show DONE. The clear is complete
+when CLEAR_PENDING reads 0, and DONE then reads 0.
+
+
+Interrupt
+---------
+
+``irq_done`` is a core-domain level. It rises in the cycle after the third
+result beat is taken if IRQ_ENABLE was set at the start of the run, and falls
+when the clear handshake reaches the core, at the next accepted start, or at
+once when ``rst_n`` is asserted.
