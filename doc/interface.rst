@@ -64,8 +64,9 @@ l (0 to 7) is bits [32l+31:32l]: X in [11:0], Y in [27:12], [31:28] unused.
 
 Other header bits are ignored. A coupling beat is written in four cycles and a
 state beat in eight, so ``s_axis_tready`` is low for three or seven cycles
-after each payload beat. The loaded values stay in the macros across runs and
-resets.
+after each payload beat. The couplings stay in the macros across runs and
+resets. The state macro ends a run holding the run's final state, so the state
+frames are sent again before a run that must start from a chosen state.
 
 Frame errors. Each sets its flag in STATUS and is counted once a frame:
 

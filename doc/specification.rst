@@ -280,8 +280,9 @@ hands the best to the result unit, which sends the three-beat packet.
 
 Loading is allowed only while the engine is idle. The loader turns each stream
 beat into macro writes on the load bus, one 64-bit word a cycle, and holds
-``s_axis_tready`` low while it writes. The loaded state and couplings stay in
-the macros across runs, so a run can be repeated without loading again.
+``s_axis_tready`` low while it writes. The couplings stay in the macros across
+runs, so a new run needs only new state frames. The state macro ends a run
+with the run's final state.
 
 
 Tile ports
