@@ -148,9 +148,11 @@ stage  cycle         work
 =====  ============  =========================================================
 A      4k+q          the slot and word counters load the address register
                      ``{i_k, w}`` shared by the eight coupling macros
-R      4k+q+1        the macros sample the address at the end of the cycle
-T1     4k+q+2        read data (512 bits, 218 ps after the edge) meets the 128
-                     signs of the word; each coupling is sign-extended to 5
+R      4k+q+1        the macros sample the address at the end of the cycle;
+                     the 128 signs of the word and the J_ii mask are selected
+                     and registered
+T1     4k+q+2        read data (512 bits, 218 ps after the edge) meets the
+                     registered signs; each coupling is sign-extended to 5
                      bits, negated where its sign bit is 1, and masked to zero
                      if it is J_ii; eight group sums of 16 couplings (one per
                      macro, 9 bits) are registered
@@ -167,7 +169,8 @@ Read-to-field is therefore five cycles (A to F), within the limit of six.
 
 State macro schedule. The state of oscillator i_k is read with the address
 sampled at the end of cycle 4k+6 (the T2 cycle of the slot's last word); the
-data appears in cycle 4k+7 and is registered at its end. The new state is
+data appears in cycle 4k+7, in which floor(K1 * X / 2^13) is formed, and both
+are registered at its end. The new state is
 written with the address and data sampled at the end of cycle 4k+9. Reads fall
 on cycles 2 mod 4 and writes on cycles 1 mod 4, so the single port never sees
 both in one cycle. At the step boundary the last slot of pass p writes i_63 at
@@ -175,11 +178,11 @@ the end of cycle 256 + 5, and the first slot of pass p+1, which visits the same
 oscillator, reads it at the end of cycle 256 + 6, one cycle later.
 
 Sign timing. The sign of i_k is written into the sign store at the end of cycle
-4k+9. A local sign is read at T1 of a slot's last word, 4k+5. Within a pass
+4k+9. A local sign is selected at R of a slot's last word, 4k+4. Within a pass
 the field uses only the previous pass's local signs, so the only hazard is at
 the boundary: slot 63 of pass p writes its sign at the end of cycle 5 of pass
 p+1, and that oscillator is slot 0 of pass p+1, whose own coupling J_ii is
-masked. Slot 1 of pass p+1 reads it at cycle 9, three cycles after it was
+masked. Slot 1 of pass p+1 selects it at cycle 8, two cycles after it was
 written. The energy term of slot 0 needs the slot's own new sign and takes it
 at F, cycle 7, two cycles after the write.
 
@@ -190,8 +193,8 @@ each resource switches when the first word of the new pass reaches its stage:
 ===========================  ==============  ==================================
 resource                     switch cycle    what happens
 ===========================  ==============  ==================================
-remote snapshot              end of cycle 1  loaded from the receive buffer
-local buffer roles at T1     end of cycle 1  current becomes the buffer written
+remote snapshot              end of cycle 0  loaded from the receive buffer
+local buffer roles at R      end of cycle 0  current becomes the buffer written
                                              in the pass before
 field accumulator            cycle 4         restarts with the first word
 energy accumulators, roles   cycle 4         sums of the ending pass move to the
@@ -210,11 +213,11 @@ Sign storage and ring
 A tile keeps three local 64-bit sign buffers, used in rotation: the one being
 written, the current one (written in the pass before) and the one-step-old
 one. Pass p writes buffer p mod 3. A 448-bit receive buffer is filled by the
-ring, and a 448-bit remote snapshot is loaded from it at the end of cycle 1 of
+ring, and a 448-bit remote snapshot is loaded from it at the end of cycle 0 of
 every pass. Rotated block b (1 to 7) of the snapshot holds the signs of tile
 (t + b) mod 8.
 
-At T1, word w takes its 128 signs from rotated blocks 2w and 2w+1: for w = 0
+At R, word w takes its 128 signs from rotated blocks 2w and 2w+1: for w = 0
 from the current local buffer and snapshot block 1, otherwise from snapshot
 blocks 2w and 2w+1.
 
