@@ -1,0 +1,175 @@
+# SBE engine build: synthesis, layout, simulation and sign-off
+
+SHELL = /bin/bash
+.SHELLFLAGS = -eo pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+.DEFAULT_GOAL = help
+
+BUILD = build
+STAMPS = $(BUILD)/md5
+
+include tools/tools.mk
+-include flow/flow.mk
+
+# Sources, in the order of design.json
+json_get = $(shell python3 -c 'import json, sys; v = eval("d" + sys.argv[2], {"d": json.load(open(sys.argv[1]))}); print(" ".join(v) if isinstance(v, list) else v)' $(1) '$(2)')
+ENGINE_RTL := $(call json_get,design.json,["files"])
+TILE_RTL := $(call json_get,designs/sbe_tile.json,["files"])
+BENCH_FILES := $(call json_get,design.json,["bench"]["files"])
+BENCH_INC := $(call json_get,design.json,["bench"]["inc"])
+BENCH_TOP := $(call json_get,design.json,["bench"]["top"])
+
+# Slow view of the hardened tile, written by the layout
+TILE_LIB_SLOW = $(BUILD)/sbe_tile/sbe_tile_slow.lib
+
+.PHONY: help
+help:
+	@echo "synth-tile synth-engine synth      synthesis of each level"
+	@echo "eq-tile eq-engine                  equivalence of each netlist with its RTL"
+	@echo "sim TEST=name [SEED=n]             one bench run"
+	@echo "bench                              every bench run of design.json"
+	@echo "check-memory-list                  no withdrawn macro in libraries or netlists"
+	@echo "signoff-early-tile signoff-early-engine signoff-tile signoff-engine signoff"
+	@echo "ci                                 what CI runs"
+
+
+# Content stamps
+# A stage depends on the stamps of its inputs, which change only when a file's
+# content or a setting's text changes, so edits that keep the content redo nothing.
+stamp = $(addprefix $(STAMPS)/,$(addsuffix .md5,$(1)))
+
+$(STAMPS)/%.md5: FORCE
+	@mkdir -p $(@D)
+	@md5sum $* > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(STAMPS)/%.vars: FORCE
+	@mkdir -p $(@D)
+	@echo '$(strip $(VARS_$*))' > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+.PHONY: FORCE
+FORCE:
+
+
+# Synthesis
+VARS_synth = $(LIBS_SS) $(MACRO_LIBS) $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS) $(DONT_USE_CELLS)
+
+synth_env = SYNTH_LIBS='$(LIBS_SS)' MACRO_LIBS='$(MACRO_LIBS)' \
+  SYNTH_LEFS='$(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS)' DONT_USE_CELLS='$(DONT_USE_CELLS)' \
+  THREADS=$(THREADS)
+
+$(BUILD)/sbe_tile/synth/sbe_tile.v: $(call stamp,tools/synth.tcl designs/sbe_tile.json $(TILE_RTL) \
+    constraints/sbe_tile/func.sdc) $(STAMPS)/synth.vars
+	@mkdir -p $(@D)
+	@echo "synthesis of sbe_tile, log in $(@D)/sbe_tile.log"
+	@$(synth_env) $(SYNTH_RUN) sbe_tile designs/sbe_tile.json 2>&1 | tee $(@D)/sbe_tile.log
+
+# The top takes the tile as a black box, with its timing once the layout has written it
+$(BUILD)/sbe_engine/synth/sbe_engine.v: $(call stamp,tools/synth.tcl design.json $(ENGINE_RTL) \
+    constraints/sbe_engine/func.sdc $(wildcard $(TILE_LIB_SLOW))) $(STAMPS)/synth.vars
+	@mkdir -p $(@D)
+	@echo "synthesis of sbe_engine, log in $(@D)/sbe_engine.log"
+	@$(synth_env) BLOCK_LIBS='$(TILE_LIB_SLOW)' $(SYNTH_RUN) sbe_engine design.json sbe_tile 2>&1 \
+	  | tee $(@D)/sbe_engine.log
+
+.PHONY: synth synth-tile synth-engine
+synth-tile: $(BUILD)/sbe_tile/synth/sbe_tile.v
+synth-engine: $(BUILD)/sbe_engine/synth/sbe_engine.v
+synth: synth-tile synth-engine
+
+
+# Equivalence of each netlist with its RTL, run in the real build folder
+.PHONY: eq-tile eq-engine
+eq-tile: $(BUILD)/sbe_tile/synth/sbe_tile.v
+	cd $$(realpath $(BUILD)/sbe_tile) && $(EQ_RUN) synth/sbe_tile.eq.yaml
+
+eq-engine: $(BUILD)/sbe_engine/synth/sbe_engine.v
+	cd $$(realpath $(BUILD)/sbe_engine) && $(EQ_RUN) synth/sbe_engine.eq.yaml
+
+
+# Simulation
+# The bench uses the kit's clock gate model and the macro models; plusargs come
+# from design.json, with the core period added last as sign-off does.
+SIM_DIR = $(BUILD)/sim
+SEED ?= 1
+TEST ?= workload
+
+$(SIM_DIR)/files.f: $(call stamp,design.json)
+	@mkdir -p $(@D)
+	@printf '%s\n' $(addprefix -I ,$(BENCH_INC)) tb/cells/ICGx1_ASAP7_75t_L.v $(ENGINE_RTL) $(BENCH_FILES) > $@
+
+.PHONY: sim bench
+sim: $(SIM_DIR)/files.f
+	$(SIM_RUN) -f $< --top $(BENCH_TOP) --seed $(SEED) +test=$(TEST) +period_ns=1 2>&1 \
+	  | tee $(SIM_DIR)/$(TEST).log
+	@grep -q '^BENCH PASS' $(SIM_DIR)/$(TEST).log && ! grep -q 'BENCH FAIL' $(SIM_DIR)/$(TEST).log
+
+bench: $(SIM_DIR)/files.f
+	@python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' \
+	  | while read -r args; do \
+	      name=$$(echo $$args | tr -d '+' | tr ' ' ','); \
+	      echo "bench run $$name"; \
+	      $(SIM_RUN) -f $< --top $(BENCH_TOP) --seed $(SEED) $$args +period_ns=1 2>&1 \
+	        | tee $(SIM_DIR)/$$name.log; \
+	      grep -q '^BENCH PASS' $(SIM_DIR)/$$name.log && ! grep -q 'BENCH FAIL' $(SIM_DIR)/$$name.log; \
+	    done
+
+
+# Memory list
+.PHONY: check-memory-list print-memory-lists
+check-memory-list:
+	scripts/check_memory_list.sh
+
+print-memory-lists:
+	@echo "MACRO_LEFS $(MACRO_LEFS)"
+	@echo "MACRO_LIBS $(MACRO_LIBS)"
+	@echo "LIBS_SS $(LIBS_SS)"
+	@echo "LIBS_TT $(LIBS_TT)"
+	@echo "LIBS_FF $(LIBS_FF)"
+
+
+# Sign-off
+# The early runs judge constraints before routing: the tile on its placement when
+# the layout rules are present, the top on its netlist.
+ifneq ($(wildcard flow/flow.mk),)
+EARLY_TILE = $(BUILD)/sbe_tile/2_place.def
+else
+EARLY_TILE = $(BUILD)/sbe_tile/synth/sbe_tile.v
+endif
+EARLY_ENGINE = $(BUILD)/sbe_engine/synth/sbe_engine.v
+
+.PHONY: signoff-validate signoff-early-tile signoff-early-engine signoff-tile signoff-engine signoff
+signoff-validate:
+	$(SIGNOFF) validate signoff/sbe_tile.toml
+	$(SIGNOFF) validate signoff/sbe_engine.toml
+
+signoff-early-tile: $(EARLY_TILE)
+	$(SIGNOFF) run signoff/sbe_tile.toml --early $<
+
+signoff-early-engine: $(EARLY_ENGINE)
+	$(SIGNOFF) run signoff/sbe_engine.toml --early $<
+
+signoff-tile:
+	$(SIGNOFF) run signoff/sbe_tile.toml
+
+# The top's level check needs the tile's own run on the same GDS and RTL
+signoff-engine:
+	$(SIGNOFF) run signoff/sbe_engine.toml
+
+signoff: signoff-tile
+	$(MAKE) signoff-engine
+
+
+# CI
+.PHONY: ci ci-validate ci-synth ci-memory-list ci-bench ci-early
+ci-validate: signoff-validate
+ci-synth: synth
+ci-memory-list: ci-synth
+	$(MAKE) check-memory-list
+ci-bench: bench
+ci-early: ci-synth
+	$(MAKE) signoff-early-tile
+	$(MAKE) signoff-early-engine
+ci: ci-validate ci-memory-list ci-bench ci-early

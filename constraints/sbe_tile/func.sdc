@@ -1,0 +1,55 @@
+# sbe_tile, functional mode (ps, fF)
+
+# core_clk
+create_clock -name core_clk -period 1000 [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks core_clk]
+set_clock_uncertainty -hold 8 [get_clocks core_clk]
+
+# Scan shift off in functional mode
+set_case_analysis 0 [get_ports scan_en]
+
+# Derates
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+# The fakeram views are typical only, so the macros carry a 10% derate.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram_256x64 */fakeram7_64x28}]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x64 */fakeram7_64x28}]
+
+# Port drive and load
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival core_clk]
+
+# Every port is a register in the tile and a register at the top. The tile keeps
+# 270 ps on each side, so a ring hop leaves the top about 430 ps for its fold
+# link and a broadcast from the top's strip about 700 ps.
+set outside 700
+
+# Ring
+set_input_delay {*}$core -max $outside [get_ports {ring_in_valid ring_in_data*}]
+set_input_delay {*}$core -min 0 [get_ports {ring_in_valid ring_in_data*}]
+set_output_delay {*}$core -max $outside [get_ports {ring_out_valid ring_out_data*}]
+set_output_delay {*}$core -min 0 [get_ports {ring_out_valid ring_out_data*}]
+
+# Load bus and schedule, broadcast from the top
+set_input_delay {*}$core -max $outside [get_ports {load_* sched_*}]
+set_input_delay {*}$core -min 0 [get_ports {load_* sched_*}]
+
+# Results
+set_output_delay {*}$core -max $outside [get_ports {result_* perf_latency*}]
+set_output_delay {*}$core -min 0 [get_ports {result_* perf_latency*}]
+
+# Synchronous reset from the top's synchronizer
+# It reaches every register of the tile, so its tree gets 150 ps more than the other inputs.
+set_input_delay {*}$core -max 550 [get_ports rst_n]
+set_input_delay {*}$core -min 0 [get_ports rst_n]
+
+# Scan chains, from and to the neighbouring tiles
+set_input_delay {*}$core -max $outside [get_ports scan_in*]
+set_input_delay {*}$core -min 0 [get_ports scan_in*]
+set_output_delay {*}$core -max $outside [get_ports scan_out*]
+set_output_delay {*}$core -min 0 [get_ports scan_out*]

@@ -1,0 +1,52 @@
+{
+  "top": "sbe_tile",
+  "files": [
+    "rtl/sbe_pkg.sv",
+    "rtl/sbe_clock_gate.sv",
+    "rtl/sbe_sram_256x64.sv",
+    "rtl/sbe_sram_64x28.sv",
+    "rtl/sbe_tile_ctrl.sv",
+    "rtl/sbe_coupling_mem.sv",
+    "rtl/sbe_sign_store.sv",
+    "rtl/sbe_field_tree.sv",
+    "rtl/sbe_field_acc.sv",
+    "rtl/sbe_update.sv",
+    "rtl/sbe_ring_node.sv",
+    "rtl/sbe_tile.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 1.0, "target_ns": 1.0}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "bench": {
+    "top": "sbe_engine_tb",
+    "files": [
+      "rtl/sbe_sync.sv",
+      "rtl/sbe_reset_sync.sv",
+      "rtl/sbe_ahb_regs.sv",
+      "rtl/sbe_cdc.sv",
+      "rtl/sbe_sched.sv",
+      "rtl/sbe_loader.sv",
+      "rtl/sbe_energy.sv",
+      "rtl/sbe_result.sv",
+      "rtl/sbe_engine.sv",
+      "tb/macros/fakeram_256x64.sv",
+      "tb/macros/fakeram7_64x28.sv",
+      "model/sbe_ref_pkg.sv",
+      "tb/sbe_engine_tb.sv"
+    ],
+    "inc": ["tb"],
+    "data": ["tests/cases"],
+    "seconds": 40,
+    "instance": "dut.u_tile0",
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/sbe_ref_pkg.sv",
+  "macros": ["fakeram_256x64", "fakeram7_64x28"],
+  "platform": "asap7",
+  "flow": {"config": "flow/sbe_tile/setup.tcl", "sdc": ["constraints/sbe_tile/func.sdc"]},
+  "goal": null,
+  "lineage": {"kind": "own", "documents": []}
+}

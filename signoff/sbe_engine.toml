@@ -1,0 +1,122 @@
+include = "signoff/sbe_engine.limits.toml"
+design = "design.json"
+
+# The tester drives both clocks in phase while shifting
+related_clocks = [["core_clk", "fabric_clk"]]
+
+# Folder of the tile's views; -D tile_views=FOLDER points an early run at others
+[vars]
+tile_views = "build/sbe_tile"
+
+[files]
+synth = "build/sbe_engine/synth/sbe_engine.v"
+def = "build/sbe_engine/5_finish.def"
+gds = "build/sbe_engine/5_finish.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/sbe_engine/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/sbe_engine/shift.sdc"]
+
+# Budgets that the limits leave open: the scan ports, and every port in shift mode
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.65]
+output_ns = [0.0, 0.65]
+
+[[timing.port]]
+name = ["s_axis_*", "m_axis_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.65]
+output_ns = [0.0, 0.65]
+
+[[timing.port]]
+name = "ahb_*"
+modes = ["shift"]
+input_ns = [0.0, 1.1]
+output_ns = [0.0, 1.1]
+
+[[timing.port]]
+name = "irq_done"
+modes = ["shift"]
+output_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/macros/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_64x28"
+model = ["tb/macros/fakeram7_64x28.sv"]
+
+[[macro]]
+name = "sbe_tile"
+lef = "$tile_views/sbe_tile.lef"
+gds = "$tile_views/5_finish.gds"
+lib = { slow = "$tile_views/sbe_tile_slow.lib", typical = "$tile_views/sbe_tile_typical.lib", fast = "$tile_views/sbe_tile_fast.lib" }
+
+# Resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "core reset pin, cleared into its two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["hresetn"]
+modes = ["func"]
+reason = "fabric reset pin, cleared into its two-flop synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "hresetn"]
+modes = ["shift"]
+reason = "the tester holds both resets high while shifting; the synchronizers are off the chains"
+
+# Crossings between core_clk and fabric_clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cdc.start_request*", "u_cdc.clear_request*", "u_fabric_reset.sync_rst_n*"]
+gated_by = ["u_core_reset.sync_rst_n*"]
+modes = ["func"]
+reason = "START and CLEAR requests of the four-phase handshakes and the fabric-in-reset level, into the core's two-flop synchronizer, which the core's synchronized reset clears"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cdc.start_ack*", "u_cdc.clear_ack*", "u_core_reset.sync_rst_n*", "u_sched.busy*", "u_result.done*", "u_loader.frame_short*", "u_loader.frame_long*", "u_loader.frame_type*"]
+gated_by = ["u_fabric_reset.sync_rst_n*"]
+modes = ["func"]
+reason = "handshake acknowledges and the busy, done, core-in-reset and frame error levels, into the fabric's two-flop synchronizer, which the fabric's synchronized reset clears"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.steps*", "u_regs.dt*", "u_regs.ramp*", "u_regs.cscale*", "u_regs.irq_enable*"]
+modes = ["func"]
+reason = "configuration, held in the fabric while a start is pending and taken by the core on the synchronized start request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_energy.best_sum*", "u_energy.best_step*", "u_result.run_cycles*", "u_result.latency*", "u_cdc.start_refused*"]
+modes = ["func"]
+reason = "results, held in the core while done is set and taken by the fabric when the synchronized done rises; the refusal flag changes with the start acknowledge and is read with the synchronized acknowledge"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace the plain ones after the floorplan and are stitched by location after global placement; the RTL ties scan_out low"
+
+[power]
+mode = "func"
+workload = "test=workload"
