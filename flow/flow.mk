@@ -1,0 +1,87 @@
+# Layout stages, included by the Makefile after tools/tools.mk, which gives the
+# place-and-route command, the thread count and the library lists.
+
+FLOW_DIR      := flow
+LAYOUT_BLOCKS ?= sbe_tile
+BUILD         ?= build
+STAMPS        ?= $(BUILD)/md5
+
+PICTURE_RUN ?= QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit
+CHECK_RUN   ?= openroad -no_init -no_splash -exit
+
+FLOW_LIB = $(FLOW_DIR)/lib/util.tcl $(FLOW_DIR)/lib/power_grid.tcl $(FLOW_DIR)/lib/scan.tcl
+
+# Content stamps: a stamp is rewritten only when the sum of its file changes, so a
+# stage is redone for a changed input and not for a touched one.
+layout_stamp = $(addprefix $(STAMPS)/,$(addsuffix .md5,$(1)))
+
+$(STAMPS)/%.md5: FORCE
+	@mkdir -p $(@D)
+	@md5sum $* > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+.PHONY: FORCE
+FORCE:
+
+# Kit settings as text, so that a changed library list or dont-use list redoes the layout
+LAYOUT_VARS = $(PLATFORM_DIR) $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS) $(LIBS_SS) $(MACRO_LIBS) $(DONT_USE_CELLS)
+
+$(STAMPS)/layout.vars: FORCE
+	@mkdir -p $(@D)
+	@echo '$(strip $(LAYOUT_VARS))' > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# Stage rules of one block
+define layout_block
+$(1)_NETLIST ?= $(BUILD)/$(1)/synth/$(1).v
+$(1)_SDC     ?= constraints/$(1)/func.sdc
+$(1)_SHIFT   ?= constraints/$(1)/shift.sdc
+
+$(1)_ENV = BLOCK=$(1) BUILD=$(BUILD)/$(1) PLATFORM_DIR=$(PLATFORM_DIR) \
+  NETLIST=$$($(1)_NETLIST) SDC_FUNC=$$($(1)_SDC) SDC_SHIFT=$$($(1)_SHIFT) \
+  TECH_LEF='$(TECH_LEF)' SC_LEFS='$(SC_LEFS)' MACRO_LEFS='$(MACRO_LEFS)' \
+  LIBS_SS='$(LIBS_SS)' MACRO_LIBS='$(MACRO_LIBS)' DONT_USE_CELLS='$(DONT_USE_CELLS)'
+
+$(BUILD)/$(1)/1_floorplan.odb: $$(call layout_stamp,$$($(1)_NETLIST) $(FLOW_DIR)/$(1)/setup.tcl \
+    $(FLOW_DIR)/$(1)/floorplan.tcl $(FLOW_DIR)/lib/floorplan.tcl $(FLOW_LIB)) $(STAMPS)/layout.vars
+	@mkdir -p $(BUILD)/$(1)/logs
+	@echo "floorplan of $(1), log in $(BUILD)/$(1)/logs/1_floorplan.log"
+	@$$($(1)_ENV) $(PNR_RUN) $(FLOW_DIR)/lib/floorplan.tcl > $(BUILD)/$(1)/logs/1_floorplan.log 2>&1 \
+	  || { tail -30 $(BUILD)/$(1)/logs/1_floorplan.log; exit 1; }
+	@grep -E '^(outline|utilization|scan swap: [0-9]|elapsed)' $(BUILD)/$(1)/logs/1_floorplan.log
+
+# Generated inputs are made before their sums are taken
+$(STAMPS)/$$($(1)_NETLIST).md5: $$($(1)_NETLIST)
+$(STAMPS)/$(BUILD)/$(1)/1_floorplan.odb.md5: $(BUILD)/$(1)/1_floorplan.odb
+
+$(BUILD)/$(1)/2_place.odb: $$(call layout_stamp,$(BUILD)/$(1)/1_floorplan.odb $$($(1)_SDC) \
+    $(FLOW_DIR)/$(1)/setup.tcl $(FLOW_DIR)/lib/place.tcl $(FLOW_LIB)) $(STAMPS)/layout.vars
+	@mkdir -p $(BUILD)/$(1)/logs
+	@echo "placement of $(1), log in $(BUILD)/$(1)/logs/2_place.log"
+	@$$($(1)_ENV) $(PNR_RUN) $(FLOW_DIR)/lib/place.tcl > $(BUILD)/$(1)/logs/2_place.log 2>&1 \
+	  || { tail -30 $(BUILD)/$(1)/logs/2_place.log; exit 1; }
+	@grep -E '^(scan chain|utilization|elapsed|worst slack|tns)' $(BUILD)/$(1)/logs/2_place.log
+
+$(BUILD)/$(1)/1_floorplan.def: $(BUILD)/$(1)/1_floorplan.odb ;
+$(BUILD)/$(1)/2_place.def: $(BUILD)/$(1)/2_place.odb ;
+
+$(BUILD)/$(1)/2_place.png: $(BUILD)/$(1)/2_place.def $(FLOW_DIR)/lib/picture.tcl
+	@$$($(1)_ENV) DEF=$(BUILD)/$(1)/2_place.def PNG=$$@ $(PICTURE_RUN) $(FLOW_DIR)/lib/picture.tcl \
+	  > $(BUILD)/$(1)/logs/2_place_picture.log 2>&1 \
+	  || { tail -20 $(BUILD)/$(1)/logs/2_place_picture.log; exit 1; }
+
+.PHONY: $(1)-floorplan $(1)-place $(1)-check-floorplan
+$(1)-floorplan: $(BUILD)/$(1)/1_floorplan.odb
+$(1)-place: $(BUILD)/$(1)/2_place.odb $(BUILD)/$(1)/2_place.png
+
+$(1)-check-floorplan: $(BUILD)/$(1)/2_place.def
+	@$$($(1)_ENV) DEF=$(BUILD)/$(1)/2_place.def SETUP=$(FLOW_DIR)/$(1)/setup.tcl \
+	  $(CHECK_RUN) scripts/check_floorplan.tcl 2>&1 | grep -E '^(ok|MISS|  |check_floorplan)'
+endef
+
+$(foreach block,$(LAYOUT_BLOCKS),$(eval $(call layout_block,$(block))))
+
+.PHONY: floorplan place check-floorplan
+floorplan: $(foreach block,$(LAYOUT_BLOCKS),$(block)-floorplan)
+place: $(foreach block,$(LAYOUT_BLOCKS),$(block)-place)
+check-floorplan: $(foreach block,$(LAYOUT_BLOCKS),$(block)-check-floorplan)

@@ -1,0 +1,89 @@
+# Shared procedures of the layout stages
+
+proc stage_env {name} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
+    error "the environment variable $name is not set"
+  }
+  return $::env($name)
+}
+
+proc read_physical_views {} {
+  read_lef [stage_env TECH_LEF]
+  foreach lef [concat [stage_env SC_LEFS] [stage_env MACRO_LEFS]] {
+    read_lef $lef
+  }
+}
+
+proc read_slow_corner {} {
+  foreach lib [concat [stage_env LIBS_SS] [stage_env MACRO_LIBS]] {
+    read_liberty $lib
+  }
+}
+
+proc block_dbu {} {
+  return [[ord::get_db_block] getDbUnitsPerMicron]
+}
+
+proc to_dbu {microns} {
+  return [expr {round($microns * [block_dbu])}]
+}
+
+proc to_um {dbu} {
+  return [expr {double($dbu) / [block_dbu]}]
+}
+
+proc round_up {value step} {
+  return [expr {ceil($value / $step - 1e-9) * $step}]
+}
+
+proc round_down {value step} {
+  return [expr {floor($value / $step + 1e-9) * $step}]
+}
+
+proc master_area {master} {
+  return [expr {[to_um [$master getWidth]] * [to_um [$master getHeight]]}]
+}
+
+# Areas by kind: logic cells, taps and endcaps, macros
+proc area_summary {} {
+  set cells 0.0
+  set taps 0.0
+  set macros 0.0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    set area [master_area $master]
+    if {[$master isBlock]} {
+      set macros [expr {$macros + $area}]
+    } elseif {[$master getType] in {CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST}} {
+      set taps [expr {$taps + $area}]
+    } else {
+      set cells [expr {$cells + $area}]
+    }
+  }
+  return [list $cells $taps $macros]
+}
+
+proc core_area {} {
+  set core [[ord::get_db_block] getCoreArea]
+  return [expr {[to_um [$core dx]] * [to_um [$core dy]]}]
+}
+
+proc report_utilization {} {
+  lassign [area_summary] cells taps macros
+  set core [core_area]
+  set percent [expr {100.0 * ($cells + $taps + $macros) / $core}]
+  puts [format "utilization: cells %.1f um2, taps %.1f um2, macros %.1f um2, core %.1f um2, %.2f%%" \
+    $cells $taps $macros $core $percent]
+  return $percent
+}
+
+proc save_stage {stage} {
+  set build [stage_env BUILD]
+  write_db $build/$stage.odb
+  write_def $build/$stage.def
+  puts "saved $build/$stage.odb and $stage.def"
+}
+
+proc report_elapsed {stage start} {
+  puts [format "elapsed %s: %d s" $stage [expr {[clock seconds] - $start}]]
+}
