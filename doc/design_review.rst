@@ -1,0 +1,196 @@
+Design review findings
+======================
+
+The findings below were raised against the withdrawn plan of the SBE engine,
+which had four 256x128 coupling macros a tile. All fixes are now part of
+``specification.rst`` and ``interface.rst``, and the table names the bench run
+or sign-off run that covers each one. Bench runs are named by their plusarg
+(``+test=boundary`` and so on). None of the runs exists yet, so each row is
+marked planned.
+
+
+Findings
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 33 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - OP-1
+     - Step 6 ascending, then step 7. Oscillator 63 of step 6 is still in T1
+       in cycles 0 and 1 of step 7, so a snapshot and buffer switch in cycle 0
+       gives 192 of its couplings the wrong remote signs and its local half a
+       buffer whose bit 62 still holds s(3). Its field, EL(5) and ER(4) are
+       wrong, and the schedule and sign writes cross the boundary the same way.
+     - serious
+     - Every word carries a step tag and a first-slot flag. Each resource
+       switches when the first word of the new pass reaches its own stage
+       (snapshot and buffer roles at T1, accumulators at F, coefficients at M,
+       sign buffer at P), in the cycles given by the step boundary table of
+       the specification.
+     - ``+test=boundary``, a model comparison that fails on any wrong boundary
+       field, in both serpentine directions. Planned.
+   * - OP-2
+     - Step 7, slot 0 is oscillator 63. EL(6) needs s_63(6), which is written
+       at the end of cycle 5 while the slot's local word is in T1. Taken
+       there, the bit still holds s_63(3), and 2H(s(6)) is off by 2 L_63 (up
+       to 1008) whenever the oscillator flipped.
+     - serious
+     - The term s_i L_i is formed at F, two cycles after the write.
+     - ``+test=boundary_flip``, in which the boundary oscillator flips every
+       step and the energies are compared with the model. Planned.
+   * - OP-3
+     - J_01 = 7, all other couplings 0, all s = +1. The engine reports -7,
+       and the upper-triangle 2H is -14.
+     - minor
+     - The host must load a symmetric J with a zero diagonal, and the reported
+       figure is defined as -s^T J s.
+     - ``+test=workload`` and ``+test=known_optimum``, which load symmetric J.
+       Planned.
+   * - OP-4
+     - The plan put the last ring block at about cycle 15, although a block
+       spends two cycles in each tile. The review also moved the state macro
+       gap at the step boundary from one cycle to two. Neither figure affects
+       the results.
+     - minor
+     - No logic change. The ring figure is corrected, and the state macro gap
+       stays at one cycle (see the changes below).
+     - ``+test=boundary``, whose first slot reads the state written one cycle
+       before, and ``+test=workload``. Planned.
+   * - LM-1
+     - ``rst_n`` falls between edges 0 and 1. With a synchronous two-flop
+       synchronizer, ``s_axis_tready`` stays high through edge 3 and three
+       beats are taken and lost. ``m_axis_tvalid``, ``irq_done`` and
+       ``ahb_hreadyout`` behave alike, and with the clock stopped in reset
+       they are undefined.
+     - serious
+     - The reset synchronizers assert asynchronously, and the handshake
+       outputs are forced to idle at once.
+     - ``+test=reset_edges``, with each reset asserted between edges while
+       valid and ready are high, and once with the clock stopped. Planned.
+   * - LM-2
+     - ``irq_done`` is 1 and the enable of its bank is low. ``rst_n`` is
+       asserted, no clock pulse reaches the flop, and it stays 1 (and X at
+       power-up).
+     - serious
+     - Every clock gate is enabled while its domain is in reset.
+     - The four-state reset run, with all bank enables low. Planned.
+   * - LM-3
+     - (A) A core reset mid-run leaves the fabric's busy and error copies
+       stuck. (B) A fabric reset after a finished run clears the status copy
+       while ``irq_done`` stays high and cannot be cleared. (C) A start written
+       during a core reset is taken or dropped by the parity of earlier
+       starts.
+     - serious
+     - Status crosses as levels through synchronizers, start and clear are
+       four-phase handshakes, and each reset is synchronized into the other
+       domain. STATUS shows CORE_RESET, and a START is refused while it is
+       set.
+     - ``+test=resets``, with each one-sided reset mid-run and after
+       completion and a start written during a core reset, each followed by
+       an access in the first cycle after the reset ends. Planned.
+   * - LM-4
+     - START at fabric edge E and a STEPS write at E + 2.5 ns, while the core
+       captures between E + 2 and E + 3 ns. A change from 0x00FF to 0x0100 can
+       be taken as 0x01FF.
+     - serious
+     - The core copies the configuration on the start request and then
+       acknowledges, and the register file stalls writes until the handshake
+       is idle. Writes while BUSY apply only to the next start.
+     - ``+test=config_race``, a configuration write in the fabric cycle after
+       START over several phases of the two clocks. Planned.
+   * - LM-5
+     - (A) START during a coupling frame runs on half-old couplings and stalls
+       the bridge for the whole run. (B) A run started while the last result
+       waits on ``m_axis_tready`` overwrites the best vector mid-packet.
+     - serious
+     - A start is accepted only between frames, with the skid buffer empty and
+       no result waiting, and is otherwise refused and flagged
+       (START_REFUSED). BUSY holds until the third beat is taken, and
+       ``irq_done`` rises after that.
+     - ``+test=start_interlock`` for START mid-frame and
+       ``+test=backpressure`` for START while the result is held. Planned.
+   * - LM-6
+     - A row of -8 with all signs negative gives -4088 instead of +4088,
+       because negating -8 in four bits gives -8.
+     - minor
+     - Each coupling is sign-extended to 5 bits before it is negated.
+     - ``+test=neg8``, with that row. Planned.
+   * - LM-7
+     - A STATUS read right after CLEAR cannot confirm the clear, because the
+       core drops ``irq_done`` several cycles later.
+     - minor
+     - The clear is a handshake. It is complete when CLEAR_PENDING reads 0,
+       and DONE reads 0 from then on.
+     - ``+test=workload``, which clears after the run and reads STATUS once
+       CLEAR_PENDING has fallen. Planned.
+   * - LM-8
+     - After a core reset mid-frame, the loader takes a payload beat as a
+       header and writes to the wrong place.
+     - minor
+     - After a reset or a framing error, the loader drops beats up to the next
+       TLAST.
+     - ``+test=resets`` for the reset mid-frame and ``+test=frames`` for the
+       framing errors. Planned.
+   * - BU-1
+     - M2 and M6 are both horizontal in the kit, and M5 ran only over the
+       macros. About 286 of 318 rails per net in the 172 um band had no path
+       to the M6 pins. Fed from the band's ends instead, the rails carry at
+       most about 5 mW at 1.0% drop, against about 1.7 mW for the flops' clock
+       pins alone.
+     - serious
+     - M5 straps run across the whole tile, at a pitch derived from the 1.0%
+       share of the drop.
+     - The grid and ir checks of the tile's sign-off. Planned.
+   * - BU-2
+     - The stream output budget was stated for inputs only. Taking the port
+       registers' clock latency as absolute, the review found 489 ps against
+       320 ps.
+     - serious as raised, fixed in a different form
+     - The sign-off counts port budgets from the mean clock arrival of the
+       level's registers, so the latency itself is not charged. Instead each
+       port register must lie within 50 ps of that mean (5% of 1.0 ns), and
+       the top's clock tree balances the strip's registers with the tiles'
+       insertion delay so that the tile ports hold. The budgets are restated
+       from the mean arrival.
+     - The top's slack and clocks (port skew) checks, and the flat timing
+       run. Planned.
+   * - BU-3
+     - A ring pin on M5 on a west or east edge over a macro column cannot
+       leave the edge, because M5 is vertical and M1 to M4 are blocked there.
+     - minor
+     - Ring pins are on M6 only, between the straps.
+     - The floorplan check (pin layers). Planned.
+   * - BU-4
+     - The top's M8 straps cannot land on the M6 straps of both rows at the
+       kit's 5.4 um pitch, because the row pitch of 180 um is 33.33 pitches.
+     - minor
+     - The tile's M6 strap pitch and the block's row pitch are chosen
+       together.
+     - The power grid arithmetic in ``floorplan.rst`` and the top's grid
+       check. Planned.
+
+
+Changes from the review's figures
+---------------------------------
+
+Two figures in the specification differ from those the review gave.
+
+The state macro read of a slot is sampled at the end of the T2 cycle of the
+slot's last word, cycle 4k+6. At the step boundary, the last slot of the old
+pass writes oscillator i_63 at the end of cycle 5 of the new pass, and the
+first slot of the new pass, which visits the same oscillator, reads it at the
+end of cycle 6. The gap is therefore one cycle, not the two of the review's
+corrected figure. The write and the read are sampled on different edges, so
+the read returns the new state.
+
+The ring block sent at the end of cycle 6 is registered twice in each tile it
+passes. The k-th block of a pass arrives at the end of cycle 7 + 2k, so the
+last one (k = 6) arrives at the end of cycle 19. The review's figure was about
+cycle 20. Either way the block arrives long before the snapshot at the end of
+cycle 1 of the next pass.
