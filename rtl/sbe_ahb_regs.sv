@@ -1,0 +1,274 @@
+// AHB-Lite register file on the fabric clock.
+// The address phase is registered, and read data is selected from the raw
+// address and registered, so that every output leaves from a flop. A write
+// waits in its data phase while a start or clear handshake is in flight, and
+// an unmapped offset gets the two-cycle ERROR response.
+module sbe_ahb_regs (
+  input  logic        hclk,
+  input  logic        rst_n,
+  input  logic        scan_en,
+
+  // AHB-Lite slave
+  input  logic        ahb_hsel,
+  input  logic [7:0]  ahb_haddr,
+  input  logic [1:0]  ahb_htrans,
+  input  logic        ahb_hwrite,
+  input  logic [31:0] ahb_hwdata,
+  input  logic        ahb_hready,
+  output logic [31:0] ahb_hrdata,
+  output logic        ahb_hreadyout,
+  output logic        ahb_hresp,
+
+  // Handshakes
+  output logic        start_write,
+  output logic        clear_write,
+  input  logic        start_pending,
+  input  logic        clear_pending,
+  input  logic        start_refused_set,
+
+  // Synchronized core status
+  input  logic        core_reset,
+  input  logic        busy,
+  input  logic        done,
+  input  logic        frame_short,
+  input  logic        frame_long,
+  input  logic        frame_type,
+
+  // Run settings
+  output logic        irq_enable,
+  output logic [15:0] steps,
+  output logic [15:0] dt,
+  output logic [15:0] ramp,
+  output logic [15:0] cscale,
+
+  // Core results, held while done is set
+  input  logic [31:0] core_best_energy,
+  input  logic [15:0] core_best_step,
+  input  logic [31:0] core_run_cycles,
+  input  logic [3:0]  core_latency
+);
+
+  localparam logic [3:0] REG_CTRL        = 4'd0;
+  localparam logic [3:0] REG_STATUS      = 4'd1;
+  localparam logic [3:0] REG_IRQ_ENABLE  = 4'd2;
+  localparam logic [3:0] REG_STEPS       = 4'd3;
+  localparam logic [3:0] REG_DT          = 4'd4;
+  localparam logic [3:0] REG_RAMP        = 4'd5;
+  localparam logic [3:0] REG_CSCALE      = 4'd6;
+  localparam logic [3:0] REG_BEST_ENERGY = 4'd7;
+  localparam logic [3:0] REG_BEST_STEP   = 4'd8;
+  localparam logic [3:0] REG_RUN_CYCLES  = 4'd9;
+  localparam logic [3:0] REG_LATENCY     = 4'd10;
+  localparam logic [3:0] REG_ID          = 4'd11;
+  localparam logic [31:0] ID_VALUE = 32'h5BE0_0100;
+
+  logic        address_phase;
+  logic        mapped;
+  logic [3:0]  address_index;
+  logic [31:0] read_value;
+  logic [31:0] status;
+
+  logic        phase_clk;
+  logic        write_valid;
+  logic [3:0]  write_index;
+  logic        error_first;
+  logic        write_stall;
+  logic        write_strobe;
+  logic        ctrl_write;
+
+  logic        start_refused;
+  logic        done_seen;
+  logic        done_rise;
+
+  logic        steps_clk;
+  logic        dt_clk;
+  logic        ramp_clk;
+  logic        cscale_clk;
+  logic        result_clk;
+  logic [31:0] best_energy;
+  logic [15:0] best_step;
+  logic [31:0] run_cycles;
+  logic [3:0]  latency;
+
+  // Address phase decode
+  assign address_phase = ahb_hsel & ahb_htrans[1] & ahb_hready;
+  assign address_index = ahb_haddr[5:2];
+  assign mapped = (ahb_haddr[7:6] == 2'b00) & (address_index <= REG_ID);
+
+  assign status = {23'd0,
+                   frame_type & ~core_reset,
+                   frame_long & ~core_reset,
+                   frame_short & ~core_reset,
+                   start_refused,
+                   clear_pending,
+                   start_pending,
+                   core_reset,
+                   done & ~core_reset,
+                   busy & ~core_reset};
+
+  always_comb begin
+    case (address_index)
+      REG_STATUS:      read_value = status;
+      REG_IRQ_ENABLE:  read_value = {31'd0, irq_enable};
+      REG_STEPS:       read_value = {16'd0, steps};
+      REG_DT:          read_value = {16'd0, dt};
+      REG_RAMP:        read_value = {16'd0, ramp};
+      REG_CSCALE:      read_value = {16'd0, cscale};
+      REG_BEST_ENERGY: read_value = best_energy;
+      REG_BEST_STEP:   read_value = {16'd0, best_step};
+      REG_RUN_CYCLES:  read_value = run_cycles;
+      REG_LATENCY:     read_value = {28'd0, latency};
+      REG_ID:          read_value = ID_VALUE;
+      default:         read_value = 32'd0;
+    endcase
+  end
+
+  // Data phase registers, advanced only when the bus is ready
+  sbe_clock_gate u_phase_gate (
+    .clk         (hclk),
+    .rst_n       (rst_n),
+    .enable      (ahb_hready),
+    .test_enable (scan_en),
+    .gated_clk   (phase_clk)
+  );
+
+  always_ff @(posedge phase_clk) begin
+    if (!rst_n) begin
+      write_valid <= 1'b0;
+      write_index <= '0;
+      ahb_hrdata <= '0;
+    end else begin
+      write_valid <= address_phase & mapped & ahb_hwrite;
+      write_index <= address_index;
+      ahb_hrdata <= (address_phase & mapped & ~ahb_hwrite) ? read_value : 32'd0;
+    end
+  end
+
+  // ERROR response, one cycle waiting and one cycle ready
+  always_ff @(posedge hclk) begin
+    if (!rst_n) begin
+      error_first <= 1'b0;
+      ahb_hresp <= 1'b0;
+    end else begin
+      error_first <= address_phase & ~mapped;
+      ahb_hresp <= (address_phase & ~mapped) | error_first;
+    end
+  end
+
+  // Writes wait for the handshakes
+  assign write_stall = write_valid & (start_pending | clear_pending);
+  assign write_strobe = write_valid & ~start_pending & ~clear_pending;
+  assign ahb_hreadyout = ~error_first & ~write_stall;
+
+  assign ctrl_write = write_strobe & (write_index == REG_CTRL);
+  assign start_write = ctrl_write & ahb_hwdata[0] & ~core_reset;
+  assign clear_write = ctrl_write & ahb_hwdata[1] & ~core_reset;
+
+  // CLEAR acts before a START written with it
+  always_ff @(posedge hclk) begin
+    if (!rst_n) begin
+      start_refused <= 1'b0;
+      irq_enable <= 1'b0;
+      done_seen <= 1'b0;
+    end else begin
+      start_refused <= (start_refused & ~(ctrl_write & ahb_hwdata[1]))
+                     | start_refused_set
+                     | (ctrl_write & ahb_hwdata[0] & core_reset);
+      if (write_strobe && write_index == REG_IRQ_ENABLE) begin
+        irq_enable <= ahb_hwdata[0];
+      end
+      done_seen <= done;
+    end
+  end
+
+  // Run settings
+  sbe_clock_gate u_steps_gate (
+    .clk         (hclk),
+    .rst_n       (rst_n),
+    .enable      (write_strobe & (write_index == REG_STEPS)),
+    .test_enable (scan_en),
+    .gated_clk   (steps_clk)
+  );
+
+  sbe_clock_gate u_dt_gate (
+    .clk         (hclk),
+    .rst_n       (rst_n),
+    .enable      (write_strobe & (write_index == REG_DT)),
+    .test_enable (scan_en),
+    .gated_clk   (dt_clk)
+  );
+
+  sbe_clock_gate u_ramp_gate (
+    .clk         (hclk),
+    .rst_n       (rst_n),
+    .enable      (write_strobe & (write_index == REG_RAMP)),
+    .test_enable (scan_en),
+    .gated_clk   (ramp_clk)
+  );
+
+  sbe_clock_gate u_cscale_gate (
+    .clk         (hclk),
+    .rst_n       (rst_n),
+    .enable      (write_strobe & (write_index == REG_CSCALE)),
+    .test_enable (scan_en),
+    .gated_clk   (cscale_clk)
+  );
+
+  always_ff @(posedge steps_clk) begin
+    if (!rst_n) begin
+      steps <= '0;
+    end else begin
+      steps <= ahb_hwdata[15:0];
+    end
+  end
+
+  always_ff @(posedge dt_clk) begin
+    if (!rst_n) begin
+      dt <= '0;
+    end else begin
+      dt <= ahb_hwdata[15:0];
+    end
+  end
+
+  always_ff @(posedge ramp_clk) begin
+    if (!rst_n) begin
+      ramp <= '0;
+    end else begin
+      ramp <= ahb_hwdata[15:0];
+    end
+  end
+
+  always_ff @(posedge cscale_clk) begin
+    if (!rst_n) begin
+      cscale <= '0;
+    end else begin
+      cscale <= ahb_hwdata[15:0];
+    end
+  end
+
+  // Result copies, taken when the synchronized DONE rises
+  assign done_rise = done & ~done_seen & ~core_reset;
+
+  sbe_clock_gate u_result_gate (
+    .clk         (hclk),
+    .rst_n       (rst_n),
+    .enable      (done_rise),
+    .test_enable (scan_en),
+    .gated_clk   (result_clk)
+  );
+
+  always_ff @(posedge result_clk) begin
+    if (!rst_n) begin
+      best_energy <= '0;
+      best_step <= '0;
+      run_cycles <= '0;
+      latency <= '0;
+    end else begin
+      best_energy <= core_best_energy;
+      best_step <= core_best_step;
+      run_cycles <= core_run_cycles;
+      latency <= core_latency;
+    end
+  end
+
+endmodule

@@ -1,0 +1,110 @@
+// Crossings between the fabric and core clocks.
+// START and CLEAR each run a four-phase handshake: the fabric raises a request,
+// the core acts once on the synchronized request and acknowledges, and the
+// fabric drops the request when it sees the acknowledge. Status levels cross
+// through two-flop synchronizers, and each half of a handshake falls back to
+// idle while the other domain is in reset.
+module sbe_cdc (
+  // Fabric side
+  input  logic hclk,
+  input  logic fabric_rst_n,
+  input  logic start_write,
+  input  logic clear_write,
+  output logic start_pending,
+  output logic clear_pending,
+  output logic start_refused_set,
+  output logic core_reset_fabric,
+  output logic busy_fabric,
+  output logic done_fabric,
+  output logic frame_short_fabric,
+  output logic frame_long_fabric,
+  output logic frame_type_fabric,
+
+  // Core side
+  input  logic clk,
+  input  logic core_rst_n,
+  input  logic start_accept,
+  input  logic busy,
+  input  logic done,
+  input  logic frame_short,
+  input  logic frame_long,
+  input  logic frame_type,
+  output logic start_pulse,
+  output logic clear_pulse
+);
+
+  logic start_request;
+  logic clear_request;
+  logic start_queued;
+  logic start_launch;
+  logic start_ack_fabric;
+  logic clear_ack_fabric;
+
+  logic start_request_core;
+  logic clear_request_core;
+  logic fabric_reset_core;
+  logic start_ack;
+  logic clear_ack;
+  logic start_refused;
+
+  // Into the fabric
+  sbe_sync #(.WIDTH(8)) u_sync_fabric (
+    .clk      (hclk),
+    .rst_n    (fabric_rst_n),
+    .async_in ({start_ack, clear_ack, ~core_rst_n, busy, done, frame_short, frame_long, frame_type}),
+    .sync_out ({start_ack_fabric, clear_ack_fabric, core_reset_fabric, busy_fabric, done_fabric,
+                frame_short_fabric, frame_long_fabric, frame_type_fabric})
+  );
+
+  // Fabric half
+  // START written together with CLEAR waits in start_queued until the clear has finished.
+  assign start_launch = (start_write & ~clear_write)
+                      | (start_queued & ~clear_request & ~clear_ack_fabric);
+
+  always_ff @(posedge hclk) begin
+    if (!fabric_rst_n || core_reset_fabric) begin
+      start_queued <= 1'b0;
+      start_request <= 1'b0;
+      clear_request <= 1'b0;
+    end else begin
+      start_queued <= (start_write & clear_write) | (start_queued & ~start_launch);
+      start_request <= start_launch | (start_request & ~start_ack_fabric);
+      clear_request <= clear_write | (clear_request & ~clear_ack_fabric);
+    end
+  end
+
+  assign start_pending = (start_queued | start_request | start_ack_fabric) & ~core_reset_fabric;
+  assign clear_pending = (clear_request | clear_ack_fabric) & ~core_reset_fabric;
+
+  // The core's refusal flag is taken without a synchronizer. It changed in the
+  // same core cycle as the acknowledge and holds until the next start, so it
+  // is settled by the time the synchronized acknowledge arrives.
+  assign start_refused_set = start_request & start_ack_fabric & start_refused & ~core_reset_fabric;
+
+  // Into the core
+  sbe_sync #(.WIDTH(3)) u_sync_core (
+    .clk      (clk),
+    .rst_n    (core_rst_n),
+    .async_in ({start_request, clear_request, ~fabric_rst_n}),
+    .sync_out ({start_request_core, clear_request_core, fabric_reset_core})
+  );
+
+  // Core half
+  assign start_pulse = start_request_core & ~start_ack & ~fabric_reset_core;
+  assign clear_pulse = clear_request_core & ~clear_ack & ~fabric_reset_core;
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      start_ack <= 1'b0;
+      clear_ack <= 1'b0;
+      start_refused <= 1'b0;
+    end else begin
+      start_ack <= start_request_core & ~fabric_reset_core;
+      clear_ack <= clear_request_core & ~fabric_reset_core;
+      if (start_pulse) begin
+        start_refused <= ~start_accept;
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,176 @@
+// Energy tracker.
+// The eight tile partials of a vector are captured with its signs, summed in
+// two pipeline stages and compared with the best so far. The result for s(0)
+// always becomes the best, a later one only when strictly lower, and after
+// the result for s(S) the result unit is told that the best is final.
+module sbe_energy (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         scan_en,
+
+  input  logic         start_accept,
+  input  logic [15:0]  steps,
+
+  // From the tiles, with one valid flag for all eight
+  input  logic         result_valid,
+  input  logic [191:0] result_energy,
+  input  logic [511:0] result_signs,
+
+  output logic         best_final,
+  output logic [31:0]  best_energy,
+  output logic [15:0]  best_step,
+  output logic [511:0] best_signs
+);
+
+  import sbe_pkg::*;
+
+  localparam int QUAD_BITS = PARTIAL_BITS + 2;
+  localparam int SUM_BITS = PARTIAL_BITS + 3;
+
+  logic                        capture_clk;
+  logic                        captured;
+  logic signed [PARTIAL_BITS-1:0] partial [TILES];
+  logic [511:0]                signs;
+
+  logic                        quad_clk;
+  logic                        quad_valid;
+  logic signed [QUAD_BITS-1:0] quad_sum [2];
+  logic signed [QUAD_BITS-1:0] quad_next [2];
+
+  logic                        total_clk;
+  logic                        total_valid;
+  logic signed [SUM_BITS-1:0]  total;
+
+  logic                        index_clk;
+  logic [15:0]                 result_index;
+  logic                        better;
+  logic                        best_clk;
+  logic signed [SUM_BITS-1:0]  best_sum;
+
+  // Capture the tile outputs
+  sbe_clock_gate u_capture_gate (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .enable      (result_valid),
+    .test_enable (scan_en),
+    .gated_clk   (capture_clk)
+  );
+
+  always_ff @(posedge capture_clk) begin
+    if (!rst_n) begin
+      for (int t = 0; t < TILES; t++) begin
+        partial[t] <= '0;
+      end
+      signs <= '0;
+    end else begin
+      for (int t = 0; t < TILES; t++) begin
+        partial[t] <= result_energy[PARTIAL_BITS*t +: PARTIAL_BITS];
+      end
+      signs <= result_signs;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      captured <= 1'b0;
+      quad_valid <= 1'b0;
+      total_valid <= 1'b0;
+      best_final <= 1'b0;
+    end else begin
+      captured <= result_valid;
+      quad_valid <= captured;
+      total_valid <= quad_valid;
+      best_final <= total_valid & (result_index == steps);
+    end
+  end
+
+  // Two sums of four partials
+  always_comb begin
+    for (int q = 0; q < 2; q++) begin
+      quad_next[q] = QUAD_BITS'(partial[4*q])
+                   + QUAD_BITS'(partial[4*q+1])
+                   + QUAD_BITS'(partial[4*q+2])
+                   + QUAD_BITS'(partial[4*q+3]);
+    end
+  end
+
+  sbe_clock_gate u_quad_gate (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .enable      (captured),
+    .test_enable (scan_en),
+    .gated_clk   (quad_clk)
+  );
+
+  always_ff @(posedge quad_clk) begin
+    if (!rst_n) begin
+      quad_sum[0] <= '0;
+      quad_sum[1] <= '0;
+    end else begin
+      quad_sum[0] <= quad_next[0];
+      quad_sum[1] <= quad_next[1];
+    end
+  end
+
+  // Energy of the vector
+  sbe_clock_gate u_total_gate (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .enable      (quad_valid),
+    .test_enable (scan_en),
+    .gated_clk   (total_clk)
+  );
+
+  always_ff @(posedge total_clk) begin
+    if (!rst_n) begin
+      total <= '0;
+    end else begin
+      total <= SUM_BITS'(quad_sum[0]) + SUM_BITS'(quad_sum[1]);
+    end
+  end
+
+  // Step m of the vector being compared
+  sbe_clock_gate u_index_gate (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .enable      (start_accept | total_valid),
+    .test_enable (scan_en),
+    .gated_clk   (index_clk)
+  );
+
+  always_ff @(posedge index_clk) begin
+    if (!rst_n) begin
+      result_index <= '0;
+    end else if (start_accept) begin
+      result_index <= '0;
+    end else begin
+      result_index <= result_index + 1'b1;
+    end
+  end
+
+  // Best vector, keeping the earliest of equal energies
+  assign better = total_valid & ((result_index == '0) | (total < best_sum));
+
+  sbe_clock_gate u_best_gate (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .enable      (better),
+    .test_enable (scan_en),
+    .gated_clk   (best_clk)
+  );
+
+  always_ff @(posedge best_clk) begin
+    if (!rst_n) begin
+      best_sum <= '0;
+      best_step <= '0;
+      best_signs <= '0;
+    end else begin
+      best_sum <= total;
+      best_step <= result_index;
+      best_signs <= signs;
+    end
+  end
+
+  assign best_energy = ENERGY_BITS'(best_sum);
+
+endmodule

@@ -1,0 +1,127 @@
+// Result packet, DONE, interrupt and run statistics.
+// When the best vector is final, the three beats leave through a registered
+// output stage that advances on m_axis_tready. Taking the third beat ends the
+// run: DONE is set and irq_done rises if it was enabled at the start.
+module sbe_result (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         scan_en,
+
+  // Run control
+  input  logic         start_accept,
+  input  logic         clear,
+  input  logic         busy,
+  input  logic         cfg_irq_enable,
+  input  logic [15:0]  steps,
+
+  // Best vector
+  input  logic         best_final,
+  input  logic [31:0]  best_energy,
+  input  logic [15:0]  best_step,
+  input  logic [511:0] best_signs,
+
+  // Output stream
+  output logic [255:0] m_tdata,
+  output logic         m_tvalid,
+  output logic         m_tlast,
+  input  logic         m_axis_tready,
+
+  // End of run
+  output logic         result_taken,
+  output logic         done,
+  output logic         irq,
+
+  // Statistics
+  input  logic [3:0]   perf_latency,
+  output logic [31:0]  run_cycles,
+  output logic [3:0]   latency
+);
+
+  logic         irq_enable;
+  logic [1:0]   beat;
+  logic         beat_taken;
+  logic         data_clk;
+  logic [255:0] next_data;
+  logic         stats_clk;
+
+  // Output stage
+  assign beat_taken = m_tvalid & m_axis_tready;
+  assign result_taken = beat_taken & (beat == 2'd2);
+
+  always_comb begin
+    if (best_final) begin
+      next_data = {160'd0, 16'd0, steps, 16'd0, best_step, best_energy};
+    end else if (beat == 2'd0) begin
+      next_data = best_signs[255:0];
+    end else begin
+      next_data = best_signs[511:256];
+    end
+  end
+
+  sbe_clock_gate u_data_gate (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .enable      (best_final | (beat_taken & (beat != 2'd2))),
+    .test_enable (scan_en),
+    .gated_clk   (data_clk)
+  );
+
+  always_ff @(posedge data_clk) begin
+    if (!rst_n) begin
+      m_tdata <= '0;
+    end else begin
+      m_tdata <= next_data;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      m_tvalid <= 1'b0;
+      m_tlast <= 1'b0;
+      beat <= '0;
+    end else if (best_final) begin
+      m_tvalid <= 1'b1;
+      m_tlast <= 1'b0;
+      beat <= '0;
+    end else if (beat_taken) begin
+      m_tvalid <= (beat != 2'd2);
+      m_tlast <= (beat == 2'd1);
+      beat <= beat + 1'b1;
+    end
+  end
+
+  // DONE and interrupt
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      irq_enable <= 1'b0;
+      done <= 1'b0;
+      irq <= 1'b0;
+    end else begin
+      if (start_accept) begin
+        irq_enable <= cfg_irq_enable;
+      end
+      done <= result_taken | (done & ~clear & ~start_accept);
+      irq <= (result_taken & irq_enable) | (irq & ~clear & ~start_accept);
+    end
+  end
+
+  // RUN_CYCLES counts from the accepted start to the third beat taken
+  sbe_clock_gate u_stats_gate (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .enable      (start_accept | busy),
+    .test_enable (scan_en),
+    .gated_clk   (stats_clk)
+  );
+
+  always_ff @(posedge stats_clk) begin
+    if (!rst_n) begin
+      run_cycles <= '0;
+      latency <= '0;
+    end else begin
+      run_cycles <= start_accept ? 32'd0 : run_cycles + 1'b1;
+      latency <= perf_latency;
+    end
+  end
+
+endmodule
