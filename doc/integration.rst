@@ -95,8 +95,12 @@ and accesses are taken as 32 bits.
 Loading
 -------
 
-The macros hold no defined value at power-up. Before the first START, the host
-must send all 512 coupling rows (frame type 0x01) and the eight state frames
+The macros hold no defined value at power-up. After every core reset,
+power-up included, the loader drops beats up to and including the next TLAST,
+because it cannot tell a fresh frame from the rest of one that the reset cut.
+The host therefore sends one beat with TLAST set (any content) after each core
+reset, ahead of its first frame. Before the first START, the host must send all
+512 coupling rows (frame type 0x01) and the eight state frames
 (type 0x02), one frame for each row and each tile, in any order. Frames are
 taken only while the engine is idle. A coupling frame takes about 33 core
 cycles (one header beat and eight payload beats of four cycles) and a state
