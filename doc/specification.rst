@@ -152,16 +152,20 @@ R      4k+q+1        the macros sample the address at the end of the cycle;
                      the 128 signs of the word and the J_ii mask are selected
                      and registered
 T1     4k+q+2        read data (512 bits, 218 ps after the edge) meets the
-                     registered signs; each coupling is sign-extended to 5
-                     bits, negated where its sign bit is 1, and masked to zero
-                     if it is J_ii; eight group sums of 16 couplings (one per
-                     macro, 9 bits) are registered
-T2     4k+q+3        the even-half sum (groups 0 to 3) and odd-half sum
-                     (groups 4 to 7) are registered, 11 bits each
+                     registered signs; each coupling is complemented where its
+                     sign bit is 1 and masked to zero if it is J_ii; sixteen
+                     group sums of 8 couplings (two per macro, 7 bits, each
+                     term offset by 8) and the count of negated couplings of
+                     each macro (5 bits) are registered
+T2     4k+q+3        the even-half sum (macros 0 to 3) and odd-half sum
+                     (macros 4 to 7) are registered, 11 bits each, with the
+                     counts added and the offsets removed
 F      4k+q+4        the field accumulator adds both halves; on the slot's
-                     last word it holds f_i, and the energy terms are added
-M      4k+8          momentum step from registered F, X, Y and the
-                     coefficients
+                     last word it holds f_i, and the energy terms are formed
+                     and registered, to be added to the energy accumulators
+                     in the next cycle
+M      4k+8          momentum step from registered F, the captured
+                     Y - floor(K1 * X / 2^13) and the coefficients
 P      4k+9          position step, clamp, state write and sign write
 =====  ============  =========================================================
 
@@ -169,8 +173,8 @@ Read-to-field is therefore five cycles (A to F), within the limit of six.
 
 State macro schedule. The state of oscillator i_k is read with the address
 sampled at the end of cycle 4k+6 (the T2 cycle of the slot's last word); the
-data appears in cycle 4k+7, in which floor(K1 * X / 2^13) is formed, and both
-are registered at its end. The new state is
+data appears in cycle 4k+7, in which Y - floor(K1 * X / 2^13) is formed, and
+X and that difference are registered at its end. The new state is
 written with the address and data sampled at the end of cycle 4k+9. Reads fall
 on cycles 2 mod 4 and writes on cycles 1 mod 4, so the single port never sees
 both in one cycle. At the step boundary the last slot of pass p writes i_63 at
@@ -197,10 +201,15 @@ remote snapshot              end of cycle 0  loaded from the receive buffer
 local buffer roles at R      end of cycle 0  current becomes the buffer written
                                              in the pass before
 field accumulator            cycle 4         restarts with the first word
-energy accumulators, roles   cycle 4         sums of the ending pass move to the
-of local buffers at F                        result and hold registers
-coefficients at M            end of cycle 7  the pass's K1, K2, K3 and update
-                                             flag become active for M and P
+energy accumulators, roles   cycle 4         sums of the ending pass, with the
+of local buffers at F                        terms of its last slot still
+                                             pending, move to the result and
+                                             hold registers
+K1 at the state capture      end of cycle 4  the pass's K1 becomes active; the
+                                             last slot of the pass before
+                                             captured in cycle 3
+coefficients at M            end of cycle 7  the pass's K2, K3 and update flag
+                                             become active for M and P
 sign write buffer at P       cycle 9         P writes the next buffer
 ring send                    end of cycle 6  the buffer completed at the end of
                                              cycle 5 is loaded into ring_out
@@ -440,8 +449,8 @@ stream ports    650 ps outside, counted from the mean clock arrival of the
 AHB port        1.1 ns outside of 2.5 ns
 irq_done        400 ps outside, driven straight from a register
 T1 stage        218 ps macro clock-to-output (240 ps with the 10% derate of a
-                typical-only view) leaves about 650 ps for sign select, negate
-                and the 16-input group sum
+                typical-only view) leaves about 650 ps for negate, mask and
+                the 8-input group sums
 ring hop        one cycle, flop to flop; the fold links are about 180 um of M7
 IR drop         2.5% per rail, shared as 1.0% in the tile and 1.5% at the top;
                 2.0 mW a fakeram_256x64 and 0.5 mW a fakeram7_64x28 at 1 GHz

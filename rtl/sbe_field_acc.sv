@@ -1,8 +1,9 @@
 // F stage: field accumulation over the four words of a slot and the energy
 // partials. On a slot's last word the local term s_i L_i and remote term
-// s_i R_i are added with signs from two different buffers. When the first
-// word of a pass reaches F, EL moves to its hold register and the partial
-// of the vector that both sums belong to goes out as a result.
+// s_i R_i are formed with signs from two different buffers and added one
+// cycle later. When the first word of a pass reaches F, EL moves to its hold
+// register and the partial of the vector that both sums belong to goes out
+// as a result.
 module sbe_field_acc
   import sbe_pkg::*;
 (
@@ -58,31 +59,50 @@ module sbe_field_acc
     end
   end
 
-  // Energy terms of the slot's last word
-  logic signed [FIELD_BITS-1:0]         local_term;
-  logic signed [FIELD_BITS-1:0]         remote_term;
-  logic signed [LOCAL_ENERGY_BITS-1:0]  local_energy;
-  logic signed [REMOTE_ENERGY_BITS-1:0] remote_energy;
-  logic signed [LOCAL_ENERGY_BITS-1:0]  local_energy_next;
-  logic signed [REMOTE_ENERGY_BITS-1:0] remote_energy_next;
-  logic                                 energy_clk;
+  // Energy terms. The last word of a slot forms s_i L_i and s_i R_i at F as a
+  // complement and a carry, zero in other cycles, and the accumulators add them
+  // one cycle later. The terms of the last slot of a pass are still pending when
+  // the first word of the next pass reaches F, so the handoff takes the sums
+  // with those terms added.
+  logic signed [FIELD_BITS-1:0] remote_term;
+  logic signed [10:0]           local_part;
+  logic signed [FIELD_BITS-1:0] remote_part;
+  logic                         local_negate;
+  logic                         remote_negate;
+  logic                         term_pending;
 
-  assign local_term = FIELD_BITS'(even_sum);
   assign remote_term = field + FIELD_BITS'(odd_sum);
 
-  always_comb begin
-    local_energy_next = local_energy + (sign_current ? -LOCAL_ENERGY_BITS'(local_term) : LOCAL_ENERGY_BITS'(local_term));
-    remote_energy_next = remote_energy + (sign_old ? -REMOTE_ENERGY_BITS'(remote_term) : REMOTE_ENERGY_BITS'(remote_term));
-    if (field_handoff) begin
-      local_energy_next = '0;
-      remote_energy_next = '0;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      local_part <= '0;
+      remote_part <= '0;
+      local_negate <= 1'b0;
+      remote_negate <= 1'b0;
+      term_pending <= 1'b0;
+    end else begin
+      local_part <= field_slot_end ? even_sum ^ {11{sign_current}} : '0;
+      remote_part <= field_slot_end ? remote_term ^ {FIELD_BITS{sign_old}} : '0;
+      local_negate <= field_slot_end & sign_current;
+      remote_negate <= field_slot_end & sign_old;
+      term_pending <= field_slot_end;
     end
   end
+
+  // Accumulators
+  logic signed [LOCAL_ENERGY_BITS-1:0]  local_energy;
+  logic signed [REMOTE_ENERGY_BITS-1:0] remote_energy;
+  logic signed [LOCAL_ENERGY_BITS-1:0]  local_energy_sum;
+  logic signed [REMOTE_ENERGY_BITS-1:0] remote_energy_sum;
+  logic                                 energy_clk;
+
+  assign local_energy_sum = local_energy + LOCAL_ENERGY_BITS'(local_part) + LOCAL_ENERGY_BITS'({1'b0, local_negate});
+  assign remote_energy_sum = remote_energy + REMOTE_ENERGY_BITS'(remote_part) + REMOTE_ENERGY_BITS'({1'b0, remote_negate});
 
   sbe_clock_gate u_energy_gate (
     .clk         (clk),
     .rst_n       (rst_n),
-    .enable      (field_slot_end | field_handoff),
+    .enable      (term_pending | field_handoff),
     .test_enable (scan_en),
     .gated_clk   (energy_clk)
   );
@@ -92,8 +112,8 @@ module sbe_field_acc
       local_energy <= '0;
       remote_energy <= '0;
     end else begin
-      local_energy <= local_energy_next;
-      remote_energy <= remote_energy_next;
+      local_energy <= field_handoff ? '0 : local_energy_sum;
+      remote_energy <= field_handoff ? '0 : remote_energy_sum;
     end
   end
 
@@ -113,7 +133,7 @@ module sbe_field_acc
     if (!rst_n) begin
       local_energy_hold <= '0;
     end else begin
-      local_energy_hold <= local_energy;
+      local_energy_hold <= local_energy_sum;
     end
   end
 
@@ -123,7 +143,8 @@ module sbe_field_acc
   logic                           result_clk;
 
   assign result_load = field_handoff & field_report;
-  assign partial = -(PARTIAL_BITS'(local_energy_hold) + PARTIAL_BITS'(remote_energy));
+  assign partial = -(PARTIAL_BITS'(local_energy_hold) + PARTIAL_BITS'(remote_energy) + PARTIAL_BITS'(remote_part)
+                   + PARTIAL_BITS'({1'b0, remote_negate}));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -1,4 +1,8 @@
-// Signed coupling sums of one word: sixteen-input group sums at T1, half sums at T2
+// Signed coupling sums of one word. T1 registers sixteen group sums of eight
+// couplings, two a macro, and the number of negated couplings of each macro.
+// T2 adds them into the even-half and odd-half sums. The macro data arrives
+// late in T1, so T1 keeps a short tree and T2, which starts from registers,
+// takes the rest of the sum and the long wires to the middle of the band.
 module sbe_field_tree
   import sbe_pkg::*;
 (
@@ -14,8 +18,15 @@ module sbe_field_tree
 );
 
   localparam int GROUP_INPUTS = COUPLING_WIDTH / COUPLING_BITS;
-  localparam int GROUP_BITS = 9;
+  localparam int SPLIT_INPUTS = GROUP_INPUTS / 2;
+  localparam int SPLIT_BITS = 7;
+  localparam int COUNT_BITS = 5;
   localparam int HALF_GROUPS = COUPLING_MACROS / 2;
+  localparam int HALF_BITS = 11;
+
+  // Each term enters T1 as its value plus 8, so T2 takes 8 off for each of the
+  // 64 couplings of a half
+  localparam logic [HALF_BITS-1:0] HALF_BIAS = HALF_BITS'(8 * HALF_GROUPS * GROUP_INPUTS);
 
   // J_ii sits in the local block, the even half of word 0. The mask is
   // decoded from the address in R so that T1 starts from a register.
@@ -35,52 +46,69 @@ module sbe_field_tree
     end
   end
 
-  // T1: a negated coupling is its complement plus one, so each group adds
-  // the complemented couplings and then the number of negated ones
-  logic signed [GROUP_BITS-1:0] group_sum [COUPLING_MACROS];
+  // T1: a negated coupling is its complement plus one. The group sums add the
+  // complemented terms, and the ones are counted from the registered signs
+  // alone, off the path of the macro data.
+  logic [SPLIT_BITS-1:0] group_sum [COUPLING_MACROS][2];
+  logic [COUNT_BITS-1:0] negate_count [COUPLING_MACROS];
 
   always_comb begin
     for (int m = 0; m < COUPLING_MACROS; m++) begin
-      logic signed [GROUP_BITS-1:0] term_sum;
-      logic [4:0]                   negate_count;
+      negate_count[m] = '0;
+      for (int p = 0; p < 2; p++) begin
+        group_sum[m][p] = '0;
+        for (int c = p * SPLIT_INPUTS; c < (p + 1) * SPLIT_INPUTS; c++) begin
+          logic [COUPLING_BITS-1:0] coupling;
+          logic                     keep;
+          logic                     negate;
+          logic [COUPLING_BITS-1:0] biased;
 
-      term_sum = '0;
-      negate_count = '0;
-      for (int c = 0; c < GROUP_INPUTS; c++) begin
-        logic [COUPLING_BITS-1:0] coupling;
-        logic                     keep;
-        logic                     negate;
-        logic [COUPLING_BITS-1:0] term;
-
-        coupling = read_data[m*COUPLING_WIDTH + c*COUPLING_BITS +: COUPLING_BITS];
-        keep = (m >= HALF_GROUPS) || !self_mask[m*GROUP_INPUTS + c];
-        negate = keep & signs[m*GROUP_INPUTS + c];
-        term = keep ? (coupling ^ {COUPLING_BITS{negate}}) : '0;
-        term_sum = term_sum + GROUP_BITS'(signed'(term));
-        negate_count = negate_count + 5'(negate);
+          coupling = read_data[m*COUPLING_WIDTH + c*COUPLING_BITS +: COUPLING_BITS];
+          keep = (m >= HALF_GROUPS) || !self_mask[m*GROUP_INPUTS + c];
+          negate = keep & signs[m*GROUP_INPUTS + c];
+          biased = keep ? (coupling ^ {~negate, {(COUPLING_BITS-1){negate}}}) : 4'b1000;
+          group_sum[m][p] = group_sum[m][p] + SPLIT_BITS'(biased);
+          negate_count[m] = negate_count[m] + COUNT_BITS'(negate);
+        end
       end
-      group_sum[m] = term_sum + signed'({4'd0, negate_count});
     end
   end
 
-  logic signed [GROUP_BITS-1:0] group_sum_q [COUPLING_MACROS];
+  logic [SPLIT_BITS-1:0] group_sum_q [COUPLING_MACROS][2];
+  logic [COUNT_BITS-1:0] negate_count_q [COUPLING_MACROS];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      group_sum_q <= '{default: '0};
+      group_sum_q <= '{default: '{default: '0}};
+      negate_count_q <= '{default: '0};
     end else begin
       group_sum_q <= group_sum;
+      negate_count_q <= negate_count;
     end
   end
 
-  // T2
+  // T2, modulo 2^11, which holds the signed half sums exactly
+  logic [HALF_BITS-1:0] even_next;
+  logic [HALF_BITS-1:0] odd_next;
+
+  always_comb begin
+    even_next = -HALF_BIAS;
+    odd_next = -HALF_BIAS;
+    for (int m = 0; m < HALF_GROUPS; m++) begin
+      even_next = even_next + HALF_BITS'(group_sum_q[m][0]) + HALF_BITS'(group_sum_q[m][1])
+                + HALF_BITS'(negate_count_q[m]);
+      odd_next = odd_next + HALF_BITS'(group_sum_q[HALF_GROUPS+m][0]) + HALF_BITS'(group_sum_q[HALF_GROUPS+m][1])
+               + HALF_BITS'(negate_count_q[HALF_GROUPS+m]);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       even_sum <= '0;
       odd_sum <= '0;
     end else begin
-      even_sum <= 11'(group_sum_q[0]) + 11'(group_sum_q[1]) + 11'(group_sum_q[2]) + 11'(group_sum_q[3]);
-      odd_sum <= 11'(group_sum_q[4]) + 11'(group_sum_q[5]) + 11'(group_sum_q[6]) + 11'(group_sum_q[7]);
+      even_sum <= even_next;
+      odd_sum <= odd_next;
     end
   end
 

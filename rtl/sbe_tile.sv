@@ -274,6 +274,7 @@ module sbe_tile
     .pass_k3           (pass_k3),
     .pass_update       (pass_update),
     .coeff_load        (coeff_load),
+    .k1_load           (field_handoff),
     .state_read        (state_read),
     .state_read_osc    (state_read_osc),
     .state_capture     (field_slot_end),

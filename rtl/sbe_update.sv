@@ -15,6 +15,7 @@ module sbe_update
   input  logic [COEFF_BITS-1:0]         pass_k3,
   input  logic                          pass_update,
   input  logic                          coeff_load,
+  input  logic                          k1_load,
 
   input  logic                          state_read,
   input  logic [STATE_ADDR_BITS-1:0]    state_read_osc,
@@ -38,7 +39,6 @@ module sbe_update
 );
 
   // Coefficients of the pass in M and P
-  logic [COEFF_BITS-1:0] k1;
   logic [COEFF_BITS-1:0] k2;
   logic [COEFF_BITS-1:0] k3;
   logic                  update_active;
@@ -54,15 +54,35 @@ module sbe_update
 
   always_ff @(posedge coeff_clk) begin
     if (!rst_n) begin
-      k1 <= '0;
       k2 <= '0;
       k3 <= '0;
       update_active <= 1'b0;
     end else begin
-      k1 <= pass_k1;
       k2 <= pass_k2;
       k3 <= pass_k3;
       update_active <= pass_update;
+    end
+  end
+
+  // K1 is used only at capture. It switches in cycle 4 of a pass, after the last
+  // slot of the pass before has captured (cycle 3) and before the first slot of
+  // this pass does (cycle 7), so the capture reads it without a select.
+  logic [COEFF_BITS-1:0] k1;
+  logic                  k1_clk;
+
+  sbe_clock_gate u_k1_gate (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .enable      (k1_load),
+    .test_enable (scan_en),
+    .gated_clk   (k1_clk)
+  );
+
+  always_ff @(posedge k1_clk) begin
+    if (!rst_n) begin
+      k1 <= '0;
+    end else begin
+      k1 <= pass_k1;
     end
   end
 
@@ -99,21 +119,22 @@ module sbe_update
     .read_data  (macro_read_data)
   );
 
-  // State of the slot. The damping term floor(K1 X / 2^13) is formed from
-  // the macro data as it is captured, so that M holds one product only.
-  // The first slot of a pass captures before its coefficients are active
-  // and takes K1 from the pass register.
-  logic [COEFF_BITS-1:0]           capture_k1;
+  // State of the slot. Y - floor(K1 X / 2^13) is formed from the macro data as
+  // it is captured, so that M adds one product to one register.
+  localparam int BASE_BITS = MOMENTUM_BITS + 1;
+
   logic signed [POSITION_BITS-1:0] read_position;
+  logic signed [MOMENTUM_BITS-1:0] read_momentum;
   logic signed [28:0]              damping_product;
+  logic signed [BASE_BITS-1:0]     base_next;
   logic signed [POSITION_BITS-1:0] position;
-  logic signed [MOMENTUM_BITS-1:0] momentum;
-  logic signed [MOMENTUM_BITS-1:0] damping;
+  logic signed [BASE_BITS-1:0]     momentum_base;
   logic                            state_clk;
 
-  assign capture_k1 = coeff_load ? pass_k1 : k1;
   assign read_position = macro_read_data[POSITION_BITS-1:0];
-  assign damping_product = $signed({1'b0, capture_k1}) * read_position;
+  assign read_momentum = macro_read_data[STATE_WIDTH-1:POSITION_BITS];
+  assign damping_product = $signed({1'b0, k1}) * read_position;
+  assign base_next = BASE_BITS'(read_momentum) - BASE_BITS'(damping_product >>> 13);
 
   sbe_clock_gate u_state_gate (
     .clk         (clk),
@@ -126,12 +147,10 @@ module sbe_update
   always_ff @(posedge state_clk) begin
     if (!rst_n) begin
       position <= '0;
-      momentum <= '0;
-      damping <= '0;
+      momentum_base <= '0;
     end else begin
       position <= read_position;
-      momentum <= macro_read_data[STATE_WIDTH-1:POSITION_BITS];
-      damping <= MOMENTUM_BITS'(damping_product >>> 13);
+      momentum_base <= base_next;
     end
   end
 
@@ -145,7 +164,7 @@ module sbe_update
   logic signed [MOMENTUM_BITS-1:0]     momentum_step;
 
   assign force_product = $signed({1'b0, k2}) * field;
-  assign momentum_sum = MOMENTUM_SUM_BITS'(momentum) - MOMENTUM_SUM_BITS'(damping) + MOMENTUM_SUM_BITS'(force_product >>> 6);
+  assign momentum_sum = MOMENTUM_SUM_BITS'(momentum_base) + MOMENTUM_SUM_BITS'(force_product >>> 6);
 
   always_comb begin
     if (momentum_sum > MOMENTUM_MAX) begin
