@@ -1,6 +1,6 @@
 // Energy tracker.
 // The eight tile partials of a vector are captured with its signs, summed in
-// two pipeline stages and compared with the best so far. The result for s(0)
+// three pipeline stages of two-input adds and compared with the best so far. The result for s(0)
 // always becomes the best, a later one only when strictly lower, and after
 // the result for s(S) the result unit is told that the best is final.
 module sbe_energy (
@@ -24,6 +24,7 @@ module sbe_energy (
 
   import sbe_pkg::*;
 
+  localparam int PAIR_BITS = PARTIAL_BITS + 1;
   localparam int QUAD_BITS = PARTIAL_BITS + 2;
   localparam int SUM_BITS = PARTIAL_BITS + 3;
 
@@ -32,10 +33,13 @@ module sbe_energy (
   logic signed [PARTIAL_BITS-1:0] partial [TILES];
   logic [511:0]                signs;
 
+  logic                        pair_clk;
+  logic                        pair_valid;
+  logic signed [PAIR_BITS-1:0] pair_sum [4];
+
   logic                        quad_clk;
   logic                        quad_valid;
   logic signed [QUAD_BITS-1:0] quad_sum [2];
-  logic signed [QUAD_BITS-1:0] quad_next [2];
 
   logic                        total_clk;
   logic                        total_valid;
@@ -73,31 +77,45 @@ module sbe_energy (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       captured <= 1'b0;
+      pair_valid <= 1'b0;
       quad_valid <= 1'b0;
       total_valid <= 1'b0;
       best_final <= 1'b0;
     end else begin
       captured <= result_valid;
-      quad_valid <= captured;
+      pair_valid <= captured;
+      quad_valid <= pair_valid;
       total_valid <= quad_valid;
       best_final <= total_valid & (result_index == steps);
     end
   end
 
-  // Two sums of four partials
-  always_comb begin
-    for (int q = 0; q < 2; q++) begin
-      quad_next[q] = QUAD_BITS'(partial[4*q])
-                   + QUAD_BITS'(partial[4*q+1])
-                   + QUAD_BITS'(partial[4*q+2])
-                   + QUAD_BITS'(partial[4*q+3]);
-    end
-  end
-
-  sbe_clock_gate u_quad_gate (
+  // Four sums of two partials
+  sbe_clock_gate u_pair_gate (
     .clk         (clk),
     .rst_n       (rst_n),
     .enable      (captured),
+    .test_enable (scan_en),
+    .gated_clk   (pair_clk)
+  );
+
+  always_ff @(posedge pair_clk) begin
+    if (!rst_n) begin
+      for (int p = 0; p < 4; p++) begin
+        pair_sum[p] <= '0;
+      end
+    end else begin
+      for (int p = 0; p < 4; p++) begin
+        pair_sum[p] <= PAIR_BITS'(partial[2*p]) + PAIR_BITS'(partial[2*p+1]);
+      end
+    end
+  end
+
+  // Two sums of four partials
+  sbe_clock_gate u_quad_gate (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .enable      (pair_valid),
     .test_enable (scan_en),
     .gated_clk   (quad_clk)
   );
@@ -107,8 +125,8 @@ module sbe_energy (
       quad_sum[0] <= '0;
       quad_sum[1] <= '0;
     end else begin
-      quad_sum[0] <= quad_next[0];
-      quad_sum[1] <= quad_next[1];
+      quad_sum[0] <= QUAD_BITS'(pair_sum[0]) + QUAD_BITS'(pair_sum[1]);
+      quad_sum[1] <= QUAD_BITS'(pair_sum[2]) + QUAD_BITS'(pair_sum[3]);
     end
   end
 
