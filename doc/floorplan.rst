@@ -248,3 +248,254 @@ trial timing repair on the placed tile reached +48.7 ps, so the placement leaves
 the timing repair after the clock tree enough room.
 
 The picture of the placed tile is ``build/sbe_tile/2_place.png``.
+
+
+Block
+=====
+
+The top ``sbe_engine`` is two rows of four tiles above a strip of shared
+logic along the south edge. Row 0 holds ``u_tile0`` to ``u_tile3`` from west to
+east in R0. Row 1 holds ``u_tile7`` to ``u_tile4`` from west to east, mirrored
+about the vertical axis (MY), so each tile's ``ring_out`` pins face the
+``ring_in`` pins of the next tile across a channel. The ring runs east in row 0
+and west in row 1, and the two fold links (tile 3 to 4 on the east side, tile 7
+to 0 on the west side) are vertical runs of about 180 um on M7. The top routes
+signals on M2 to M7 and reaches the south pins of row 1 over row 0 on M7. M8 and
+M9 carry only the supply.
+
+The tiles are read as the abstract ``build/sbe_tile/sbe_tile.lef``, written
+from the placed tile for now and from the routed tile later. It keeps the
+tile's real pin shapes (M6 ring pins on the west and east edges, M5 pins on the
+south edge of the band, and the M6 supply straps as VDD and VSS pins) and
+blocks M1 to M6 over the whole tile. The tiles are found by master and by the
+index in their name (``u_tileN``), and every size below is taken from the
+abstract, so a tile that changes width moves the row with it.
+
+The numbers below come from the netlist of ``sbe_engine`` with the tile as a
+black box (7,655 standard cells, 2,946 registers, 25 clock gates) and from
+``build/sbe_engine/2_place.odb``.
+
+
+Outline
+-------
+
+The width follows from the tile row. The current tile abstract is 92.448 x
+172.800 um. With channels of 8.64 um between the tiles and 4.032 um outside
+the outer tiles for the fold links:
+
+    4 x 92.448 + 3 x 8.64 + 2 x 4.032 = 403.776 um
+
+The height stacks the strip, the two rows and the channel between them. The
+strip holds 147 rows of 0.27 um (39.69 um) above a margin of 1.35 um, and row 0
+starts 2.16 um above it, at y = 43.20 um. The row pitch is 172.80 + 8.64 =
+181.44 um, which is 21 M6 strap periods, and 2.88 um are left above row 1:
+
+    1.35 + 39.69 + 2.16 + 2 x 172.80 + 8.64 + 2.88 = 400.32 um
+
+==========================  ==============================================
+figure                      value
+==========================  ==============================================
+die                         403.776 x 400.320 um
+core                        (1.080, 1.350) to (402.696, 398.970) um
+strip (rows)                x = 1.080 to 402.696 um, y = 1.350 to 41.040 um
+channels                    8.64 um between tiles and between the rows
+rows                        147 in the strip only, none beside the tiles
+taps                        1,192 taps and 294 endcaps, every 25 um
+==========================  ==============================================
+
+Rows are kept only in the strip, so no cell is placed in a channel. The
+channels stay free for the ring hops, the pin escapes of row 1 and the fold
+links. If timing later needs repeaters on the wires to row 1, rows can be added
+in the channel between the rows.
+
+
+Tiles
+-----
+
+Every tile origin lies on the M5 track pitch (0.048 um), so the tile's south
+pins, which sit on its own M5 tracks, also sit on the top's tracks. The tile
+width is a whole number of M5 pitches, and so is the step of 101.088 um from
+one tile to the next. A mirrored tile maps its tracks onto the top's only with
+a shift of half a pitch, because the M5 tracks start 0.012 um in from the tile's
+west edge and 0.036 um in from its east edge. Row 1 is therefore 0.024 um east
+of row 0.
+
+====  =========  ====================  ===========
+tile  instance   origin (um)           orientation
+====  =========  ====================  ===========
+0     u_tile0    (4.032, 43.200)       R0
+1     u_tile1    (105.120, 43.200)     R0
+2     u_tile2    (206.208, 43.200)     R0
+3     u_tile3    (307.296, 43.200)     R0
+4     u_tile4    (307.320, 224.640)    MY
+5     u_tile5    (206.232, 224.640)    MY
+6     u_tile6    (105.144, 224.640)    MY
+7     u_tile7    (4.056, 224.640)      MY
+====  =========  ====================  ===========
+
+Both row origins are multiples of 8.64 um in y, and mirroring keeps every strap
+at its height, so the M6 straps of all eight tiles lie on one grid with a VSS
+strap at 5.350 um and a VDD strap at 5.734 um above each multiple of 8.64 um.
+
+
+Pins
+----
+
+==========================================  ======  ===========================
+pins                                        layer   place
+==========================================  ======  ===========================
+``scan_in[4:0]``, ``scan_out[4:0]``         M5      south, at the west end of
+                                                    the strip
+``s_axis_tdata``, ``s_axis_tvalid``,        M5      south, spread evenly over
+``s_axis_tlast``, ``s_axis_tready``                 the west half
+``clk``, ``rst_n``, ``scan_en``,            M5      south, in the middle
+``scan_in[5]``, ``scan_out[5]``
+``m_axis_tvalid``, ``m_axis_tlast``,        M5      south, spread evenly over
+``m_axis_tready``, ``irq_done``,                    the east half
+``m_axis_tdata``
+``hclk``, ``hresetn``, ``ahb_*``            M4      west, over the height of
+                                                    the strip
+``VDD``, ``VSS``                            M9      the M9 straps
+==========================================  ======  ===========================
+
+The south pins start 24 um east of the west edge, past the register file. The
+stream data pins are 0.64 um (input) or 0.69 um (output) apart, and every
+stream data register is held in a guide under the pins of its 32 bits, 8.1 um
+tall at the bottom of the strip. At placement the farthest stream register is 19.8 um across and
+27.6 um in all from its pin, well within the 100 um that the stream budget
+allows. The register file (``u_regs``) is held in the west 24 um of the strip
+next to the AHB pins.
+
+
+Supply grid
+-----------
+
+==========  =======  ========  =========  ==========================================
+layer       width    pitch     offset     role
+==========  =======  ========  =========  ==========================================
+M1, M2      0.018    rows      rows       follow-pin rails in the strip
+M7          0.288    5.40      1.35       straps over the whole core, VSS and VDD
+                                          2.70 um apart
+M8          1.600    17.28     see below  straps over the tiles' M6 straps
+M9          1.600    17.28     6.00       straps and supply pins, VSS and VDD
+                                          8.64 um apart
+==========  =======  ========  =========  ==========================================
+
+The M7 straps cross the tiles' M6 supply pins every 8.64 um and the strip's M2
+rails every row, so they join the tiles and the strip to the mesh above. The
+M8 straps lie exactly over tile straps of their own net: a VSS strap over the
+VSS strap of one period and a VDD strap over the VDD strap of the next, which
+gives VSS at y = 5.350 um and VDD at 14.374 um above each multiple of 17.28 um.
+The offsets are taken from the pins of the lowest tile when the grid is built.
+Every M7 strap then meets the M6 and M8 straps of its net at one place, and a
+via stack from M6 to M8 needs no jog on M7. The connections are:
+
+==========  ==========================================================
+layers      cuts
+==========  ==========================================================
+M1 to M2    along the rails
+M2 to M7    a stack at every crossing of a rail and a strap
+M6 to M7    cut pitch 0.078 um, which the router's deck needs on V6;
+            the grid builder widens it to 0.322 by 0.078 um
+M7 to M8    cut pitch 0.078 um
+M8 to M9    cut pitch 0.114 um
+==========  ==========================================================
+
+Twenty M7 straps overlap a tile edge by only 0.03 um and get no M6 via there
+(warning PDN-0110). They are joined at the next period.
+
+The top's share of the drop is 1.5% of 0.7 V, that is 10.5 mV. The platform
+gives M8 and M9 no resistance, so the analysis sets them to 8.4e-3 and
+8.9e-3 kohm/um. Each tile draws its budget of 46.5 mW (16.5 mW of macros and
+about 30 mW of logic and clock tree), which the analysis lumps at one node of
+the tile, and the strip draws its vectorless power (7 mW). The grid is fed
+over the whole M9 layer.
+
+==========  ===============  ===============  ============================
+M7 straps   VDD worst drop   VSS worst drop   where
+==========  ===============  ===============  ============================
+0.544/10.8  12.2 mV (1.74%)  10.1 mV (1.44%)  strip, under the buffers at
+                                              its north edge
+0.544/5.4   4.9 mV (0.70%)   4.9 mV (0.70%)   strip
+0.288/5.4   5.7 mV (0.81%)   5.2 mV (0.74%)   strip, (153.8, 40.5) um
+==========  ===============  ===============  ============================
+
+We chose 0.288 um at 5.4 um. It uses the same share of M7 as the first
+try (about 11% of the tracks), and the worst drop is in the strip's rails and
+via stacks, not in the mesh. The tiles' nodes see under 0.6%. This estimate
+does not see the drop inside a tile, which the tile's own share covers, and
+the final figure comes from the sign-off run with the real activity.
+
+
+Scan
+----
+
+After the floorplan every DFFHQNx1 of the top is replaced by its SDFHx1 (2,942
+flops). The four flops of ``u_core_reset`` and ``u_fabric_reset`` keep their
+asynchronous clear and stay off the chains. After the first global placement
+the scan flops are cut by x into two strips of equal count, and each chain
+runs east through the south half of its strip and back west through the north
+half, so it starts and ends near its pins. A chain may not end on the first
+stage of a synchronizer (``stage1`` of ``sbe_sync``): the last flop that is not
+one moves to the end.
+
+=====  ========  ==============================  ===============================
+chain  flops     ports                           runs through
+=====  ========  ==============================  ===============================
+0..3   --        ``scan_in[3:0]`` to             the chains of tiles 0 to 7, in
+                 ``scan_out[3:0]``               the RTL
+4      1,471     ``scan_in[4]`` to               the west half of the strip,
+                 ``scan_out[4]``                 register file included
+5      1,471     ``scan_in[5]`` to               the east half of the strip
+                 ``scan_out[5]``
+=====  ========  ==============================  ===============================
+
+Chain 4 holds the register file and the fabric side of the crossings, so it
+changes clock between ``fabric_clk`` and ``core_clk``. Both clocks run in
+phase while shifting, and hold between them must be repaired after the clock
+tree.
+
+
+Placement
+---------
+
+Placement is timing driven with the functional constraints at a target
+density of 0.6, followed by the scan stitching, design rule repair and
+detailed placement. With parasitics estimated from the placement at the slow
+corner:
+
+================================  ======================================
+figure                            value
+================================  ======================================
+strip utilization                 10.5% (1,629 um2 of cells, 43 um2 of
+                                  taps)
+worst setup slack, core_clk       -36.8 ps
+total negative slack              -90.4 ps, 5 failing endpoints
+worst setup slack, fabric_clk     +732.7 ps
+worst hold slack (ideal clocks)   +6.8 ps
+repair buffers                    1,005 in 270 nets
+global routing demand             6.9%, no overflow
+================================  ======================================
+
+The failing endpoints are all in the energy tracker, from the registered tile
+partials (``u_energy.partial``) through a chain of about twenty full adders to
+``u_energy.quad_sum``. This is logic depth, which this stage does not repair,
+as in the tile.
+
+With only the tile's abstract, the tiles have no timing. Paths inside the
+strip, from the ports to the strip's registers, from the registers to the
+ports, and the bounds on the crossings are timed. Paths from the strip to the
+1,608 tile inputs and from the 1,296 tile outputs to the strip are not timed at
+all, and neither are the ring hops between tiles. The tile outputs also have no
+drive, so 294 nets from them keep their slew violations (warning RSZ-9430).
+The longest run from ``u_tile7`` in row 1 to the east end of the strip is about
+500 um. Both go away once the tile's timing views are read.
+
+The tightest place for the global router is the mouth of the channel west of
+``u_tile1`` at the top of the strip (118% of what detailed routing can fill),
+where the south pins of row 0 and the strip's buffers meet. Less than 1% of
+the die is over 100%.
+
+The picture of the placed top is ``build/sbe_engine/2_place.png``, and
+``scripts/check_top_floorplan.tcl`` checks the placed top against this
+section (``make sbe_engine-check-floorplan``).

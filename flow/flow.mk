@@ -2,7 +2,7 @@
 # place-and-route command, the thread count and the library lists.
 
 FLOW_DIR      := flow
-LAYOUT_BLOCKS ?= sbe_tile
+LAYOUT_BLOCKS ?= sbe_tile sbe_engine
 BUILD         ?= build
 STAMPS        ?= $(BUILD)/md5
 
@@ -36,19 +36,22 @@ define layout_block
 $(1)_NETLIST ?= $(BUILD)/$(1)/synth/$(1).v
 $(1)_SDC     ?= constraints/$(1)/func.sdc
 $(1)_SHIFT   ?= constraints/$(1)/shift.sdc
+$(1)_CHECK   ?= scripts/check_floorplan.tcl
 
 $(1)_ENV = BLOCK=$(1) BUILD=$(BUILD)/$(1) PLATFORM_DIR=$(PLATFORM_DIR) \
   NETLIST=$$($(1)_NETLIST) SDC_FUNC=$$($(1)_SDC) SDC_SHIFT=$$($(1)_SHIFT) \
   TECH_LEF='$(TECH_LEF)' SC_LEFS='$(SC_LEFS)' MACRO_LEFS='$(MACRO_LEFS)' \
-  LIBS_SS='$(LIBS_SS)' MACRO_LIBS='$(MACRO_LIBS)' DONT_USE_CELLS='$(DONT_USE_CELLS)'
+  LIBS_SS='$(LIBS_SS)' MACRO_LIBS='$(MACRO_LIBS)' DONT_USE_CELLS='$(DONT_USE_CELLS)' \
+  BLOCK_LEFS='$$($(1)_BLOCK_LEFS)'
 
 $(BUILD)/$(1)/1_floorplan.odb: $$(call layout_stamp,$$($(1)_NETLIST) $(FLOW_DIR)/$(1)/setup.tcl \
-    $(FLOW_DIR)/$(1)/floorplan.tcl $(FLOW_DIR)/lib/floorplan.tcl $(FLOW_LIB)) $(STAMPS)/layout.vars
+    $(FLOW_DIR)/$(1)/floorplan.tcl $(FLOW_DIR)/lib/floorplan.tcl $(FLOW_LIB) $$($(1)_BLOCK_LEFS)) \
+    $(STAMPS)/layout.vars
 	@mkdir -p $(BUILD)/$(1)/logs
 	@echo "floorplan of $(1), log in $(BUILD)/$(1)/logs/1_floorplan.log"
 	@$$($(1)_ENV) $(PNR_RUN) $(FLOW_DIR)/lib/floorplan.tcl > $(BUILD)/$(1)/logs/1_floorplan.log 2>&1 \
 	  || { tail -30 $(BUILD)/$(1)/logs/1_floorplan.log; exit 1; }
-	@grep -E '^(outline|utilization|scan swap: [0-9]|elapsed)' $(BUILD)/$(1)/logs/1_floorplan.log
+	@grep -E '^(outline|utilization|scan swap: [0-9]|power grid|elapsed)' $(BUILD)/$(1)/logs/1_floorplan.log
 
 # Generated inputs are made before their sums are taken
 $(STAMPS)/$$($(1)_NETLIST).md5: $$($(1)_NETLIST)
@@ -60,7 +63,7 @@ $(BUILD)/$(1)/2_place.odb: $$(call layout_stamp,$(BUILD)/$(1)/1_floorplan.odb $$
 	@echo "placement of $(1), log in $(BUILD)/$(1)/logs/2_place.log"
 	@$$($(1)_ENV) $(PNR_RUN) $(FLOW_DIR)/lib/place.tcl > $(BUILD)/$(1)/logs/2_place.log 2>&1 \
 	  || { tail -30 $(BUILD)/$(1)/logs/2_place.log; exit 1; }
-	@grep -E '^(scan chain|utilization|elapsed|worst slack|tns)' $(BUILD)/$(1)/logs/2_place.log
+	@grep -E '^(scan chain|utilization|elapsed|worst slack|tns|supply drop)' $(BUILD)/$(1)/logs/2_place.log
 
 $(BUILD)/$(1)/1_floorplan.def: $(BUILD)/$(1)/1_floorplan.odb ;
 $(BUILD)/$(1)/2_place.def: $(BUILD)/$(1)/2_place.odb ;
@@ -76,8 +79,12 @@ $(1)-place: $(BUILD)/$(1)/2_place.odb $(BUILD)/$(1)/2_place.png
 
 $(1)-check-floorplan: $(BUILD)/$(1)/2_place.def
 	@$$($(1)_ENV) DEF=$(BUILD)/$(1)/2_place.def SETUP=$(FLOW_DIR)/$(1)/setup.tcl \
-	  $(CHECK_RUN) scripts/check_floorplan.tcl 2>&1 | grep -E '^(ok|MISS|  |check_floorplan)'
+	  $(CHECK_RUN) $$($(1)_CHECK) 2>&1 | grep -E '^(ok|MISS|  |check_)'
 endef
+
+# The top reads the tile as an abstract, and is checked by its own script
+sbe_engine_BLOCK_LEFS = $(BUILD)/sbe_tile/sbe_tile.lef
+sbe_engine_CHECK = scripts/check_top_floorplan.tcl
 
 $(foreach block,$(LAYOUT_BLOCKS),$(eval $(call layout_block,$(block))))
 
@@ -85,3 +92,22 @@ $(foreach block,$(LAYOUT_BLOCKS),$(eval $(call layout_block,$(block))))
 floorplan: $(foreach block,$(LAYOUT_BLOCKS),$(block)-floorplan)
 place: $(foreach block,$(LAYOUT_BLOCKS),$(block)-place)
 check-floorplan: $(foreach block,$(LAYOUT_BLOCKS),$(block)-check-floorplan)
+
+
+# Abstract of the tile for the top, from its placement until the routed tile exists
+TILE_ABSTRACT_STAGE ?= 2_place
+
+$(STAMPS)/$(BUILD)/sbe_tile/$(TILE_ABSTRACT_STAGE).odb.md5: $(BUILD)/sbe_tile/$(TILE_ABSTRACT_STAGE).odb
+
+$(BUILD)/sbe_tile/sbe_tile.lef: $(call layout_stamp,$(BUILD)/sbe_tile/$(TILE_ABSTRACT_STAGE).odb \
+    $(FLOW_DIR)/sbe_tile/setup.tcl $(FLOW_DIR)/lib/abstract.tcl $(FLOW_DIR)/lib/util.tcl) $(STAMPS)/layout.vars
+	@mkdir -p $(BUILD)/sbe_tile/logs
+	@echo "abstract of sbe_tile from $(TILE_ABSTRACT_STAGE), log in $(BUILD)/sbe_tile/logs/abstract.log"
+	@$(sbe_tile_ENV) ABSTRACT_STAGE=$(TILE_ABSTRACT_STAGE) $(PNR_RUN) $(FLOW_DIR)/lib/abstract.tcl \
+	  > $(BUILD)/sbe_tile/logs/abstract.log 2>&1 || { tail -30 $(BUILD)/sbe_tile/logs/abstract.log; exit 1; }
+	@grep -E '^abstract' $(BUILD)/sbe_tile/logs/abstract.log
+
+$(STAMPS)/$(BUILD)/sbe_tile/sbe_tile.lef.md5: $(BUILD)/sbe_tile/sbe_tile.lef
+
+.PHONY: sbe_tile-abstract
+sbe_tile-abstract: $(BUILD)/sbe_tile/sbe_tile.lef

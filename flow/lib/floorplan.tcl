@@ -27,7 +27,7 @@ tapcell \
   -halo_width_x $macro_halo_x \
   -halo_width_y $macro_halo_y
 
-build_power_grid
+[setting power_grid_builder build_power_grid]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 place_block_pins
 

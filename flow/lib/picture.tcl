@@ -1,7 +1,8 @@
 # Picture of a saved stage from its DEF
 
 read_lef $::env(TECH_LEF)
-foreach lef [concat $::env(SC_LEFS) $::env(MACRO_LEFS)] {
+set block_lefs [expr {[info exists ::env(BLOCK_LEFS)] ? $::env(BLOCK_LEFS) : ""}]
+foreach lef [concat $::env(SC_LEFS) $::env(MACRO_LEFS) $block_lefs] {
   read_lef $lef
 }
 read_def $::env(DEF)

@@ -23,7 +23,7 @@ global_placement -timing_driven -skip_io -density $place_density
 report_elapsed global_placement $stage_start
 
 # scan chains by location
-stitch_scan_chains $scan_chain_count
+stitch_scan_chains $scan_chain_count [setting scan_first_chain 0] [setting scan_end_exclude_regexp ""]
 
 # Fanout is capped in this stage so that repair builds a buffer tree for scan_en
 # and the other wide nets.
@@ -47,6 +47,11 @@ report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -d
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_design_area
 report_utilization
+
+set partition_power [setting partition_power_w ""]
+if {$partition_power ne ""} {
+  report_supply_drop $partition_power
+}
 
 save_stage 2_place
 

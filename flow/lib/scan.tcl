@@ -123,10 +123,49 @@ proc drive_port {name net} {
   }
 }
 
+# Order of a strip's flops. In a strip taller than it is wide the chain runs
+# north through the west half and back south through the east half; in a wider
+# one it runs east through the south half and back west through the north half.
+# Either way both ends sit near the strip's pins.
+proc chain_order {members} {
+  set xs {}
+  set ys {}
+  foreach member $members {
+    lappend xs [lindex $member 1]
+    lappend ys [lindex $member 2]
+  }
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set half [expr {[llength $members] / 2}]
+  if {$height >= $width} {
+    return [concat \
+      [lsort -real -increasing -index 2 [lrange $members 0 [expr {$half - 1}]]] \
+      [lsort -real -decreasing -index 2 [lrange $members $half end]]]
+  }
+  set members [lsort -real -index 2 $members]
+  return [concat \
+    [lsort -real -increasing -index 1 [lrange $members 0 [expr {$half - 1}]]] \
+    [lsort -real -decreasing -index 1 [lrange $members $half end]]]
+}
+
+# A chain must not end on a flop that matches end_exclude_regexp (a
+# synchronizer's first stage): the last flop that does not match moves to the end.
+proc keep_chain_end {order end_exclude_regexp} {
+  if {$end_exclude_regexp eq ""} {
+    return $order
+  }
+  for {set index [expr {[llength $order] - 1}]} {$index >= 0} {incr index -1} {
+    if {![regexp $end_exclude_regexp [[lindex $order $index 0] getName]]} {
+      set member [lindex $order $index]
+      return [concat [lreplace $order $index $index] [list $member]]
+    }
+  }
+  error "every flop of the chain matches $end_exclude_regexp"
+}
+
 # Flops are cut into equal strips by x, one chain a strip in the order of the
-# scan pins. Each chain runs north through the west half of its strip and back
-# south through the east half, so both ends sit near the south edge.
-proc stitch_scan_chains {chain_count} {
+# scan pins. Chains are numbered from first_chain on.
+proc stitch_scan_chains {chain_count {first_chain 0} {end_exclude_regexp ""}} {
   set flops {}
   foreach inst [scan_flops] {
     lassign [inst_center $inst] x y
@@ -139,7 +178,7 @@ proc stitch_scan_chains {chain_count} {
   }
 
   set chains {}
-  for {set chain 0} {$chain < $chain_count} {incr chain} {
+  for {set chain $first_chain} {$chain < $first_chain + $chain_count} {incr chain} {
     lappend chains [list $chain [port_x "scan_in\[$chain\]"]]
   }
   set chains [lsort -real -index 1 $chains]
@@ -150,11 +189,7 @@ proc stitch_scan_chains {chain_count} {
     set chain [lindex $entry 0]
     set first [expr {$strip * $total / $chain_count}]
     set last [expr {($strip + 1) * $total / $chain_count - 1}]
-    set members [lrange $flops $first $last]
-    set half [expr {[llength $members] / 2}]
-    set order [concat \
-      [lsort -real -increasing -index 2 [lrange $members 0 [expr {$half - 1}]]] \
-      [lsort -real -decreasing -index 2 [lrange $members $half end]]]
+    set order [keep_chain_end [chain_order [lrange $flops $first $last]] $end_exclude_regexp]
 
     set previous [port_net "scan_in\[$chain\]"]
     foreach member $order {

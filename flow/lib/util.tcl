@@ -7,9 +7,26 @@ proc stage_env {name} {
   return $::env($name)
 }
 
+# Optional environment variable, empty when unset
+proc optional_env {name} {
+  if {[info exists ::env($name)]} {
+    return $::env($name)
+  }
+  return ""
+}
+
+# Block setting with a default for blocks whose setup leaves it out
+proc setting {name default} {
+  if {[info exists ::$name]} {
+    return [set ::$name]
+  }
+  return $default
+}
+
+# Hardened partitions come last, after the kit's cells and macros
 proc read_physical_views {} {
   read_lef [stage_env TECH_LEF]
-  foreach lef [concat [stage_env SC_LEFS] [stage_env MACRO_LEFS]] {
+  foreach lef [concat [stage_env SC_LEFS] [stage_env MACRO_LEFS] [optional_env BLOCK_LEFS]] {
     read_lef $lef
   }
 }
