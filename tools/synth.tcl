@@ -71,6 +71,12 @@ if {[llength $clock_gates]} {
 
 read_sdc -read_dir /opt/signoff constraints/$block/func.sdc
 
+# Room for what placement and the clock tree lose: the estimate met 1.0 ns with
+# ripple adders that missed by 120 ps once placed, because synthesis keeps no
+# margin of its own. The late derate stays 5% over the sign-off one.
+set_timing_derate -late 1.10
+set_clock_uncertainty -setup 150 [all_clocks]
+
 # Port budgets count from the mean clock arrival at the registers, not from the
 # clock pin, so the depth of the clock tree must not be charged to port paths.
 set_layout_estimate -figures {latency 0}
