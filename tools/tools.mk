@@ -44,3 +44,6 @@ MACRO_LIBS = $(call macro_pick,$(LIB_DIR),lib)
 # without a scan twin (DFFHQx4, falling-edge and latch cells) and clock gates, which
 # the RTL instantiates itself
 DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL*
+
+# Equivalence of a layout stage's netlist with the RTL
+EQ_LAYOUT_RUN = SYNTH_LIBS='$(LIBS_SS)' MACRO_LIBS='$(MACRO_LIBS)' THREADS=$(THREADS) tools/eq_layout.sh
