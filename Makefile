@@ -88,6 +88,11 @@ eq-tile: $(BUILD)/sbe_tile/synth/sbe_tile.v
 eq-engine: $(BUILD)/sbe_engine/synth/sbe_engine.v
 	cd $$(realpath $(BUILD)/sbe_engine) && $(EQ_RUN) synth/sbe_engine.eq.yaml
 
+# The placed tile, scan stitched, against the RTL
+.PHONY: eq-tile-placed
+eq-tile-placed: $(BUILD)/sbe_tile/2_place.odb
+	$(EQ_LAYOUT_RUN) sbe_tile designs/sbe_tile.json 2_place
+
 
 # Simulation
 # The bench uses the kit's clock gate model and the macro models; plusargs come

@@ -25,24 +25,78 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.0, "target_ns": 1.0},
-    {"port": "hclk", "period_ns": 2.5, "target_ns": 2.5}
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "hclk",
+      "period_ns": 2.5,
+      "target_ns": 2.5
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "hresetn", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "hresetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "sbe_engine_tb",
-    "files": ["tb/macros/fakeram_256x64.sv", "tb/macros/fakeram7_64x28.sv", "model/sbe_ref_pkg.sv", "tb/sbe_engine_tb.sv"],
-    "inc": ["tb"],
-    "data": ["tests/cases"],
+    "files": [
+      "tb/macros/fakeram_256x64.sv",
+      "tb/macros/fakeram7_64x28.sv",
+      "model/sbe_ref_pkg.sv",
+      "tb/sbe_engine_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=known_optimum",
+      "+test=resets",
+      "+test=reset_edges",
+      "+test=backpressure",
+      "+test=frames",
+      "+test=boundary",
+      "+test=boundary_flip",
+      "+test=config_race",
+      "+test=start_interlock",
+      "+test=neg8"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/sbe_ref_pkg.sv",
-  "macros": ["fakeram_256x64", "fakeram7_64x28"],
+  "macros": [
+    "fakeram_256x64",
+    "fakeram7_64x28",
+    "sbe_tile"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/sbe_engine/setup.tcl", "sdc": ["constraints/sbe_engine/func.sdc"]},
-  "goal": {"figure": "bench_cycles_per_step", "claimed": 256},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/sbe_engine/setup.tcl",
+    "sdc": [
+      "constraints/sbe_engine/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_cycles_per_step",
+    "claimed": 256
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
