@@ -63,6 +63,8 @@ $(BUILD)/$(1)/2_place.odb: $$(call layout_stamp,$(BUILD)/$(1)/1_floorplan.odb $$
 	@echo "placement of $(1), log in $(BUILD)/$(1)/logs/2_place.log"
 	@$$($(1)_ENV) $(PNR_RUN) $(FLOW_DIR)/lib/place.tcl > $(BUILD)/$(1)/logs/2_place.log 2>&1 \
 	  || { tail -30 $(BUILD)/$(1)/logs/2_place.log; exit 1; }
+	@if grep -E 'STA-0366|not found' $(BUILD)/$(1)/logs/2_place.log; then \
+	  echo "a constraint of $$($(1)_SDC) matches nothing"; exit 1; fi
 	@grep -E '^(scan chain|utilization|elapsed|worst slack|tns|supply drop)' $(BUILD)/$(1)/logs/2_place.log
 
 $(BUILD)/$(1)/1_floorplan.def: $(BUILD)/$(1)/1_floorplan.odb ;

@@ -14,6 +14,7 @@ read_sdc [stage_env SDC_FUNC]
 
 # scan_en stays free here, so that repair buffers it and the shift paths are timed
 unset_case_analysis [get_ports scan_en]
+
 source [stage_env PLATFORM_DIR]/setRC.tcl
 set_dont_use [stage_env DONT_USE_CELLS]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
@@ -24,6 +25,13 @@ report_elapsed global_placement $stage_start
 
 # scan chains by location
 stitch_scan_chains $scan_chain_count [setting scan_first_chain 0] [setting scan_end_exclude_regexp ""]
+
+# every endpoint constrained in the functional mode, once the chains are stitched
+set_case_analysis 0 [get_ports scan_en]
+if {![check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks]} {
+  error "the constraints leave endpoints unconstrained or clocks undefined"
+}
+unset_case_analysis [get_ports scan_en]
 
 # Fanout is capped in this stage so that repair builds a buffer tree for scan_en
 # and the other wide nets.
