@@ -47,3 +47,8 @@ DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL*
 
 # Equivalence of a layout stage's netlist with the RTL
 EQ_LAYOUT_RUN = SYNTH_LIBS='$(LIBS_SS)' MACRO_LIBS='$(MACRO_LIBS)' THREADS=$(THREADS) tools/eq_layout.sh
+
+# The four project tools must be on the path
+TOOLS_PRESENT = for tool in gatesyn laypnr poppy eqcheck; do \
+  command -v $$tool > /dev/null || { echo "missing: $$tool"; exit 1; }; \
+  done; echo "tools present"
