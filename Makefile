@@ -168,13 +168,9 @@ signoff: signoff-tile
 
 
 # CI
-.PHONY: ci ci-validate ci-synth ci-memory-list ci-bench ci-early
-ci-validate: signoff-validate
-ci-synth: synth
-ci-memory-list: ci-synth
-	$(MAKE) check-memory-list
-ci-bench: bench
-ci-early: ci-synth
-	$(MAKE) signoff-early-tile
-	$(MAKE) signoff-early-engine
-ci: ci-validate ci-memory-list ci-bench ci-early
+.PHONY: ci tools-present
+ci:
+	scripts/ci.sh
+
+tools-present:
+	@$(TOOLS_PRESENT)

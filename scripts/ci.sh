@@ -1,0 +1,51 @@
+#!/bin/bash
+# Checks that run on every landing; each step's log is in build/ci/
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+threads=${THREADS:-8}
+log_dir=build/ci
+mkdir -p "$log_dir"
+passed=0
+failed=0
+failures=()
+
+step() {
+  local name=$1
+  shift
+  local start=$SECONDS
+  if "$@" > "$log_dir/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    echo "PASS  $name ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "FAIL  $name ($((SECONDS - start)) s), last lines of $log_dir/$name.log:"
+    tail -15 "$log_dir/$name.log" | sed 's/^/      /'
+  fi
+}
+
+# A missing tool fails its checks; say so at once
+step tools bash -c 'for tool in signoff make python3 tclsh verilator openroad; do command -v $tool || { echo "missing: $tool"; exit 1; }; done; make -s tools-present'
+
+# Sign-off's own function checks on the RTL: lock, design, bench and mutants
+step function signoff run signoff/sbe_engine.toml --only lock,design,bench,mutants -j "$threads" --out "$log_dir/function"
+
+# Synthesis of both levels, and no withdrawn macro in any list or netlist
+step synthesis make THREADS="$threads" synth
+step memory-list make check-memory-list
+
+# The tile through placement, its floorplan and scan targets, and its last netlist against the RTL
+step tile-placement make THREADS="$threads" sbe_tile-place
+step tile-floorplan make THREADS="$threads" sbe_tile-check-floorplan
+step tile-equivalence make THREADS="$threads" eq-tile-placed
+
+# Constraints of both levels: the tile on its placement, the top on its netlist
+step early-tile signoff run signoff/sbe_tile.toml --early build/sbe_tile/2_place.def -j "$threads" --out "$log_dir/early_tile"
+step early-engine signoff run signoff/sbe_engine.toml --early build/sbe_engine/synth/sbe_engine.v -j "$threads" --out "$log_dir/early_engine"
+
+if [ ${#failures[@]} -gt 0 ]; then
+  echo "failed: ${failures[*]}"
+fi
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
