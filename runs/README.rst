@@ -1,96 +1,50 @@
 Runs
 ====
 
-Each run of the flow that we keep a figure of has a row here, named after the
-make target and a count. The netlists were made from the working tree on top
-of the commit given, since the top's RTL was not committed yet.
+Each run that we keep a figure of has a row here. WNS and TNS are at the slow
+corner: the synthesis estimate for synthesis rows, and estimated wires with
+ideal clocks for placement rows. Placement rows time the top against the
+tile's abstract only, so paths into the tiles are not in them. Area and cells
+are those of the synthesized netlist that the run read (standard cells, no
+macros). Overflow is that of the congestion estimate at placement, and n/r
+marks a figure that the run did not record. Hold and DRC wait for the clock
+tree and routing. Figures that rest on the fakeram views are estimates,
+because those views are typical-only.
 
-==================  ==============  ==========  ========  =========  =======  =========  =====  ==========  =====
-run                 commit          stage       WNS (ps)  TNS (ps)   hold     overflow   DRC    area (um2)  cells
-==================  ==============  ==========  ========  =========  =======  =========  =====  ==========  =====
-synth-tile-1        fb5a6f6 + tree  synthesis   +1.4      0          --       --         --     1,342       8,800
-synth-engine-1      fb5a6f6 + tree  synthesis   +3.8      0          --       --         --     1,310       7,652
-==================  ==============  ==========  ========  =========  =======  =========  =====  ==========  =====
+======================  =======  ==========  ========  =========  ====  =========  ===  ===========  =====
+run                     commit   stage       WNS (ps)  TNS (ps)   hold  overflow   DRC  area (um2)   cells
+======================  =======  ==========  ========  =========  ====  =========  ===  ===========  =====
+synth-1 tile            fb5a6f6  synthesis   +1.4      0          --    --         --   1,342        8,800
+synth-1 top             9cf247e  synthesis   +3.8      0          --    --         --   1,310        7,652
+place-1 tile            e8d9f38  placement   -113.0    -1,716.8   --    0          --   1,342        8,800
+place-2 tile            7aec7bc  placement   -27.0     -202.0     --    n/r        --   1,374        8,909
+place-1 top             bfd5719  placement   -36.8     -90.4      --    0          --   n/r          n/r
+place-3 tile, 100 ps    5a28b62  placement   +0.1      0          --    n/r        --   1,385        8,938
+place-2 top, 100 ps     5a28b62  placement   -142.3    -817.8     --    n/r        --   1,358        7,965
+place-4 tile, 200 ps    5a28b62  placement   +11.2     0          --    n/r        --   1,418        9,322
+place-3 top, 200 ps     5a28b62  placement   +0.7      0          --    n/r        --   1,362        8,031
+place-5 tile            44531de  placement   +16.0     0          --    0          --   1,407        9,172
+place-4 top             44531de  placement   -30.8     -108.0     --    n/r        --   1,360        8,010
+======================  =======  ==========  ========  =========  ====  =========  ===  ===========  =====
 
-WNS and TNS are the synthesis estimate, which counts wires, port buffers and a
-clock tree. Synthesis does not time hold. Areas are standard cells only, and the
-tile's cell count includes its nine macros, the top's its eight tile instances.
+The 100 ps and 200 ps rows were trials of the synthesis margin on the working
+tree of 5a28b62; 44531de keeps 150 ps. The placed tile of place-5 has
+1,587 um2 of cells with scan flops and repair buffers, at 47.6% utilization.
 
+Function and sign-off runs:
 
-First synthesis
----------------
+==============  =======  ===================================  =========================================
+run             commit   command                              result
+==============  =======  ===================================  =========================================
+bench-1         e0b7ecb  signoff run ... --only lock,design,  lock and design pass; bench 14 of 15 items,
+                         bench                                ``test=resets`` fails; cycles_per_step 256,
+                                                              read_to_field_cycles 5
+==============  =======  ===================================  =========================================
 
-Both levels were synthesized from the slow corner with LVT and SLVT cells, the
-tile on its own and the top with the tile as a black box.
+Records
+-------
 
-========================  ===========  ==========
-figure                    sbe_tile     sbe_engine
-========================  ===========  ==========
-cells                     8,800        7,652
-planned cells             23,000       12,000
-registers                 2,000        2,945
-clock gates               24           25
-SLVT share                13.2%        0.6%
-estimated slack           +1.4 ps      +3.8 ps
-slack, ideal clocks       -68.9 ps     -13.3 ps
-standard cell area        1,342 um2    1,310 um2
-========================  ===========  ==========
-
-The tile came out at 38% of its planned size and the top at 64%, so the
-floorplan derivation should use the counted area and not the plan.
-
-The estimated slack is the one to compare with placement. The ideal-clock
-report in ``synth/BLOCK.paths.rpt`` loads wires by fan-out alone and leaves the
-repair of wide nets to layout, which is why it reads worse. Its worst tile path
-starts at ``u_field_acc.field[13]``, a register with a fan-out of 29, and runs
-into the momentum update.
-
-The latest paths by the estimate:
-
-==========  ==================================  ==================================  =========
-level       from                                to                                  slack
-==========  ==================================  ==================================  =========
-sbe_tile    ``u_field_tree.self_mask[13]``      ``u_field_tree.group_sum_q[0][7]``  +1.4 ps
-sbe_tile    ``rst_n``                           ``u_ctrl.u_latency_gate`` (ENA)     +4.3 ps
-sbe_tile    ``u_update.momentum_new[9]``        state macro write data              +5.5 ps
-sbe_engine  ``u_energy.quad_sum[1][0]``         ``u_energy.total[25]``              +3.8 ps
-sbe_engine  ``u_core_reset.sync_rst_n``         ``u_tile7/rst_n``                   +3.9 ps
-sbe_engine  ``u_loader.read_pointer``           ``u_loader.stream_ready``           +9.3 ps
-==========  ==================================  ==================================  =========
-
-The tile's T1 stage (sign select, negate and 16-input group sum) is the
-critical path, as planned. At the top, the synchronized core reset reaches
-every register of the top and all eight tiles in one cycle, and its slack is
-as thin as the energy adder's.
-
-
-Equivalence
------------
-
-Both netlists of the first synthesis were proved equal to their RTL with
-``scan_en`` held at 0, the tile in 11 s and the top in 5 s (macros and tiles
-compared at their pins).
-
-
-Early sign-off
---------------
-
-``signoff run --early`` on the netlists of the first synthesis:
-
-==========  ================  ===============================================
-level       verdict           notes
-==========  ================  ===============================================
-sbe_tile    SIGNOFF PARTIAL   lock, sdc, constrained and exceptions pass
-sbe_engine  SIGNOFF PARTIAL   lock, sdc, constrained and exceptions pass; the
-                              tile's paths were not judged, as it has no
-                              Liberty view yet
-==========  ================  ===============================================
-
-A second early run of the top was pointed (``-D tile_views=FOLDER``) at
-scratch tile views written by OpenSTA's ``write_timing_model`` from the tile's
-synthesized netlist with ideal clocks. It passed the same four checks with the
-tile's ports timed (9,652 endpoints). Those views are not kept, and the real
-ones must come from the routed tile.
-
-Crossings need a layout of the top and the tile's views, so the
-``[[crossing]]`` entries of ``signoff/sbe_engine.toml`` are unchecked so far.
+* ``size.rst``: the first synthesis and the oscillator count.
+* ``tile-timing.rst``: the placed tile from -113 ps to met.
+* ``synthesis-margin.rst``: why synthesis keeps 150 ps of margin.
+* ``bench-1.rst``: the first bench run under sign-off, and the fabric reset race.
