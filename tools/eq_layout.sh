@@ -12,6 +12,16 @@ out=$(realpath -m build/$block/eq_$stage)
 rm -rf "$out"
 mkdir -p "$out/in"
 
+# Stages of the synthesis run behind the layout, as hints.
+# Without them the tile's proof was still open after 30 minutes on the placed
+# netlist, and after 5 on the synthesized one.
+stages=build/$block/synth/stages
+if [ ! -f "$stages/hints.lec" ]; then
+  echo "no synthesis stages in $stages" >&2
+  exit 1
+fi
+cp -r "$stages" "$out/in/stages"
+
 mapfile -t rtl_files < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "$design_json")
 libs=($SYNTH_LIBS $MACRO_LIBS)
 
@@ -61,9 +71,10 @@ golden_x: free
 coarse_cells: true
 clock: [clk]
 constants: {scan_en: 0}
+hints: ['in/stages']
 report_json: 'eq.json'
 log_file: 'eq.log'
-budget_wall_s: 1800
+budget_wall_s: 600
 threads: ${THREADS:-8}
 YAML
 
