@@ -101,25 +101,49 @@ proc output_net {iterm} {
   return $net
 }
 
-# Drive an output port from a flop's output net. The tie cell that held the
-# port low goes with its net.
+# Remove a net that nothing reads any more, with the tie cells and buffers that
+# drove only it
+proc drop_unread_net {net} {
+  if {[llength [$net getBTerms]] > 0} {
+    return
+  }
+  set drivers {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      return
+    }
+    lappend drivers [$iterm getInst]
+  }
+  foreach inst $drivers {
+    if {![regexp {^(TIE|BUF)} [[$inst getMaster] getName]]} {
+      return
+    }
+  }
+  foreach inst $drivers {
+    set inputs {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend inputs [$iterm getNet]
+      }
+    }
+    odb::dbInst_destroy $inst
+    foreach input $inputs {
+      drop_unread_net $input
+    }
+  }
+  odb::dbNet_destroy $net
+}
+
+# Drive an output port from a flop's output net. Synthesis ties the port low,
+# often through a buffer, and that logic goes with the old net.
 proc drive_port {name net} {
   set block [ord::get_db_block]
   set bterm [$block findBTerm $name]
   set old [$bterm getNet]
   $bterm disconnect
   $bterm connect $net
-  if {$old eq "NULL"} {
-    return
-  }
-  foreach iterm [$old getITerms] {
-    set inst [$iterm getInst]
-    if {[string match TIE* [[$inst getMaster] getName]]} {
-      odb::dbInst_destroy $inst
-    }
-  }
-  if {[llength [$old getITerms]] == 0 && [llength [$old getBTerms]] == 0} {
-    odb::dbNet_destroy $old
+  if {$old ne "NULL"} {
+    drop_unread_net $old
   }
 }
 
