@@ -250,6 +250,32 @@ the timing repair after the clock tree enough room.
 The picture of the placed tile is ``build/sbe_tile/2_place.png``.
 
 
+Timing views
+------------
+
+The top times the tiles through three Liberty views, ``sbe_tile_slow.lib``,
+``sbe_tile_typical.lib`` and ``sbe_tile_fast.lib`` in ``build/sbe_tile/``, made
+by ``make sbe_tile-views``. Each is written in a session of its own with one
+corner loaded (the SS, TT or FF cells, and the typical fakeram views in all
+three), because with several corners loaded every view would take the slow
+clock-to-output. They come from the same stage as the abstract
+(``TILE_VIEW_STAGE``, which follows ``TILE_ABSTRACT_STAGE``), and from a copy of
+the functional constraints without the ``set_driving_cell`` lines, since the
+model would count that driver into every arc and the top puts its own drivers
+on the pins.
+
+Views written from the placed tile are estimates. The wires are estimated from
+the placement and the clock is ideal, so the arcs carry no clock insertion
+delay. They stand until the tile is routed and its views are written again from
+the routed stage with extracted wires.
+
+Each view holds one cell with 363 pins. Every input but ``clk`` and ``scan_en``
+has a setup and a hold check against ``clk`` (199 of each), and every output has
+a clock-to-output arc. ``scan_en`` has no check because the functional
+constraints hold it at 0. For ``ring_out_data[5]`` at its smallest load the
+arc is 84 ps slow, 60 ps typical and 46 ps fast.
+
+
 Block
 =====
 
@@ -263,27 +289,28 @@ to 0 on the west side) are vertical runs of about 180 um on M7. The top routes
 signals on M2 to M7 and reaches the south pins of row 1 over row 0 on M7. M8 and
 M9 carry only the supply.
 
-The tiles are read as the abstract ``build/sbe_tile/sbe_tile.lef``, written
-from the placed tile for now and from the routed tile later. It keeps the
+The tiles are read as the abstract ``build/sbe_tile/sbe_tile.lef`` and, from
+placement on, as the slow timing view, both written from the placed tile for
+now and from the routed tile later. It keeps the
 tile's real pin shapes (M6 ring pins on the west and east edges, M5 pins on the
 south edge of the band, and the M6 supply straps as VDD and VSS pins) and
 blocks M1 to M6 over the whole tile. The tiles are found by master and by the
 index in their name (``u_tileN``), and every size below is taken from the
 abstract, so a tile that changes width moves the row with it.
 
-The numbers below come from the netlist of ``sbe_engine`` with the tile as a
-black box (7,655 standard cells, 2,946 registers, 25 clock gates) and from
+The numbers below come from the netlist of ``sbe_engine`` synthesized against
+the tile's slow view (8,175 standard cells, 3,115 registers) and from
 ``build/sbe_engine/2_place.odb``.
 
 
 Outline
 -------
 
-The width follows from the tile row. The current tile abstract is 92.448 x
+The width follows from the tile row. The current tile abstract is 92.880 x
 172.800 um. With channels of 8.64 um between the tiles and 4.032 um outside
 the outer tiles for the fold links:
 
-    4 x 92.448 + 3 x 8.64 + 2 x 4.032 = 403.776 um
+    4 x 92.880 + 3 x 8.64 + 2 x 4.032 = 405.504 um
 
 The height stacks the strip, the two rows and the channel between them. The
 strip holds 147 rows of 0.27 um (39.69 um) above a margin of 1.35 um, and row 0
@@ -295,18 +322,25 @@ starts 2.16 um above it, at y = 43.20 um. The row pitch is 172.80 + 8.64 =
 ==========================  ==============================================
 figure                      value
 ==========================  ==============================================
-die                         403.776 x 400.320 um
-core                        (1.080, 1.350) to (402.696, 398.970) um
-strip (rows)                x = 1.080 to 402.696 um, y = 1.350 to 41.040 um
+die                         405.504 x 400.320 um
+core                        (1.080, 1.350) to (404.424, 398.970) um
+strip (rows)                x = 1.080 to 404.424 um, y = 1.350 to 41.040 um
 channels                    8.64 um between tiles and between the rows
-rows                        147 in the strip only, none beside the tiles
-taps                        1,192 taps and 294 endcaps, every 25 um
+rows                        147 in the strip, 24 in the channel between the
+                            tile rows (y = 217.080 to 223.560 um)
+taps                        1,400 taps and 342 endcaps, every 25 um
 ==========================  ==============================================
 
-Rows are kept only in the strip, so no cell is placed in a channel. The
-channels stay free for the ring hops, the pin escapes of row 1 and the fold
-links. If timing later needs repeaters on the wires to row 1, rows can be added
-in the channel between the rows.
+The channel between the tile rows keeps 24 rows, 1.08 um clear of the tiles
+above and below. They hold repeaters for the wires that cross row 0 to reach
+the south pins of row 1, and for the two fold links, which pass through that
+channel halfway. Without them the nearest row to a row 1 pin is the strip, at
+least 183 um away, and a tile output has to drive that whole wire. A placement
+blockage covers the channel until the design rule repair and the first
+legalization are done, so the global placer and the repair of the strip's own
+nets keep to the strip. The setup repair that follows may then use the channel
+rows. The channels between the tiles of a row have no rows: they are too
+narrow for taps, and the ring hops across them are straight M6 wires.
 
 
 Tiles
@@ -314,7 +348,7 @@ Tiles
 
 Every tile origin lies on the M5 track pitch (0.048 um), so the tile's south
 pins, which sit on its own M5 tracks, also sit on the top's tracks. The tile
-width is a whole number of M5 pitches, and so is the step of 101.088 um from
+width is a whole number of M5 pitches, and so is the step of 101.520 um from
 one tile to the next. A mirrored tile maps its tracks onto the top's only with
 a shift of half a pitch, because the M5 tracks start 0.012 um in from the tile's
 west edge and 0.036 um in from its east edge. Row 1 is therefore 0.024 um east
@@ -324,12 +358,12 @@ of row 0.
 tile  instance   origin (um)           orientation
 ====  =========  ====================  ===========
 0     u_tile0    (4.032, 43.200)       R0
-1     u_tile1    (105.120, 43.200)     R0
-2     u_tile2    (206.208, 43.200)     R0
-3     u_tile3    (307.296, 43.200)     R0
-4     u_tile4    (307.320, 224.640)    MY
-5     u_tile5    (206.232, 224.640)    MY
-6     u_tile6    (105.144, 224.640)    MY
+1     u_tile1    (105.552, 43.200)     R0
+2     u_tile2    (207.072, 43.200)     R0
+3     u_tile3    (308.592, 43.200)     R0
+4     u_tile4    (308.616, 224.640)    MY
+5     u_tile5    (207.096, 224.640)    MY
+6     u_tile6    (105.576, 224.640)    MY
 7     u_tile7    (4.056, 224.640)      MY
 ====  =========  ====================  ===========
 
@@ -430,7 +464,7 @@ the final figure comes from the sign-off run with the real activity.
 Scan
 ----
 
-After the floorplan every DFFHQNx1 of the top is replaced by its SDFHx1 (2,942
+After the floorplan every DFFHQNx1 of the top is replaced by its SDFHx1 (3,111
 flops). The four flops of ``u_core_reset`` and ``u_fabric_reset`` keep their
 asynchronous clear and stay off the chains. After the first global placement
 the scan flops are cut by x into two strips of equal count, and each chain
@@ -444,9 +478,9 @@ chain  flops     ports                           runs through
 =====  ========  ==============================  ===============================
 0..3   --        ``scan_in[3:0]`` to             the chains of tiles 0 to 7, in
                  ``scan_out[3:0]``               the RTL
-4      1,471     ``scan_in[4]`` to               the west half of the strip,
+4      1,555     ``scan_in[4]`` to               the west half of the strip,
                  ``scan_out[4]``                 register file included
-5      1,471     ``scan_in[5]`` to               the east half of the strip
+5      1,556     ``scan_in[5]`` to               the east half of the strip
                  ``scan_out[5]``
 =====  ========  ==============================  ===============================
 
@@ -459,42 +493,83 @@ tree.
 Placement
 ---------
 
-Placement is timing driven with the functional constraints at a target
-density of 0.6, followed by the scan stitching, design rule repair and
-detailed placement. With parasitics estimated from the placement at the slow
-corner:
+Placement reads the tile's slow view, so the paths from the strip to the 1,608
+tile inputs, from the 1,296 tile outputs to the strip and the ring hops are all
+timed. It is timing driven with the functional constraints at a target density
+of 0.6, followed by the scan stitching, design rule repair and a first
+legalization with the channel rows still blocked. Then the blockage is lifted,
+setup is repaired (``place_repair_setup`` in the top's settings), the design
+rules are repaired once more and the cells are legalized again. The tile's
+placement has no blockage and no setup repair, so its results do not change.
+With parasitics estimated from the placement at the slow corner:
 
 ================================  ======================================
 figure                            value
 ================================  ======================================
-strip utilization                 10.5% (1,629 um2 of cells, 43 um2 of
-                                  taps)
-worst setup slack, core_clk       -36.8 ps
-total negative slack              -90.4 ps, 5 failing endpoints
-worst setup slack, fabric_clk     +732.7 ps
-worst hold slack (ideal clocks)   +6.8 ps
-repair buffers                    1,005 in 270 nets
-global routing demand             6.9%, no overflow
+cells                             1,834 um2 in the strip (11.5%), 258 um2
+                                  in the channel rows (2,093 cells, 9.9%)
+worst setup slack, core_clk       +10.8 ps
+total negative slack              0.0 ps
+worst setup slack, fabric_clk     +875.0 ps
+worst hold slack (ideal clocks)   +1.4 ps
+max slew violations               18, no capacitance violations
+global routing demand             7.4%, no overflow
 ================================  ======================================
 
-The failing endpoints are all in the energy tracker, from the registered tile
-partials (``u_energy.partial``) through a chain of about twenty full adders to
-``u_energy.quad_sum``. This is logic depth, which this stage does not repair,
-as in the tile.
+The setup repair is done here because the top's worst paths are wires that are
+known once the tiles and the strip are placed. With the views read and without
+the channel rows and the setup repair, the placement missed by 184.7 ps:
 
-With only the tile's abstract, the tiles have no timing. Paths inside the
-strip, from the ports to the strip's registers, from the registers to the
-ports, and the bounds on the crossings are timed. Paths from the strip to the
-1,608 tile inputs and from the 1,296 tile outputs to the strip are not timed at
-all, and neither are the ring hops between tiles. The tile outputs also have no
-drive, so 294 nets from them keep their slew violations (warning RSZ-9430).
-The longest run from ``u_tile7`` in row 1 to the east end of the strip is about
-500 um. Both go away once the tile's timing views are read.
+==============================  ===============  ================  ==========
+endpoints                       abstract only    views             views,
+                                                                   channel
+                                                                   rows, repair
+==============================  ===============  ================  ==========
+core_clk worst setup slack      -36.8 ps         -184.7 ps         +10.8 ps
+core_clk total negative slack   -90.4 ps         -1,345.9 ps       0.0 ps
+``scan_out[3:0]``               not timed        -184.7 ps         +10.8 ps
+``u_tile*/rst_n``               not timed        -143.4 ps         +74.5 ps
+``u_energy.pair_sum``           --               -166.4 ps         +40.9 ps
+slew violations                 294 nets         961 pins          18 pins
+==============================  ===============  ================  ==========
 
-The tightest place for the global router is the mouth of the channel west of
-``u_tile1`` at the top of the strip (118% of what detailed routing can fill),
-where the south pins of row 0 and the strip's buffers meet. Less than 1% of
-the die is over 100%.
+The four worst endpoints are the scan outputs of ``u_tile7``. The top's
+``scan_out[3:0]`` are driven straight by the tile, 225 um below its pins, under
+the 650 ps output budget of the scan ports. Without a row near the pins the tile
+drove the whole wire (55.6 fF, 329 ps inside the tile and 176 ps on the wire).
+A BUFx12f in the channel rows now takes the wire, and the tile's arc is 125 ps.
+The synchronized core reset reaches the tiles through the same buffer tree as
+the 3,100 strip registers. Before the repair, ``u_tile6/rst_n`` was reached by a
+BUFx12f in the strip over 250 um of wire, with a slew of 407 ps at the pin,
+which also raised the tile's setup check on ``rst_n`` by about 50 ps. The
+repair upsizes the tree and ends each tile's branch with a repeater in the
+channel rows or at the top of the strip. The energy tracker's pair sums are
+24-bit ripple adds from the registered partials, which the repair sizes up.
+They are the worst path inside the strip (+40.9 ps) and are the first
+candidates for a faster adder if the clock tree or routing costs more than that.
+
+The ring hops are each a register in one tile and a register in the next. At
+the slow corner with estimated wires:
+
+====================  ===============  ========================================
+hop                   worst slack      route
+====================  ===============  ========================================
+tile t to t+1, rows   +719.3 ps        straight M6 wire across the 8.64 um
+                                       channel, no buffer
+``u_tile3`` to 4      +253.3 ps        east fold, buffered in the channel rows
+``u_tile7`` to 0      +247.2 ps        west fold, buffered in the channel rows
+                                       and the strip
+====================  ===============  ========================================
+
+Most of the 18 slew violations left are at the fold links. The ``ring_out`` pins of
+``u_tile7`` (and the buffers they drive) sit 70 to 100 um from the channel
+rows, which is more wire than the tile's output flops can drive within the
+320 ps limit of the view. The tile's constraints load its outputs with 5 fF
+only, so the tile does not size those drivers for the folds.
+
+The tightest place for the global router is the top of the strip near
+(154, 41) um (114% of what detailed routing can fill), where the wires to the
+tiles leave the strip. Less than 1% of the die is over 100%.
 
 The picture of the placed top is ``build/sbe_engine/2_place.png``, and
 ``scripts/check_top_floorplan.tcl`` checks the placed top against this

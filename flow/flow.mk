@@ -42,7 +42,7 @@ $(1)_ENV = BLOCK=$(1) BUILD=$(BUILD)/$(1) PLATFORM_DIR=$(PLATFORM_DIR) \
   NETLIST=$$($(1)_NETLIST) SDC_FUNC=$$($(1)_SDC) SDC_SHIFT=$$($(1)_SHIFT) \
   TECH_LEF='$(TECH_LEF)' SC_LEFS='$(SC_LEFS)' MACRO_LEFS='$(MACRO_LEFS)' \
   LIBS_SS='$(LIBS_SS)' MACRO_LIBS='$(MACRO_LIBS)' DONT_USE_CELLS='$(DONT_USE_CELLS)' \
-  BLOCK_LEFS='$$($(1)_BLOCK_LEFS)'
+  BLOCK_LEFS='$$($(1)_BLOCK_LEFS)' BLOCK_LIBS='$$($(1)_BLOCK_LIBS)'
 
 $(BUILD)/$(1)/1_floorplan.odb: $$(call layout_stamp,$$($(1)_NETLIST) $(FLOW_DIR)/$(1)/setup.tcl \
     $(FLOW_DIR)/$(1)/floorplan.tcl $(FLOW_DIR)/lib/floorplan.tcl $(FLOW_LIB) $$($(1)_BLOCK_LEFS)) \
@@ -58,7 +58,7 @@ $(STAMPS)/$$($(1)_NETLIST).md5: $$($(1)_NETLIST)
 $(STAMPS)/$(BUILD)/$(1)/1_floorplan.odb.md5: $(BUILD)/$(1)/1_floorplan.odb
 
 $(BUILD)/$(1)/2_place.odb: $$(call layout_stamp,$(BUILD)/$(1)/1_floorplan.odb $$($(1)_SDC) \
-    $(FLOW_DIR)/$(1)/setup.tcl $(FLOW_DIR)/lib/place.tcl $(FLOW_LIB)) $(STAMPS)/layout.vars
+    $(FLOW_DIR)/$(1)/setup.tcl $(FLOW_DIR)/lib/place.tcl $(FLOW_LIB) $$($(1)_BLOCK_LIBS)) $(STAMPS)/layout.vars
 	@mkdir -p $(BUILD)/$(1)/logs
 	@echo "placement of $(1), log in $(BUILD)/$(1)/logs/2_place.log"
 	@$$($(1)_ENV) $(PNR_RUN) $(FLOW_DIR)/lib/place.tcl > $(BUILD)/$(1)/logs/2_place.log 2>&1 \
@@ -84,8 +84,10 @@ $(1)-check-floorplan: $(BUILD)/$(1)/2_place.def
 	  $(CHECK_RUN) $$($(1)_CHECK) 2>&1 | grep -E '^(ok|MISS|  |check_)'
 endef
 
-# The top reads the tile as an abstract, and is checked by its own script
+# The top reads the tile as an abstract and, from placement on, as its slow view.
+# It is checked by its own script.
 sbe_engine_BLOCK_LEFS = $(BUILD)/sbe_tile/sbe_tile.lef
+sbe_engine_BLOCK_LIBS = $(BUILD)/sbe_tile/sbe_tile_slow.lib
 sbe_engine_CHECK = scripts/check_top_floorplan.tcl
 
 $(foreach block,$(LAYOUT_BLOCKS),$(eval $(call layout_block,$(block))))
@@ -113,3 +115,47 @@ $(STAMPS)/$(BUILD)/sbe_tile/sbe_tile.lef.md5: $(BUILD)/sbe_tile/sbe_tile.lef
 
 .PHONY: sbe_tile-abstract
 sbe_tile-abstract: $(BUILD)/sbe_tile/sbe_tile.lef
+
+
+# Timing views of the tile for the top, one corner a session, from the same stage
+# as the abstract unless told otherwise
+TILE_VIEW_STAGE ?= $(TILE_ABSTRACT_STAGE)
+TILE_VIEW_DIR = $(BUILD)/sbe_tile/views
+TILE_VIEW_CORNERS = slow typical fast
+VIEW_LIBS_slow = $(LIBS_SS)
+VIEW_LIBS_typical = $(LIBS_TT)
+VIEW_LIBS_fast = $(LIBS_FF)
+
+$(STAMPS)/views.vars: FORCE
+	@mkdir -p $(@D)
+	@echo '$(strip $(LAYOUT_VARS) $(LIBS_TT) $(LIBS_FF))' > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(STAMPS)/$(BUILD)/sbe_tile/$(TILE_VIEW_STAGE).odb.md5: $(BUILD)/sbe_tile/$(TILE_VIEW_STAGE).odb
+
+# The views are written without the port driving cells, which the model would
+# count into every arc
+$(TILE_VIEW_DIR)/func.sdc: $(call layout_stamp,$(sbe_tile_SDC))
+	@mkdir -p $(@D)
+	@grep -v '^[[:space:]]*set_driving_cell' $(sbe_tile_SDC) > $@
+
+$(STAMPS)/$(TILE_VIEW_DIR)/func.sdc.md5: $(TILE_VIEW_DIR)/func.sdc
+
+$(BUILD)/sbe_tile/sbe_tile_%.lib: $(call layout_stamp,$(BUILD)/sbe_tile/$(TILE_VIEW_STAGE).odb \
+    $(TILE_VIEW_DIR)/func.sdc $(FLOW_DIR)/sbe_tile/setup.tcl $(FLOW_DIR)/lib/timing_view.tcl \
+    $(FLOW_DIR)/lib/util.tcl) $(STAMPS)/views.vars
+	@mkdir -p $(BUILD)/sbe_tile/logs
+	@echo "$* view of sbe_tile from $(TILE_VIEW_STAGE), log in $(BUILD)/sbe_tile/logs/view_$*.log"
+	@$(sbe_tile_ENV) VIEW_STAGE=$(TILE_VIEW_STAGE) VIEW_CORNER=$* VIEW_LIBS='$(VIEW_LIBS_$*)' \
+	  VIEW_SDC=$(TILE_VIEW_DIR)/func.sdc VIEW_FILE=$@ $(PNR_RUN) $(FLOW_DIR)/lib/timing_view.tcl \
+	  > $(BUILD)/sbe_tile/logs/view_$*.log 2>&1 || { tail -30 $(BUILD)/sbe_tile/logs/view_$*.log; exit 1; }
+	@grep -E '^timing view' $(BUILD)/sbe_tile/logs/view_$*.log
+
+$(foreach corner,$(TILE_VIEW_CORNERS),$(eval \
+  $(STAMPS)/$(BUILD)/sbe_tile/sbe_tile_$(corner).lib.md5: $(BUILD)/sbe_tile/sbe_tile_$(corner).lib))
+
+# The top's synthesis reads the slow view, so a single make call builds the tile first
+$(BUILD)/sbe_engine/synth/sbe_engine.v: $(STAMPS)/$(BUILD)/sbe_tile/sbe_tile_slow.lib.md5
+
+.PHONY: sbe_tile-views
+sbe_tile-views: $(foreach corner,$(TILE_VIEW_CORNERS),$(BUILD)/sbe_tile/sbe_tile_$(corner).lib)

@@ -157,7 +157,11 @@ if {$hop_misses == 0} {
 # Strip: rows below tile row 0, cells in the strip or in a channel
 set strip_top [$die yMin]
 set strip_bottom [$die yMax]
+# Rows in the channel between the tile rows hold repeaters and are not strip
 foreach row [$block getRows] {
+  if {[[$row getBBox] yMax] > [lindex $row_bottoms 0]} {
+    continue
+  }
   set strip_top [expr {max($strip_top, [[$row getBBox] yMax])}]
   set strip_bottom [expr {min($strip_bottom, [[$row getBBox] yMin])}]
 }

@@ -43,6 +43,21 @@ report_elapsed repair_design $stage_start
 
 # legal placement
 detailed_placement
+
+# Placement blockages hold the placer and the design rule repair off rows that
+# are kept for timing repeaters. A level whose paths are mostly top wires, such
+# as one with hardened partitions, repairs setup here, since those wires are
+# known once it is placed.
+foreach blockage [[ord::get_db_block] getBlockages] {
+  odb::dbBlockage_destroy $blockage
+}
+if {[setting place_repair_setup 0]} {
+  estimate_parasitics -placement
+  repair_timing -setup -skip_pin_swap
+  repair_design
+  report_elapsed repair_timing $stage_start
+  detailed_placement
+}
 optimize_mirroring
 check_placement -verbose
 check_supply_grid

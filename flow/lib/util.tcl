@@ -31,8 +31,9 @@ proc read_physical_views {} {
   }
 }
 
+# A hardened partition's slow view, where the level has one, comes last
 proc read_slow_corner {} {
-  foreach lib [concat [stage_env LIBS_SS] [stage_env MACRO_LIBS]] {
+  foreach lib [concat [stage_env LIBS_SS] [stage_env MACRO_LIBS] [optional_env BLOCK_LIBS]] {
     read_liberty $lib
   }
 }

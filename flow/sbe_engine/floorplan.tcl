@@ -38,7 +38,8 @@ proc tile_row_bottom {} {
 }
 
 # Width from the tile row, height from the strip, the two tile rows and the
-# channel between them. Rows are kept only in the strip.
+# channel between them. Rows are kept in the strip and in the channel between
+# the tile rows, which holds the repeaters of the wires to row 1 and of the folds.
 proc make_outline {} {
   lassign [master_size $::partition_master] tile_width tile_height
   set die_width [expr {2 * $::tile_margin_x + $::tile_columns * $tile_width \
@@ -52,14 +53,29 @@ proc make_outline {} {
     -site $::site_name
 
   set strip_top [to_dbu [expr {$::die_margin_y + $::strip_height}]]
+  set channel_bottom [to_dbu [expr {[tile_row_bottom] + $tile_height + $::macro_halo_y}]]
+  set channel_top [to_dbu [expr {[tile_row_bottom] + $tile_height + $::tile_channel_y - $::macro_halo_y}]]
   set removed 0
+  set channel_rows 0
   foreach row [[ord::get_db_block] getRows] {
-    if {[[$row getBBox] yMax] > $strip_top} {
-      odb::dbRow_destroy $row
-      incr removed
+    set box [$row getBBox]
+    if {[$box yMax] <= $strip_top} {
+      continue
     }
+    if {$::channel_repeater_rows && [$box yMin] >= $channel_bottom && [$box yMax] <= $channel_top} {
+      incr channel_rows
+      continue
+    }
+    odb::dbRow_destroy $row
+    incr removed
   }
-  set rows [llength [[ord::get_db_block] getRows]]
+  # A blockage keeps the global placer out of the channel, so that no strip logic
+  # is drawn away from the strip. The placement stage lifts it before repair.
+  if {$channel_rows > 0} {
+    odb::dbBlockage_create [ord::get_db_block] [to_dbu $::die_margin_x] $channel_bottom \
+      [to_dbu [expr {$die_width - $::die_margin_x}]] $channel_top
+  }
+  set rows [expr {[llength [[ord::get_db_block] getRows]] - $channel_rows}]
   if {$rows == 0} {
     error "no row is left in the strip"
   }
@@ -68,8 +84,8 @@ proc make_outline {} {
   set strip_width [expr {$die_width - 2 * $::die_margin_x}]
   puts [format "outline: die %.3f x %.3f um, tiles %.3f x %.3f um, channels %.2f and %.2f um" \
     $die_width $die_height $tile_width $tile_height $::tile_channel_x $::tile_channel_y]
-  puts [format "outline: strip %.3f x %.3f um in %d rows (%d rows above it removed), cells %.1f um2, %.1f%% of the strip" \
-    $strip_width $::strip_height $rows $removed $cells \
+  puts [format "outline: strip %.3f x %.3f um in %d rows, %d rows in the channel between the tile rows (%d removed), cells %.1f um2, %.1f%% of the strip" \
+    $strip_width $::strip_height $rows $channel_rows $removed $cells \
     [expr {100.0 * $cells / ($strip_width * $::strip_height)}]]
 }
 

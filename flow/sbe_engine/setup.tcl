@@ -18,6 +18,7 @@ set tile_margin_x 4.032
 set tile_margin_north 2.88
 set strip_height 39.69
 set strip_gap 2.16
+set channel_repeater_rows 1
 
 # Tapcell keeps this far from the tiles, which stand above the strip's rows
 set macro_halo_x 2.16
@@ -74,3 +75,4 @@ set scan_end_exclude_regexp {(^|\.)stage1(\\?\[|\$|$)}
 # placement
 set place_density 0.60
 set max_fanout 24
+set place_repair_setup 1
