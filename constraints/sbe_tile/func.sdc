@@ -20,6 +20,9 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x64 */fake
 # Port drive and load
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 5 [all_outputs]
+# The ring and scan outputs of tiles 3 and 7 fold across the block, about 180 um
+# of top wire before the first repeater, so their drivers are sized for it.
+set_load 30 [get_ports {ring_out_valid ring_out_data* scan_out*}]
 
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival core_clk]
