@@ -114,23 +114,23 @@ Register map
 
 The register file is on the fabric clock. Addresses are byte offsets.
 
-======  ============  ======  =======  ==============================================
-offset  register      access  reset    fields
-======  ============  ======  =======  ==============================================
-0x00    CTRL          W       --       [0] START, [1] CLEAR; reads 0
-0x04    STATUS        R       note     see below
-0x08    IRQ_ENABLE    RW      0        [0] raise irq_done at the end of a run
-0x0C    STEPS         RW      0        [15:0] S, steps of a run
-0x10    DT            RW      0        [15:0] DT, dt x 2^15
-0x14    RAMP          RW      0        [15:0] RAMP, a per step x 2^16
-0x18    CSCALE        RW      0        [15:0] CSCALE, c0 x 2^16
-0x1C    BEST_ENERGY   R       0        E of the best vector of the last run
-0x20    BEST_STEP     R       0        [15:0] step m of the best vector
-0x24    RUN_CYCLES    R       0        core cycles from the accepted start to the
-                                       third result beat taken
-0x28    LATENCY       R       0        [3:0] read-to-field cycles measured by tile 0
+======  ============  ======  ===========  ==============================================
+offset  register      access  reset        fields
+======  ============  ======  ===========  ==============================================
+0x00    CTRL          W       --           [0] START, [1] CLEAR; reads 0
+0x04    STATUS        R       note         see below
+0x08    IRQ_ENABLE    RW      0            [0] raise irq_done at the end of a run
+0x0C    STEPS         RW      0            [15:0] S, steps of a run
+0x10    DT            RW      0            [15:0] DT, dt x 2^15
+0x14    RAMP          RW      0            [15:0] RAMP, a per step x 2^16
+0x18    CSCALE        RW      0            [15:0] CSCALE, c0 x 2^16
+0x1C    BEST_ENERGY   R       0            E of the best vector of the last run
+0x20    BEST_STEP     R       0            [15:0] step m of the best vector
+0x24    RUN_CYCLES    R       0            core cycles from the accepted start to the
+                                           third result beat taken
+0x28    LATENCY       R       0            [3:0] read-to-field cycles measured by tile 0
 0x2C    ID            R       0x5BE0_0100
-======  ============  ======  =======  ==============================================
+======  ============  ======  ===========  ==============================================
 
 Any other offset gives an ERROR response: ``ahb_hreadyout`` low with
 ``ahb_hresp`` high, then both high, and the access has no effect.
@@ -196,8 +196,13 @@ core reset during a handshake         the fabric abandons it; START_PENDING and
                                       CLEAR_PENDING fall within three fabric
                                       cycles
 fabric reset during a handshake       the core half returns to idle within three
-                                      core cycles; a start already accepted runs
-                                      on
+                                      core cycles. The core commits a start four
+                                      core cycles after it captures the
+                                      settings. A start committed before the
+                                      core sees the reset runs on with the
+                                      values written before START, and one not
+                                      yet committed is dropped with no run and
+                                      no START_REFUSED
 AHB access during ``hresetn``         ``ahb_hreadyout`` is 1 and the access has
                                       no effect
 beat offered during ``rst_n``         not accepted (``s_axis_tready`` is 0)

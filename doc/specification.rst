@@ -62,21 +62,21 @@ Number formats
 All values are two's complement unless marked unsigned. "floor" below is an
 arithmetic shift right, which rounds toward minus infinity.
 
-==========  =====  ==========  ===================================================
-quantity    bits   scale       notes
-==========  =====  ==========  ===================================================
-J_ij        4      integer     -8 to +7
-s_j         1      --          bit value 1 means s = -1 (x < 0)
-f_i         14     integer     |f| <= 511 x 8 = 4088
-x (X)       12     X / 1024    walls at X = +1024 and -1024
-y (Y)       16     Y / 4096    -8 to just under +8
-DT          16     DT / 2^15   unsigned, dt from 0 to just under 2
-RAMP        16     RAMP / 2^16 unsigned, increase of a per step
-CSCALE      16     CSCALE/2^16 unsigned, c0
-K1          16     K1 / 2^15   unsigned, dt (a0 - a(n))
-K2          16     K2 / 2^18   unsigned, dt c0, saturated at 65535
-K3          16     K3 / 2^15   unsigned, dt a0 = DT
-==========  =====  ==========  ===================================================
+==========  =====  ============  ===================================================
+quantity    bits   scale         notes
+==========  =====  ============  ===================================================
+J_ij        4      integer       -8 to +7
+s_j         1      --            bit value 1 means s = -1 (x < 0)
+f_i         14     integer       |f| <= 511 x 8 = 4088
+x (X)       12     X / 1024      walls at X = +1024 and -1024
+y (Y)       16     Y / 4096      -8 to just under +8
+DT          16     DT / 2^15     unsigned, dt from 0 to just under 2
+RAMP        16     RAMP / 2^16   unsigned, increase of a per step
+CSCALE      16     CSCALE/2^16   unsigned, c0
+K1          16     K1 / 2^15     unsigned, dt (a0 - a(n))
+K2          16     K2 / 2^18     unsigned, dt c0, saturated at 65535
+K3          16     K3 / 2^15     unsigned, dt a0 = DT
+==========  =====  ============  ===================================================
 
 Coefficients of step n (n = 1 to S), formed by the schedule generator::
 
@@ -377,9 +377,14 @@ A reset of one domain alone:
   ``CORE_RESET`` in STATUS, abandons a start or clear in flight, and refuses a
   START while the bit is set. The macros keep their contents, but a run
   interrupted by the reset may have changed the state macro.
-* Fabric reset. The registers return to their reset values and both
-  handshakes return to idle. The core stops nothing: a run goes on to its end
-  and raises ``irq_done`` if it was enabled at its start.
+* Fabric reset. The registers return to their reset values and both handshakes
+  return to idle. The core stops nothing: a run goes on to its end and raises
+  ``irq_done`` if it was enabled at its start. Because the reset can clear the
+  settings just as the core captures them, the core commits a start only four
+  core cycles after the capture, and drops it if the fabric-in-reset
+  synchronizer has reported a reset by then. A start therefore either runs
+  with the values written before START or does not run at all, and a dropped
+  start changes neither DONE, ``irq_done`` nor the error flags.
 
 Crossings:
 
@@ -390,7 +395,9 @@ start and clear requests            four-phase handshake, two-flop synchronizers
 busy, done, core-in-reset, errors   levels, two-flop synchronizers into fabric
 fabric-in-reset                     level, two-flop synchronizer into core
 configuration                       held in the fabric while a start is pending,
-                                    captured by the core on the synchronized request
+                                    captured by the core on the synchronized request,
+                                    used after four more core cycles unless a fabric
+                                    reset has been seen
 results                             held in the core while done is set, captured by
                                     the fabric on the synchronized done level
 ==================================  ===============================================

@@ -11,24 +11,30 @@ marks a figure that the run did not record. Hold and DRC wait for the clock
 tree and routing. Figures that rest on the fakeram views are estimates,
 because those views are typical-only.
 
-======================  =======  ==========  ========  =========  ====  =========  ===  ===========  =====
-run                     commit   stage       WNS (ps)  TNS (ps)   hold  overflow   DRC  area (um2)   cells
-======================  =======  ==========  ========  =========  ====  =========  ===  ===========  =====
-synth-1 tile            fb5a6f6  synthesis   +1.4      0          --    --         --   1,342        8,800
-synth-1 top             9cf247e  synthesis   +3.8      0          --    --         --   1,310        7,652
-place-1 tile            e8d9f38  placement   -113.0    -1,716.8   --    0          --   1,342        8,800
-place-2 tile            7aec7bc  placement   -27.0     -202.0     --    n/r        --   1,374        8,909
-place-1 top             bfd5719  placement   -36.8     -90.4      --    0          --   n/r          n/r
-place-3 tile, 100 ps    5a28b62  placement   +0.1      0          --    n/r        --   1,385        8,938
-place-2 top, 100 ps     5a28b62  placement   -142.3    -817.8     --    n/r        --   1,358        7,965
-place-4 tile, 200 ps    5a28b62  placement   +11.2     0          --    n/r        --   1,418        9,322
-place-3 top, 200 ps     5a28b62  placement   +0.7      0          --    n/r        --   1,362        8,031
-place-5 tile            44531de  placement   +16.0     0          --    0          --   1,407        9,172
-place-4 top             44531de  placement   -30.8     -108.0     --    n/r        --   1,360        8,010
-======================  =======  ==========  ========  =========  ====  =========  ===  ===========  =====
+======================  ========  ==========  ========  =========  ====  =========  ===  ===========  =====
+run                     commit    stage       WNS (ps)  TNS (ps)   hold  overflow   DRC  area (um2)   cells
+======================  ========  ==========  ========  =========  ====  =========  ===  ===========  =====
+synth-1 tile            fb5a6f6   synthesis   +1.4      0          --    --         --   1,342        8,800
+synth-1 top             9cf247e   synthesis   +3.8      0          --    --         --   1,310        7,652
+place-1 tile            e8d9f38   placement   -113.0    -1,716.8   --    0          --   1,342        8,800
+place-2 tile            7aec7bc   placement   -27.0     -202.0     --    n/r        --   1,374        8,909
+place-1 top             bfd5719   placement   -36.8     -90.4      --    0          --   n/r          n/r
+place-3 tile, 100 ps    5a28b62   placement   +0.1      0          --    n/r        --   1,385        8,938
+place-2 top, 100 ps     5a28b62   placement   -142.3    -817.8     --    n/r        --   1,358        7,965
+place-4 tile, 200 ps    5a28b62   placement   +11.2     0          --    n/r        --   1,418        9,322
+place-3 top, 200 ps     5a28b62   placement   +0.7      0          --    n/r        --   1,362        8,031
+place-5 tile            44531de   placement   +16.0     0          --    0          --   1,407        9,172
+place-4 top             44531de   placement   -30.8     -108.0     --    n/r        --   1,360        8,010
+place-5 top, views      6392eb4   placement   +10.8     0          --    n/r        --   n/r          n/r
+place-6 tile            b5c9b0b   placement   +11.1     0          --    0          --   1,411        9,205
+place-6 top, views      b5c9b0b+  placement   +28.2     0          --    n/r        --   1,394        8,172
+======================  ========  ==========  ========  =========  ====  =========  ===  ===========  =====
 
 The 100 ps and 200 ps rows were trials of the synthesis margin on the working
-tree of 5a28b62; 44531de keeps 150 ps. The placed tile of place-5 has
+tree of 5a28b62; 44531de keeps 150 ps. From place-5 top on, the top is timed
+with the tile's slow view, so the tile pins and ring hops are in its figures.
+place-6 top read the top RTL of the working tree on b5c9b0b, with the crossing
+change for the fabric reset race not yet committed (b5c9b0b+). The placed tile of place-5 has
 1,587 um2 of cells with scan flops and repair buffers, at 47.6% utilization.
 
 Function and sign-off runs:

@@ -25,13 +25,13 @@ register of its own loaded in cycle 4; the capture cycle forms Y - floor(K1 X /
 added a cycle later. Placement before this also gained from 8 um strips beside
 each macro column that hold the group-sum registers (e8d9f38).
 
-======  ==========  ==========  =========
-run     WNS (ps)    TNS (ps)    failing
-======  ==========  ==========  =========
-place-1 -113.0      -1,716.8    54
-place-2 -27.0       -202.0      17
-place-5 +16.0       0           0
-======  ==========  ==========  =========
+========  ==========  ==========  =========
+run       WNS (ps)    TNS (ps)    failing
+========  ==========  ==========  =========
+place-1   -113.0      -1,716.8    54
+place-2   -27.0       -202.0      17
+place-5   +16.0       0           0
+========  ==========  ==========  =========
 
 place-5 adds the synthesis margin of ``synthesis-margin.rst``. The bit-exact
 behaviour was held by an eight-tile test of the tile against a behavioural
