@@ -67,7 +67,7 @@ quantity    bits   scale         notes
 ==========  =====  ============  ===================================================
 J_ij        4      integer       -8 to +7
 s_j         1      --            bit value 1 means s = -1 (x < 0)
-f_i         14     integer       |f| <= 511 x 8 = 4088
+f_i         14     integer       absolute value at most 511 x 8 = 4088
 x (X)       12     X / 1024      walls at X = +1024 and -1024
 y (Y)       16     Y / 4096      -8 to just under +8
 DT          16     DT / 2^15     unsigned, dt from 0 to just under 2
