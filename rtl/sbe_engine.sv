@@ -59,6 +59,11 @@ module sbe_engine (
   logic [15:0]  cfg_cscale;
 
   // Core side
+  logic         cfg_irq_enable_core;
+  logic [15:0]  cfg_steps_core;
+  logic [15:0]  cfg_dt_core;
+  logic [15:0]  cfg_ramp_core;
+  logic [15:0]  cfg_cscale_core;
   logic         start_pulse;
   logic         clear_pulse;
   logic         start_accept;
@@ -158,29 +163,40 @@ module sbe_engine (
   );
 
   sbe_cdc u_cdc (
-    .hclk               (hclk),
-    .fabric_rst_n       (fabric_rst_n),
-    .start_write        (start_write),
-    .clear_write        (clear_write),
-    .start_pending      (start_pending),
-    .clear_pending      (clear_pending),
-    .start_refused_set  (start_refused_set),
-    .core_reset_fabric  (core_reset_fabric),
-    .busy_fabric        (busy_fabric),
-    .done_fabric        (done_fabric),
-    .frame_short_fabric (frame_short_fabric),
-    .frame_long_fabric  (frame_long_fabric),
-    .frame_type_fabric  (frame_type_fabric),
-    .clk                (clk),
-    .core_rst_n         (core_rst_n),
-    .start_accept       (start_accept),
-    .busy               (busy),
-    .done               (done),
-    .frame_short        (frame_short),
-    .frame_long         (frame_long),
-    .frame_type         (frame_type),
-    .start_pulse        (start_pulse),
-    .clear_pulse        (clear_pulse)
+    .hclk                (hclk),
+    .fabric_rst_n        (fabric_rst_n),
+    .start_write         (start_write),
+    .clear_write         (clear_write),
+    .start_pending       (start_pending),
+    .clear_pending       (clear_pending),
+    .start_refused_set   (start_refused_set),
+    .core_reset_fabric   (core_reset_fabric),
+    .busy_fabric         (busy_fabric),
+    .done_fabric         (done_fabric),
+    .frame_short_fabric  (frame_short_fabric),
+    .frame_long_fabric   (frame_long_fabric),
+    .frame_type_fabric   (frame_type_fabric),
+    .cfg_irq_enable      (cfg_irq_enable),
+    .cfg_steps           (cfg_steps),
+    .cfg_dt              (cfg_dt),
+    .cfg_ramp            (cfg_ramp),
+    .cfg_cscale          (cfg_cscale),
+    .clk                 (clk),
+    .core_rst_n          (core_rst_n),
+    .scan_en             (scan_en),
+    .start_accept        (start_accept),
+    .busy                (busy),
+    .done                (done),
+    .frame_short         (frame_short),
+    .frame_long          (frame_long),
+    .frame_type          (frame_type),
+    .start_pulse         (start_pulse),
+    .clear_pulse         (clear_pulse),
+    .cfg_irq_enable_core (cfg_irq_enable_core),
+    .cfg_steps_core      (cfg_steps_core),
+    .cfg_dt_core         (cfg_dt_core),
+    .cfg_ramp_core       (cfg_ramp_core),
+    .cfg_cscale_core     (cfg_cscale_core)
   );
 
   sbe_sched u_sched (
@@ -192,10 +208,10 @@ module sbe_engine (
     .result_taken (result_taken),
     .start_accept (start_accept),
     .busy         (busy),
-    .cfg_steps    (cfg_steps),
-    .cfg_dt       (cfg_dt),
-    .cfg_ramp     (cfg_ramp),
-    .cfg_cscale   (cfg_cscale),
+    .cfg_steps    (cfg_steps_core),
+    .cfg_dt       (cfg_dt_core),
+    .cfg_ramp     (cfg_ramp_core),
+    .cfg_cscale   (cfg_cscale_core),
     .steps        (steps),
     .sched_pass   (sched_pass),
     .sched_first  (sched_first),
@@ -250,7 +266,7 @@ module sbe_engine (
     .start_accept   (start_accept),
     .clear          (clear_pulse),
     .busy           (busy),
-    .cfg_irq_enable (cfg_irq_enable),
+    .cfg_irq_enable (cfg_irq_enable_core),
     .steps          (steps),
     .best_final     (best_final),
     .best_energy    (best_energy),

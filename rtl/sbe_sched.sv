@@ -15,7 +15,7 @@ module sbe_sched (
   output logic        start_accept,
   output logic        busy,
 
-  // Settings from the fabric, held while the start is pending
+  // Settings copied with the start request, held until the next request
   input  logic [15:0] cfg_steps,
   input  logic [15:0] cfg_dt,
   input  logic [15:0] cfg_ramp,
