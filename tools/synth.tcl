@@ -92,7 +92,15 @@ write_netlist $out/$block.v
 write_reference -findings $out/$block.ref.findings $out/$block.ref.v
 
 # Equivalence job, run from build/BLOCK with the inputs one folder below
-set quoted_libs [lmap lib [concat $::env(SYNTH_LIBS) $::env(MACRO_LIBS)] {format '%s' $lib}]
+set eq_libs [concat $::env(SYNTH_LIBS) $::env(MACRO_LIBS)]
+if {[info exists ::env(BLOCK_LIBS)]} {
+  foreach lib $::env(BLOCK_LIBS) {
+    if {[file exists $lib]} {
+      lappend eq_libs [file normalize $lib]
+    }
+  }
+}
+set quoted_libs [lmap lib $eq_libs {format '%s' $lib}]
 set handle [open $out/$block.eq.yaml w]
 puts $handle "input_paths:"
 puts $handle "  - \['synth/$block.ref.v', 'synth/$block.ref.v.boxes'\]"
