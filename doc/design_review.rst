@@ -1,12 +1,14 @@
 Design review findings
 ======================
 
-The findings below were raised against the withdrawn plan of the SBE engine,
-which had four 256x128 coupling macros a tile. All fixes are now part of
-``specification.rst`` and ``interface.rst``, and the table names the bench run
-or sign-off run that covers each one. Bench runs are named by their plusarg
-(``+test=boundary`` and so on). None of the runs exists yet, so each row is
-marked planned.
+The findings below were raised against the first plan of the SBE engine,
+before any design work, when each tile still had four 256x128 coupling
+macros. All fixes are now part of ``specification.rst`` and ``interface.rst``,
+and the table names the bench run or sign-off run that covers each one. Bench
+runs are named by their plusarg (``+test=boundary`` and so on); "passes" means
+that the run passes on the RTL of 1e02263 in the simulator and under the
+sign-off command's bench check (``runs/bench-1.rst`` has the first such run).
+A row marked planned has no run yet.
 
 
 Findings
@@ -34,7 +36,7 @@ Findings
        sign buffer at P), in the cycles given by the step boundary table of
        the specification.
      - ``+test=boundary``, a model comparison that fails on any wrong boundary
-       field, in both serpentine directions. Planned.
+       field, in both serpentine directions. Passes.
    * - OP-2
      - Step 7, slot 0 is oscillator 63. EL(6) needs s_63(6), which is written
        at the end of cycle 5 while the slot's local word is in T1. Taken
@@ -43,7 +45,7 @@ Findings
      - serious
      - The term s_i L_i is formed at F, two cycles after the write.
      - ``+test=boundary_flip``, in which the boundary oscillator flips every
-       step and the energies are compared with the model. Planned.
+       step and the energies are compared with the model. Passes.
    * - OP-3
      - J_01 = 7, all other couplings 0, all s = +1. The engine reports -7,
        and the upper-triangle 2H is -14.
@@ -51,7 +53,7 @@ Findings
      - The host must load a symmetric J with a zero diagonal, and the reported
        figure is defined as -s^T J s.
      - ``+test=workload`` and ``+test=known_optimum``, which load symmetric J.
-       Planned.
+       Passes.
    * - OP-4
      - The plan put the last ring block at about cycle 15, although a block
        spends two cycles in each tile. The review also moved the state macro
@@ -61,7 +63,7 @@ Findings
      - No logic change. The ring figure is corrected, and the state macro gap
        stays at one cycle (see the changes below).
      - ``+test=boundary``, whose first slot reads the state written one cycle
-       before, and ``+test=workload``. Planned.
+       before, and ``+test=workload``. Passes.
    * - LM-1
      - ``rst_n`` falls between edges 0 and 1. With a synchronous two-flop
        synchronizer, ``s_axis_tready`` stays high through edge 3 and three
@@ -72,7 +74,7 @@ Findings
      - The reset synchronizers assert asynchronously, and the handshake
        outputs are forced to idle at once.
      - ``+test=reset_edges``, with each reset asserted between edges while
-       valid and ready are high, and once with the clock stopped. Planned.
+       valid and ready are high, and once with the clock stopped. Passes.
    * - LM-2
      - ``irq_done`` is 1 and the enable of its bank is low. ``rst_n`` is
        asserted, no clock pulse reaches the flop, and it stays 1 (and X at
@@ -93,7 +95,7 @@ Findings
        set.
      - ``+test=resets``, with each one-sided reset mid-run and after
        completion and a start written during a core reset, each followed by
-       an access in the first cycle after the reset ends. Planned.
+       an access in the first cycle after the reset ends. Passes.
    * - LM-4
      - START at fabric edge E and a STEPS write at E + 2.5 ns, while the core
        captures between E + 2 and E + 3 ns. A change from 0x00FF to 0x0100 can
@@ -103,7 +105,7 @@ Findings
        acknowledges, and the register file stalls writes until the handshake
        is idle. Writes while BUSY apply only to the next start.
      - ``+test=config_race``, a configuration write in the fabric cycle after
-       START over several phases of the two clocks. Planned.
+       START over several phases of the two clocks. Passes.
    * - LM-5
      - (A) START during a coupling frame runs on half-old couplings and stalls
        the bridge for the whole run. (B) A run started while the last result
@@ -114,13 +116,13 @@ Findings
        (START_REFUSED). BUSY holds until the third beat is taken, and
        ``irq_done`` rises after that.
      - ``+test=start_interlock`` for START mid-frame and
-       ``+test=backpressure`` for START while the result is held. Planned.
+       ``+test=backpressure`` for START while the result is held. Passes.
    * - LM-6
      - A row of -8 with all signs negative gives -4088 instead of +4088,
        because negating -8 in four bits gives -8.
      - minor
      - Each coupling is sign-extended to 5 bits before it is negated.
-     - ``+test=neg8``, with that row. Planned.
+     - ``+test=neg8``, with that row. Passes.
    * - LM-7
      - A STATUS read right after CLEAR cannot confirm the clear, because the
        core drops ``irq_done`` several cycles later.
@@ -128,7 +130,7 @@ Findings
      - The clear is a handshake. It is complete when CLEAR_PENDING reads 0,
        and DONE reads 0 from then on.
      - ``+test=workload``, which clears after the run and reads STATUS once
-       CLEAR_PENDING has fallen. Planned.
+       CLEAR_PENDING has fallen. Passes.
    * - LM-8
      - After a core reset mid-frame, the loader takes a payload beat as a
        header and writes to the wrong place.
@@ -136,7 +138,7 @@ Findings
      - After a reset or a framing error, the loader drops beats up to the next
        TLAST.
      - ``+test=resets`` for the reset mid-frame and ``+test=frames`` for the
-       framing errors. Planned.
+       framing errors. Passes.
    * - BU-1
      - M2 and M6 are both horizontal in the kit, and M5 ran only over the
        macros. About 286 of 318 rails per net in the 172 um band had no path
@@ -165,7 +167,7 @@ Findings
        leave the edge, because M5 is vertical and M1 to M4 are blocked there.
      - minor
      - Ring pins are on M6 only, between the straps.
-     - The floorplan check (pin layers). Planned.
+     - The floorplan check (pin layers), which passes on the placed tile.
    * - BU-4
      - The top's M8 straps cannot land on the M6 straps of both rows at the
        kit's 5.4 um pitch, because the row pitch of 180 um is 33.33 pitches.
@@ -193,4 +195,19 @@ The ring block sent at the end of cycle 6 is registered twice in each tile it
 passes. The k-th block of a pass arrives at the end of cycle 7 + 2k, so the
 last one (k = 6) arrives at the end of cycle 19. The review's figure was about
 cycle 20. Either way the block arrives long before the snapshot at the end of
-cycle 1 of the next pass.
+cycle 0 of the next pass.
+
+
+Found in verification
+---------------------
+
+=========================================  ========  ====================================  =========================
+failing case                               severity  fix                                   covered by
+=========================================  ========  ====================================  =========================
+``hresetn`` asserted 1.55 ns after the     serious   the core copies the settings into a   ``+test=resets``, with
+fabric edge that completes a START write:            bank of its own and commits the       the reset at four delays
+the core's synchronizer has caught the               start four core cycles later, only    after START; passes
+request, the fabric reset clears the                 if the request is still up and no
+settings at its next edge, and the run               fabric reset was reported; else the
+goes ahead with a step count of 0                    start is dropped
+=========================================  ========  ====================================  =========================
