@@ -15,9 +15,10 @@ and every other pin is on the south edge of the band, facing the top's strip of
 shared logic. The state macro sits in the band a quarter of the way up, next to
 the update unit.
 
-The numbers below come from the synthesized netlist of ``sbe_tile`` (8,800
-cells, 2,000 registers, 24 clock gates and 9 macros) and from the placed
-database ``build/sbe_tile/2_place.odb``.
+The numbers below come from the synthesized netlist of ``sbe_tile`` (9,205
+cells, 2,093 registers, 25 clock gates and 9 macros) and from the placed
+database ``build/sbe_tile/2_place.odb`` of run place-6 (b5c9b0b). The outline
+follows the netlist, so it moves a little with each synthesis.
 
 
 Outline
@@ -36,27 +37,27 @@ macros, and divide by 48% of the core height:
 ==============================  ===============
 item                            area (um2)
 ==============================  ===============
-standard cells (netlist)        1,341.7
-growth, 15%                     201.3
+standard cells (netlist)        1,411.1
+growth, 15%                     211.7
 taps, estimated                 73.5
 8 x fakeram_256x64              5,617.9
 1 x fakeram7_64x28              87.8
-total                           7,322.1
+total                           7,402.0
 ==============================  ===============
 
-7,322.1 / (0.48 x 170.10) = 89.68 um, rounded up to a multiple of 0.432 um (a
-whole number of sites and of M5 tracks) gives a core of 89.856 um. With 1.08 um
-on each side the die is 92.016 x 172.800 um. The plan's first guess of 105 x 172
-um assumed about 23,000 cells; the netlist has 8,800, so the tile came out
+7,402.0 / (0.48 x 170.10) = 90.66 um, rounded up to a multiple of 0.432 um (a
+whole number of sites and of M5 tracks) gives a core of 90.720 um. With 1.08 um
+on each side the die is 92.880 x 172.800 um. The plan's first guess of 105 x 172
+um assumed about 23,000 cells; the netlist has 9,205, so the tile came out
 narrower.
 
 ==================  ==========================================
 figure              value
 ==================  ==========================================
-die                 92.016 x 172.800 um
-core                (1.080, 1.350) to (90.936, 171.450) um
-core area           15,284.5 um2
-center band         x = 19.960 to 72.056 um (52.1 um wide)
+die                 92.880 x 172.800 um
+core                (1.080, 1.350) to (91.800, 171.450) um
+core area           15,431.5 um2
+center band         x = 19.960 to 72.920 um (53.0 um wide)
 rows                630, 0.27 um, site asap7sc7p5t
 ==================  ==========================================
 
@@ -231,21 +232,16 @@ placement. With parasitics estimated from the placement at the slow corner:
 figure                       value
 ===========================  ===================
 utilization                  47.64%
-worst setup slack            -113.0 ps
-total negative slack         -1,716.8 ps
-failing endpoints            54
-worst hold slack (ideal)     -7.4 ps
-global routing demand        8.1%, no overflow
+worst setup slack            +11.1 ps
+total negative slack         0
+global routing demand        8.4%, no overflow
 ===========================  ===================
 
-The failing endpoints are the T1 group sums (17, worst -113 ps, a chain of ten
-full adders from the sign select register), the damping product of the update
-unit (13, -61 ps, behind a decode of the control word with a fanout of 17),
-the energy accumulators (8, -37 ps), the new momentum (15, -14 ps) and one write
-data bit of the state macro (-12 ps). These are logic depth and gate size, which
-this stage does not repair; synthesis already estimated -69 ps before layout. A
-trial timing repair on the placed tile reached +48.7 ps, so the placement leaves
-the timing repair after the clock tree enough room.
+These are the figures of run place-6. The first placement missed by 113 ps
+over 54 endpoints, in the T1 group sums, the damping product, the energy
+accumulators and the momentum update. The RTL changes and the synthesis margin
+that closed them are recorded in ``runs/tile-timing.rst`` and
+``runs/synthesis-margin.rst``.
 
 The picture of the placed tile is ``build/sbe_tile/2_place.png``.
 
