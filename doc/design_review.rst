@@ -81,7 +81,8 @@ Findings
        power-up).
      - serious
      - Every clock gate is enabled while its domain is in reset.
-     - The four-state reset run, with all bank enables low. Planned.
+     - The four-state reset run (``make reset-x``), with all bank enables
+       low and a check that every gated bank is clocked in reset. Passes.
    * - LM-3
      - (A) A core reset mid-run leaves the fabric's busy and error copies
        stuck. (B) A fabric reset after a finished run clears the status copy
