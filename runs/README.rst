@@ -45,6 +45,8 @@ run             commit   command                              result
 bench-1         e0b7ecb  signoff run ... --only lock,design,  lock and design pass; bench 14 of 15 items,
                          bench                                ``test=resets`` fails; cycles_per_step 256,
                                                               read_to_field_cycles 5
+bench-2         1e02263  signoff run ... --only lock,design,  all pass; mutants 27 of 30 and 20 of 20,
+                         bench,mutants,coverage               three survivors; coverage passes
 ==============  =======  ===================================  =========================================
 
 Records
@@ -54,3 +56,4 @@ Records
 * ``tile-timing.rst``: the placed tile from -113 ps to met.
 * ``synthesis-margin.rst``: why synthesis keeps 150 ps of margin.
 * ``bench-1.rst``: the first bench run under sign-off, and the fabric reset race.
+* ``bench-2.rst``: bench, coverage and mutants after the fix of the race.

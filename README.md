@@ -18,11 +18,14 @@ routing, GDS and the full sign-off runs are still to come.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock, slow corner | 1.0 ns | tile placed WNS +16.0 ps; top placed WNS -30.8 ps (tile pins not timed) | place-5 tile, place-4 top, 44531de |
+| core clock, slow corner | 1.0 ns | tile placed WNS +11.1 ps; top placed WNS +28.2 ps with the tile's slow view | place-6, b5c9b0b |
 | fabric clock | 2.5 ns | top placed slack +732.7 ps | place-1 top, bfd5719 |
-| cycles per step | 256 | 256 (bench, from START to `irq_done`) | bench-1, e0b7ecb |
-| read-to-field latency | 6 cycles or fewer | 5 (LATENCY register) | bench-1, e0b7ecb |
-| tile utilization | 48% | 47.6% at placement | place-5 tile, 44531de |
+| cycles per step | 256 | 256 (bench, from START to `irq_done`) | bench-2, 1e02263 |
+| read-to-field latency | 6 cycles or fewer | 5 (LATENCY register) | bench-2, 1e02263 |
+| bench, coverage, mutants | all runs pass; 90% lines and branches; 26 of 30 and 14 of 20 | pass; pass; 27 of 30 and 20 of 20 | bench-2, 1e02263 |
+| scan chains | every chain shifts | 4 tile chains, 6 block chains shift whole (`make scan-shift`) | 6eb0754 |
+| reset | no unknown control output | passes (`make reset-x`) | 6eb0754 |
+| tile utilization | 48% | 47.6% at placement | place-6 tile, b5c9b0b |
 | channels between tiles | 10 um or less | 8.64 um | place-1 top, bfd5719 |
 | static IR drop | 2.5% per rail (1.0% tile, 1.5% top) | top 0.81% VDD, 0.74% VSS (estimate, tiles at budget); tile 1.79% (vectorless estimate, over its share) | place-1 top, bfd5719; place-1 tile, e8d9f38 |
 | SLVT share | 32% of cells or less | tile 24.4%, top 6.0% at synthesis | synth with 44531de |
@@ -38,15 +41,14 @@ each run that decided something.
 
 Closed: the specification, interface, rebank note and review table in `doc/`;
 the RTL of both levels; the reference model and the eleven-run testbench
-(`tb/`); constraints by level and mode (`constraints/`); synthesis, floorplan,
+(`tb/`), which passes with coverage and mutants under the sign-off command;
+the scan shift and four-state reset runs; constraints by level and mode (`constraints/`); synthesis, floorplan,
 power grid, scan insertion and placement of both levels (`flow/`); placed
 timing within 5% of the period at both levels.
 
-Open: the bench run `test=resets` fails on a fabric reset inside the start
-handshake (see `runs/bench-1.rst`); the tile's IR estimate is over its 1.0%
-share; the clock trees, routing, GDS, hand-off views, the full sign-off runs,
-flat timing, coverage, the scan shift and four-state reset simulations, and RTL
-freeze.
+Open: three surviving mutants need better tests (`runs/bench-2.rst`); the
+tile's IR estimate is over its 1.0% share; the clock trees, routing, GDS,
+hand-off views, the full sign-off runs, flat timing, and RTL freeze.
 
 ## Building and testing
 
