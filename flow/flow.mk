@@ -31,6 +31,14 @@ $(STAMPS)/layout.vars: FORCE
 	@echo '$(strip $(LAYOUT_VARS))' > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
+# Later stages also read the fast corner and stream the cells' layouts
+ROUTE_VARS = $(LAYOUT_VARS) $(LIBS_FF) $(CELL_GDS)
+
+$(STAMPS)/route.vars: FORCE
+	@mkdir -p $(@D)
+	@echo '$(strip $(ROUTE_VARS))' > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
 # Stage rules of one block
 define layout_block
 $(1)_NETLIST ?= $(BUILD)/$(1)/synth/$(1).v
@@ -43,6 +51,11 @@ $(1)_ENV = BLOCK=$(1) BUILD=$(BUILD)/$(1) PLATFORM_DIR=$(PLATFORM_DIR) \
   TECH_LEF='$(TECH_LEF)' SC_LEFS='$(SC_LEFS)' MACRO_LEFS='$(MACRO_LEFS)' \
   LIBS_SS='$(LIBS_SS)' MACRO_LIBS='$(MACRO_LIBS)' DONT_USE_CELLS='$(DONT_USE_CELLS)' \
   BLOCK_LEFS='$$($(1)_BLOCK_LEFS)' BLOCK_LIBS='$$($(1)_BLOCK_LIBS)'
+
+$(1)_ROUTE_ENV = $$($(1)_ENV) LIBS_FF='$(LIBS_FF)' BLOCK_LIBS_FAST='$$($(1)_BLOCK_LIBS_FAST)' \
+  CELL_GDS='$(CELL_GDS)'
+$(1)_ROUTE_LIB = $(FLOW_DIR)/lib/util.tcl $(FLOW_DIR)/lib/corners.tcl $(FLOW_DIR)/lib/power_grid.tcl \
+  $(FLOW_DIR)/$(1)/setup.tcl $$($(1)_BLOCK_LIBS) $$($(1)_BLOCK_LIBS_FAST)
 
 $(BUILD)/$(1)/1_floorplan.odb: $$(call layout_stamp,$$($(1)_NETLIST) $(FLOW_DIR)/$(1)/setup.tcl \
     $(FLOW_DIR)/$(1)/floorplan.tcl $(FLOW_DIR)/lib/floorplan.tcl $(FLOW_LIB) $$($(1)_BLOCK_LEFS)) \
@@ -67,17 +80,61 @@ $(BUILD)/$(1)/2_place.odb: $$(call layout_stamp,$(BUILD)/$(1)/1_floorplan.odb $$
 	  echo "a constraint of $$($(1)_SDC) matches nothing"; exit 1; fi
 	@grep -E '^(scan chain|utilization|elapsed|worst slack|tns|supply drop)' $(BUILD)/$(1)/logs/2_place.log
 
+$(STAMPS)/$(BUILD)/$(1)/2_place.odb.md5: $(BUILD)/$(1)/2_place.odb
+
+$(BUILD)/$(1)/3_cts.odb: $$(call layout_stamp,$(BUILD)/$(1)/2_place.odb $$($(1)_SDC) \
+    $(FLOW_DIR)/$(1)/clock.tcl $(FLOW_DIR)/lib/cts.tcl $$($(1)_ROUTE_LIB)) $(STAMPS)/route.vars
+	@mkdir -p $(BUILD)/$(1)/logs
+	@echo "clock tree of $(1), log in $(BUILD)/$(1)/logs/3_cts.log"
+	@$$($(1)_ROUTE_ENV) $(PNR_RUN) $(FLOW_DIR)/lib/cts.tcl > $(BUILD)/$(1)/logs/3_cts.log 2>&1 \
+	  || { tail -30 $(BUILD)/$(1)/logs/3_cts.log; exit 1; }
+	@if grep -E 'STA-0366|not found' $(BUILD)/$(1)/logs/3_cts.log; then \
+	  echo "a constraint of $$($(1)_SDC) matches nothing"; exit 1; fi
+	@grep -E '^(clock tree:.*detached|elapsed|worst slack|tns|utilization)' $(BUILD)/$(1)/logs/3_cts.log
+
+$(STAMPS)/$(BUILD)/$(1)/3_cts.odb.md5: $(BUILD)/$(1)/3_cts.odb
+
+$(BUILD)/$(1)/4_route.odb: $$(call layout_stamp,$(BUILD)/$(1)/3_cts.odb $$($(1)_SDC) \
+    $(FLOW_DIR)/$(1)/clock.tcl $$(wildcard $(FLOW_DIR)/$(1)/route.tcl) $(FLOW_DIR)/lib/route.tcl $$($(1)_ROUTE_LIB)) \
+    $(STAMPS)/route.vars
+	@mkdir -p $(BUILD)/$(1)/logs
+	@echo "routing of $(1), log in $(BUILD)/$(1)/logs/4_route.log"
+	@$$($(1)_ROUTE_ENV) $(PNR_RUN) $(FLOW_DIR)/lib/route.tcl > $(BUILD)/$(1)/logs/4_route.log 2>&1 \
+	  || { tail -30 $(BUILD)/$(1)/logs/4_route.log; exit 1; }
+	@grep -E '^(router|wire length|elapsed|worst slack|tns)' $(BUILD)/$(1)/logs/4_route.log
+
+$(STAMPS)/$(BUILD)/$(1)/4_route.odb.md5: $(BUILD)/$(1)/4_route.odb
+
+$(BUILD)/$(1)/5_finish.odb: $$(call layout_stamp,$(BUILD)/$(1)/4_route.odb \
+    $$(wildcard $(FLOW_DIR)/$(1)/route.tcl) $(FLOW_DIR)/lib/finish.tcl $$($(1)_ROUTE_LIB)) $(STAMPS)/route.vars
+	@mkdir -p $(BUILD)/$(1)/logs
+	@echo "finish of $(1), log in $(BUILD)/$(1)/logs/5_finish.log"
+	@$$($(1)_ROUTE_ENV) $(PNR_RUN) $(FLOW_DIR)/lib/finish.tcl > $(BUILD)/$(1)/logs/5_finish.log 2>&1 \
+	  || { tail -30 $(BUILD)/$(1)/logs/5_finish.log; exit 1; }
+	@grep -E '^(fill|router|wiring|saved|streamed|elapsed)' $(BUILD)/$(1)/logs/5_finish.log
+
 $(BUILD)/$(1)/1_floorplan.def: $(BUILD)/$(1)/1_floorplan.odb ;
 $(BUILD)/$(1)/2_place.def: $(BUILD)/$(1)/2_place.odb ;
+$(BUILD)/$(1)/3_cts.def: $(BUILD)/$(1)/3_cts.odb ;
+$(BUILD)/$(1)/4_route.def: $(BUILD)/$(1)/4_route.odb ;
+$(BUILD)/$(1)/5_finish.def $(BUILD)/$(1)/5_finish.gds: $(BUILD)/$(1)/5_finish.odb ;
 
 $(BUILD)/$(1)/2_place.png: $(BUILD)/$(1)/2_place.def $(FLOW_DIR)/lib/picture.tcl
 	@$$($(1)_ENV) DEF=$(BUILD)/$(1)/2_place.def PNG=$$@ $(PICTURE_RUN) $(FLOW_DIR)/lib/picture.tcl \
 	  > $(BUILD)/$(1)/logs/2_place_picture.log 2>&1 \
 	  || { tail -20 $(BUILD)/$(1)/logs/2_place_picture.log; exit 1; }
 
-.PHONY: $(1)-floorplan $(1)-place $(1)-check-floorplan
+$(BUILD)/$(1)/5_finish.png: $(BUILD)/$(1)/5_finish.def $(FLOW_DIR)/lib/picture.tcl
+	@$$($(1)_ENV) DEF=$(BUILD)/$(1)/5_finish.def PNG=$$@ $(PICTURE_RUN) $(FLOW_DIR)/lib/picture.tcl \
+	  > $(BUILD)/$(1)/logs/5_finish_picture.log 2>&1 \
+	  || { tail -20 $(BUILD)/$(1)/logs/5_finish_picture.log; exit 1; }
+
+.PHONY: $(1)-floorplan $(1)-place $(1)-check-floorplan $(1)-cts $(1)-route $(1)-finish
 $(1)-floorplan: $(BUILD)/$(1)/1_floorplan.odb
 $(1)-place: $(BUILD)/$(1)/2_place.odb $(BUILD)/$(1)/2_place.png
+$(1)-cts: $(BUILD)/$(1)/3_cts.odb
+$(1)-route: $(BUILD)/$(1)/4_route.odb
+$(1)-finish: $(BUILD)/$(1)/5_finish.odb $(BUILD)/$(1)/5_finish.png
 
 $(1)-check-floorplan: $(BUILD)/$(1)/2_place.def
 	@$$($(1)_ENV) DEF=$(BUILD)/$(1)/2_place.def SETUP=$(FLOW_DIR)/$(1)/setup.tcl \
@@ -98,8 +155,8 @@ place: $(foreach block,$(LAYOUT_BLOCKS),$(block)-place)
 check-floorplan: $(foreach block,$(LAYOUT_BLOCKS),$(block)-check-floorplan)
 
 
-# Abstract of the tile for the top, from its placement until the routed tile exists
-TILE_ABSTRACT_STAGE ?= 2_place
+# Abstract of the tile for the top, from the finished tile
+TILE_ABSTRACT_STAGE ?= 5_finish
 
 $(STAMPS)/$(BUILD)/sbe_tile/$(TILE_ABSTRACT_STAGE).odb.md5: $(BUILD)/sbe_tile/$(TILE_ABSTRACT_STAGE).odb
 

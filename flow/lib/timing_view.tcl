@@ -15,12 +15,9 @@ foreach lib [concat [stage_env VIEW_LIBS] [stage_env MACRO_LIBS]] {
 set stage [stage_env VIEW_STAGE]
 read_db [stage_env BUILD]/$stage.odb
 
-# This SDC has no port driving cells, because the model would count them into
-# every arc. The level above puts its own drivers on the pins.
-read_sdc [stage_env VIEW_SDC]
-source [stage_env PLATFORM_DIR]/setRC.tcl
-
-# Extracted wires once the block is routed, estimated ones before that
+# A routed block has its clock tree, so its arcs carry the insertion delay and
+# its port budgets count from the mean arrival. Before that the clock is ideal
+# and the wires are estimated.
 set routed 0
 foreach net [[ord::get_db_block] getNets] {
   if {[$net getWire] ne "NULL"} {
@@ -28,6 +25,16 @@ foreach net [[ord::get_db_block] getNets] {
     break
   }
 }
+set ::clock_tree_built $routed
+
+# This SDC has no port driving cells, because the model would count them into
+# every arc. The level above puts its own drivers on the pins.
+read_sdc [stage_env VIEW_SDC]
+if {$routed} {
+  set_propagated_clock [all_clocks]
+}
+source [stage_env PLATFORM_DIR]/setRC.tcl
+
 if {$routed} {
   extract_parasitics -for_timing -ext_model_file [stage_env PLATFORM_DIR]/rcx_patterns.rules
   set wires extracted

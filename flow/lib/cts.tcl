@@ -1,0 +1,174 @@
+# Stage 3: clock tree, port buffers, setup and hold repair at the slow and fast corners
+
+set stage_start [clock seconds]
+set flow_dir [file dirname [file dirname [file normalize [info script]]]]
+source $flow_dir/lib/util.tcl
+source $flow_dir/[stage_env BLOCK]/setup.tcl
+source $flow_dir/[stage_env BLOCK]/clock.tcl
+source $flow_dir/lib/power_grid.tcl
+source $flow_dir/lib/corners.tcl
+
+read_physical_views
+read_both_corners
+read_db [stage_env BUILD]/2_place.odb
+read_sdc [stage_env SDC_FUNC]
+
+source [stage_env PLATFORM_DIR]/setRC.tcl
+set_wire_rc -clock -layer $clock_net_layer
+set_dont_use [stage_env DONT_USE_CELLS]
+set_routing_layers -signal $min_routing_layer-$max_routing_layer
+
+# macro clock pins off the tree
+set block [ord::get_db_block]
+set clock_nets {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_nets [[$block findBTerm [get_full_name $source]] getNet]
+  }
+}
+set detached {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni $clock_detached_masters} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && $net in $clock_nets} {
+      lappend detached $iterm $net
+      $iterm disconnect
+    }
+  }
+}
+puts "clock tree: [expr {[llength $detached] / 2}] macro clock pins detached"
+
+# tree
+clock_tree_synthesis \
+  -buf_list $clock_buffers \
+  -root_buf $clock_root_buffer \
+  -max_skew $clock_max_skew \
+  -max_slew [setting clock_max_slew 60] \
+  -sink_clustering_size $clock_sink_cluster_size \
+  -sink_clustering_max_diameter $clock_sink_cluster_diameter \
+  -no_gate_clones
+report_elapsed clock_tree_synthesis $stage_start
+
+# Leaf nets of the ungated tree: buffers that drive register clock pins and
+# trace back to their clock port through buffers alone
+proc ungated_leaf_buffers {port_net} {
+  set leaves {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {![string match BUF* [$master getName]]} {
+      continue
+    }
+    set output [[$inst findITerm Y] getNet]
+    if {$output eq "NULL"} {
+      continue
+    }
+    set registers 0
+    foreach load [$output getITerms] {
+      if {[[$load getMTerm] getName] eq "CLK" && [string match *DF* [[[$load getInst] getMaster] getName]]} {
+        incr registers
+      }
+    }
+    if {$registers == 0} {
+      continue
+    }
+    set net [[$inst findITerm A] getNet]
+    while {$net ne $port_net} {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        break
+      }
+      set net [[[$driver getInst] findITerm A] getNet]
+    }
+    if {$net eq $port_net} {
+      lappend leaves $inst
+    }
+  }
+  return $leaves
+}
+
+# Each macro clock pin gets a leaf buffer of its own, driven from the same net
+# as the nearest register leaf, so the macro is clocked with the registers
+# around it. Hung on a register leaf, the macro's wire slowed the clock edge at
+# those registers past the typical limit of 60 ps.
+set macro_buffer [[ord::get_db] findMaster [lindex $clock_buffers 0]]
+set index 0
+foreach {iterm net} $detached {
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  set nearest ""
+  set best 0
+  foreach leaf [ungated_leaf_buffers $net] {
+    lassign [[$leaf findITerm Y] getAvgXY] found x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$nearest eq "" || $distance < $best} {
+      set nearest $leaf
+      set best $distance
+      set leaf_x $x
+      set leaf_y $y
+    }
+  }
+  if {$nearest eq ""} {
+    error "no leaf of the [$net getName] tree for [[$iterm getInst] getName]"
+  }
+  set parent [[$nearest findITerm A] getNet]
+  set buffer [odb::dbInst_create $block $macro_buffer clkbuf_macro_$index]
+  set leaf_net [odb::dbNet_create $block clknet_macro_$index]
+  $leaf_net setSigType CLOCK
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $leaf_net
+  $iterm connect $leaf_net
+  # Halfway to the register leaf lies in the rows beside the macro; the
+  # legalizer takes it from there
+  $buffer setLocation [expr {($pin_x + $leaf_x) / 2}] [expr {($pin_y + $leaf_y) / 2}]
+  $buffer setPlacementStatus PLACED
+  puts [format "clock tree: %s on %s beside %s, %.1f um away" [[$iterm getInst] getName] \
+    [$buffer getName] [$nearest getName] [to_um $best]]
+  incr index
+}
+connect_supplies
+detailed_placement
+
+# Port budgets count from the mean clock arrival, which the SDC takes from
+# the built tree. scan_en is left free again so that the shift paths get
+# their hold repair.
+set ::clock_tree_built 1
+read_sdc [stage_env SDC_FUNC]
+set_propagated_clock [all_clocks]
+unset_case_analysis [get_ports scan_en]
+set_max_transition $output_max_transition [all_outputs]
+
+# port buffers
+buffer_ports -inputs -outputs -buffer_cell $port_buffer
+connect_supplies
+detailed_placement
+
+# repair
+set_max_fanout $max_fanout [current_design]
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+report_elapsed repair_timing $stage_start
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+connect_supplies
+check_supply_grid
+
+# both corners with placement parasitics
+estimate_parasitics -placement
+report_clock_skew
+report_worst_slack -max -digits 1
+report_tns -digits 1
+report_worst_slack -min -digits 1
+report_tns -min -digits 1
+report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -digits 1
+report_checks -path_delay min -group_path_count 3 -format full_clock_expanded -digits 1
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_utilization
+
+save_stage 3_cts
+report_elapsed 3_cts $stage_start
