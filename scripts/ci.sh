@@ -42,6 +42,8 @@ step tile-equivalence make THREADS="$threads" eq-tile-placed
 
 # Constraints of both levels: the tile on its placement, the top on its netlist
 step early-tile signoff run signoff/sbe_tile.toml --early build/sbe_tile/2_place.def -j "$threads" --out "$log_dir/early_tile"
+# The top's early run times the tiles by their views at every corner
+step tile-views make THREADS="$threads" sbe_tile-views
 step early-engine signoff run signoff/sbe_engine.toml --early build/sbe_engine/synth/sbe_engine.v -j "$threads" --out "$log_dir/early_engine"
 
 if [ ${#failures[@]} -gt 0 ]; then
