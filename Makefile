@@ -141,6 +141,21 @@ scan-shift: scan-shift-tile scan-shift-engine
 reset-x:
 	@THREADS=$(THREADS) tools/reset_x.sh $(BUILD)/reset_x $(RESET_X_FILES)
 
+# SLVT share, the routed tile's utilization and the ring hops, on each finished level
+CHECK_TARGETS_ENV = TECH_LEF='$(TECH_LEF)' SC_LEFS='$(SC_LEFS)' MACRO_LEFS='$(MACRO_LEFS)'
+
+.PHONY: check-targets check-targets-tile check-targets-engine
+check-targets-tile: $(BUILD)/sbe_tile/5_finish.odb
+	@$(CHECK_TARGETS_ENV) BLOCK=sbe_tile DEF=$(BUILD)/sbe_tile/5_finish.def \
+	  $(CHECK_RUN) scripts/check_targets.tcl 2>&1 | grep -E '^(ok|MISS|check_)'
+
+check-targets-engine: $(BUILD)/sbe_engine/5_finish.odb
+	@$(CHECK_TARGETS_ENV) BLOCK=sbe_engine DEF=$(BUILD)/sbe_engine/5_finish.def \
+	  BLOCK_LEFS=$(BUILD)/sbe_tile/sbe_tile.lef $(CHECK_RUN) scripts/check_targets.tcl 2>&1 \
+	  | grep -E '^(ok|MISS|check_)'
+
+check-targets: check-targets-tile check-targets-engine
+
 
 # Memory list
 .PHONY: check-memory-list print-memory-lists

@@ -1,0 +1,308 @@
+# Targets of a finished level that sign-off does not measure: SLVT share,
+# utilization of the routed tile, and the ring hops as register to register.
+# Run in OpenROAD with BLOCK, DEF, TECH_LEF, SC_LEFS, MACRO_LEFS and BLOCK_LEFS set;
+# exits 1 on any miss.
+
+set max_slvt_share 0.32
+set want_utilization 0.48
+set want_utilization_tolerance 0.04
+set ring_ports {ring_in_valid ring_in_data ring_out_valid ring_out_data}
+
+set misses 0
+proc miss {text} {
+  incr ::misses
+  puts "MISS $text"
+}
+proc pass {text} {
+  puts "ok   $text"
+}
+
+foreach name {BLOCK DEF TECH_LEF SC_LEFS MACRO_LEFS} {
+  if {![info exists ::env($name)]} {
+    puts "MISS the environment variable $name is not set"
+    exit 1
+  }
+}
+read_lef $::env(TECH_LEF)
+set block_lefs [expr {[info exists ::env(BLOCK_LEFS)] ? $::env(BLOCK_LEFS) : ""}]
+foreach lef [concat $::env(SC_LEFS) $::env(MACRO_LEFS) $block_lefs] {
+  read_lef $lef
+}
+read_def $::env(DEF)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc physical_only {master} {
+  return [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]
+}
+proc pass_through {master} {
+  return [regexp {^(BUF|INV|HB)} [$master getName]]
+}
+proc sequential {master} {
+  return [regexp {^(DFF|SDF)} [$master getName]]
+}
+
+# SLVT share of the logic cells
+set logic_cells 0
+set slvt_cells 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [physical_only $master]} {
+    continue
+  }
+  incr logic_cells
+  if {[string match *_SL [$master getName]]} {
+    incr slvt_cells
+  }
+}
+if {$logic_cells == 0} {
+  miss "no logic cells in $::env(DEF)"
+} else {
+  set share [expr {double($slvt_cells) / $logic_cells}]
+  set text [format "SLVT share %.1f%% (%d of %d cells), at most %.0f%%" \
+    [expr {100.0 * $share}] $slvt_cells $logic_cells [expr {100.0 * $max_slvt_share}]]
+  if {$share > $max_slvt_share} {
+    miss $text
+  } else {
+    pass $text
+  }
+}
+
+# Walks from a net through buffers and inverters; returns the pins where it ends
+proc loads_through_buffers {net} {
+  set ends {}
+  set pending [list $net]
+  set seen {}
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    if {[dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[pass_through [$inst getMaster]]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend pending [$output getNet]
+          }
+        }
+      } else {
+        lappend ends $iterm
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "OUTPUT"} {
+        lappend ends $bterm
+      }
+    }
+  }
+  return $ends
+}
+
+proc driver_through_buffers {net} {
+  while {1} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "INPUT"} {
+          return $bterm
+        }
+      }
+      return ""
+    }
+    set inst [$driver getInst]
+    if {![pass_through [$inst getMaster]]} {
+      return $driver
+    }
+    set input ""
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        set input $iterm
+      }
+    }
+    if {$input eq ""} {
+      return ""
+    }
+    set net [$input getNet]
+  }
+}
+
+proc term_name {term} {
+  if {[string match *dbITerm* $term]} {
+    return "[[$term getInst] getName]/[[$term getMTerm] getName]"
+  }
+  return [$term getName]
+}
+
+# A register's D pin, or the enable of the clock gate that clocks the bank which
+# captures the hop's data
+proc register_data_pin {term} {
+  if {[string match *dbBTerm* $term]} {
+    return 0
+  }
+  set master [[$term getInst] getMaster]
+  set pin [[$term getMTerm] getName]
+  return [expr {([sequential $master] && $pin eq "D") \
+    || ([string match ICG* [$master getName]] && $pin eq "ENA")}]
+}
+
+# A synchronous reset, or a clock gate's enable during reset, is a two-input gate
+# with rst_n on its other input, in front of register data pins alone
+proc reset_gate_to_registers {term} {
+  if {[string match *dbBTerm* $term]} {
+    return 0
+  }
+  set inst [$term getInst]
+  set inputs {}
+  set outputs {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] eq "NULL" || [$iterm isSpecial]} {
+      continue
+    }
+    if {[$iterm isInputSignal]} {
+      lappend inputs $iterm
+    } elseif {[$iterm isOutputSignal]} {
+      lappend outputs $iterm
+    }
+  }
+  if {[llength $inputs] != 2 || [llength $outputs] != 1} {
+    return 0
+  }
+  foreach input $inputs {
+    if {$input eq $term} {
+      continue
+    }
+    set source [driver_through_buffers [$input getNet]]
+    if {$source eq "" || ![string match *dbBTerm* $source] || [$source getName] ne "rst_n"} {
+      return 0
+    }
+  }
+  set ends [loads_through_buffers [[lindex $outputs 0] getNet]]
+  if {![llength $ends]} {
+    return 0
+  }
+  foreach end $ends {
+    if {![register_data_pin $end]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+if {$::env(BLOCK) eq "sbe_tile"} {
+  # Utilization of the routed tile
+  set die [$block getDieArea]
+  set core_area 0.0
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set core_area [expr {$core_area + double([$box dx]) * [$box dy]}]
+  }
+  set used 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[regexp {^(FILLER|DECAP)} [$master getName]]} {
+      continue
+    }
+    set area [expr {double([$master getWidth]) * [$master getHeight]}]
+    set used [expr {$used + $area}]
+    if {[$master isBlock]} {
+      set core_area [expr {$core_area + $area}]
+    }
+  }
+  set utilization [expr {$used / $core_area}]
+  set text [format "utilization %.1f%% of the core (cells, taps and macros), %.0f%% wanted" \
+    [expr {100.0 * $utilization}] [expr {100.0 * $want_utilization}]]
+  if {abs($utilization - $want_utilization) > $want_utilization_tolerance} {
+    miss $text
+  } else {
+    pass $text
+  }
+
+  # Each ring input ends on register data pins alone, each ring output starts at a register
+  set ring_misses 0
+  set ring_bits 0
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {![regexp {^(ring_in|ring_out)_} $name]} {
+      continue
+    }
+    incr ring_bits
+    set net [$bterm getNet]
+    if {[string match ring_in_* $name]} {
+      set ends [loads_through_buffers $net]
+      if {![llength $ends]} {
+        miss "$name drives nothing"
+        incr ring_misses
+      }
+      foreach end $ends {
+        if {![register_data_pin $end] && ![reset_gate_to_registers $end]} {
+          miss "$name reaches [term_name $end], not a register's D pin"
+          incr ring_misses
+        }
+      }
+    } else {
+      set driver [driver_through_buffers $net]
+      if {$driver eq "" || [string match *dbBTerm* $driver] \
+          || ![sequential [[$driver getInst] getMaster]]} {
+        miss "$name is not driven by a register ([expr {$driver eq "" ? "nothing" : [term_name $driver]}])"
+        incr ring_misses
+      }
+    }
+  }
+  if {$ring_bits == 0} {
+    miss "no ring ports"
+  } elseif {$ring_misses == 0} {
+    pass "$ring_bits ring ports: inputs end on register D pins, outputs start at registers"
+  }
+} else {
+  # Each hop joins tile t's ring outputs to tile t+1's ring inputs through buffers alone
+  set hop_misses 0
+  set hop_bits 0
+  for {set tile 0} {$tile < 8} {incr tile} {
+    set next [expr {($tile + 1) % 8}]
+    set source [$block findInst u_tile$tile]
+    set sink [$block findInst u_tile$next]
+    if {$source eq "NULL" || $sink eq "NULL"} {
+      miss "no instance u_tile$tile or u_tile$next"
+      incr hop_misses
+      continue
+    }
+    foreach iterm [$source getITerms] {
+      set pin [[$iterm getMTerm] getName]
+      if {![string match ring_out_* $pin]} {
+        continue
+      }
+      incr hop_bits
+      set want [string map {ring_out_ ring_in_} $pin]
+      set ends [loads_through_buffers [$iterm getNet]]
+      set names [lmap end $ends {term_name $end}]
+      if {$names ne [list "u_tile$next/$want"]} {
+        set reached [expr {[llength $names] ? [join $names {, }] : "nothing"}]
+        miss "u_tile$tile/$pin reaches $reached, expected u_tile$next/$want alone"
+        incr hop_misses
+      }
+    }
+  }
+  if {$hop_bits != 8 * 65} {
+    miss "$hop_bits ring output bits found, 520 expected"
+  } elseif {$hop_misses == 0} {
+    pass "8 ring hops of 65 bits, each from one tile's ring_out pin to the next tile's ring_in pin through buffers alone"
+  }
+}
+
+if {$misses} {
+  puts "check_targets: $misses misses"
+  exit 1
+}
+puts "check_targets: all targets met"
+exit 0
