@@ -81,7 +81,7 @@ macro               x (um)       y (um)     orientation, pins face
 5                   74.216       44.160     R0, west
 6                   74.216       86.688     R0, west
 7                   74.216       129.216    R0, west
-state (64x28)       38.693       40.896     R0
+state (64x28)       39.125       37.104     R0
 ==================  ===========  =========  ======================
 
 Rows are kept 2.16 um away from the macros in x and 1.08 um in y. This channel
@@ -92,7 +92,12 @@ pieces are 16.6 um wide on both sides, so both get taps.
 The state macro was first placed in the middle of the band. The placer then put
 the update unit about 40 um further south, near the port registers of
 ``sched_k*``, and the write data paths missed by 44 ps. A quarter of the way up
-the band it sits beside the update unit.
+the band it sits beside the update unit. From there it is moved to the nearest
+pair of M6 straps, so that its centre lies between the VSS strap at 39.910 um
+and the VDD strap at 40.294 um (see the supply grid below). That is 3.8 um south
+of the quarter height. Timing stayed met: the routed tile has +58.0 ps of setup
+slack at the slow corner, and its worst path now starts at the macro's read
+data.
 
 Each group sum register, the 16 sign select bits of its group and, for the local
 block, the self mask bits are held in an 8 um strip of the band beside their
@@ -119,6 +124,14 @@ neighbours in a block row is a straight M6 wire across the 8.64 um channel. The
 periods around the tile's middle (y = 69.1 to 103.2 um), away from the supply
 straps by at least one track plus the spacing.
 
+The other south pins were first spread by the pin placer. Since the top is built
+against the tile's abstract, they are now frozen at the places the placer gave
+them then: ``south_pin_places`` in the tile's settings lists the x of each pin
+centre, and only a pin missing from the list goes to the pin placer. This
+matters because the placer takes the rows into account, and moving the state
+macro by 3.8 um, which recuts the rows beside it, shifted 223 of the 225 pins
+by up to a few microns.
+
 
 Supply grid
 -----------
@@ -128,15 +141,18 @@ layer       width    spacing    pitch      offset      role
 ==========  =======  =========  =========  ==========  ========================
 M1, M2      0.018    n/a        0.54       rows        follow-pin rails
 M5          0.120    0.072      2.70       1.50        straps over the whole core
+M5          0.120    0.072      1.08       0.20        straps over the state macro
 M6          0.288    0.096      8.64       4.00        straps, the tile's pins
 ==========  =======  =========  =========  ==========  ========================
 
-The M5 straps run over the macros as well as the band, since the macros' supply
-pins are M4 bars across their whole width, and every macro is crossed by at
-least five strap pairs. The offsets count from the core origin and each pair
-starts with VSS, so the M6 straps are centred at y = 5.350 um (VSS) and
-5.734 um (VDD) from the die origin, and every 8.64 um above. The grid is checked
-in both stages: every supply pin is on its net and each net is in one piece.
+The core's M5 straps run over the coupling macros as well as the band, since the
+macros' supply pins are M4 bars across their whole width, and every coupling
+macro is crossed by at least five strap pairs. The offsets count from the core
+origin and each pair starts with VSS, so the M6 straps are centred at
+y = 5.350 um (VSS) and 5.734 um (VDD) from the die origin, and every 8.64 um
+above. The state macro has a grid of its own (below), whose offset counts from
+the macro's west edge. The grid is checked in both stages: every supply pin is
+on its net and each net is in one piece.
 
 M6 pitch and the block rows. The top's M8 straps are horizontal like the M6
 straps, so they connect only where they lie over one. The tile is 172.80 um
@@ -180,10 +196,42 @@ We chose 2.7 um. Below it the drop falls slowly while M5 and the via stacks
 crowd the macro pin edges, so the rest of the drop is in the rails under the
 densest logic, not in the straps. The worst point is under the update unit at
 (36.6, 37.8) um; half of all cells see less than 0.7 mV. This estimate is above
-the 1.0% share, and the sign-off run with the workload's activity and the
-budgeted macro power decides it. If it fails there, the next steps are to spread
-the update unit (a lower placement density near the state macro) or to add M3
-straps over the band.
+the 1.0% share, but the sign-off run with the workload's activity put the logic
+at 1.96 mV at most. Only the state macro was over the share there.
+
+State macro grid. The sign-off analysis feeds a macro's whole current (3.3 mW
+for the state macro, its Liberty power and the 0.5 mW budget) into one node on
+each of its M4 supply bars, near the macro's centre. In the first layout the
+macro lay between two M6 pairs (y = 40.9 to 46.9 um, straps at 39.9 and
+48.6 um), so that current crossed a short piece of M4 bar, one two-cut V4 via
+every 2.7 um and up to 2 um of M5 before it reached M6. The drop was 7.91 mV
+on VDD and 8.2 mV on VSS (1.13% and 1.17%), all of it inside the macro's own
+supply path.
+
+Two changes shorten that path. The macro is centred on the nearest M6 pair
+(see Macros), so both straps cross it, and it gets M5 straps at 1.08 um, four
+times the core's density, joined down to its M4 bars and up to that pair. The
+macro grid takes the place of the core's M5 straps over the macro and its
+halo, so it reaches the rest of the grid only through M6, and a state macro
+that lies under no M6 pair leaves its supply cut off, which the grid check
+reports. The straps take 22% of the M5 tracks over the 14.6 um of the macro.
+The same analysis, run on the floorplans with the power of the first sign-off
+run, gave these drops at the macro:
+
+=============================================  ========  ========
+grid at the state macro                        VDD (mV)  VSS (mV)
+=============================================  ========  ========
+first layout, between the M6 pairs             7.91      8.20
+on the M6 pair, core M5 straps only            5.25      5.39
+on the M6 pair, macro straps at 1.35 um        3.80      4.05
+on the M6 pair, macro straps at 1.08 um        3.63      3.63
+on the M6 pair, macro straps at 0.54 um        2.44      2.44
+=============================================  ========  ========
+
+We chose 1.08 um, about half of the share, and the sign-off run read 3.62 mV
+(0.52%) on both nets. Wider straps (0.216 um) at 1.08 um read 2.37 mV, but
+the router's rule for them makes a wide V4 cut that the rest of the grid does
+not use and the sign-off deck has not seen, so they were left out.
 
 
 Taps

@@ -21,11 +21,25 @@ proc build_power_grid {} {
   add_pdn_connect -grid core -layers {M2 M5}
   add_pdn_connect -grid core -layers {M5 M6}
 
-  # Macro supply pins are M4 bars under the M5 straps
+  # Macros of macro_grid_cells get M5 straps of their own at a finer pitch.
+  # These reach the core grid only through M6, so each such macro must lie
+  # under an M6 strap of both nets, or check_supply_grid fails.
+  set dense_masters [setting macro_grid_cells {}]
+  if {[llength $dense_masters] > 0} {
+    define_pdn_grid -name dense_macros -macro -cells $dense_masters -voltage_domains CORE \
+      -halo [list $::macro_halo_x $::macro_halo_y $::macro_halo_x $::macro_halo_y]
+    add_pdn_stripe -grid dense_macros -layer M5 -width $::m5_strap_width \
+      -spacing $::m5_strap_spacing -pitch $::macro_grid_pitch -offset $::macro_grid_offset
+    add_pdn_connect -grid dense_macros -layers {M4 M5}
+    add_pdn_connect -grid dense_macros -layers {M5 M6}
+  }
+
+  # Other macros' supply pins are M4 bars under the core's M5 straps
   set masters {}
   foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-      lappend masters [[$inst getMaster] getName]
+    set name [[$inst getMaster] getName]
+    if {[[$inst getMaster] isBlock] && $name ni $dense_masters} {
+      lappend masters $name
     }
   }
   set masters [lsort -unique $masters]

@@ -109,11 +109,16 @@ proc place_block_macros {} {
     }
   }
 
-  # State macro centred across the band, beside the update unit
+  # State macro centred across the band, beside the update unit. Its height is
+  # moved to the nearest M6 VSS and VDD pair, so that both straps cross it and
+  # its current climbs straight from the M4 bars to M6.
   lassign [center_band] left bottom right top
   lassign [master_size $::state_master] state_width state_height
   set x [expr {($left + $right - $state_width) / 2}]
-  set y [expr {$bottom + $::state_macro_height * ($top - $bottom) - $state_height / 2}]
+  set target [expr {$bottom + $::state_macro_height * ($top - $bottom)}]
+  set pair_center [expr {$::m6_strap_offset + ($::m6_strap_width + $::m6_strap_spacing) / 2}]
+  set period [expr {round(($target - $bottom - $pair_center) / $::m6_strap_pitch)}]
+  set y [expr {$bottom + $pair_center + $period * $::m6_strap_pitch - $state_height / 2}]
   fix_macro [state_macro] $x $y R0
 
   guide_t1_groups
@@ -256,6 +261,19 @@ proc place_scan_pins {} {
 proc place_block_pins {} {
   place_ring_pins
   place_scan_pins
+  foreach {name x} $::south_pin_places {
+    place_pin -pin_name $name -layer $::south_pin_layer -location [list $x 0] \
+      -force_to_die_boundary
+  }
+  set open 0
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND} && [llength [$bterm getBPins]] == 0} {
+      incr open
+    }
+  }
+  if {$open == 0} {
+    return
+  }
   lassign [center_band] left bottom right top
   set die [[ord::get_db_block] getDieArea]
   set die_width [to_um [$die dx]]
