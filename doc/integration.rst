@@ -209,6 +209,59 @@ top. The chip's drop up to the block's supply pins comes on top of that.
 Inside the block, M1 to M7 carry signals and M8 and M9 carry only power.
 
 
+Hand-off views
+--------------
+
+``make handoff`` collects the views of both levels from the finished layouts
+into ``build/handoff/sbe_tile`` and ``build/handoff/sbe_engine``, with an
+``MD5SUMS`` file in each folder. The chip needs only the engine's views. The
+tile's views are there for a flat analysis of the whole block or for a reuse
+of the tile on its own.
+
+==========  ==============================  ================================
+view        sbe_engine                      sbe_tile
+==========  ==============================  ================================
+layout      ``sbe_engine.gds``              ``sbe_tile.gds``
+abstract    ``sbe_engine.lef``              ``sbe_tile.lef``
+timing      ``sbe_engine_slow.lib``,        ``sbe_tile_slow.lib``,
+            ``sbe_engine_typical.lib``,     ``sbe_tile_typical.lib``,
+            ``sbe_engine_fast.lib``         ``sbe_tile_fast.lib``
+netlist     ``sbe_engine.v``                ``sbe_tile.v``
+parasitics  ``sbe_engine_slow.spef``,       ``sbe_tile_slow.spef``,
+            ``sbe_engine_fast.spef``        ``sbe_tile_fast.spef``
+SDC         ``sbe_engine_func.sdc``,        ``sbe_tile_func.sdc``,
+            ``sbe_engine_shift.sdc``        ``sbe_tile_shift.sdc``
+==========  ==============================  ================================
+
+The engine's GDS already holds the eight tiles. The fakeram macros have no
+layout in the platform, so they stay empty cells in both GDS files and the
+chip's assembly must supply them. The abstracts block every routing layer over
+the whole outline (M1 to M9 for the engine), so the chip routes around the
+block and reaches it only at its pins.
+
+The netlists are written from the finished layouts and leave out the fill,
+decap and tap cells, which have no timing view. The engine's netlist
+instantiates ``sbe_tile`` eight times, so it must be read together with the
+tile's netlist. Each SPEF covers one level, and a flat analysis reads the
+tile's SPEF once for each instance (``read_spef -path u_tile0`` and so on).
+The platform's extraction rules have a single RC model, so the slow and fast
+SPEF files are equal. They are kept apart so that a kit with corner-specific
+rules fits the same flow.
+
+The Liberty views model the functional mode only. Each one was written in a
+session that loaded only its own corner, from an SDC without the port driving
+cells, so the chip's own drivers add their delay once. The engine's views
+contain the tile's view of the same corner. Path exceptions that use
+``-through`` or ``-to``, among them the reset bounds and the scan input's
+false path toward ``fabric_clk``, are not carried into the engine's views, so
+those views can be pessimistic on such paths.
+
+The SDC files are the block's own constraints. They source the sign-off port
+budget procedures (``at_mean_arrival``), so a tool that reads them needs those
+procedures too, or the port delays must be rewritten against a fixed reference
+register. Times are in ps and capacitances in fF.
+
+
 Open items
 ----------
 

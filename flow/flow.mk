@@ -53,8 +53,9 @@ $(1)_ENV = BLOCK=$(1) BUILD=$(BUILD)/$(1) PLATFORM_DIR=$(PLATFORM_DIR) \
   BLOCK_LEFS='$$($(1)_BLOCK_LEFS)' BLOCK_LIBS='$$($(1)_BLOCK_LIBS)'
 
 $(1)_ROUTE_ENV = $$($(1)_ENV) LIBS_FF='$(LIBS_FF)' BLOCK_LIBS_FAST='$$($(1)_BLOCK_LIBS_FAST)' \
-  CELL_GDS='$(CELL_GDS)'
-$(1)_ROUTE_LIB = $(FLOW_DIR)/lib/util.tcl $(FLOW_DIR)/lib/corners.tcl $(FLOW_DIR)/lib/power_grid.tcl \
+  CELL_GDS='$(CELL_GDS)' BLOCK_GDS='$$($(1)_BLOCK_GDS)'
+$(1)_ROUTE_LIB = $(FLOW_DIR)/lib/util.tcl $(FLOW_DIR)/lib/corners.tcl $(FLOW_DIR)/lib/clock_balance.tcl \
+  $(FLOW_DIR)/lib/power_grid.tcl \
   $(FLOW_DIR)/$(1)/setup.tcl $$($(1)_BLOCK_LIBS) $$($(1)_BLOCK_LIBS_FAST)
 
 $(BUILD)/$(1)/1_floorplan.odb: $$(call layout_stamp,$$($(1)_NETLIST) $(FLOW_DIR)/$(1)/setup.tcl \
@@ -106,7 +107,8 @@ $(BUILD)/$(1)/4_route.odb: $$(call layout_stamp,$(BUILD)/$(1)/3_cts.odb $$($(1)_
 $(STAMPS)/$(BUILD)/$(1)/4_route.odb.md5: $(BUILD)/$(1)/4_route.odb
 
 $(BUILD)/$(1)/5_finish.odb: $$(call layout_stamp,$(BUILD)/$(1)/4_route.odb \
-    $$(wildcard $(FLOW_DIR)/$(1)/route.tcl) $(FLOW_DIR)/lib/finish.tcl $$($(1)_ROUTE_LIB)) $(STAMPS)/route.vars
+    $$(wildcard $(FLOW_DIR)/$(1)/route.tcl) $(FLOW_DIR)/lib/finish.tcl $$($(1)_ROUTE_LIB) $$($(1)_BLOCK_GDS)) \
+    $(STAMPS)/route.vars
 	@mkdir -p $(BUILD)/$(1)/logs
 	@echo "finish of $(1), log in $(BUILD)/$(1)/logs/5_finish.log"
 	@$$($(1)_ROUTE_ENV) $(PNR_RUN) $(FLOW_DIR)/lib/finish.tcl > $(BUILD)/$(1)/logs/5_finish.log 2>&1 \
@@ -141,13 +143,18 @@ $(1)-check-floorplan: $(BUILD)/$(1)/2_place.def
 	  $(CHECK_RUN) $$($(1)_CHECK) 2>&1 | grep -E '^(ok|MISS|  |check_)'
 endef
 
-# The top reads the tile as an abstract and, from placement on, as its slow view.
-# It is checked by its own script.
+# The top reads the tile as an abstract and, from placement on, as its slow view,
+# from the clock tree on as its fast view too, and merges the tile's GDS into its
+# own. It is checked by its own script.
 sbe_engine_BLOCK_LEFS = $(BUILD)/sbe_tile/sbe_tile.lef
 sbe_engine_BLOCK_LIBS = $(BUILD)/sbe_tile/sbe_tile_slow.lib
+sbe_engine_BLOCK_LIBS_FAST = $(BUILD)/sbe_tile/sbe_tile_fast.lib
+sbe_engine_BLOCK_GDS = $(BUILD)/sbe_tile/5_finish.gds
 sbe_engine_CHECK = scripts/check_top_floorplan.tcl
 
 $(foreach block,$(LAYOUT_BLOCKS),$(eval $(call layout_block,$(block))))
+
+$(STAMPS)/$(BUILD)/sbe_tile/5_finish.gds.md5: $(BUILD)/sbe_tile/5_finish.gds
 
 .PHONY: floorplan place check-floorplan
 floorplan: $(foreach block,$(LAYOUT_BLOCKS),$(block)-floorplan)
@@ -216,3 +223,121 @@ $(BUILD)/sbe_engine/synth/sbe_engine.v: $(STAMPS)/$(BUILD)/sbe_tile/sbe_tile_slo
 
 .PHONY: sbe_tile-views
 sbe_tile-views: $(foreach corner,$(TILE_VIEW_CORNERS),$(BUILD)/sbe_tile/sbe_tile_$(corner).lib)
+
+
+# Final netlist and parasitics of each level, written from its finished layout
+FINAL_STAGE ?= 5_finish
+SPEF_CORNERS = slow fast
+final_files = $(BUILD)/$(1)/final/$(1).v $(foreach corner,$(SPEF_CORNERS),$(BUILD)/$(1)/final/$(1)_$(corner).spef)
+
+define final_views
+$(STAMPS)/$(BUILD)/$(1)/$(FINAL_STAGE).odb.md5: $(BUILD)/$(1)/$(FINAL_STAGE).odb
+
+$(call final_files,$(1)) &: $$(call layout_stamp,$(BUILD)/$(1)/$(FINAL_STAGE).odb $(FLOW_DIR)/$(1)/setup.tcl \
+    $(FLOW_DIR)/lib/handoff.tcl $(FLOW_DIR)/lib/util.tcl $$($(1)_BLOCK_LEFS)) $(STAMPS)/layout.vars
+	@mkdir -p $(BUILD)/$(1)/logs
+	@echo "netlist and parasitics of $(1) from $(FINAL_STAGE), log in $(BUILD)/$(1)/logs/final.log"
+	@$$($(1)_ENV) FINAL_STAGE=$(FINAL_STAGE) FINAL_DIR=$(BUILD)/$(1)/final SPEF_CORNERS='$(SPEF_CORNERS)' \
+	  $(PNR_RUN) $(FLOW_DIR)/lib/handoff.tcl > $(BUILD)/$(1)/logs/final.log 2>&1 \
+	  || { tail -30 $(BUILD)/$(1)/logs/final.log; exit 1; }
+	@grep -E '^(final|elapsed)' $(BUILD)/$(1)/logs/final.log
+endef
+
+$(foreach block,$(LAYOUT_BLOCKS),$(eval $(call final_views,$(block))))
+
+
+# Flat timing of the top with the tiles as routed logic, one session for each
+# mode and corner. A failed session does not stop the others, so the summary
+# always covers all four.
+FLAT_MODES = func shift
+FLAT_CORNERS = slow fast
+FLAT_DIR = $(BUILD)/sbe_engine/flat
+FLAT_SUMMARY = $(BUILD)/sbe_engine/flat_timing.txt
+FLAT_TOP_DIR ?= $(BUILD)/sbe_engine/final
+FLAT_TILE_DIR ?= $(BUILD)/sbe_tile/final
+FLAT_SDC_func ?= $(sbe_engine_SDC)
+FLAT_SDC_shift ?= $(sbe_engine_SHIFT)
+FLAT_LIBS_slow = $(LIBS_SS) $(MACRO_LIBS)
+FLAT_LIBS_fast = $(LIBS_FF) $(MACRO_LIBS)
+
+flat_base = $(FLAT_DIR)/$(1)_$(2)
+define flat_session
+$(sbe_engine_ENV) FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_LIBS='$(FLAT_LIBS_$(2))' FLAT_SDC=$(FLAT_SDC_$(1)) \
+  TOP_NETLIST=$(FLAT_TOP_DIR)/sbe_engine.v TOP_SPEF=$(FLAT_TOP_DIR)/sbe_engine_$(2).spef \
+  PARTITION_NETLIST=$(FLAT_TILE_DIR)/sbe_tile.v PARTITION_SPEF=$(FLAT_TILE_DIR)/sbe_tile_$(2).spef \
+  FLAT_REPORT=$(call flat_base,$(1),$(2)).txt FLAT_PATHS=$(call flat_base,$(1),$(2))_paths.rpt \
+  $(PNR_RUN) $(FLOW_DIR)/lib/flat_timing.tcl > $(call flat_base,$(1),$(2)).log 2>&1 || failed=1; \
+if [ -f $(call flat_base,$(1),$(2)).txt ]; then cat $(call flat_base,$(1),$(2)).txt; \
+  else echo "$(1) mode, $(2) corner: FAIL"; echo "no summary, see $(call flat_base,$(1),$(2)).log"; fi >> $(FLAT_SUMMARY); \
+echo >> $(FLAT_SUMMARY);
+endef
+
+.PHONY: flat-timing
+flat-timing: $(call final_files,sbe_tile) $(call final_files,sbe_engine)
+	@mkdir -p $(FLAT_DIR)
+	@rm -f $(FLAT_DIR)/*.txt $(FLAT_DIR)/*_paths.rpt
+	@echo "flat timing of sbe_engine, logs in $(FLAT_DIR)"
+	@echo "Flat timing of sbe_engine from $(FLAT_TOP_DIR) and $(FLAT_TILE_DIR)" > $(FLAT_SUMMARY)
+	@echo >> $(FLAT_SUMMARY)
+	@failed=0; \
+	$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(call flat_session,$(mode),$(corner)))) \
+	grep -E ': (PASS|FAIL)$$|^(setup|hold|failed|parasitics):' $(FLAT_SUMMARY); \
+	echo "summary in $(FLAT_SUMMARY)"; \
+	if [ $$failed -ne 0 ] || grep -q ': FAIL$$' $(FLAT_SUMMARY); then exit 1; fi
+
+
+# Abstract of the top, for the chip
+$(BUILD)/sbe_engine/sbe_engine.lef: $(call layout_stamp,$(BUILD)/sbe_engine/$(FINAL_STAGE).odb \
+    $(FLOW_DIR)/sbe_engine/setup.tcl $(FLOW_DIR)/lib/abstract.tcl $(FLOW_DIR)/lib/util.tcl $(sbe_engine_BLOCK_LEFS)) \
+    $(STAMPS)/layout.vars
+	@mkdir -p $(BUILD)/sbe_engine/logs
+	@echo "abstract of sbe_engine from $(FINAL_STAGE), log in $(BUILD)/sbe_engine/logs/abstract.log"
+	@$(sbe_engine_ENV) ABSTRACT_STAGE=$(FINAL_STAGE) $(PNR_RUN) $(FLOW_DIR)/lib/abstract.tcl \
+	  > $(BUILD)/sbe_engine/logs/abstract.log 2>&1 || { tail -30 $(BUILD)/sbe_engine/logs/abstract.log; exit 1; }
+	@grep -E '^abstract' $(BUILD)/sbe_engine/logs/abstract.log
+
+
+# Timing views of the top, one corner a session, each with the tile's view of
+# the same corner and without the port driving cells, as for the tile
+TOP_VIEW_DIR = $(BUILD)/sbe_engine/views
+
+$(TOP_VIEW_DIR)/func.sdc: $(call layout_stamp,$(sbe_engine_SDC))
+	@mkdir -p $(@D)
+	@grep -v '^[[:space:]]*set_driving_cell' $(sbe_engine_SDC) > $@
+
+$(STAMPS)/$(TOP_VIEW_DIR)/func.sdc.md5: $(TOP_VIEW_DIR)/func.sdc
+
+$(BUILD)/sbe_engine/sbe_engine_%.lib: $(call layout_stamp,$(BUILD)/sbe_engine/$(FINAL_STAGE).odb \
+    $(TOP_VIEW_DIR)/func.sdc $(BUILD)/sbe_tile/sbe_tile_%.lib $(FLOW_DIR)/sbe_engine/setup.tcl \
+    $(FLOW_DIR)/lib/timing_view.tcl $(FLOW_DIR)/lib/util.tcl $(sbe_engine_BLOCK_LEFS)) $(STAMPS)/views.vars
+	@mkdir -p $(BUILD)/sbe_engine/logs
+	@echo "$* view of sbe_engine from $(FINAL_STAGE), log in $(BUILD)/sbe_engine/logs/view_$*.log"
+	@$(sbe_engine_ENV) VIEW_STAGE=$(FINAL_STAGE) VIEW_CORNER=$* \
+	  VIEW_LIBS='$(VIEW_LIBS_$*) $(BUILD)/sbe_tile/sbe_tile_$*.lib' VIEW_SDC=$(TOP_VIEW_DIR)/func.sdc VIEW_FILE=$@ \
+	  $(PNR_RUN) $(FLOW_DIR)/lib/timing_view.tcl > $(BUILD)/sbe_engine/logs/view_$*.log 2>&1 \
+	  || { tail -30 $(BUILD)/sbe_engine/logs/view_$*.log; exit 1; }
+	@grep -E '^timing view' $(BUILD)/sbe_engine/logs/view_$*.log
+
+.PHONY: sbe_engine-views
+sbe_engine-views: $(foreach corner,$(TILE_VIEW_CORNERS),$(BUILD)/sbe_engine/sbe_engine_$(corner).lib)
+
+
+# Hand-off views of each level, as source:name pairs
+HANDOFF_DIR = $(BUILD)/handoff
+handoff_common = $(BUILD)/$(1)/$(FINAL_STAGE).gds:$(1).gds $(BUILD)/$(1)/$(1).lef:$(1).lef \
+  $(BUILD)/$(1)/final/$(1).v:$(1).v \
+  $(foreach corner,$(SPEF_CORNERS),$(BUILD)/$(1)/final/$(1)_$(corner).spef:$(1)_$(corner).spef) \
+  constraints/$(1)/func.sdc:$(1)_func.sdc constraints/$(1)/shift.sdc:$(1)_shift.sdc
+HANDOFF_sbe_tile = $(call handoff_common,sbe_tile) \
+  $(foreach corner,$(TILE_VIEW_CORNERS),$(BUILD)/sbe_tile/sbe_tile_$(corner).lib:sbe_tile_$(corner).lib)
+HANDOFF_sbe_engine = $(call handoff_common,sbe_engine) \
+  $(foreach corner,$(TILE_VIEW_CORNERS),$(BUILD)/sbe_engine/sbe_engine_$(corner).lib:sbe_engine_$(corner).lib)
+handoff_sources = $(foreach pair,$(HANDOFF_$(1)),$(firstword $(subst :, ,$(pair))))
+
+.PHONY: handoff
+handoff: $(foreach block,$(LAYOUT_BLOCKS),$(call handoff_sources,$(block)))
+	@$(foreach block,$(LAYOUT_BLOCKS), \
+	  rm -rf $(HANDOFF_DIR)/$(block) && mkdir -p $(HANDOFF_DIR)/$(block) && \
+	  $(foreach pair,$(HANDOFF_$(block)),cp $(subst :, $(HANDOFF_DIR)/$(block)/,$(pair)) &&) \
+	  (cd $(HANDOFF_DIR)/$(block) && md5sum * > MD5SUMS) && \
+	  echo "hand-off of $(block): $$(ls $(HANDOFF_DIR)/$(block) | grep -vc MD5SUMS) files in $(HANDOFF_DIR)/$(block)";)

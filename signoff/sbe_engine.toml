@@ -111,6 +111,31 @@ from = ["u_energy.best_sum*", "u_energy.best_step*", "u_result.run_cycles*", "u_
 modes = ["func"]
 reason = "results, held in the core while done is set and taken by the fabric when the synchronized done rises; the refusal flag changes with the start acknowledge and is read with the synchronized acknowledge"
 
+# Scan paths between the two clocks
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+modes = ["func"]
+reason = "the scan inputs reach flops only at their scan inputs, which capture only while shifting, when the tester drives both clocks in phase; the SDC bounds them from the port budget, since chain 4 starts in the register file"
+
+[[crossing]]
+scheme = "other"
+from = ["u_regs.*"]
+to = ["scan_out"]
+modes = ["func"]
+reason = "chain 4 ends in the register file, and scan_out is read only while shifting, when the tester drives both clocks in phase"
+
+# Inputs that the register map leaves unread: byte address bits, the htrans
+# bit that tells NONSEQ from SEQ, and the write data above the 16-bit fields
+[[allow]]
+what = "unread_input"
+names = [
+  "ahb_haddr[0]", "ahb_haddr[1]", "ahb_htrans[0]",
+  "ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]",
+  "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]",
+]
+reason = "AHB bits that the register map does not decode: bits [1:0] of the address, htrans[0], and hwdata[31:16], since every register field is 16 bits or less"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -49,6 +49,12 @@ set_input_delay {*}$core -max 650 [get_ports scan_in*]
 set_input_delay {*}$core -min 0 [get_ports scan_in*]
 set_output_delay {*}$core -max 650 [get_ports scan_out*]
 set_output_delay {*}$core -min 0 [get_ports scan_out*]
+# Chain 4 is stitched by location and starts in the register file, so a scan
+# input meets a fabric_clk flop at its scan input, which captures only while
+# shifting. The port's budget counts from the mean core_clk arrival, about
+# 450 ps into the tree, and the crossing bound below does not take that
+# latency off, so the bound from the scan inputs is two core periods.
+set_max_delay -ignore_clock_latency 2000 -from [get_ports scan_in*] -to [get_clocks fabric_clk]
 
 # Asynchronous resets
 # rst_n clears only its synchronizer, which the bound keeps beside the pin

@@ -7,6 +7,7 @@ source $flow_dir/[stage_env BLOCK]/setup.tcl
 source $flow_dir/[stage_env BLOCK]/clock.tcl
 source $flow_dir/lib/power_grid.tcl
 source $flow_dir/lib/corners.tcl
+source $flow_dir/lib/clock_balance.tcl
 
 read_physical_views
 read_both_corners
@@ -17,6 +18,19 @@ source [stage_env PLATFORM_DIR]/setRC.tcl
 set_wire_rc -clock -layer $clock_net_layer
 set_dont_use [stage_env DONT_USE_CELLS]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
+
+# Placement guides can be dropped once the cells are placed. Repair adds its
+# buffers to the group of the cell they serve, and where the guide is full the
+# legalizer puts them outside it, which the placement check fails.
+if {![setting keep_placement_guides 1]} {
+  set block [ord::get_db_block]
+  foreach group [$block getGroups] {
+    odb::dbGroup_destroy $group
+  }
+  foreach region [$block getRegions] {
+    odb::dbRegion_destroy $region
+  }
+}
 
 # macro clock pins off the tree
 set block [ord::get_db_block]
@@ -130,10 +144,30 @@ foreach {iterm net} $detached {
 connect_supplies
 detailed_placement
 
-# Port budgets count from the mean clock arrival, which the SDC takes from
-# the built tree. scan_en is left free again so that the shift paths get
-# their hold repair.
+# Hardened partitions carry their own insertion delay, which their branches
+# make up for
 set ::clock_tree_built 1
+set partition_masters [setting clock_partition_masters {}]
+if {[llength $partition_masters] > 0} {
+  balance_partition_clocks $partition_masters $partition_clock $partition_clock_port \
+    $partition_delay_buffer $partition_max_buffers
+  connect_supplies
+  detailed_placement
+}
+
+# clocks that shift in phase with another
+foreach {clock port leader} [setting clock_followers {}] {
+  follow_clock $clock $port $leader $clock_follow_buffer $clock_follow_max_buffers
+  connect_supplies
+  detailed_placement
+}
+
+# Port budgets count from the mean clock arrival, which the SDC takes from
+# the built tree. The wires are estimated first, because the SDC picks the
+# register nearest the mean as its reference, and without wires it picked one
+# 34 ps off at the top. scan_en is left free again so that the shift paths get
+# their hold repair.
+estimate_parasitics -placement
 read_sdc [stage_env SDC_FUNC]
 set_propagated_clock [all_clocks]
 unset_case_analysis [get_ports scan_en]
@@ -148,7 +182,12 @@ detailed_placement
 set_max_fanout $max_fanout [current_design]
 estimate_parasitics -placement
 repair_design
+
+# Setup is repaired in the functional mode. The shift paths run at the slow
+# shift clock and need only their hold, which is repaired with scan_en free.
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
+unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $hold_margin
 report_elapsed repair_timing $stage_start
 
@@ -169,6 +208,10 @@ report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -d
 report_checks -path_delay min -group_path_count 3 -format full_clock_expanded -digits 1
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_utilization
+if {[llength $partition_masters] > 0} {
+  report_partition_clocks $partition_masters $partition_clock $partition_clock_port
+  report_hop_slacks [setting partition_hops {}]
+}
 
 save_stage 3_cts
 report_elapsed 3_cts $stage_start

@@ -53,7 +53,7 @@ save_stage 5_finish
 set gds [stage_env BUILD]/5_finish.gds
 write_gds \
   -tech [stage_env PLATFORM_DIR]/KLayout/asap7.lyt \
-  -cells [stage_env CELL_GDS] \
+  -cells [concat [stage_env CELL_GDS] [optional_env BLOCK_GDS]] \
   -allow_empty [setting gds_allow_empty {^$}] \
   $gds
 puts "streamed $gds"

@@ -10,20 +10,26 @@ if {[file exists $flow_dir/[stage_env BLOCK]/route.tcl]} {
 }
 source $flow_dir/lib/power_grid.tcl
 source $flow_dir/lib/corners.tcl
+source $flow_dir/lib/clock_balance.tcl
 
 read_physical_views
 read_both_corners
 read_db [stage_env BUILD]/3_cts.odb
 
-set ::clock_tree_built 1
-read_sdc [stage_env SDC_FUNC]
-set_propagated_clock [all_clocks]
-unset_case_analysis [get_ports scan_en]
-set_max_transition $output_max_transition [all_outputs]
-set_max_fanout $max_fanout [current_design]
-
+# The SDC's reference register is picked with the wires estimated
 source [stage_env PLATFORM_DIR]/setRC.tcl
 set_wire_rc -clock -layer $clock_net_layer
+estimate_parasitics -placement
+set ::clock_tree_built 1
+proc read_functional_sdc {} {
+  read_sdc [stage_env SDC_FUNC]
+  set_propagated_clock [all_clocks]
+  unset_case_analysis [get_ports scan_en]
+  set_max_transition $::output_max_transition [all_outputs]
+  set_max_fanout $::max_fanout [current_design]
+}
+read_functional_sdc
+
 set_dont_use [stage_env DONT_USE_CELLS]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 foreach {layer adjustment} [setting route_layer_adjustments {}] {
@@ -38,7 +44,11 @@ report_elapsed global_route $stage_start
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
+
+# setup in the functional mode, hold with the shift paths
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
+unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 connect_supplies
@@ -69,6 +79,7 @@ puts [format "wire length: %.0f um" [to_um $wire]]
 save_stage 4_route
 
 extract_parasitics -ext_model_file [stage_env PLATFORM_DIR]/rcx_patterns.rules -for_timing
+read_functional_sdc
 report_clock_skew
 report_worst_slack -max -digits 1
 report_tns -digits 1
@@ -77,4 +88,9 @@ report_tns -min -digits 1
 report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -digits 1
 report_checks -path_delay min -group_path_count 3 -format full_clock_expanded -digits 1
 report_check_types -max_slew -max_capacitance -max_fanout -violators
+set partition_masters [setting clock_partition_masters {}]
+if {[llength $partition_masters] > 0} {
+  report_partition_clocks $partition_masters $partition_clock $partition_clock_port
+  report_hop_slacks [setting partition_hops {}]
+}
 report_elapsed 4_route $stage_start
