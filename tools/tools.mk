@@ -52,3 +52,6 @@ EQ_LAYOUT_RUN = SYNTH_LIBS='$(LIBS_SS)' MACRO_LIBS='$(MACRO_LIBS)' THREADS=$(THR
 TOOLS_PRESENT = for tool in gatesyn laypnr poppy eqcheck; do \
   command -v $$tool > /dev/null || { echo "missing: $$tool"; exit 1; }; \
   done; echo "tools present"
+
+# Steps that only the place-and-route tool has, sourced by the layout stages
+HOOK_DIR = tools/hooks
