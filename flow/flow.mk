@@ -8,6 +8,7 @@ STAMPS        ?= $(BUILD)/md5
 
 PICTURE_RUN ?= QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit
 CHECK_RUN   ?= openroad -no_init -no_splash -exit
+STREAM_RUN  ?= QT_QPA_PLATFORM=offscreen klayout -zz
 
 FLOW_LIB = $(FLOW_DIR)/lib/util.tcl $(FLOW_DIR)/lib/power_grid.tcl $(FLOW_DIR)/lib/scan.tcl
 
@@ -50,7 +51,7 @@ $(1)_ENV = BLOCK=$(1) BUILD=$(BUILD)/$(1) PLATFORM_DIR=$(PLATFORM_DIR) \
   NETLIST=$$($(1)_NETLIST) SDC_FUNC=$$($(1)_SDC) SDC_SHIFT=$$($(1)_SHIFT) \
   TECH_LEF='$(TECH_LEF)' SC_LEFS='$(SC_LEFS)' MACRO_LEFS='$(MACRO_LEFS)' \
   LIBS_SS='$(LIBS_SS)' MACRO_LIBS='$(MACRO_LIBS)' DONT_USE_CELLS='$(DONT_USE_CELLS)' \
-  BLOCK_LEFS='$$($(1)_BLOCK_LEFS)' BLOCK_LIBS='$$($(1)_BLOCK_LIBS)'
+  BLOCK_LEFS='$$($(1)_BLOCK_LEFS)' BLOCK_LIBS='$$($(1)_BLOCK_LIBS)' HOOK_DIR=$(HOOK_DIR)
 
 $(1)_ROUTE_ENV = $$($(1)_ENV) LIBS_FF='$(LIBS_FF)' BLOCK_LIBS_FAST='$$($(1)_BLOCK_LIBS_FAST)' \
   CELL_GDS='$(CELL_GDS)' BLOCK_GDS='$$($(1)_BLOCK_GDS)'
@@ -113,13 +114,27 @@ $(BUILD)/$(1)/5_finish.odb: $$(call layout_stamp,$(BUILD)/$(1)/4_route.odb \
 	@echo "finish of $(1), log in $(BUILD)/$(1)/logs/5_finish.log"
 	@$$($(1)_ROUTE_ENV) $(PNR_RUN) $(FLOW_DIR)/lib/finish.tcl > $(BUILD)/$(1)/logs/5_finish.log 2>&1 \
 	  || { tail -30 $(BUILD)/$(1)/logs/5_finish.log; exit 1; }
-	@grep -E '^(fill|router|wiring|saved|streamed|elapsed)' $(BUILD)/$(1)/logs/5_finish.log
+	@grep -E '^(fill|router|wiring|saved|elapsed)' $(BUILD)/$(1)/logs/5_finish.log
+
+# The GDS is merged by KLayout from the finished DEF, the cells' GDS and the
+# block's GDS; the fakeram macros ship none and stay empty cells.
+$(BUILD)/$(1)/5_finish.gds: $(BUILD)/$(1)/5_finish.odb $(FLOW_DIR)/lib/stream_tech.py
+	@python3 $(FLOW_DIR)/lib/stream_tech.py $(PLATFORM_DIR)/KLayout/asap7.lyt $(BUILD)/$(1)/stream.lyt \
+	  $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS) $$($(1)_BLOCK_LEFS)
+	@GDS_ALLOW_EMPTY='fakeram.*' $(STREAM_RUN) -rd design_name=$(1) \
+	  -rd in_def=$(abspath $(BUILD)/$(1)/5_finish.def) \
+	  -rd in_files="$(CELL_GDS) $$(abspath $$($(1)_BLOCK_GDS))" -rd seal_file="" \
+	  -rd out_file=$(abspath $(BUILD)/$(1)/5_finish.gds) \
+	  -rd tech_file=$(abspath $(BUILD)/$(1)/stream.lyt) -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(BUILD)/$(1)/logs/5_stream.log 2>&1 \
+	  || { tail -20 $(BUILD)/$(1)/logs/5_stream.log; rm -f $$@; exit 1; }
+	@echo "streamed $$@"
 
 $(BUILD)/$(1)/1_floorplan.def: $(BUILD)/$(1)/1_floorplan.odb ;
 $(BUILD)/$(1)/2_place.def: $(BUILD)/$(1)/2_place.odb ;
 $(BUILD)/$(1)/3_cts.def: $(BUILD)/$(1)/3_cts.odb ;
 $(BUILD)/$(1)/4_route.def: $(BUILD)/$(1)/4_route.odb ;
-$(BUILD)/$(1)/5_finish.def $(BUILD)/$(1)/5_finish.gds: $(BUILD)/$(1)/5_finish.odb ;
+$(BUILD)/$(1)/5_finish.def: $(BUILD)/$(1)/5_finish.odb ;
 
 $(BUILD)/$(1)/2_place.png: $(BUILD)/$(1)/2_place.def $(FLOW_DIR)/lib/picture.tcl
 	@$$($(1)_ENV) DEF=$(BUILD)/$(1)/2_place.def PNG=$$@ $(PICTURE_RUN) $(FLOW_DIR)/lib/picture.tcl \
@@ -136,7 +151,7 @@ $(1)-floorplan: $(BUILD)/$(1)/1_floorplan.odb
 $(1)-place: $(BUILD)/$(1)/2_place.odb $(BUILD)/$(1)/2_place.png
 $(1)-cts: $(BUILD)/$(1)/3_cts.odb
 $(1)-route: $(BUILD)/$(1)/4_route.odb
-$(1)-finish: $(BUILD)/$(1)/5_finish.odb $(BUILD)/$(1)/5_finish.png
+$(1)-finish: $(BUILD)/$(1)/5_finish.odb $(BUILD)/$(1)/5_finish.gds $(BUILD)/$(1)/5_finish.png
 
 $(1)-check-floorplan: $(BUILD)/$(1)/2_place.def
 	@$$($(1)_ENV) DEF=$(BUILD)/$(1)/2_place.def SETUP=$(FLOW_DIR)/$(1)/setup.tcl \

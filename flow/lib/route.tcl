@@ -62,7 +62,18 @@ detailed_route \
   -bottom_routing_layer $min_routing_layer \
   -top_routing_layer $max_routing_layer \
   -verbose 1
-set markers [finish_route]
+set ::markers -1
+run_hook route_end
+if {$::markers < 0} {
+  set report [stage_env BUILD]/4_route_drc.rpt
+  set ::markers 0
+  if {[file exists $report]} {
+    set stream [open $report]
+    set ::markers [regexp -all -line {^\s*violation type} [read $stream]]
+    close $stream
+  }
+}
+set markers $::markers
 puts "router: $markers markers left"
 report_elapsed detailed_route $stage_start
 

@@ -105,3 +105,15 @@ proc save_stage {stage} {
 proc report_elapsed {stage start} {
   puts [format "elapsed %s: %d s" $stage [expr {[clock seconds] - $start}]]
 }
+
+# Tool-specific steps live in the tool layer as hooks; a tool without the hook
+# leaves the step out and the variables it would set at their defaults.
+proc run_hook {name} {
+  set folder [optional_env HOOK_DIR]
+  if {$folder eq "" || ![file exists $folder/$name.tcl]} {
+    puts "hook $name: none"
+    return 0
+  }
+  uplevel #0 [list source $folder/$name.tcl]
+  return 1
+}
