@@ -7,8 +7,9 @@ ideal clocks for placement rows. Placement rows time the top against the
 tile's abstract only, so paths into the tiles are not in them. Area and cells
 are those of the synthesized netlist that the run read (standard cells, no
 macros). Overflow is that of the congestion estimate at placement, and n/r
-marks a figure that the run did not record. Hold and DRC wait for the clock
-tree and routing. Figures that rest on the fakeram views are estimates,
+marks a figure that the run did not record. Route rows give WNS at the slow
+corner and hold at the fast one with extracted wires, overflow of the final
+global route and the router's markers. Figures that rest on the fakeram views are estimates,
 because those views are typical-only.
 
 ======================  ========  ==========  ========  =========  ====  =========  ===  ===========  =====
@@ -28,6 +29,10 @@ place-4 top             44531de   placement   -30.8     -108.0     --    n/r    
 place-5 top, views      6392eb4   placement   +10.8     0          --    n/r        --   n/r          n/r
 place-6 tile            b5c9b0b   placement   +11.1     0          --    0          --   1,411        9,205
 place-6 top, views      b5c9b0b+  placement   +28.2     0          --    n/r        --   1,394        8,172
+route-1 tile            87f1ecb   route       +44.1     0          +8.1  0          0    1,411        9,205
+route-2 tile            78dfc33   route       +53.5     0          +9.2  0          0    1,411        9,205
+route-1 top             b131a18   route       +28.2     0          +2.7  0          0    1,394        8,172
+route-2 top             c004aaa   route       +27.4     0          +2.7  0          0    1,394        8,172
 ======================  ========  ==========  ========  =========  ====  =========  ===  ===========  =====
 
 The 100 ps and 200 ps rows were trials of the synthesis margin on the working
@@ -47,6 +52,17 @@ bench-1         e0b7ecb  signoff run ... --only lock,design,  lock and design pa
                                                               read_to_field_cycles 5
 bench-2         1e02263  signoff run ... --only lock,design,  all pass; mutants 27 of 30 and 20 of 20,
                          bench,mutants,coverage               three survivors; coverage passes
+tile-1          87f1ecb  signoff run signoff/sbe_tile.toml    FAIL: 24 passed; ir 1.17%, drc 1 marker,
+                                                              clock slew 93.6 ps, record; the first three
+                                                              fixed and checked with --only
+tile-ir         78dfc33  signoff run ... --only placement,    all ten pass; drop 0.52% on both nets
+                         grid,power,ir,routing,drc,lvs,
+                         slack,clocks,electrical
+engine-1        b131a18  signoff run signoff/sbe_engine.toml  FAIL: 23 passed; structure, crossings,
+                                                              placement, constrained fixed; shift hold
+                                                              -97.9 ps, levels and record open
+flat-timing-1   b131a18  make flat-timing                     functional mode met at both corners; shift
+                                                              hold fails in the strip
 ==============  =======  ===================================  =========================================
 
 Records
@@ -57,3 +73,7 @@ Records
 * ``synthesis-margin.rst``: why synthesis keeps 150 ps of margin.
 * ``bench-1.rst``: the first bench run under sign-off, and the fabric reset race.
 * ``bench-2.rst``: bench, coverage and mutants after the fix of the race.
+* ``tile-signoff-1.rst``: the tile's first whole sign-off.
+* ``tile-ir.rst``: the drop at the state macro.
+* ``engine-signoff-1.rst``: the top's first whole sign-off.
+* ``flat-timing-1.rst``: the whole hierarchy timed flat.

@@ -9,46 +9,54 @@ holds the AXI4-Stream problem port, the AHB-Lite register file, the schedule
 generator, the load distributor and the energy tracker. One step, in which
 every oscillator is updated once, takes 256 core cycles.
 
-![Placed block: eight tile abstracts over the south strip](doc/images/sbe_engine_place.png)
+![Routed block: eight tiles in a folded ring over the south strip](doc/images/sbe_engine_finish.png)
 
-The design is **not signed off**. Both levels are placed; clock trees,
-routing, GDS and the full sign-off runs are still to come.
+The design is **not signed off**. Both levels are routed to GDS and have had a
+first whole sign-off run; the misses stand in `signoff/pending` with their
+figures.
 
 ## Targets
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock, slow corner | 1.0 ns | tile placed WNS +11.1 ps; top placed WNS +28.2 ps with the tile's slow view | place-6, b5c9b0b |
-| fabric clock | 2.5 ns | top placed slack +732.7 ps | place-1 top, bfd5719 |
+| core clock, slow corner | 1.0 ns | routed tile setup +53.5 ps; routed top +27.4 ps; flat hierarchy +14.2 ps | route-2 tile, 78dfc33; route-2 top, c004aaa; flat-timing-1, b131a18 |
+| hold, fast corner | met | tile +9.2 ps, top +2.7 ps (functional); shift mode -97.9 ps at the top | route-2, c004aaa; engine-1, b131a18 |
+| fabric clock | 2.5 ns | met in the top's sign-off timing | engine-1, b131a18 |
+| port registers against the mean arrival | within 50 ps | within 10.5 ps (slow), 5.6 ps (fast) | route-1 top, b131a18 |
+| ring hops | one cycle, flop to flop | +275 ps setup and +106 ps hold on the worst fold; each hop register to register through buffers (`make check-targets`) | route-1 top, b131a18; cd4b913 |
 | cycles per step | 256 | 256 (bench, from START to `irq_done`) | bench-2, 1e02263 |
 | read-to-field latency | 6 cycles or fewer | 5 (LATENCY register) | bench-2, 1e02263 |
-| bench, coverage, mutants | all runs pass; 90% lines and branches; 26 of 30 and 14 of 20 | pass; pass; 27 of 30 and 20 of 20 | bench-2, 1e02263 |
-| scan chains | every chain shifts | 4 tile chains, 6 block chains shift whole (`make scan-shift`) | 6eb0754 |
+| bench, coverage, mutants | all runs pass; 90% lines and branches; 26 of 30 and 14 of 20 | pass; 98.9% and 98.4%; 27 of 30 and 20 of 20 | bench-2, 1e02263; tile-1, 87f1ecb |
+| scan chains | every chain shifts | 4 tile chains and 6 block chains shift whole (`make scan-shift`) | 6eb0754 |
 | reset | no unknown control output | passes (`make reset-x`) | 6eb0754 |
-| tile utilization | 48% | 47.6% at placement | place-6 tile, b5c9b0b |
-| channels between tiles | 10 um or less | 8.64 um | place-1 top, bfd5719 |
-| static IR drop | 2.5% per rail (1.0% tile, 1.5% top) | top 0.81% VDD, 0.74% VSS (estimate, tiles at budget); tile 1.79% (vectorless estimate, over its share) | place-1 top, bfd5719; place-1 tile, e8d9f38 |
-| SLVT share | 32% of cells or less | tile 24.4%, top 6.0% at synthesis | synth with 44531de |
-| cells | 23,000 a tile, 12,000 top (estimates) | 9,172 a tile, 8,010 top | synth with 44531de |
-| hold, slew, DRC, LVS, sign-off | pass | not run yet | -- |
+| tile utilization | 48% | 47.6% placed, 52.1% routed (over; hold buffers) | place-6, b5c9b0b; route-1 tile, 87f1ecb |
+| channels between tiles | 10 um or less | 8.64 um | route-1 top, b131a18 |
+| static IR drop | 2.5% per rail (1.0% tile, 1.5% top) | tile 0.52% on both nets; top passes its sign-off ir check (estimate, the tiles count only as their views state) | tile-ir, 78dfc33; engine-1, b131a18 |
+| SLVT share | 32% of cells or less | tile 6.1%, top 7.1% of the routed cells | check-targets on c004aaa |
+| DRC, LVS | clean | tile: 0 markers, LVS passes; top: passes on 337 of 1,681 windows | tile-ir, 78dfc33; engine-1, b131a18 |
+| cells | 23,000 a tile, 12,000 top (estimates) | 9,205 a tile, 8,172 top at synthesis | place-6, b5c9b0b |
 
-Every figure above comes from placement or synthesis with estimated wires and
-ideal clocks, and those that involve the macros rest on typical-only fakeram
-views, so they are estimates. `runs/` keeps the table of runs and a record of
+Figures that involve the macros rest on typical-only fakeram views, so they
+are estimates, and so are the top's power and drop, which see the tiles only
+through their views. `runs/` keeps the table of runs and a record of
 each run that decided something.
 
 ## What is closed and what is open
 
-Closed: the specification, interface, rebank note and review table in `doc/`;
-the RTL of both levels; the reference model and the eleven-run testbench
-(`tb/`), which passes with coverage and mutants under the sign-off command;
-the scan shift and four-state reset runs; constraints by level and mode (`constraints/`); synthesis, floorplan,
-power grid, scan insertion and placement of both levels (`flow/`); placed
-timing within 5% of the period at both levels.
+Closed: the specification, interface, rebank note, floorplan notes and review
+table in `doc/`; the RTL of both levels; the reference model and the
+eleven-run testbench (`tb/`), which passes with coverage and mutants under the
+sign-off command; the scan shift and four-state reset runs; constraints by
+level and mode; synthesis, floorplan, power grid, scan, placement, clock tree,
+routing and GDS of both levels (`flow/`); flat timing and the hand-off views
+(`make flat-timing`, `make handoff`).
 
-Open: three surviving mutants need better tests (`runs/bench-2.rst`); the
-tile's IR estimate is over its 1.0% share; the clock trees, routing, GDS,
-hand-off views, the full sign-off runs, flat timing, and RTL freeze.
+Open, each with its figure in `signoff/pending`: shift-mode hold at the top
+(fabric_clk to core_clk registers on top chain 4); the routed tile's
+utilization (52.1% against 48%); the tile's second whole run, which the top's
+levels check needs; the record of figures in `runs/signoff.csv`. Three
+surviving mutants still want better tests (`runs/bench-2.rst`). RTL freeze is
+not declared yet.
 
 ## Building and testing
 
