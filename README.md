@@ -54,9 +54,10 @@ routing and GDS of both levels (`flow/`); flat timing and the hand-off views
 Open, each with its figure in `signoff/pending`: shift-mode hold at the top
 (fabric_clk to core_clk registers on top chain 4); the routed tile's
 utilization (52.1% against 48%); the tile's second whole run, which the top's
-levels check needs; the record of figures in `runs/signoff.csv`. Three
-surviving mutants still want better tests (`runs/bench-2.rst`). RTL freeze is
-not declared yet.
+levels check needs; the record of figures in `runs/signoff.csv`. The three
+surviving mutants change no port in the functional mode, as
+`runs/bench-2.rst` shows, so they have no test. RTL freeze is not declared
+yet.
 
 ## Building and testing
 
