@@ -40,11 +40,13 @@ step tile-placement make THREADS="$threads" sbe_tile-place
 step tile-floorplan make THREADS="$threads" sbe_tile-check-floorplan
 step tile-equivalence make THREADS="$threads" eq-tile-placed
 
-# Constraints of both levels: the tile on its placement, the top on its netlist
+# Constraints of both levels on their placements
 step early-tile signoff run signoff/sbe_tile.toml --early build/sbe_tile/2_place.def -j "$threads" --out "$log_dir/early_tile"
-# The top's early run times the tiles by their views at every corner
+# The top placed on the tile's views at every corner, so that its scan chains
+# are stitched and every exception of its constraints has paths to match
 step tile-views make THREADS="$threads" sbe_tile-views
-step early-engine signoff run signoff/sbe_engine.toml --early build/sbe_engine/synth/sbe_engine.v -j "$threads" --out "$log_dir/early_engine"
+step top-placement make THREADS="$threads" sbe_engine-place
+step early-engine signoff run signoff/sbe_engine.toml --early build/sbe_engine/2_place.def -j "$threads" --out "$log_dir/early_engine"
 
 if [ ${#failures[@]} -gt 0 ]; then
   echo "failed: ${failures[*]}"
