@@ -68,8 +68,9 @@ The test command, which CI runs through `.ci/run`, is
 It runs the sign-off command's function checks (lock, design, bench and
 mutants), synthesis of both levels with the memory-list check, the tile flow
 through placement with its floorplan and scan check, the equivalence of the
-placed tile with the RTL, and early sign-off of both levels, and ends with a
-line of passed and failed counts. `make help` lists the other targets; each
+placed tile with the RTL, the top's placement, and early sign-off of both
+levels on their placements, and ends with a line of passed and failed counts.
+`make help` lists the other targets; each
 layout stage saves its database and DEF under `build/BLOCK/`.
 
 The project needs the machine's `signoff` command, which is the project's
