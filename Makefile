@@ -196,15 +196,21 @@ signoff-early-tile: $(EARLY_TILE)
 signoff-early-engine: $(EARLY_ENGINE)
 	$(SIGNOFF) run signoff/sbe_engine.toml --early $<
 
-signoff-tile:
-	$(SIGNOFF) run signoff/sbe_tile.toml
+signoff-tile: $(BUILD)/sbe_tile/5_finish.gds
+	$(SIGNOFF) run signoff/sbe_tile.toml -j $(THREADS)
 
 # The top's level check needs the tile's own run on the same GDS and RTL
-signoff-engine:
-	$(SIGNOFF) run signoff/sbe_engine.toml
+signoff-engine: $(BUILD)/sbe_engine/5_finish.gds
+	$(SIGNOFF) run signoff/sbe_engine.toml -j $(THREADS)
 
-signoff: signoff-tile
-	$(MAKE) signoff-engine
+# Every level from the sources to GDS, the command on each, then the project's
+# own checks; a failure of one does not hide the others
+signoff:
+	@status=0; \
+	for target in signoff-tile signoff-engine scan-shift reset-x check-targets flat-timing; do \
+	  $(MAKE) $$target || { echo "$$target: FAIL"; status=1; }; \
+	done; \
+	exit $$status
 
 
 # CI
