@@ -80,10 +80,13 @@ foreach inst [$block getInsts] {
 }
 set core_area [expr {[um [expr {$core_x1 - $core_x0}]] * [um [expr {$core_y1 - $core_y0}]]}]
 set utilization [expr {($cells + $taps + $macros) / $core_area}]
-set text [format "utilization %.2f%% (cells %.0f, taps %.0f, macros %.0f over core %.0f um2), target %.0f%% +- %.0f" \
+# The tree and hold repair still add about a sixth of the cell area, so the
+# placed tile sits below the routed target (which make check-targets holds)
+set placed_low [expr {$want_utilization - 2 * $want_utilization_tolerance}]
+set text [format "utilization %.2f%% (cells %.0f, taps %.0f, macros %.0f over core %.0f um2), placed between %.0f%% and %.0f%%" \
   [expr {100 * $utilization}] $cells $taps $macros $core_area \
-  [expr {100 * $want_utilization}] [expr {100 * $want_utilization_tolerance}]]
-if {abs($utilization - $want_utilization) > $want_utilization_tolerance} {
+  [expr {100 * $placed_low}] [expr {100 * $want_utilization}]]
+if {$utilization < $placed_low || $utilization > $want_utilization} {
   miss $text
 } else {
   pass $text
