@@ -35,7 +35,10 @@ takes effect at once and is released on the second rising edge of its clock
 after the pin rises. The clock must therefore run for the release, but not for
 the assertion. While a reset is asserted, the handshake outputs sit at their
 idle values even with the clock stopped (``s_axis_tready``, ``m_axis_tvalid``
-and ``irq_done`` low in core reset, ``ahb_hreadyout`` high in fabric reset).
+and ``irq_done`` low in core reset, ``ahb_hreadyout`` low in fabric reset).
+``ahb_hreadyout`` stays low until the register file has left its reset, two
+``hclk`` edges after ``hresetn`` rises, so the bus must allow wait states
+there; a transfer started in the first cycle after the reset is then taken.
 
 The domains can be reset one at a time. A core reset aborts a run and shows as
 CORE_RESET in STATUS, and START is refused until it clears. A fabric reset
@@ -98,8 +101,13 @@ Loading
 The macros hold no defined value at power-up. After every core reset,
 power-up included, the loader drops beats up to and including the next TLAST,
 because it cannot tell a fresh frame from the rest of one that the reset cut.
-The host therefore sends one beat with TLAST set (any content) after each core
-reset, ahead of its first frame. Before the first START, the host must send all
+The host therefore sends a null frame (one beat of header type 0x00 with TLAST
+set) after each core reset, ahead of its first frame. A null frame that
+arrives between frames is ignored, so it is safe to send one whenever the host
+is unsure. FRAMES counts the frames written since the core reset. The host
+notes it before a load, and before START waits until it has grown by the
+number of frames sent, because a frame still in the network can otherwise
+arrive after the start and be left out of the run. Before the first START, the host must send all
 512 coupling rows (frame type 0x01) and the eight state frames
 (type 0x02), one frame for each row and each tile, in any order. Frames are
 taken only while the engine is idle. A coupling frame takes about 33 core
@@ -122,8 +130,10 @@ Programming a run
 
 The stream receiver (a DMA channel, for example) should be ready to take the
 result packet before START, because the run stays BUSY until the third beat is
-taken and ``irq_done`` rises only after that. A run of S = 1000 steps with
-dt = 0.5 and the interrupt enabled is started as follows:
+taken and ``irq_done`` rises only after that. A core reset can cut a packet,
+so the receiver drops an unfinished packet when a beat with ``m_axis_tuser``
+set arrives. A run of S = 1000 steps with dt = 0.5 and the interrupt enabled
+is started as follows, once FRAMES shows the whole load:
 
 ====  =====================  ======  ===========  ==============================
 step  access                 offset  value        meaning
@@ -135,7 +145,8 @@ step  access                 offset  value        meaning
 4     write CSCALE           0x18    0x0000_013B  c0 = 315 / 2^16, about 0.0048
 5     write IRQ_ENABLE       0x08    0x0000_0001  raise ``irq_done`` at the end
 6     write CTRL             0x00    0x0000_0001  START
-7     read STATUS            0x04                 until START_PENDING is 0
+7     read STATUS            0x04                 until START_PENDING is 0;
+                                                  BUSY reads 1 until then
 8     wait for ``irq_done``
 9     read the packet                             from the stream receiver
 10    write CTRL             0x00    0x0000_0002  CLEAR

@@ -26,6 +26,7 @@ m_axis_tdata            out  256    core_clk     result packet beats
 m_axis_tvalid           out  1      core_clk
 m_axis_tready           in   1      core_clk
 m_axis_tlast            out  1      core_clk     third beat of the packet
+m_axis_tuser            out  1      core_clk     first beat of the packet
 ahb_hsel                in   1      fabric_clk
 ahb_haddr               in   8      fabric_clk   byte address, bits [1:0] ignored
 ahb_htrans              in   2      fabric_clk   bit 1 set: NONSEQ or SEQ
@@ -62,6 +63,10 @@ State (type 0x02). Header bits [18:16] give the tile t. Payload beat b carries
 the states of local oscillators 8b to 8b+7 of tile t (global 64t + 8b + l). Lane
 l (0 to 7) is bits [32l+31:32l]: X in [11:0], Y in [27:12], [31:28] unused.
 
+Null (type 0x00, with ``s_axis_tlast`` set on the header beat). A one-beat
+frame that writes nothing and sets no flag. The host sends it after a core
+reset (see below).
+
 Other header bits are ignored. A coupling beat is written in four cycles and a
 state beat in eight, so ``s_axis_tready`` is low for three or seven cycles
 after each payload beat. The couplings stay in the macros across runs and
@@ -74,16 +79,28 @@ Frame errors. Each sets its flag in STATUS and is counted once a frame:
 error         case                                              what is written
 ============  ================================================  ==================
 FRAME_SHORT   TLAST on the header or before the eighth payload  the beats before
-              beat                                              TLAST
+              beat                                              TLAST; the next
+                                                                beat is a header
 FRAME_LONG    no TLAST on the eighth payload beat               the eight beats;
                                                                 the rest up to
                                                                 TLAST is dropped
-FRAME_TYPE    header type other than 0x01 or 0x02               nothing, up to
-                                                                TLAST
+FRAME_TYPE    header type other than 0x01 or 0x02, except a     nothing, up to
+              null frame                                        TLAST
 ============  ================================================  ==================
 
-After a core reset the loader drops beats up to and including the next TLAST
-before it takes a header, because the reset may have cut a frame. Beats are
+A frame counts as written when the last write of its eighth payload beat has
+been issued; a FRAME_LONG frame counts, a short one does not. FRAMES in the
+register map gives the count.
+
+After a core reset, power-up included, the loader drops beats up to and
+including the next TLAST before it takes a header, because the reset may have
+cut a frame whose rest is still on its way. The host therefore sends a null
+frame after each core reset, ahead of its first frame. If the reset cut no
+frame, the null frame is the beat dropped. If it cut one, the rest of that
+frame is dropped and the null frame, which then arrives between frames, is
+ignored. This is the only drop that reaches past a frame's own TLAST: after
+FRAME_SHORT the next beat is taken as a header, and after FRAME_LONG or
+FRAME_TYPE the drop ends at the TLAST of the same frame. Beats are
 accepted only while the engine is idle: ``s_axis_tready`` is low while a run
 is in progress, and from the moment ``rst_n`` is asserted until the cycle
 after the reset synchronizer releases.
@@ -94,19 +111,24 @@ Result packet
 
 After each run the engine sends three beats on ``m_axis_*``:
 
-=====  ======================================================  ======
-beat   content                                                 tlast
-=====  ======================================================  ======
-0      [31:0] best energy E (signed), [63:32] step m of the    0
+=====  ======================================================  =====  =====
+beat   content                                                 tlast  tuser
+=====  ======================================================  =====  =====
+0      [31:0] best energy E (signed), [63:32] step m of the    0      1
        best vector, [95:64] step count S of the run, rest 0
-1      sign bits of oscillators 0 to 255 (bit i: s_i = -1)     0
-2      sign bits of oscillators 256 to 511                     1
-=====  ======================================================  ======
+1      sign bits of oscillators 0 to 255 (bit i: s_i = -1)     0      0
+2      sign bits of oscillators 256 to 511                     1      0
+=====  ======================================================  =====  =====
 
 E is -s^T J s of the best vector with the diagonal masked. The engine stays
 busy until the third beat is taken; ``irq_done`` then rises if IRQ_ENABLE was
 set when the run started. Back-pressure on ``m_axis_tready`` holds the packet
 as long as needed, and no new run can start while it waits.
+
+A core reset can cut a packet: ``m_axis_tvalid`` falls as the reset is
+asserted and the rest of the packet is never sent. The receiver must discard
+an unfinished packet when a beat with ``m_axis_tuser`` set arrives, so that the
+next packet is received whole.
 
 
 Register map
@@ -130,6 +152,8 @@ offset  register      access  reset        fields
                                            third result beat taken
 0x28    LATENCY       R       0            [3:0] read-to-field cycles measured by tile 0
 0x2C    ID            R       0x5BE0_0100
+0x30    FRAMES        R       0            [15:0] frames written since the last core
+                                           reset, modulo 2^16
 ======  ============  ======  ===========  ==============================================
 
 Any other offset gives an ERROR response: ``ahb_hreadyout`` low with
@@ -155,6 +179,19 @@ Bits 0, 1, 2, 6, 7 and 8 cross from the core as levels through two-flop
 synchronizers, so they follow the core by two to three fabric cycles. After
 reset STATUS reads 0x0, or 0x4 while the core is still in reset.
 
+From the START write until START_PENDING falls, BUSY reads 1 and DONE reads 0,
+so a STATUS read in the transfer right after START already shows the new run
+as busy. The core sets BUSY and clears DONE no later than it acknowledges, and
+START_PENDING falls only after the acknowledge has been seen and withdrawn, so
+when it falls BUSY and DONE show the accepted run. For a refused start they
+show the levels as they were, with START_REFUSED set. A START written while
+CORE_RESET is set is refused at once and changes neither bit.
+
+FRAMES is kept in the core as a Gray count and crosses through a two-flop
+synchronizer on each bit, so it follows the core by two to three fabric cycles
+and never reads a value that the count did not hold. It reads 0 while
+CORE_RESET is set.
+
 BEST_ENERGY, BEST_STEP, RUN_CYCLES and LATENCY are copied into the fabric when
 DONE rises, and hold until the next DONE. They are valid while DONE is set.
 
@@ -168,6 +205,13 @@ acknowledges. The core accepts the start only if it is idle: no run and no
 result waiting, and the loader between frames with its skid buffer empty. It
 then clears DONE and the error flags and sets BUSY. Otherwise it sets
 START_REFUSED and leaves everything else as it was.
+
+The problem and START arrive by different paths, and nothing orders them. If
+the first beat of a frame has reached the loader when START reaches the core,
+the start is refused. If it has not, the start is accepted, the frame waits
+until the run ends, and the run works on the problem without it. The host
+therefore reads FRAMES before START and waits until it has counted every
+frame that the run needs.
 
 CLEAR (CTRL[1] written as 1) raises the clear request. The core clears DONE,
 ``irq_done``, START_REFUSED and the frame error flags. Writing START and CLEAR
@@ -203,9 +247,21 @@ fabric reset during a handshake       the core half returns to idle within three
                                       values written before START, and one not
                                       yet committed is dropped with no run and
                                       no START_REFUSED
-AHB access during ``hresetn``         ``ahb_hreadyout`` is 1 and the access has
-                                      no effect
+AHB access during ``hresetn`` or in   ``ahb_hreadyout`` is 0 from the assertion
+the first cycle after it              of ``hresetn`` until the register file
+                                      leaves its synchronized reset, on the
+                                      second rising edge of ``hclk`` after
+                                      ``hresetn`` rises. A transfer started in
+                                      the first cycle after the reset is held in
+                                      its address phase and then performed
 beat offered during ``rst_n``         not accepted (``s_axis_tready`` is 0)
+STATUS read in the transfer right     BUSY 1 and DONE 0
+after START
+START while a frame is still on its   accepted if the loader is between frames;
+way from the host                     the frame waits until the run ends (the
+                                      host checks FRAMES first)
+core reset during a result packet     the packet ends without TLAST; the next
+                                      packet starts with ``m_axis_tuser`` set
 ====================================  ==========================================
 
 A STATUS read right after CLEAR may still show DONE. The clear is complete

@@ -292,9 +292,13 @@ hands the best to the result unit, which sends the three-beat packet.
 
 Loading is allowed only while the engine is idle. The loader turns each stream
 beat into macro writes on the load bus, one 64-bit word a cycle, and holds
-``s_axis_tready`` low while it writes. The couplings stay in the macros across
-runs, so a new run needs only new state frames. The state macro ends a run
-with the run's final state.
+``s_axis_tready`` low while it writes. It keeps a Gray count of the frames
+written, which the register file reads as FRAMES, so that the host can see
+that the whole problem is in before it starts a run. The couplings stay in the
+macros across runs, so a new run needs only new state frames. The state macro
+ends a run with the run's final state. The result unit marks the first beat of
+each packet with ``m_axis_tuser``, so that a receiver can drop a packet that a
+core reset cut.
 
 
 Tile ports
@@ -367,13 +371,18 @@ reset, so a gated bank still sees its reset.
 The port handshake outputs are forced to their idle values by the
 asynchronously asserted synchronized reset, with the clock running or stopped:
 ``s_axis_tready`` = 0, ``m_axis_tvalid`` = 0 and ``irq_done`` = 0 in core
-reset, ``ahb_hreadyout`` = 1 in fabric reset.
+reset, ``ahb_hreadyout`` = 0 in fabric reset. The bus therefore waits until
+the register file has left its reset, and a transfer that the master starts
+in the first cycle after ``hresetn`` rises is held in its address phase and
+then performed.
 
 A reset of one domain alone:
 
 * Core reset. The run, the loader, the result and the core half of both
   handshakes return to idle. The loader drops beats up to the next TLAST before
-  it takes a header, because the reset can fall mid-frame. The fabric side sees
+  it takes a header, because the reset can fall mid-frame, and the host sends
+  a null frame to end that drop. A result packet in progress ends without
+  TLAST, and the next one is marked by ``m_axis_tuser``. FRAMES returns to 0. The fabric side sees
   ``CORE_RESET`` in STATUS, abandons a start or clear in flight, and refuses a
   START while the bit is set. The macros keep their contents, but a run
   interrupted by the reset may have changed the state macro.
@@ -393,6 +402,8 @@ signal                              scheme
 ==================================  ===============================================
 start and clear requests            four-phase handshake, two-flop synchronizers
 busy, done, core-in-reset, errors   levels, two-flop synchronizers into fabric
+frame count                         Gray count, two-flop synchronizer on each bit
+                                    into fabric
 fabric-in-reset                     level, two-flop synchronizer into core
 configuration                       held in the fabric while a start is pending,
                                     captured by the core on the synchronized request,
@@ -414,6 +425,15 @@ to tile 7 and ``scan_out[3:0]``, and ``scan_in[5:4]`` to ``scan_out[5:4]`` are
 the two chains of the top's own flops. The chains are stitched by placement
 after the first global placement; the RTL ties the scan outputs low. The reset
 synchronizer flops are not on the chains.
+
+The tester shifts with both clocks in phase, but a chain that changed clock
+at every hop between the register file and the core logic would need hold
+repair across the two trees. Chain 4 therefore takes every ``fabric_clk`` flop
+first, then a lockup latch (DLLx1_ASAP7_75t_L, open while ``hclk`` is low),
+then ``core_clk`` flops up to half of the top's flops. Chain 5 takes the rest
+of the ``core_clk`` flops. The latch holds the last fabric bit for half a
+shift period, so the one change of clock in the chains meets hold whatever the
+skew between the trees. ``scan_in[4]`` is timed against ``fabric_clk``.
 
 
 Floorplan
