@@ -2,7 +2,9 @@
 // The address phase is registered, and read data is selected from the raw
 // address and registered, so that every output leaves from a flop. A write
 // waits in its data phase while a start or clear handshake is in flight, and
-// an unmapped offset gets the two-cycle ERROR response.
+// an unmapped offset gets the two-cycle ERROR response. STATUS shows BUSY and
+// hides DONE from the START write until the handshake has ended, because the
+// core's new levels reach the fabric only through the synchronizers.
 module sbe_ahb_regs (
   input  logic        hclk,
   input  logic        rst_n,
@@ -33,6 +35,7 @@ module sbe_ahb_regs (
   input  logic        frame_short,
   input  logic        frame_long,
   input  logic        frame_type,
+  input  logic [15:0] frames_gray,
 
   // Run settings
   output logic        irq_enable,
@@ -60,6 +63,7 @@ module sbe_ahb_regs (
   localparam logic [3:0] REG_RUN_CYCLES  = 4'd9;
   localparam logic [3:0] REG_LATENCY     = 4'd10;
   localparam logic [3:0] REG_ID          = 4'd11;
+  localparam logic [3:0] REG_FRAMES      = 4'd12;
   localparam logic [31:0] ID_VALUE = 32'h5BE0_0100;
 
   logic        address_phase;
@@ -67,6 +71,8 @@ module sbe_ahb_regs (
   logic [3:0]  address_index;
   logic [31:0] read_value;
   logic [31:0] status;
+  logic        start_view;
+  logic [15:0] frames;
 
   logic        phase_clk;
   logic        write_valid;
@@ -93,8 +99,10 @@ module sbe_ahb_regs (
   // Address phase decode
   assign address_phase = ahb_hsel & ahb_htrans[1] & ahb_hready;
   assign address_index = ahb_haddr[5:2];
-  assign mapped = (ahb_haddr[7:6] == 2'b00) & (address_index <= REG_ID);
+  assign mapped = (ahb_haddr[7:6] == 2'b00) & (address_index <= REG_FRAMES);
 
+  // Status
+  assign start_view = start_write | start_pending;
   assign status = {23'd0,
                    frame_type & ~core_reset,
                    frame_long & ~core_reset,
@@ -103,8 +111,13 @@ module sbe_ahb_regs (
                    clear_pending,
                    start_pending,
                    core_reset,
-                   done & ~core_reset,
-                   busy & ~core_reset};
+                   done & ~start_view & ~core_reset,
+                   (busy | start_view) & ~core_reset};
+
+  // Frame count from Gray
+  for (genvar bit_index = 0; bit_index < 16; bit_index++) begin : g_frames
+    assign frames[bit_index] = ^frames_gray[15:bit_index] & ~core_reset;
+  end
 
   always_comb begin
     case (address_index)
@@ -119,6 +132,7 @@ module sbe_ahb_regs (
       REG_RUN_CYCLES:  read_value = run_cycles;
       REG_LATENCY:     read_value = {28'd0, latency};
       REG_ID:          read_value = ID_VALUE;
+      REG_FRAMES:      read_value = {16'd0, frames};
       default:         read_value = 32'd0;
     endcase
   end

@@ -3,9 +3,9 @@
 // the core acts once on the synchronized request and acknowledges, and the
 // fabric drops the request when it sees the acknowledge. The core copies the
 // run settings when it first sees a start request and commits the start a few
-// cycles later, unless the fabric was reset meanwhile. Status levels cross
-// through two-flop synchronizers, and each half of a handshake falls back to
-// idle while the other domain is in reset.
+// cycles later, unless the fabric was reset meanwhile. Status levels and the
+// Gray frame count cross through two-flop synchronizers, and each half of a
+// handshake falls back to idle while the other domain is in reset.
 module sbe_cdc (
   // Fabric side
   input  logic        hclk,
@@ -21,6 +21,7 @@ module sbe_cdc (
   output logic        frame_short_fabric,
   output logic        frame_long_fabric,
   output logic        frame_type_fabric,
+  output logic [15:0] frames_gray_fabric,
   input  logic        cfg_irq_enable,
   input  logic [15:0] cfg_steps,
   input  logic [15:0] cfg_dt,
@@ -37,6 +38,7 @@ module sbe_cdc (
   input  logic        frame_short,
   input  logic        frame_long,
   input  logic        frame_type,
+  input  logic [15:0] frames_gray,
   output logic        start_pulse,
   output logic        clear_pulse,
   output logic        cfg_irq_enable_core,
@@ -73,6 +75,13 @@ module sbe_cdc (
     .async_in ({start_ack, clear_ack, ~core_rst_n, busy, done, frame_short, frame_long, frame_type}),
     .sync_out ({start_ack_fabric, clear_ack_fabric, core_reset_fabric, busy_fabric, done_fabric,
                 frame_short_fabric, frame_long_fabric, frame_type_fabric})
+  );
+
+  sbe_sync #(.WIDTH(16)) u_sync_frames (
+    .clk      (hclk),
+    .rst_n    (fabric_rst_n),
+    .async_in (frames_gray),
+    .sync_out (frames_gray_fabric)
   );
 
   // Fabric half

@@ -14,6 +14,7 @@ module sbe_engine (
   output logic         m_axis_tvalid,
   input  logic         m_axis_tready,
   output logic         m_axis_tlast,
+  output logic         m_axis_tuser,
 
   // Register port
   input  logic         ahb_hsel,
@@ -51,6 +52,7 @@ module sbe_engine (
   logic         frame_short_fabric;
   logic         frame_long_fabric;
   logic         frame_type_fabric;
+  logic [15:0]  frames_gray_fabric;
   logic         hreadyout;
   logic         cfg_irq_enable;
   logic [15:0]  cfg_steps;
@@ -75,6 +77,7 @@ module sbe_engine (
   logic         frame_short;
   logic         frame_long;
   logic         frame_type;
+  logic [15:0]  frames_gray;
   logic         stream_ready;
   logic         m_tvalid;
   logic         irq;
@@ -125,7 +128,7 @@ module sbe_engine (
   assign s_axis_tready = stream_ready & core_rst_n;
   assign m_axis_tvalid = m_tvalid & core_rst_n;
   assign irq_done = irq & core_rst_n;
-  assign ahb_hreadyout = hreadyout | ~fabric_rst_n;
+  assign ahb_hreadyout = hreadyout & fabric_rst_n;
 
   sbe_ahb_regs u_regs (
     .hclk              (hclk),
@@ -151,6 +154,7 @@ module sbe_engine (
     .frame_short       (frame_short_fabric),
     .frame_long        (frame_long_fabric),
     .frame_type        (frame_type_fabric),
+    .frames_gray       (frames_gray_fabric),
     .irq_enable        (cfg_irq_enable),
     .steps             (cfg_steps),
     .dt                (cfg_dt),
@@ -176,6 +180,7 @@ module sbe_engine (
     .frame_short_fabric  (frame_short_fabric),
     .frame_long_fabric   (frame_long_fabric),
     .frame_type_fabric   (frame_type_fabric),
+    .frames_gray_fabric  (frames_gray_fabric),
     .cfg_irq_enable      (cfg_irq_enable),
     .cfg_steps           (cfg_steps),
     .cfg_dt              (cfg_dt),
@@ -190,6 +195,7 @@ module sbe_engine (
     .frame_short         (frame_short),
     .frame_long          (frame_long),
     .frame_type          (frame_type),
+    .frames_gray         (frames_gray),
     .start_pulse         (start_pulse),
     .clear_pulse         (clear_pulse),
     .cfg_irq_enable_core (cfg_irq_enable_core),
@@ -237,6 +243,7 @@ module sbe_engine (
     .frame_short   (frame_short),
     .frame_long    (frame_long),
     .frame_type    (frame_type),
+    .frames_gray   (frames_gray),
     .load_valid    (load_valid),
     .load_state    (load_state),
     .load_macro    (load_macro),
@@ -275,6 +282,7 @@ module sbe_engine (
     .m_tdata        (m_axis_tdata),
     .m_tvalid       (m_tvalid),
     .m_tlast        (m_axis_tlast),
+    .m_tuser        (m_axis_tuser),
     .m_axis_tready  (m_axis_tready),
     .result_taken   (result_taken),
     .done           (done),

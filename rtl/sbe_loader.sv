@@ -2,7 +2,8 @@
 // Beats are registered at the port, wait in a two-entry skid buffer and are
 // parsed into coupling rows and tile states. A coupling beat becomes four
 // 64-bit writes and a state beat eight 28-bit writes on the shared load bus,
-// with the coupling block rotated to b' = (b - t) mod 8 for its tile.
+// with the coupling block rotated to b' = (b - t) mod 8 for its tile. Written
+// frames are counted in Gray code for the fabric's FRAMES register.
 module sbe_loader (
   input  logic         clk,
   input  logic         rst_n,
@@ -24,6 +25,7 @@ module sbe_loader (
   output logic         frame_short,
   output logic         frame_long,
   output logic         frame_type,
+  output logic [15:0]  frames_gray,
 
   // Load bus to the tiles
   output logic [7:0]   load_valid,
@@ -62,6 +64,10 @@ module sbe_loader (
   logic         work;
   logic [7:0]   header_type;
   logic         type_known;
+  logic         null_frame;
+  logic [15:0]  frames;
+  logic [15:0]  frames_next;
+  logic         count_clk;
   logic         short_payload;
   logic         write_now;
   logic         last_write;
@@ -170,6 +176,7 @@ module sbe_loader (
   assign work = (count != '0) & ~busy;
   assign header_type = head_data[7:0];
   assign type_known = (header_type == FRAME_COUPLING) | (header_type == FRAME_STATE);
+  assign null_frame = (header_type == FRAME_NULL) & head_last;
   assign short_payload = head_last & (beat != 3'd7);
   assign write_now = work & (parse_state == PARSE_PAYLOAD) & ~short_payload;
   assign last_write = write_now & (word == (frame_is_state ? 3'd7 : 3'd3));
@@ -215,7 +222,7 @@ module sbe_loader (
                      & (count == '0) & ~port_beat;
 
   // Frame errors
-  assign set_type = work & (parse_state == PARSE_HEADER) & ~type_known;
+  assign set_type = work & (parse_state == PARSE_HEADER) & ~type_known & ~null_frame;
   assign set_short = work & (((parse_state == PARSE_HEADER) & type_known & head_last)
                            | ((parse_state == PARSE_PAYLOAD) & short_payload));
   assign set_long = last_beat & ~head_last;
@@ -230,6 +237,27 @@ module sbe_loader (
       frame_short <= (frame_short & ~clear_flags) | set_short;
       frame_long <= (frame_long & ~clear_flags) | set_long;
       frame_type <= (frame_type & ~clear_flags) | set_type;
+    end
+  end
+
+  // Written frames, in Gray code so that the fabric can sample the count at any time
+  assign frames_next = frames + 1'b1;
+
+  sbe_clock_gate u_count_gate (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .enable      (last_beat),
+    .test_enable (scan_en),
+    .gated_clk   (count_clk)
+  );
+
+  always_ff @(posedge count_clk) begin
+    if (!rst_n) begin
+      frames <= '0;
+      frames_gray <= '0;
+    end else begin
+      frames <= frames_next;
+      frames_gray <= frames_next ^ (frames_next >> 1);
     end
   end
 

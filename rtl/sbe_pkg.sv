@@ -28,6 +28,7 @@ package sbe_pkg;
 
   // Stream frames
   localparam int STREAM_BITS = 256;
+  localparam logic [7:0] FRAME_NULL = 8'h00;
   localparam logic [7:0] FRAME_COUPLING = 8'h01;
   localparam logic [7:0] FRAME_STATE = 8'h02;
   localparam int FRAME_PAYLOAD_BEATS = 8;

@@ -1,7 +1,8 @@
 // Result packet, DONE, interrupt and run statistics.
 // When the best vector is final, the three beats leave through a registered
-// output stage that advances on m_axis_tready. Taking the third beat ends the
-// run: DONE is set and irq_done rises if it was enabled at the start.
+// output stage that advances on m_axis_tready. The first beat carries TUSER,
+// so that a receiver can drop a packet cut by a core reset. Taking the third
+// beat ends the run: DONE is set and irq_done rises if it was enabled at the start.
 module sbe_result (
   input  logic         clk,
   input  logic         rst_n,
@@ -24,6 +25,7 @@ module sbe_result (
   output logic [255:0] m_tdata,
   output logic         m_tvalid,
   output logic         m_tlast,
+  output logic         m_tuser,
   input  logic         m_axis_tready,
 
   // End of run
@@ -78,14 +80,17 @@ module sbe_result (
     if (!rst_n) begin
       m_tvalid <= 1'b0;
       m_tlast <= 1'b0;
+      m_tuser <= 1'b0;
       beat <= '0;
     end else if (best_final) begin
       m_tvalid <= 1'b1;
       m_tlast <= 1'b0;
+      m_tuser <= 1'b1;
       beat <= '0;
     end else if (beat_taken) begin
       m_tvalid <= (beat != 2'd2);
       m_tlast <= (beat == 2'd1);
+      m_tuser <= 1'b0;
       beat <= beat + 1'b1;
     end
   end
