@@ -28,7 +28,7 @@ set fabric [at_mean_arrival fabric_clk]
 
 # Stream ports on core_clk
 set stream_in [get_ports {s_axis_tdata* s_axis_tvalid s_axis_tlast m_axis_tready}]
-set stream_out [get_ports {s_axis_tready m_axis_tdata* m_axis_tvalid m_axis_tlast}]
+set stream_out [get_ports {s_axis_tready m_axis_tdata* m_axis_tvalid m_axis_tlast m_axis_tuser}]
 set_input_delay {*}$core -max 650 $stream_in
 set_input_delay {*}$core -min 0 $stream_in
 set_output_delay {*}$core -max 650 $stream_out
@@ -44,17 +44,15 @@ set_input_delay {*}$fabric -min 0 [get_ports {ahb_hsel ahb_haddr* ahb_htrans* ah
 set_output_delay {*}$fabric -max 1100 [get_ports {ahb_hrdata* ahb_hreadyout ahb_hresp}]
 set_output_delay {*}$fabric -min 0 [get_ports {ahb_hrdata* ahb_hreadyout ahb_hresp}]
 
-# Scan ports, idle in functional mode, on the stream budget
-set_input_delay {*}$core -max 650 [get_ports scan_in*]
-set_input_delay {*}$core -min 0 [get_ports scan_in*]
+# Scan ports, idle in functional mode, on the stream budget. Chain 4 starts
+# with the fabric_clk flops, so its input counts from that clock.
+set scan_core_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[5]}]
+set_input_delay {*}$core -max 650 $scan_core_in
+set_input_delay {*}$core -min 0 $scan_core_in
+set_input_delay {*}$fabric -max 650 [get_ports {scan_in[4]}]
+set_input_delay {*}$fabric -min 0 [get_ports {scan_in[4]}]
 set_output_delay {*}$core -max 650 [get_ports scan_out*]
 set_output_delay {*}$core -min 0 [get_ports scan_out*]
-# Chain 4 is stitched by location and starts in the register file, so a scan
-# input meets a fabric_clk flop at its scan input, which captures only while
-# shifting. The port's budget counts from the mean core_clk arrival, about
-# 450 ps into the tree, and the crossing bound below does not take that
-# latency off, so the bound from the scan inputs is two core periods.
-set_max_delay -ignore_clock_latency 2000 -from [get_ports scan_in*] -to [get_clocks fabric_clk]
 
 # Asynchronous resets
 # rst_n clears only its synchronizer, which the bound keeps beside the pin

@@ -27,15 +27,19 @@ set core [at_mean_arrival core_clk]
 set fabric [at_mean_arrival fabric_clk]
 
 # Scan chains
-# The tester's share is 40% of the shift period on each side.
-set_input_delay {*}$core -max 4000 [get_ports scan_in*]
-set_input_delay {*}$core -min 0 [get_ports scan_in*]
+# The tester's share is 40% of the shift period on each side. Chain 4 starts
+# with the fabric_clk flops, so its input counts from that clock.
+set scan_core_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[5]}]
+set_input_delay {*}$core -max 4000 $scan_core_in
+set_input_delay {*}$core -min 0 $scan_core_in
+set_input_delay {*}$fabric -max 4000 [get_ports {scan_in[4]}]
+set_input_delay {*}$fabric -min 0 [get_ports {scan_in[4]}]
 set_output_delay {*}$core -max 4000 [get_ports scan_out*]
 set_output_delay {*}$core -min 0 [get_ports scan_out*]
 
 # Functional ports keep their functional budgets
 set stream_in [get_ports {s_axis_tdata* s_axis_tvalid s_axis_tlast m_axis_tready}]
-set stream_out [get_ports {s_axis_tready m_axis_tdata* m_axis_tvalid m_axis_tlast}]
+set stream_out [get_ports {s_axis_tready m_axis_tdata* m_axis_tvalid m_axis_tlast m_axis_tuser}]
 set_input_delay {*}$core -max 650 $stream_in
 set_input_delay {*}$core -min 0 $stream_in
 set_output_delay {*}$core -max 650 $stream_out

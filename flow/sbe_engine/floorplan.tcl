@@ -200,7 +200,7 @@ proc place_block_pins {} {
   place_south_pins $stream_in [expr {$west_end + $::stream_pin_margin}] \
     [expr {$middle - $half - $::stream_pin_margin}]
 
-  set stream_out [concat m_axis_tvalid m_axis_tlast m_axis_tready irq_done [ports_matching m_axis_tdata*]]
+  set stream_out [concat m_axis_tvalid m_axis_tlast m_axis_tuser m_axis_tready irq_done [ports_matching m_axis_tdata*]]
   place_south_pins $stream_out [expr {$middle + $half + $::stream_pin_margin}] $right
 
   set core [[ord::get_db_block] getCoreArea]
