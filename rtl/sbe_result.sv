@@ -42,6 +42,7 @@ module sbe_result (
   logic         irq_enable;
   logic [1:0]   beat;
   logic         beat_taken;
+  logic         more_beats;
   logic         data_clk;
   logic [255:0] next_data;
   logic         stats_clk;
@@ -60,10 +61,12 @@ module sbe_result (
     end
   end
 
+  // more_beats is m_tvalid with a beat after this one, kept in a register so
+  // that m_axis_tready reaches the gate's early enable through one gate
   sbe_clock_gate u_data_gate (
     .clk         (clk),
     .rst_n       (rst_n),
-    .enable      (best_final | (beat_taken & (beat != 2'd2))),
+    .enable      (best_final | (m_axis_tready & more_beats)),
     .test_enable (scan_en),
     .gated_clk   (data_clk)
   );
@@ -81,16 +84,19 @@ module sbe_result (
       m_tvalid <= 1'b0;
       m_tlast <= 1'b0;
       m_tuser <= 1'b0;
+      more_beats <= 1'b0;
       beat <= '0;
     end else if (best_final) begin
       m_tvalid <= 1'b1;
       m_tlast <= 1'b0;
       m_tuser <= 1'b1;
+      more_beats <= 1'b1;
       beat <= '0;
     end else if (beat_taken) begin
       m_tvalid <= (beat != 2'd2);
       m_tlast <= (beat == 2'd1);
       m_tuser <= 1'b0;
+      more_beats <= (beat == 2'd0);
       beat <= beat + 1'b1;
     end
   end
