@@ -107,7 +107,18 @@ $(BUILD)/$(1)/4_route.odb: $$(call layout_stamp,$(BUILD)/$(1)/3_cts.odb $$($(1)_
 
 $(STAMPS)/$(BUILD)/$(1)/4_route.odb.md5: $(BUILD)/$(1)/4_route.odb
 
-$(BUILD)/$(1)/5_finish.odb: $$(call layout_stamp,$(BUILD)/$(1)/4_route.odb \
+$(BUILD)/$(1)/4_eco.odb: $$(call layout_stamp,$(BUILD)/$(1)/4_route.odb $$($(1)_SDC) \
+    $(FLOW_DIR)/$(1)/clock.tcl $(FLOW_DIR)/$(1)/eco.tcl $$(wildcard $(FLOW_DIR)/$(1)/route.tcl) \
+    $(FLOW_DIR)/lib/eco.tcl $$($(1)_ROUTE_LIB)) $(STAMPS)/route.vars
+	@mkdir -p $(BUILD)/$(1)/logs
+	@echo "timing repair of routed $(1), log in $(BUILD)/$(1)/logs/4_eco.log"
+	@$$($(1)_ROUTE_ENV) $(PNR_RUN) $(FLOW_DIR)/lib/eco.tcl > $(BUILD)/$(1)/logs/4_eco.log 2>&1 \
+	  || { tail -30 $(BUILD)/$(1)/logs/4_eco.log; exit 1; }
+	@grep -E '^(eco|router|elapsed)' $(BUILD)/$(1)/logs/4_eco.log
+
+$(STAMPS)/$(BUILD)/$(1)/4_eco.odb.md5: $(BUILD)/$(1)/4_eco.odb
+
+$(BUILD)/$(1)/5_finish.odb: $$(call layout_stamp,$(BUILD)/$(1)/4_eco.odb \
     $$(wildcard $(FLOW_DIR)/$(1)/route.tcl) $(FLOW_DIR)/lib/finish.tcl $$($(1)_ROUTE_LIB) $$($(1)_BLOCK_GDS)) \
     $(STAMPS)/route.vars
 	@mkdir -p $(BUILD)/$(1)/logs
@@ -134,6 +145,7 @@ $(BUILD)/$(1)/1_floorplan.def: $(BUILD)/$(1)/1_floorplan.odb ;
 $(BUILD)/$(1)/2_place.def: $(BUILD)/$(1)/2_place.odb ;
 $(BUILD)/$(1)/3_cts.def: $(BUILD)/$(1)/3_cts.odb ;
 $(BUILD)/$(1)/4_route.def: $(BUILD)/$(1)/4_route.odb ;
+$(BUILD)/$(1)/4_eco.def: $(BUILD)/$(1)/4_eco.odb ;
 $(BUILD)/$(1)/5_finish.def: $(BUILD)/$(1)/5_finish.odb ;
 
 $(BUILD)/$(1)/2_place.png: $(BUILD)/$(1)/2_place.def $(FLOW_DIR)/lib/picture.tcl
@@ -146,11 +158,12 @@ $(BUILD)/$(1)/5_finish.png: $(BUILD)/$(1)/5_finish.def $(FLOW_DIR)/lib/picture.t
 	  > $(BUILD)/$(1)/logs/5_finish_picture.log 2>&1 \
 	  || { tail -20 $(BUILD)/$(1)/logs/5_finish_picture.log; exit 1; }
 
-.PHONY: $(1)-floorplan $(1)-place $(1)-check-floorplan $(1)-cts $(1)-route $(1)-finish
+.PHONY: $(1)-floorplan $(1)-place $(1)-check-floorplan $(1)-cts $(1)-route $(1)-eco $(1)-finish
 $(1)-floorplan: $(BUILD)/$(1)/1_floorplan.odb
 $(1)-place: $(BUILD)/$(1)/2_place.odb $(BUILD)/$(1)/2_place.png
 $(1)-cts: $(BUILD)/$(1)/3_cts.odb
 $(1)-route: $(BUILD)/$(1)/4_route.odb
+$(1)-eco: $(BUILD)/$(1)/4_eco.odb
 $(1)-finish: $(BUILD)/$(1)/5_finish.odb $(BUILD)/$(1)/5_finish.gds $(BUILD)/$(1)/5_finish.png
 
 $(1)-check-floorplan: $(BUILD)/$(1)/2_place.def

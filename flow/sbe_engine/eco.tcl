@@ -1,5 +1,6 @@
-# Top ECO settings, applied to the routed database. Nothing is patched yet: the
-# list of nets stays empty until the routed top shows what needs it.
+# Top ECO settings, applied to the routed database with extracted wires
 
-set eco_hold_buffer BUFx2_ASAP7_75t_L
-set eco_nets {}
+# Sign-off extracts the wires again and picks its own reference register for
+# the port budgets, so the repair keeps some slack in hand
+set eco_setup_margin 10
+set eco_hold_margin 10

@@ -1,4 +1,5 @@
-# Tile ECO settings, applied to the routed database
+# Tile ECO settings, applied to the routed database with extracted wires
 
-set eco_hold_buffer BUFx2_ASAP7_75t_L
-set eco_nets {}
+# Sign-off extracts the wires again, so the repair keeps some slack in hand
+set eco_setup_margin 10
+set eco_hold_margin 10

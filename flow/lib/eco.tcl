@@ -1,0 +1,123 @@
+# Stage 4e: timing repair on the routed block with extracted wires
+
+set stage_start [clock seconds]
+set flow_dir [file dirname [file dirname [file normalize [info script]]]]
+source $flow_dir/lib/util.tcl
+source $flow_dir/[stage_env BLOCK]/setup.tcl
+source $flow_dir/[stage_env BLOCK]/clock.tcl
+source $flow_dir/[stage_env BLOCK]/eco.tcl
+if {[file exists $flow_dir/[stage_env BLOCK]/route.tcl]} {
+  source $flow_dir/[stage_env BLOCK]/route.tcl
+}
+source $flow_dir/lib/power_grid.tcl
+source $flow_dir/lib/corners.tcl
+
+read_physical_views
+read_both_corners
+read_db [stage_env BUILD]/4_route.odb
+source [stage_env PLATFORM_DIR]/setRC.tcl
+set_wire_rc -clock -layer $clock_net_layer
+set ::clock_tree_built 1
+
+# The port budgets count from the mean clock arrival, which the SDC finds on
+# the extracted tree, so it is read again after every extraction.
+proc extract_and_constrain {} {
+  extract_parasitics -ext_model_file [stage_env PLATFORM_DIR]/rcx_patterns.rules -for_timing
+  read_sdc [stage_env SDC_FUNC]
+  set_propagated_clock [all_clocks]
+  unset_case_analysis [get_ports scan_en]
+  set_max_transition $::output_max_transition [all_outputs]
+  set_max_fanout $::max_fanout [current_design]
+}
+
+proc report_slacks {when} {
+  set setup [sta::worst_slack -max]
+  set hold [sta::worst_slack -min]
+  puts [format "eco %s: worst slack max %.1f, min %.1f" $when $setup $hold]
+  return [list $setup $hold]
+}
+
+extract_and_constrain
+lassign [report_slacks before] setup hold
+
+if {$setup < 0 || $hold < 0} {
+  set block [ord::get_db_block]
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
+
+  global_route -start_incremental
+  set_case_analysis 0 [get_ports scan_en]
+  repair_timing -setup -skip_pin_swap -setup_margin $eco_setup_margin
+  unset_case_analysis [get_ports scan_en]
+  repair_timing -hold -hold_margin $eco_hold_margin
+
+  # Only new and resized cells move in legalization
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [$inst getPlacementStatus] eq "PLACED"
+        && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  connect_supplies
+
+  # Every net on a new, resized or moved cell is routed again
+  set changed 0
+  set rerouted {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq
+        [list [[$inst getMaster] getName] [$inst getLocation]]} {
+      continue
+    }
+    incr changed
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [lsearch -exact $rerouted $net] < 0} {
+        lappend rerouted $net
+      }
+    }
+  }
+  foreach net $rerouted {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "eco: $changed cells new, resized or moved, [llength $rerouted] nets routed again"
+
+  global_route -end_incremental
+  detailed_route \
+    -output_drc [stage_env BUILD]/4_eco_drc.rpt \
+    -bottom_routing_layer $min_routing_layer \
+    -top_routing_layer $max_routing_layer \
+    -verbose 1
+  set ::markers -1
+  run_hook route_end
+  if {$::markers < 0} {
+    set ::markers 0
+    if {[file exists [stage_env BUILD]/4_eco_drc.rpt]} {
+      set stream [open [stage_env BUILD]/4_eco_drc.rpt]
+      set ::markers [regexp -all -line {^\s*violation type} [read $stream]]
+      close $stream
+    }
+  }
+  puts "router: $::markers markers left"
+} else {
+  puts "eco: no repair needed"
+}
+
+save_stage 4_eco
+
+extract_and_constrain
+report_slacks after
+report_checks -path_delay min -group_path_count 3 -format full_clock_expanded -digits 1
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_elapsed 4_eco $stage_start
