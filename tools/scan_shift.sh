@@ -1,5 +1,5 @@
 #!/bin/bash
-# Scan shift simulation of the placed netlists: tools/scan_shift.sh [--keep-netlist] sbe_tile|sbe_engine [OUT_DIR]
+# Scan shift simulation of the placed netlists in $BUILD (default build): tools/scan_shift.sh [--keep-netlist] sbe_tile|sbe_engine [OUT_DIR]
 # --keep-netlist simulates the netlists already in OUT_DIR, as edited for a fault run.
 set -euo pipefail
 
@@ -9,7 +9,8 @@ if [ "${1:-}" = --keep-netlist ]; then
   shift
 fi
 block=$1
-out=${2:-build/$block/scan_shift}
+build=${BUILD:-build}
+out=${2:-$build/$block/scan_shift}
 threads=${THREADS:-4}
 mkdir -p "$out"
 
@@ -21,8 +22,8 @@ esac
 
 # The chain lengths come from the placement log, which must belong to the database
 for level in "${levels[@]}"; do
-  if [ "build/$level/2_place.odb" -nt "build/$level/logs/2_place.log" ]; then
-    echo "build/$level/logs/2_place.log is older than build/$level/2_place.odb" >&2
+  if [ "$build/$level/2_place.odb" -nt "$build/$level/logs/2_place.log" ]; then
+    echo "$build/$level/logs/2_place.log is older than $build/$level/2_place.odb" >&2
     exit 1
   fi
 done
@@ -31,7 +32,7 @@ done
 if [ $keep_netlist -eq 0 ]; then
   for level in "${levels[@]}"; do
     cat > "$out/write_$level.tcl" <<TCL
-read_db build/$level/2_place.odb
+read_db $build/$level/2_place.odb
 write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $out/$level.v
 TCL
     laypnr -threads "$threads" -exit "$out/write_$level.tcl" > "$out/write_$level.log" 2>&1 \
@@ -48,16 +49,16 @@ gatesyn models "${lib_args[@]}" -o "$out/cells.v" > "$out/models.log" 2>&1 \
   || { tail -20 "$out/models.log"; exit 1; }
 
 # Chain lengths from the stitching report, checked against the scan flops of each netlist
-python3 - "$block" "$out" <<'PY'
+python3 - "$block" "$out" "$build" <<'PY'
 import re
 import sys
 
-block, out = sys.argv[1:3]
+block, out, build = sys.argv[1:4]
 
 
 def stitched(level):
     chains = {}
-    with open(f"build/{level}/logs/2_place.log") as log:
+    with open(f"{build}/{level}/logs/2_place.log") as log:
         for line in log:
             found = re.match(r"scan chain (\d+): (\d+) flops", line)
             if found:
