@@ -454,7 +454,40 @@ if {$astray > 0 || $landed == 0} {
 proc is_buffer {inst} {
   return [regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]
 }
-# Scan inputs, tile scan pins and chain ends reached from a net through buffers
+proc is_lockup {inst} {
+  return [expr {[[$inst getMaster] getName] eq $::scan_lockup_master}]
+}
+# Clock port of a cell, through clock gates and buffers; empty if none is found
+proc clock_root {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+        break
+      }
+    }
+    if {$driver eq ""} {
+      break
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match ICG* $master]} {
+      set net [[$driver findITerm CLK] getNet]
+    } elseif {[regexp {^(BUF|HB)} $master]} {
+      set net [[$driver findITerm A] getNet]
+    } else {
+      break
+    }
+  }
+  return ""
+}
+# Scan inputs, lockup latches, tile scan pins and chain ends reached from a net through buffers
 proc chain_loads {net} {
   set found {}
   set nets [list $net]
@@ -477,7 +510,7 @@ proc chain_loads {net} {
       }
       set inst [$iterm getInst]
       set pin [[$iterm getMTerm] getName]
-      if {$pin eq "SI" || [string match scan_in* $pin]} {
+      if {$pin eq "SI" || [string match scan_in* $pin] || ($pin eq "D" && [is_lockup $inst])} {
         lappend found $iterm
       } elseif {[is_buffer $inst]} {
         foreach output [$inst getITerms] {
@@ -491,15 +524,43 @@ proc chain_loads {net} {
   return $found
 }
 
+# Scan flops by clock port, and the lockup latches
+if {![info exists scan_domain_order]} {
+  set scan_domain_order {}
+}
+if {![info exists scan_lockup_master]} {
+  set scan_lockup_master ""
+}
+set domain_order $scan_domain_order
 set scan_flops [dict create]
+set lockups [dict create]
+set domain_sizes [dict create]
+set root_misses 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {[string match SDFH* $master]} {
     dict set scan_flops $inst 0
+    set root [clock_root $inst]
+    set ::flop_root($inst) $root
+    if {$root eq "" || ([llength $domain_order] > 0 && $root ni $domain_order)} {
+      incr root_misses
+      if {$root_misses <= 5} {
+        miss "scan flop [$inst getName] is clocked from '$root', not from a port of {$domain_order}"
+      }
+    }
+    dict incr domain_sizes $root
+  } elseif {[is_lockup $inst]} {
+    dict set lockups $inst 0
   } elseif {[regexp {^(DFF|ASYNC)} $master] && ![regexp $::scan_exclude_regexp [$inst getName]]} {
     miss "flop [$inst getName] ($master) is neither a scan flop nor a reset synchronizer"
   }
 }
+if {$root_misses > 5} {
+  miss "[expr {$root_misses - 5}] more scan flops without a clock port of {$domain_order}"
+}
+
+# Walk of each chain
+set top_domains {}
 foreach chain [concat $want_tile_chains $want_top_chains] {
   set bterm [$block findBTerm "scan_in\[$chain\]"]
   if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
@@ -511,6 +572,9 @@ foreach chain [concat $want_tile_chains $want_top_chains] {
   set tiles_seen {}
   set last ""
   set ended ""
+  set roots {}
+  set names {}
+  set latches {}
   while {1} {
     set loads [chain_loads $net]
     if {[llength $loads] != 1} {
@@ -528,6 +592,17 @@ foreach chain [concat $want_tile_chains $want_top_chains] {
       lappend tiles_seen $index
       set net [[$inst findITerm "scan_out\[$chain\]"] getNet]
       set last ""
+    } elseif {[is_lockup $inst]} {
+      if {[dict get $lockups $inst] != 0} {
+        miss "chain $chain reaches the lockup latch [$inst getName] twice"
+        break
+      }
+      dict set lockups $inst [expr {$chain + 1}]
+      if {$last eq "" || [[$inst findITerm CLK] getNet] ne [[$last findITerm CLK] getNet]} {
+        miss "lockup latch [$inst getName] in chain $chain is not clocked from the net of the flop before it"
+      }
+      lappend latches [list $length [$inst getName]]
+      set net [[$inst findITerm Q] getNet]
     } else {
       if {![dict exists $scan_flops $inst] || [dict get $scan_flops $inst] != 0} {
         miss "chain $chain reaches [$inst getName] twice or off the scan flops"
@@ -536,6 +611,8 @@ foreach chain [concat $want_tile_chains $want_top_chains] {
       dict set scan_flops $inst [expr {$chain + 1}]
       incr length
       set last $inst
+      lappend roots $::flop_root($inst)
+      lappend names [$inst getName]
       set net [[$inst findITerm QN] getNet]
     }
     if {$net eq "NULL"} {
@@ -557,24 +634,114 @@ foreach chain [concat $want_tile_chains $want_top_chains] {
     }
     continue
   }
+  lappend top_domains $chain $roots
+
+  # A top chain changes clock only through a lockup latch, and has a latch only there
+  set chain_misses 0
+  set changes {}
+  set parts {}
+  set run 1
+  for {set index 1} {$index <= [llength $roots]} {incr index} {
+    if {$index < [llength $roots] && [lindex $roots $index] eq [lindex $roots $index-1]} {
+      incr run
+      continue
+    }
+    lappend parts "$run [lindex $roots $index-1]"
+    set run 1
+    if {$index < [llength $roots]} {
+      lappend changes $index
+    }
+  }
+  set latch_places [lmap entry $latches {lindex $entry 0}]
+  set bare {}
+  foreach place $changes {
+    if {$place ni $latch_places} {
+      lappend bare $place
+    }
+  }
+  if {[llength $bare] > 0} {
+    set place [lindex $bare 0]
+    miss [format "chain %d changes clock %d times without a lockup latch, first after flop %d (%s, %s to %s)" \
+      $chain [llength $bare] $place [lindex $names $place-1] [lindex $roots $place-1] [lindex $roots $place]]
+    incr chain_misses
+  }
+  foreach entry $latches {
+    lassign $entry place name
+    if {$place ni $changes} {
+      miss "lockup latch $name in chain $chain follows flop $place, where the chain keeps its clock"
+      incr chain_misses
+    }
+  }
   if {[llength $tiles_seen] > 0} {
     miss "top chain $chain runs through tiles $tiles_seen"
   } elseif {$last ne "" && [regexp $::scan_end_exclude_regexp [$last getName]]} {
     miss "chain $chain ends on the synchronizer stage [$last getName]"
-  } else {
-    pass "chain $chain: scan_in\[$chain\] through $length flops to scan_out\[$chain\], ending on [$last getName]"
+  } elseif {$chain_misses == 0} {
+    set description {}
+    foreach part $parts latch [concat [lmap entry $latches {lindex $entry 1}] {""}] {
+      lappend description "[lindex $part 0] [lindex $part 1] flops"
+      if {$latch ne ""} {
+        lappend description "lockup latch $latch"
+      }
+    }
+    pass "chain $chain: scan_in\[$chain\] through [join $description {, }] to scan_out\[$chain\], ending on [$last getName]"
   }
 }
+
+# The first top chain takes every flop of the first clock, then each later
+# clock in order, and the chains after it go on in the same order
+if {[llength $domain_order] > 1} {
+  set sequence {}
+  foreach {chain roots} $top_domains {
+    lappend sequence {*}$roots
+  }
+  set ranks [lmap root $sequence {lsearch -exact $domain_order $root}]
+  set first_domain [lindex $domain_order 0]
+  set first_size [expr {[dict exists $domain_sizes $first_domain] ? [dict get $domain_sizes $first_domain] : 0}]
+  set first_chain_roots [lindex $top_domains 1]
+  set leading 0
+  foreach root $first_chain_roots {
+    if {$root ne $first_domain} {
+      break
+    }
+    incr leading
+  }
+  set out_of_order 0
+  for {set index 1} {$index < [llength $ranks]} {incr index} {
+    if {[lindex $ranks $index] < [lindex $ranks $index-1]} {
+      incr out_of_order
+    }
+  }
+  set first_chain_domains [lsort -unique $first_chain_roots]
+  if {$first_size == 0 || $leading != $first_size} {
+    miss "chain [lindex $top_domains 0] starts with $leading $first_domain flops of $first_size"
+  } elseif {$out_of_order > 0} {
+    miss "the top chains return to an earlier clock of {$domain_order} $out_of_order times"
+  } elseif {[llength $first_chain_domains] != [llength $domain_order]} {
+    miss "chain [lindex $top_domains 0] holds flops of {$first_chain_domains}, expected {$domain_order}"
+  } else {
+    pass "chain [lindex $top_domains 0] starts with all $first_size $first_domain flops, and the top chains follow the clock order {$domain_order}"
+  }
+}
+
 set orphans 0
 dict for {inst chain} $scan_flops {
   if {$chain == 0} {
     incr orphans
   }
 }
+set stray_latches 0
+dict for {inst chain} $lockups {
+  if {$chain == 0} {
+    incr stray_latches
+  }
+}
 if {$orphans > 0} {
   miss "$orphans scan flops on no chain"
+} elseif {$stray_latches > 0} {
+  miss "$stray_latches lockup latches on no chain"
 } else {
-  pass "all [dict size $scan_flops] scan flops of the top on chains [join $want_top_chains { and }]"
+  pass "all [dict size $scan_flops] scan flops and [dict size $lockups] lockup latches of the top on chains [join $want_top_chains { and }]"
 }
 
 if {$misses > 0} {

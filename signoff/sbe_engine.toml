@@ -4,14 +4,15 @@ design = "design.json"
 # The tester drives both clocks in phase while shifting
 related_clocks = [["core_clk", "fabric_clk"]]
 
-# Folder of the tile's views; -D tile_views=FOLDER points an early run at others
+# Folders of the tile's views and of the top's layout; -D points a run at copies
 [vars]
 tile_views = "build/sbe_tile"
+top_layout = "build/sbe_engine"
 
 [files]
 synth = "build/sbe_engine/synth/sbe_engine.v"
-def = "build/sbe_engine/5_finish.def"
-gds = "build/sbe_engine/5_finish.gds"
+def = "$top_layout/5_finish.def"
+gds = "$top_layout/5_finish.gds"
 
 [[mode]]
 name = "func"
@@ -111,20 +112,6 @@ from = ["u_energy.best_sum*", "u_energy.best_step*", "u_result.run_cycles*", "u_
 modes = ["func"]
 reason = "results, held in the core while done is set and taken by the fabric when the synchronized done rises; the refusal flag changes with the start acknowledge and is read with the synchronized acknowledge"
 
-# Scan paths between the two clocks
-[[crossing]]
-scheme = "other"
-from = ["scan_in"]
-modes = ["func"]
-reason = "the scan inputs reach flops only at their scan inputs, which capture only while shifting, when the tester drives both clocks in phase; the SDC bounds them from the port budget, since chain 4 starts in the register file"
-
-[[crossing]]
-scheme = "other"
-from = ["u_regs.*"]
-to = ["scan_out"]
-modes = ["func"]
-reason = "chain 4 ends in the register file, and scan_out is read only while shifting, when the tester drives both clocks in phase"
-
 # Inputs that the register map leaves unread: byte address bits, the htrans
 # bit that tells NONSEQ from SEQ, and the write data above the 16-bit fields
 [[allow]]
@@ -135,6 +122,11 @@ names = [
   "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]",
 ]
 reason = "AHB bits that the register map does not decode: bits [1:0] of the address, htrans[0], and hwdata[31:16], since every register field is 16 bits or less"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_4"]
+reason = "lockup latch of chain 4 between its last fabric_clk flop and its first core_clk flop, added with the scan chains; it holds the fabric bit for the low half of hclk so that the change of clock meets hold while shifting"
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -60,3 +60,10 @@ set_false_path -hold -from [get_ports rst_n] -to [all_registers -async_pins]
 set_max_delay -ignore_clock_latency 500 -from [get_ports hresetn] -to [all_registers -async_pins]
 # A release that misses removal only costs the synchronizer one more cycle
 set_false_path -hold -from [get_ports hresetn] -to [all_registers -async_pins]
+
+# Crossings between core_clk and fabric_clk
+# Chain 4 takes the fabric_clk flops first, so no scan path runs from core_clk
+# to fabric_clk (the floorplan check fails a chain that does). The paths that
+# do end at the crossings' data inputs, which a scan flop does not capture
+# while shifting, so only their setup is kept.
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fabric_clk]

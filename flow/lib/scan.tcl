@@ -188,8 +188,16 @@ proc keep_chain_end {order end_exclude_regexp} {
 }
 
 # Flops are cut into equal strips by x, one chain a strip in the order of the
-# scan pins. Chains are numbered from first_chain on.
+# scan pins. Chains are numbered from first_chain on. A block with more than
+# one clock gives scan_domain_order and is stitched by stitch_scan_domains.
 proc stitch_scan_chains {chain_count {first_chain 0} {end_exclude_regexp ""}} {
+  set domain_order [setting scan_domain_order {}]
+  if {[llength $domain_order] > 0} {
+    stitch_scan_domains $chain_count $first_chain $end_exclude_regexp $domain_order \
+      [setting scan_lockup_master ""]
+    return
+  }
+
   set flops {}
   foreach inst [scan_flops] {
     lassign [inst_center $inst] x y
@@ -227,4 +235,134 @@ proc stitch_scan_chains {chain_count {first_chain 0} {end_exclude_regexp ""}} {
       [[lindex $order 0 0] getName] [[lindex $order end 0] getName]]
     incr strip
   }
+}
+
+# Clock port of a cell, traced from its CLK pin back through clock gates and buffers
+proc clock_root {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+        break
+      }
+    }
+    if {$driver eq ""} {
+      break
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match ICG* $master]} {
+      set net [[$driver findITerm CLK] getNet]
+    } elseif {[regexp {^(BUF|HB)} $master]} {
+      set net [[$driver findITerm A] getNet]
+    } else {
+      break
+    }
+  }
+  error "no clock port found behind [$inst getName]/CLK"
+}
+
+# Lockup latch beside the flop that ends a clock domain's part of a chain,
+# clocked from the same net, open while that clock is low
+proc add_lockup_latch {name master_name flop input} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  if {$master eq "NULL"} {
+    error "no lockup latch master $master_name"
+  }
+  set latch [odb::dbInst_create $block $master $name]
+  [$latch findITerm CLK] connect [[$flop findITerm CLK] getNet]
+  [$latch findITerm D] connect $input
+  lassign [$flop getLocation] x y
+  $latch setOrient [$flop getOrient]
+  $latch setLocation [expr {$x + [[$flop getMaster] getWidth]}] $y
+  $latch setPlacementStatus PLACED
+  return $latch
+}
+
+# Flops are taken domain by domain in the order of domain_order (clock ports),
+# each domain from west to east, and the sequence is cut into equal chains in
+# the order of their numbers. Each domain's part of a chain is ordered as a
+# strip of its own, and a lockup latch joins two parts where the chain changes
+# clock, so that the hop meets hold whatever the skew between the trees.
+proc stitch_scan_domains {chain_count first_chain end_exclude_regexp domain_order lockup_master} {
+  if {$lockup_master eq ""} {
+    error "scan_domain_order needs scan_lockup_master"
+  }
+  set domains [dict create]
+  foreach root $domain_order {
+    dict set domains $root {}
+  }
+  foreach inst [scan_flops] {
+    set root [clock_root $inst]
+    if {![dict exists $domains $root]} {
+      error "scan flop [$inst getName] is clocked from $root, which is not in scan_domain_order"
+    }
+    lassign [inst_center $inst] x y
+    dict lappend domains $root [list $inst $x $y $root]
+  }
+  set flops {}
+  foreach root $domain_order {
+    lappend flops {*}[lsort -real -index 1 [dict get $domains $root]]
+  }
+  set total [llength $flops]
+  if {$total < $chain_count} {
+    error "$total scan flops for $chain_count chains"
+  }
+
+  set scan_enable [port_net scan_en]
+  for {set index 0} {$index < $chain_count} {incr index} {
+    set chain [expr {$first_chain + $index}]
+    set first [expr {$index * $total / $chain_count}]
+    set last [expr {($index + 1) * $total / $chain_count - 1}]
+
+    # parts of one clock each
+    set parts {}
+    set part {}
+    foreach member [lrange $flops $first $last] {
+      if {[llength $part] > 0 && [lindex $part end 3] ne [lindex $member 3]} {
+        lappend parts $part
+        set part {}
+      }
+      lappend part $member
+    }
+    lappend parts $part
+
+    set previous [port_net "scan_in\[$chain\]"]
+    set order {}
+    set latches {}
+    set counts {}
+    foreach part $parts {
+      if {[llength $order] > 0} {
+        set name scan_lockup_$chain
+        if {[llength $latches] > 0} {
+          append name _[llength $latches]
+        }
+        set latch [add_lockup_latch $name $lockup_master [lindex $order end 0] $previous]
+        lappend latches $name
+        set previous [output_net [$latch findITerm Q]]
+      }
+      set part_order [keep_chain_end [chain_order $part] $end_exclude_regexp]
+      foreach member $part_order {
+        set inst [lindex $member 0]
+        [$inst findITerm SI] connect $previous
+        [$inst findITerm SE] connect $scan_enable
+        set previous [output_net [$inst findITerm QN]]
+      }
+      lappend order {*}$part_order
+      lappend counts "[llength $part_order] [lindex $part 0 3]"
+    }
+    drive_port "scan_out\[$chain\]" $previous
+    puts [format "scan chain %d: %d flops (%s), %s, from %s to %s" $chain [llength $order] \
+      [join $counts ", "] \
+      [expr {[llength $latches] > 0 ? "lockup latch [join $latches {, }]" : "no lockup latch"}] \
+      [[lindex $order 0 0] getName] [[lindex $order end 0] getName]]
+  }
+  connect_supplies
 }

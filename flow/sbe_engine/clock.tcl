@@ -35,8 +35,9 @@ set hold_margin 10
 # The stream and register file guides have done their work at placement
 set keep_placement_guides 0
 
-# The tester shifts with both clocks in phase, and chain 4 hops between them,
-# so the short fabric_clk tree is delayed at its root to the core_clk mean
+# The tester shifts with both clocks in phase, and the fabric_clk to core_clk
+# data paths stay timed for hold while shifting, so the short fabric_clk tree
+# is delayed at its root to the core_clk mean
 set clock_followers {fabric_clk hclk core_clk}
 set clock_follow_buffer BUFx2_ASAP7_75t_L
 set clock_follow_max_buffers 32

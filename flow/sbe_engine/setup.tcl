@@ -71,6 +71,10 @@ set scan_first_chain 4
 # The reset synchronizers keep their asynchronous clear and stay off the chains
 set scan_exclude_regexp {^u_(core|fabric)_reset\.}
 set scan_end_exclude_regexp {(^|\.)stage1(\\?\[|\$|$)}
+# Chains are filled clock by clock, so chain 4 holds the hclk flops, a lockup
+# latch and then clk flops, and chain 5 the rest of the clk flops
+set scan_domain_order {hclk clk}
+set scan_lockup_master DLLx1_ASAP7_75t_L
 
 # placement
 set place_density 0.60
