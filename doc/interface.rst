@@ -179,6 +179,11 @@ Bits 0, 1, 2, 6, 7 and 8 cross from the core as levels through two-flop
 synchronizers, so they follow the core by two to three fabric cycles. After
 reset STATUS reads 0x0, or 0x4 while the core is still in reset.
 
+A read in the transfer right after a write returns the state after that
+write: the written value of a settings register, and in STATUS the effect of a
+CTRL write (START_PENDING or CLEAR_PENDING set, or START_REFUSED for a START
+written while CORE_RESET is set, or cleared by CLEAR).
+
 From the START write until START_PENDING falls, BUSY reads 1 and DONE reads 0,
 so a STATUS read in the transfer right after START already shows the new run
 as busy. The core sets BUSY and clears DONE no later than it acknowledges, and

@@ -2,9 +2,12 @@
 // The address phase is registered, and read data is selected from the raw
 // address and registered, so that every output leaves from a flop. A write
 // waits in its data phase while a start or clear handshake is in flight, and
-// an unmapped offset gets the two-cycle ERROR response. STATUS shows BUSY and
-// hides DONE from the START write until the handshake has ended, because the
-// core's new levels reach the fabric only through the synchronizers.
+// an unmapped offset gets the two-cycle ERROR response. A read in the transfer
+// right after a write is sampled at the edge that completes the write, so it
+// takes the written value and the write's effect on STATUS from the data phase.
+// STATUS shows BUSY and hides DONE from the START write until the handshake has
+// ended, because the core's new levels reach the fabric only through the
+// synchronizers.
 module sbe_ahb_regs (
   input  logic        hclk,
   input  logic        rst_n,
@@ -72,6 +75,8 @@ module sbe_ahb_regs (
   logic [31:0] read_value;
   logic [31:0] status;
   logic        start_view;
+  logic        refused_next;
+  logic        forward;
   logic [15:0] frames;
 
   logic        phase_clk;
@@ -107,9 +112,9 @@ module sbe_ahb_regs (
                    frame_type & ~core_reset,
                    frame_long & ~core_reset,
                    frame_short & ~core_reset,
-                   start_refused,
-                   clear_pending,
-                   start_pending,
+                   refused_next,
+                   clear_write | clear_pending,
+                   start_view,
                    core_reset,
                    done & ~start_view & ~core_reset,
                    (busy | start_view) & ~core_reset};
@@ -119,14 +124,16 @@ module sbe_ahb_regs (
     assign frames[bit_index] = ^frames_gray[15:bit_index] & ~core_reset;
   end
 
+  assign forward = write_strobe & (write_index == address_index);
+
   always_comb begin
     case (address_index)
       REG_STATUS:      read_value = status;
-      REG_IRQ_ENABLE:  read_value = {31'd0, irq_enable};
-      REG_STEPS:       read_value = {16'd0, steps};
-      REG_DT:          read_value = {16'd0, dt};
-      REG_RAMP:        read_value = {16'd0, ramp};
-      REG_CSCALE:      read_value = {16'd0, cscale};
+      REG_IRQ_ENABLE:  read_value = {31'd0, forward ? ahb_hwdata[0] : irq_enable};
+      REG_STEPS:       read_value = {16'd0, forward ? ahb_hwdata[15:0] : steps};
+      REG_DT:          read_value = {16'd0, forward ? ahb_hwdata[15:0] : dt};
+      REG_RAMP:        read_value = {16'd0, forward ? ahb_hwdata[15:0] : ramp};
+      REG_CSCALE:      read_value = {16'd0, forward ? ahb_hwdata[15:0] : cscale};
       REG_BEST_ENERGY: read_value = best_energy;
       REG_BEST_STEP:   read_value = {16'd0, best_step};
       REG_RUN_CYCLES:  read_value = run_cycles;
@@ -179,15 +186,17 @@ module sbe_ahb_regs (
   assign clear_write = ctrl_write & ahb_hwdata[1] & ~core_reset;
 
   // CLEAR acts before a START written with it
+  assign refused_next = (start_refused & ~(ctrl_write & ahb_hwdata[1]))
+                      | start_refused_set
+                      | (ctrl_write & ahb_hwdata[0] & core_reset);
+
   always_ff @(posedge hclk) begin
     if (!rst_n) begin
       start_refused <= 1'b0;
       irq_enable <= 1'b0;
       done_seen <= 1'b0;
     end else begin
-      start_refused <= (start_refused & ~(ctrl_write & ahb_hwdata[1]))
-                     | start_refused_set
-                     | (ctrl_write & ahb_hwdata[0] & core_reset);
+      start_refused <= refused_next;
       if (write_strobe && write_index == REG_IRQ_ENABLE) begin
         irq_enable <= ahb_hwdata[0];
       end
