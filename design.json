@@ -74,7 +74,8 @@
       "+test=boundary_flip",
       "+test=config_race",
       "+test=start_interlock",
-      "+test=neg8"
+      "+test=neg8",
+      "+test=interface_cases"
     ]
   },
   "spec": "doc/specification.rst",
