@@ -33,6 +33,7 @@ help:
 	@echo "BLOCK-check-floorplan              floorplan and scan targets of a placed level"
 	@echo "check-targets                      SLVT share, routed tile utilization, ring hops"
 	@echo "scan-shift reset-x                 scan shift through every chain, four-state reset run"
+	@echo "frame-count                        the loader's Gray frame count through its wrap"
 	@echo "flat-timing handoff                flat timing of the hierarchy, hand-off views"
 	@echo "check-memory-list                  no withdrawn macro in libraries or netlists"
 	@echo "signoff-early-tile signoff-early-engine signoff-tile signoff-engine signoff"
@@ -134,7 +135,7 @@ SCAN_SHIFT_RUN = CELL_LIBS='$(LIBS_SS)' THREADS=$(THREADS) tools/scan_shift.sh
 RESET_X_FILES = tb/cells/ICGx1_ASAP7_75t_L.v $(ENGINE_RTL) tb/macros/fakeram_256x64.sv \
   tb/macros/fakeram7_64x28.sv tb/reset_x_tb.sv
 
-.PHONY: scan-shift scan-shift-tile scan-shift-engine reset-x
+.PHONY: scan-shift scan-shift-tile scan-shift-engine reset-x frame-count
 scan-shift-tile: $(BUILD)/sbe_tile/2_place.odb
 	@$(SCAN_SHIFT_RUN) sbe_tile
 
@@ -145,6 +146,13 @@ scan-shift: scan-shift-tile scan-shift-engine
 
 reset-x:
 	@THREADS=$(THREADS) tools/reset_x.sh $(BUILD)/reset_x $(RESET_X_FILES)
+
+# The loader's Gray frame count, through its wrap, as the fabric samples it
+FRAME_COUNT_FILES = tb/cells/ICGx1_ASAP7_75t_L.v rtl/sbe_pkg.sv rtl/sbe_clock_gate.sv rtl/sbe_loader.sv \
+  tb/frame_count_tb.sv
+
+frame-count:
+	@THREADS=$(THREADS) tools/frame_count.sh $(BUILD)/frame_count $(FRAME_COUNT_FILES)
 
 # SLVT share, the routed tile's utilization and the ring hops, on each finished level
 CHECK_TARGETS_ENV = TECH_LEF='$(TECH_LEF)' SC_LEFS='$(SC_LEFS)' MACRO_LEFS='$(MACRO_LEFS)'
@@ -196,18 +204,21 @@ signoff-early-tile: $(EARLY_TILE)
 signoff-early-engine: $(EARLY_ENGINE)
 	$(SIGNOFF) run signoff/sbe_engine.toml --early $<
 
+# SIGNOFF_FLAGS=--record writes the figures of a whole run to runs/signoff.csv
+SIGNOFF_FLAGS ?=
+
 signoff-tile: $(BUILD)/sbe_tile/5_finish.gds
-	$(SIGNOFF) run signoff/sbe_tile.toml -j $(THREADS)
+	$(SIGNOFF) run signoff/sbe_tile.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 
 # The top's level check needs the tile's own run on the same GDS and RTL
-signoff-engine: $(BUILD)/sbe_engine/5_finish.gds
-	$(SIGNOFF) run signoff/sbe_engine.toml -j $(THREADS)
+signoff-engine: $(BUILD)/sbe_engine/5_finish.gds sbe_tile-views
+	$(SIGNOFF) run signoff/sbe_engine.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 
 # Every level from the sources to GDS, the command on each, then the project's
 # own checks; a failure of one does not hide the others
 signoff:
 	@status=0; \
-	for target in signoff-tile signoff-engine scan-shift reset-x check-targets flat-timing; do \
+	for target in signoff-tile signoff-engine scan-shift reset-x frame-count check-targets flat-timing; do \
 	  $(MAKE) $$target || { echo "$$target: FAIL"; status=1; }; \
 	done; \
 	exit $$status

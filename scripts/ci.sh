@@ -28,12 +28,15 @@ step() {
 # A missing tool fails its checks; say so at once
 step tools bash -c 'for tool in signoff make python3 tclsh verilator openroad; do command -v $tool || { echo "missing: $tool"; exit 1; }; done; make -s tools-present'
 
-# Sign-off's own function checks on the RTL: lock, design, bench and mutants
-step function signoff run signoff/sbe_engine.toml --only lock,design,bench,mutants -j "$threads" --out "$log_dir/function"
+# Sign-off's own function checks on the frozen RTL: lock, design, bench, mutants and coverage
+step function signoff run signoff/sbe_engine.toml --only lock,design,bench,mutants,coverage -j "$threads" --out "$log_dir/function"
 
 # Synthesis of both levels, and no withdrawn macro in any list or netlist
 step synthesis make THREADS="$threads" synth
 step memory-list make check-memory-list
+
+# The loader's Gray frame count, which sign-off does not judge
+step frame-count make THREADS="$threads" frame-count
 
 # The tile through placement, its floorplan and scan targets, and its last netlist against the RTL
 step tile-placement make THREADS="$threads" sbe_tile-place

@@ -98,7 +98,7 @@ scheme = "synchroniser"
 from = ["u_cdc.start_ack*", "u_cdc.clear_ack*", "u_core_reset.sync_rst_n*", "u_sched.busy*", "u_result.done*", "u_loader.frame_short*", "u_loader.frame_long*", "u_loader.frame_type*", "u_loader.frames_gray*"]
 gated_by = ["u_fabric_reset.sync_rst_n*"]
 modes = ["func"]
-reason = "handshake acknowledges, the busy, done, core-in-reset and frame error levels, and the Gray frame count, which changes one bit at a time (a bench assertion), into the fabric's two-flop synchronizers, which the fabric's synchronized reset clears"
+reason = "handshake acknowledges, the busy, done, core-in-reset and frame error levels, and the Gray frame count, which changes one bit at a time (make frame-count), into the fabric's two-flop synchronizers, which the fabric's synchronized reset clears"
 
 [[crossing]]
 scheme = "qualified"
