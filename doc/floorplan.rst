@@ -16,9 +16,9 @@ shared logic. The state macro sits in the band a quarter of the way up, next to
 the update unit.
 
 The numbers below come from the synthesized netlist of ``sbe_tile`` (9,205
-cells, 2,093 registers, 25 clock gates and 9 macros) and from the placed
-database ``build/sbe_tile/2_place.odb`` of run place-6 (b5c9b0b). The outline
-follows the netlist, so it moves a little with each synthesis.
+cells, 2,093 registers, 25 clock gates and 9 macros) and from the routed tile
+of run route-4. The outline follows the netlist, so it moves a little with each
+synthesis.
 
 
 Outline
@@ -30,34 +30,39 @@ macros, so it needs 169.62 um. The core is 630 rows of 0.27 um (170.10 um), and
 a margin of 1.35 um above and below gives a die height of 172.80 um, which is 20
 times the M6 strap pitch of 8.64 um (see below).
 
-The width follows from the cell area. We count the standard cells by their
-footprint, add 15% for scan, the clock tree and repair, add the taps and the
-macros, and divide by 48% of the core height:
+The width follows from the cell area. The target is 48% of the core for the
+routed tile, cells, taps and macros together. We count the standard cells of
+the netlist by their footprint and add 30% for what the layout adds to them:
+scan flops in place of plain ones, the clock tree, and the setup and hold
+repair. The routed tile of route-3 grew from 1,411 um2 of cells to 1,808 um2,
+which is where the figure comes from. We then add the taps and the macros and
+divide by 48% of the core height:
 
 ==============================  ===============
 item                            area (um2)
 ==============================  ===============
 standard cells (netlist)        1,411.1
-growth, 15%                     211.7
+growth, 30%                     423.3
 taps, estimated                 73.5
 8 x fakeram_256x64              5,617.9
 1 x fakeram7_64x28              87.8
-total                           7,402.0
+total                           7,613.6
 ==============================  ===============
 
-7,402.0 / (0.48 x 170.10) = 90.66 um, rounded up to a multiple of 0.432 um (a
-whole number of sites and of M5 tracks) gives a core of 90.720 um. With 1.08 um
-on each side the die is 92.880 x 172.800 um. The plan's first guess of 105 x 172
-um assumed about 23,000 cells; the netlist has 9,205, so the tile came out
-narrower.
+7,613.6 / (0.48 x 170.10) = 93.25 um, rounded up to a multiple of 0.432 um (a
+whole number of sites and of M5 tracks) gives a core of 93.312 um. With 1.08 um
+on each side the die is 95.472 x 172.800 um. The routed tile of route-4 has
+1,819.7 um2 of cells, 56.1 um2 of taps and 5,705.7 um2 of macros on 15,872.4
+um2 of core, which is 47.8% (``make check-targets``). The plan's first guess of 105 x 172 um assumed about 23,000
+cells; the netlist has 9,205, so the tile came out narrower.
 
 ==================  ==========================================
 figure              value
 ==================  ==========================================
-die                 92.880 x 172.800 um
-core                (1.080, 1.350) to (91.800, 171.450) um
-core area           15,431.5 um2
-center band         x = 19.960 to 72.920 um (53.0 um wide)
+die                 95.472 x 172.800 um
+core                (1.080, 1.350) to (94.392, 171.450) um
+core area           15,872.4 um2
+center band         x = 19.960 to 75.512 um (55.6 um wide)
 rows                630, 0.27 um, site asap7sc7p5t
 ==================  ==========================================
 
@@ -350,11 +355,11 @@ the tile's slow view (8,175 standard cells, 3,115 registers) and from
 Outline
 -------
 
-The width follows from the tile row. The current tile abstract is 92.880 x
+The width follows from the tile row. The current tile abstract is 95.472 x
 172.800 um. With channels of 8.64 um between the tiles and 4.032 um outside
 the outer tiles for the fold links:
 
-    4 x 92.880 + 3 x 8.64 + 2 x 4.032 = 405.504 um
+    4 x 95.472 + 3 x 8.64 + 2 x 4.032 = 415.872 um
 
 The height stacks the strip, the two rows and the channel between them. The
 strip holds 147 rows of 0.27 um (39.69 um) above a margin of 1.35 um, and row 0
@@ -366,9 +371,9 @@ starts 2.16 um above it, at y = 43.20 um. The row pitch is 172.80 + 8.64 =
 ==========================  ==============================================
 figure                      value
 ==========================  ==============================================
-die                         405.504 x 400.320 um
-core                        (1.080, 1.350) to (404.424, 398.970) um
-strip (rows)                x = 1.080 to 404.424 um, y = 1.350 to 41.040 um
+die                         415.872 x 400.320 um
+core                        (1.080, 1.350) to (414.792, 398.970) um
+strip (rows)                x = 1.080 to 414.792 um, y = 1.350 to 41.040 um
 channels                    8.64 um between tiles and between the rows
 rows                        147 in the strip, 24 in the channel between the
                             tile rows (y = 217.080 to 223.560 um)
@@ -392,7 +397,7 @@ Tiles
 
 Every tile origin lies on the M5 track pitch (0.048 um), so the tile's south
 pins, which sit on its own M5 tracks, also sit on the top's tracks. The tile
-width is a whole number of M5 pitches, and so is the step of 101.520 um from
+width is a whole number of M5 pitches, and so is the step of 104.112 um from
 one tile to the next. A mirrored tile maps its tracks onto the top's only with
 a shift of half a pitch, because the M5 tracks start 0.012 um in from the tile's
 west edge and 0.036 um in from its east edge. Row 1 is therefore 0.024 um east

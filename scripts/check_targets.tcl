@@ -5,7 +5,7 @@
 
 set max_slvt_share 0.32
 set want_utilization 0.48
-set want_utilization_tolerance 0.04
+set want_utilization_tolerance 0.01
 set ring_ports {ring_in_valid ring_in_data ring_out_valid ring_out_data}
 
 set misses 0
@@ -201,27 +201,49 @@ proc reset_gate_to_registers {term} {
 
 if {$::env(BLOCK) eq "sbe_tile"} {
   # Utilization of the routed tile
-  set die [$block getDieArea]
-  set core_area 0.0
+  # The core is the box that the rows and the macro columns fill together
+  set x0 {}
+  set y0 {}
+  set x1 {}
+  set y1 {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend x0 [$box xMin]
+      lappend y0 [$box yMin]
+      lappend x1 [$box xMax]
+      lappend y1 [$box yMax]
+    }
+  }
   foreach row [$block getRows] {
     set box [$row getBBox]
-    set core_area [expr {$core_area + double([$box dx]) * [$box dy]}]
+    lappend x0 [$box xMin]
+    lappend y0 [$box yMin]
+    lappend x1 [$box xMax]
+    lappend y1 [$box yMax]
   }
-  set used 0.0
+  set dbu [[$block getTech] getDbUnitsPerMicron]
+  set core_area [expr {double([tcl::mathfunc::max {*}$x1] - [tcl::mathfunc::min {*}$x0]) \
+    * ([tcl::mathfunc::max {*}$y1] - [tcl::mathfunc::min {*}$y0]) / $dbu / $dbu}]
+  set cells 0.0
+  set taps 0.0
+  set macros 0.0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
     if {[regexp {^(FILLER|DECAP)} [$master getName]]} {
       continue
-    }
-    set area [expr {double([$master getWidth]) * [$master getHeight]}]
-    set used [expr {$used + $area}]
-    if {[$master isBlock]} {
-      set core_area [expr {$core_area + $area}]
+    } elseif {[$master isBlock]} {
+      set macros [expr {$macros + $area}]
+    } elseif {[regexp {^TAP} [$master getName]]} {
+      set taps [expr {$taps + $area}]
+    } else {
+      set cells [expr {$cells + $area}]
     }
   }
-  set utilization [expr {$used / $core_area}]
-  set text [format "utilization %.1f%% of the core (cells, taps and macros), %.0f%% wanted" \
-    [expr {100.0 * $utilization}] [expr {100.0 * $want_utilization}]]
+  set utilization [expr {($cells + $taps + $macros) / $core_area}]
+  set text [format "utilization %.1f%% of the core (cells %.1f, taps %.1f, macros %.1f over %.1f um2), %.0f%% wanted" \
+    [expr {100.0 * $utilization}] $cells $taps $macros $core_area [expr {100.0 * $want_utilization}]]
   if {abs($utilization - $want_utilization) > $want_utilization_tolerance} {
     miss $text
   } else {

@@ -10,9 +10,8 @@ set die_margin_x 1.08
 set die_margin_y 1.35
 set target_utilization 0.48
 # Scan flops, the clock tree and hold buffers grow the synthesized cell area by
-# about 60% by the routed tile (route-1: 1,411 um2 synthesized, 2,334 um2 of
-# cells and taps routed)
-set cell_growth 0.60
+# about 30% by the routed tile (route-3: 1,411 um2 synthesized, 1,808 um2 routed)
+set cell_growth 0.30
 set width_step 0.432
 
 # macros
