@@ -212,3 +212,68 @@ request, the fabric reset clears the                 if the request is still up 
 settings at its next edge, and the run               fabric reset was reported; else the
 goes ahead with a step count of 0                    start is dropped
 =========================================  ========  ====================================  =========================
+
+Second review of the plan
+-------------------------
+
+A second reading of the plan and the requirements gave five cases at the
+ports. Each has a part of ``+test=interface_cases`` that shows it, and the run
+passes on the RTL of f7132f7 with the bench of adeb47d. On the RTL before
+these changes (20340ee), the beat after a short frame was already taken as a
+header, so only the FRAMES checks of SR-1 failed there; the parts for SR-2 and
+SR-3 failed, and SR-4 and SR-5 needed a register and a port that did not
+exist yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 33 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - SR-1
+     - After a core reset or a short frame the loader drops beats up to the
+       next TLAST. At power-up the host's first frame is dropped whole, and
+       after a frame that ends early the next good frame would be dropped too.
+     - serious
+     - After a short frame the next beat is a header (this held already).
+       A null frame (type 0x00 with TLAST on the header) ends the drop after a
+       core reset and is ignored between frames. FRAMES shows a dropped frame.
+     - ``interface_cases``, parts ``short_frame_align`` and ``null_frame``
+   * - SR-2
+     - A STATUS read in the transfer right after START returned the finished
+       run's BUSY 0 and DONE 1, so a polling host took the old result as the
+       new one.
+     - serious
+     - From the START write until START_PENDING falls, BUSY reads 1 and DONE
+       0. A read right after any write returns the state after it, including
+       START_PENDING, CLEAR_PENDING and START_REFUSED and the written settings.
+     - ``interface_cases``, part ``start_status``
+   * - SR-3
+     - ``ahb_hreadyout`` was high while the register file was still held in
+       its synchronized reset, so a write in the first cycle after
+       ``hresetn`` rose completed with OKAY and was lost.
+     - serious
+     - ``ahb_hreadyout`` is low from the assertion of ``hresetn`` until the
+       register file leaves its reset, so the first transfer waits and is
+       then performed.
+     - ``interface_cases``, part ``ahb_reset_release``; ``make reset-x``
+   * - SR-4
+     - START and the frames come by different paths. A START that overtook
+       the last frame ran on a partly loaded problem and gave no error.
+     - serious
+     - FRAMES counts the frames written since the core reset, as a Gray count
+       with a synchronizer on each bit. The host waits for its count before
+       START.
+     - ``interface_cases``, part ``frames_count``; ``make frame-count``
+       for the Gray steps through the wrap
+   * - SR-5
+     - A core reset during a result packet cut it without TLAST, and the
+       receiver joined its first beat to the next packet.
+     - moderate
+     - ``m_axis_tuser`` marks the first beat of every packet, and the
+       receiver drops an unfinished packet when it sees it.
+     - ``interface_cases``, part ``packet_cut``; every packet's beats are
+       checked for ``m_axis_tuser``

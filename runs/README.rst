@@ -12,28 +12,33 @@ corner and hold at the fast one with extracted wires, overflow of the final
 global route and the router's markers. Figures that rest on the fakeram views are estimates,
 because those views are typical-only.
 
-======================  ========  ==========  ========  =========  ====  =========  ===  ===========  =====
-run                     commit    stage       WNS (ps)  TNS (ps)   hold  overflow   DRC  area (um2)   cells
-======================  ========  ==========  ========  =========  ====  =========  ===  ===========  =====
-synth-1 tile            fb5a6f6   synthesis   +1.4      0          --    --         --   1,342        8,800
-synth-1 top             9cf247e   synthesis   +3.8      0          --    --         --   1,310        7,652
-place-1 tile            e8d9f38   placement   -113.0    -1,716.8   --    0          --   1,342        8,800
-place-2 tile            7aec7bc   placement   -27.0     -202.0     --    n/r        --   1,374        8,909
-place-1 top             bfd5719   placement   -36.8     -90.4      --    0          --   n/r          n/r
-place-3 tile, 100 ps    5a28b62   placement   +0.1      0          --    n/r        --   1,385        8,938
-place-2 top, 100 ps     5a28b62   placement   -142.3    -817.8     --    n/r        --   1,358        7,965
-place-4 tile, 200 ps    5a28b62   placement   +11.2     0          --    n/r        --   1,418        9,322
-place-3 top, 200 ps     5a28b62   placement   +0.7      0          --    n/r        --   1,362        8,031
-place-5 tile            44531de   placement   +16.0     0          --    0          --   1,407        9,172
-place-4 top             44531de   placement   -30.8     -108.0     --    n/r        --   1,360        8,010
-place-5 top, views      6392eb4   placement   +10.8     0          --    n/r        --   n/r          n/r
-place-6 tile            b5c9b0b   placement   +11.1     0          --    0          --   1,411        9,205
-place-6 top, views      b5c9b0b+  placement   +28.2     0          --    n/r        --   1,394        8,172
-route-1 tile            87f1ecb   route       +44.1     0          +8.1  0          0    1,411        9,205
-route-2 tile            78dfc33   route       +53.5     0          +9.2  0          0    1,411        9,205
-route-1 top             b131a18   route       +28.2     0          +2.7  0          0    1,394        8,172
-route-2 top             c004aaa   route       +27.4     0          +2.7  0          0    1,394        8,172
-======================  ========  ==========  ========  =========  ====  =========  ===  ===========  =====
+======================  ========  ==========  ========  =========  =====  =========  ===  ===========  =====
+run                     commit    stage       WNS (ps)  TNS (ps)   hold   overflow   DRC  area (um2)   cells
+======================  ========  ==========  ========  =========  =====  =========  ===  ===========  =====
+synth-1 tile            fb5a6f6   synthesis   +1.4      0          --     --         --   1,342        8,800
+synth-1 top             9cf247e   synthesis   +3.8      0          --     --         --   1,310        7,652
+place-1 tile            e8d9f38   placement   -113.0    -1,716.8   --     0          --   1,342        8,800
+place-2 tile            7aec7bc   placement   -27.0     -202.0     --     n/r        --   1,374        8,909
+place-1 top             bfd5719   placement   -36.8     -90.4      --     0          --   n/r          n/r
+place-3 tile, 100 ps    5a28b62   placement   +0.1      0          --     n/r        --   1,385        8,938
+place-2 top, 100 ps     5a28b62   placement   -142.3    -817.8     --     n/r        --   1,358        7,965
+place-4 tile, 200 ps    5a28b62   placement   +11.2     0          --     n/r        --   1,418        9,322
+place-3 top, 200 ps     5a28b62   placement   +0.7      0          --     n/r        --   1,362        8,031
+place-5 tile            44531de   placement   +16.0     0          --     0          --   1,407        9,172
+place-4 top             44531de   placement   -30.8     -108.0     --     n/r        --   1,360        8,010
+place-5 top, views      6392eb4   placement   +10.8     0          --     n/r        --   n/r          n/r
+place-6 tile            b5c9b0b   placement   +11.1     0          --     0          --   1,411        9,205
+place-6 top, views      b5c9b0b+  placement   +28.2     0          --     n/r        --   1,394        8,172
+route-1 tile            87f1ecb   route       +44.1     0          +8.1   0          0    1,411        9,205
+route-2 tile            78dfc33   route       +53.5     0          +9.2   0          0    1,411        9,205
+route-1 top             b131a18   route       +28.2     0          +2.7   0          0    1,394        8,172
+route-2 top             c004aaa   route       +27.4     0          +2.7   0          0    1,394        8,172
+route-3 tile            22471fb   route       +60.0     0          +9.3   0          0    1,411        9,205
+route-3 top             0eb1e28   route       -1.9      -1.9       +4.5   0          0    n/r          n/r
+route-4 top             c45a750   eco         +16.5     0          +14.0  0          0    n/r          n/r
+route-4 tile            53f262e   route       +49.8     0          +9.0   0          0    1,411        9,205
+route-5 top             53f262e   eco         +10.3     0          +13.7  0          0    1,433        8,460
+======================  ========  ==========  ========  =========  =====  =========  ===  ===========  =====
 
 The 100 ps and 200 ps rows were trials of the synthesis margin on the working
 tree of 5a28b62; 44531de keeps 150 ps. From place-5 top on, the top is timed
@@ -63,6 +68,14 @@ engine-1        b131a18  signoff run signoff/sbe_engine.toml  FAIL: 23 passed; s
                                                               -97.9 ps, levels and record open
 flat-timing-1   b131a18  make flat-timing                     functional mode met at both corners; shift
                                                               hold fails in the strip
+tile-2          22471fb  signoff run signoff/sbe_tile.toml    FAIL: every layout check passes; design and
+                         --record                             gatesim fail on a bench checker in progress,
+                                                              record on its pending row
+engine-2check   94fb418  signoff run ... --only, all but the  all pass but levels (open) and two pending
+                         function checks, drc and record      rows of shift hold, removed
+function-3      adeb47d  signoff run ... --only lock,design,  all pass; coverage 100% and 100%, mutants
+                         bench,mutants,coverage,gatesim       27 of 30 and 20 of 20
+flat-timing-2   c45a750  make flat-timing                     met in both modes at both corners
 ==============  =======  ===================================  =========================================
 
 Records
@@ -77,3 +90,6 @@ Records
 * ``tile-ir.rst``: the drop at the state macro.
 * ``engine-signoff-1.rst``: the top's first whole sign-off.
 * ``flat-timing-1.rst``: the whole hierarchy timed flat.
+* ``tile-outline.rst``: the tile's outline for 48% of the core, routed.
+* ``interface-cases.rst``: the second review's port cases, run on the old and new RTL.
+* ``top-shift-hold.rst``: the top's chains by clock and the ECO stage.
