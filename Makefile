@@ -29,12 +29,13 @@ help:
 	@echo "eq-tile eq-engine                  equivalence of each netlist with its RTL"
 	@echo "sim TEST=name [SEED=n]             one bench run"
 	@echo "bench                              every bench run of design.json"
-	@echo "BLOCK-place BLOCK-cts BLOCK-route BLOCK-finish  layout stages of sbe_tile or sbe_engine"
+	@echo "BLOCK-place BLOCK-cts BLOCK-route BLOCK-eco BLOCK-finish  layout stages of sbe_tile or sbe_engine"
 	@echo "BLOCK-check-floorplan              floorplan and scan targets of a placed level"
 	@echo "check-targets                      SLVT share, routed tile utilization, ring hops"
 	@echo "scan-shift reset-x                 scan shift through every chain, four-state reset run"
 	@echo "frame-count                        the loader's Gray frame count through its wrap"
 	@echo "flat-timing handoff                flat timing of the hierarchy, hand-off views"
+	@echo "pictures                           doc/images from the finished levels"
 	@echo "check-memory-list                  no withdrawn macro in libraries or netlists"
 	@echo "signoff-early-tile signoff-early-engine signoff-tile signoff-engine signoff"
 	@echo "ci                                 what CI runs"
@@ -135,7 +136,7 @@ SCAN_SHIFT_RUN = CELL_LIBS='$(LIBS_SS)' THREADS=$(THREADS) tools/scan_shift.sh
 RESET_X_FILES = tb/cells/ICGx1_ASAP7_75t_L.v $(ENGINE_RTL) tb/macros/fakeram_256x64.sv \
   tb/macros/fakeram7_64x28.sv tb/reset_x_tb.sv
 
-.PHONY: scan-shift scan-shift-tile scan-shift-engine reset-x frame-count
+.PHONY: scan-shift scan-shift-tile scan-shift-engine reset-x frame-count pictures
 scan-shift-tile: $(BUILD)/sbe_tile/2_place.odb
 	@$(SCAN_SHIFT_RUN) sbe_tile
 
@@ -146,6 +147,11 @@ scan-shift: scan-shift-tile scan-shift-engine
 
 reset-x:
 	@THREADS=$(THREADS) tools/reset_x.sh $(BUILD)/reset_x $(RESET_X_FILES)
+
+# Pictures in doc/images, scaled down from the finished levels
+pictures: $(BUILD)/sbe_tile/5_finish.png $(BUILD)/sbe_engine/5_finish.png
+	convert $(BUILD)/sbe_tile/5_finish.png -resize 500x doc/images/sbe_tile_finish.png
+	convert $(BUILD)/sbe_engine/5_finish.png -resize 1000x doc/images/sbe_engine_finish.png
 
 # The loader's Gray frame count, through its wrap, as the fabric samples it
 FRAME_COUNT_FILES = tb/cells/ICGx1_ASAP7_75t_L.v rtl/sbe_pkg.sv rtl/sbe_clock_gate.sv rtl/sbe_loader.sv \
