@@ -347,9 +347,10 @@ blocks M1 to M6 over the whole tile. The tiles are found by master and by the
 index in their name (``u_tileN``), and every size below is taken from the
 abstract, so a tile that changes width moves the row with it.
 
-The numbers below come from the netlist of ``sbe_engine`` synthesized against
-the tile's slow view (8,175 standard cells, 3,115 registers) and from
-``build/sbe_engine/2_place.odb``.
+The outline figures below follow the current tile (route-5 top, 53f262e,
+with a netlist of 8,452 standard cells and 3,181 registers). The placement
+figures come from run place-6 of the top (b5c9b0b+), whose netlist had 8,175
+standard cells and 3,115 registers, before the tile took its final width.
 
 
 Outline

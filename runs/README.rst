@@ -76,7 +76,16 @@ engine-2check   94fb418  signoff run ... --only, all but the  all pass but level
 function-3      adeb47d  signoff run ... --only lock,design,  all pass; coverage 100% and 100%, mutants
                          bench,mutants,coverage,gatesim       27 of 30 and 20 of 20
 flat-timing-2   c45a750  make flat-timing                     met in both modes at both corners
+engine-drc1     c45a750  signoff run ... --only drc           pass on 361 of 1,804 windows of the top
+                                                              with the KLayout-merged GDS
+engine-3check   53f262e  signoff run ... --only, all but the  all pass
+                         function checks, drc and levels
+signoff-2       ea17691  make signoff SIGNOFF_FLAGS=--record  SIGNOFF PASS on sbe_tile and sbe_engine;
+                         in a clean clone                     own checks and flat timing pass
 ==============  =======  ===================================  =========================================
+
+engine-drc1 judged the top of c45a750 with the chains by clock that 94fb418
+committed, and the tile of 100.656 um that 22471fb gave.
 
 Records
 -------
@@ -93,3 +102,4 @@ Records
 * ``tile-outline.rst``: the tile's outline for 48% of the core, routed.
 * ``interface-cases.rst``: the second review's port cases, run on the old and new RTL.
 * ``top-shift-hold.rst``: the top's chains by clock and the ECO stage.
+* ``signoff-2.rst``: both levels signed off from a clean clone, with the record.

@@ -11,53 +11,58 @@ every oscillator is updated once, takes 256 core cycles.
 
 ![Routed block: eight tiles in a folded ring over the south strip](doc/images/sbe_engine_finish.png)
 
-The design is **not signed off**. Both levels are routed to GDS and have had a
-first whole sign-off run; the misses stand in `signoff/pending` with their
-figures.
+Both levels are **signed off**: a clean clone of ea17691 ran `make signoff`,
+and the sign-off command gave SIGNOFF PASS on `sbe_tile` and on `sbe_engine`,
+with the project's own checks passing after them (`runs/signoff-2.rst`).
+`runs/signoff.csv` holds that run's figures.
+
+RTL freeze is declared at f7132f7: the RTL of both levels has not changed
+since, and CI runs coverage from then on. The tile's outline follows the
+routed tile at 48% of the core: 95.472 x 172.800 um (core 93.312 x 170.100
+um), and the block is 415.872 x 400.320 um.
 
 ## Targets
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock, slow corner | 1.0 ns | routed tile setup +53.5 ps; routed top +27.4 ps; flat hierarchy +14.2 ps | route-2 tile, 78dfc33; route-2 top, c004aaa; flat-timing-1, b131a18 |
-| hold, fast corner | met | tile +9.2 ps, top +2.7 ps (functional); shift mode -97.9 ps at the top | route-2, c004aaa; engine-1, b131a18 |
-| fabric clock | 2.5 ns | met in the top's sign-off timing | engine-1, b131a18 |
-| port registers against the mean arrival | within 50 ps | within 10.5 ps (slow), 5.6 ps (fast) | route-1 top, b131a18 |
-| ring hops | one cycle, flop to flop | +275 ps setup and +106 ps hold on the worst fold; each hop register to register through buffers (`make check-targets`) | route-1 top, b131a18; cd4b913 |
-| cycles per step | 256 | 256 (bench, from START to `irq_done`) | bench-2, 1e02263 |
-| read-to-field latency | 6 cycles or fewer | 5 (LATENCY register) | bench-2, 1e02263 |
-| bench, coverage, mutants | all runs pass; 90% lines and branches; 26 of 30 and 14 of 20 | pass; 98.9% and 98.4%; 27 of 30 and 20 of 20 | bench-2, 1e02263; tile-1, 87f1ecb |
-| scan chains | every chain shifts | 4 tile chains and 6 block chains shift whole (`make scan-shift`) | 6eb0754 |
-| reset | no unknown control output | passes (`make reset-x`) | 6eb0754 |
-| tile utilization | 48% | 47.6% placed, 52.1% routed (over; hold buffers) | place-6, b5c9b0b; route-1 tile, 87f1ecb |
-| channels between tiles | 10 um or less | 8.64 um | route-1 top, b131a18 |
-| static IR drop | 2.5% per rail (1.0% tile, 1.5% top) | tile 0.52% on both nets; top passes its sign-off ir check (estimate, the tiles count only as their views state) | tile-ir, 78dfc33; engine-1, b131a18 |
-| SLVT share | 32% of cells or less | tile 6.1%, top 7.1% of the routed cells | check-targets on c004aaa |
-| DRC, LVS | clean | tile: 0 markers, LVS passes; top: passes on 337 of 1,681 windows | tile-ir, 78dfc33; engine-1, b131a18 |
-| cells | 23,000 a tile, 12,000 top (estimates) | 9,205 a tile, 8,172 top at synthesis | place-6, b5c9b0b |
+| core clock, slow corner | 1.0 ns | tile +59.0 ps, top +8.1 ps (sign-off); flat hierarchy +9.1 ps | signoff-2, ea17691 |
+| hold, fast corner | met | tile +8.2 ps, top +13.1 ps functional and +6.6 ps shift (sign-off); flat +9.0 ps | signoff-2, ea17691 |
+| fabric clock | 2.5 ns | met in the top's sign-off timing | signoff-2, ea17691 |
+| scan shift clock | 10 ns | met, worst setup +4.7 ns | signoff-2, ea17691 |
+| port registers against the mean arrival | within 50 ps | tile 14.1 ps; top 23.6 ps (core_clk), 12.0 ps (fabric_clk), slow corner | signoff-2, ea17691 |
+| ring hops | one cycle, flop to flop | +312.6 ps setup and +45.0 ps hold on the worst hops after routing; each hop register to register through buffers (`make check-targets`) | signoff-2, ea17691 |
+| cycles per step | 256 | 256 (bench, from START to `irq_done`) | signoff-2, ea17691 |
+| read-to-field latency | 6 cycles or fewer | 5 (LATENCY register) | signoff-2, ea17691 |
+| bench, coverage, mutants | all runs pass; 90% lines and branches; 26 of 30 and 14 of 20 | 12 runs pass; top 100% and 100%, tile 98.9% and 98.4%; top 27 of 30 and 20 of 20, tile 26 of 30 and 20 of 20 | signoff-2, ea17691 |
+| scan chains | every chain shifts | 4 tile chains and 6 block chains shift whole (`make scan-shift`) | signoff-2, ea17691 |
+| reset | no unknown control output | passes (`make reset-x`) | signoff-2, ea17691 |
+| tile utilization | 48% | 47.8% routed (cells, taps and macros over the core) | signoff-2, ea17691 |
+| channels between tiles | 10 um or less | 8.64 um | signoff-2, ea17691 |
+| static IR drop | 2.5% per rail (1.0% tile, 1.5% top) | tile 0.52%, top 0.74% (estimate, the tiles count only as their views state) | signoff-2, ea17691 |
+| SLVT share | 32% of cells or less | tile 7.4%, top 15.1% of the routed cells | signoff-2, ea17691 |
+| DRC, LVS | clean | both levels pass (the deck on 36 of 180 tile windows and 345 of 1,722 top windows) | signoff-2, ea17691 |
+| cells | 23,000 a tile, 12,000 top (estimates) | 9,196 a tile, 8,452 top at synthesis | signoff-2, ea17691 |
 
 Figures that involve the macros rest on typical-only fakeram views, so they
 are estimates, and so are the top's power and drop, which see the tiles only
-through their views. `runs/` keeps the table of runs and a record of
-each run that decided something.
+through their views. `runs/` keeps the table of runs and a record of each run
+that decided something.
 
 ## What is closed and what is open
 
 Closed: the specification, interface, rebank note, floorplan notes and review
 table in `doc/`; the RTL of both levels; the reference model and the
-eleven-run testbench (`tb/`), which passes with coverage and mutants under the
-sign-off command; the scan shift and four-state reset runs; constraints by
-level and mode; synthesis, floorplan, power grid, scan, placement, clock tree,
-routing and GDS of both levels (`flow/`); flat timing and the hand-off views
-(`make flat-timing`, `make handoff`).
+twelve-run testbench (`tb/`), which passes with coverage and mutants under the
+sign-off command; the scan shift, four-state reset and frame count runs;
+constraints by level and mode; synthesis, floorplan, power grid, scan,
+placement, clock tree, routing, ECO and GDS of both levels (`flow/`); flat
+timing and the hand-off views (`make flat-timing`, `make handoff`).
 
-Open, each with its figure in `signoff/pending`: shift-mode hold at the top
-(fabric_clk to core_clk registers on top chain 4); the routed tile's
-utilization (52.1% against 48%); the tile's second whole run, which the top's
-levels check needs; the record of figures in `runs/signoff.csv`. The three
-surviving mutants change no port in the functional mode, as
-`runs/bench-2.rst` shows, so they have no test. RTL freeze is not declared
-yet.
+Open: nothing is on `signoff/pending`. The three surviving mutants change no
+port in the functional mode, as `runs/bench-2.rst` shows, so they have no
+test; that is a hand proof backed by random simulation, not a formal one. The
+DRC deck checks a sample of windows, and figures that rest on the fakeram
+views or on the tile's views at the top are estimates.
 
 ## Building and testing
 
@@ -65,13 +70,16 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs the sign-off command's function checks (lock, design, bench and
-mutants), synthesis of both levels with the memory-list check, the tile flow
+It runs the sign-off command's function checks (lock, design, bench, mutants
+and coverage), synthesis of both levels with the memory-list check, the
+loader's frame count run, the tile flow
 through placement with its floorplan and scan check, the equivalence of the
 placed tile with the RTL, the top's placement, and early sign-off of both
 levels on their placements, and ends with a line of passed and failed counts.
-`make help` lists the other targets; each
-layout stage saves its database and DEF under `build/BLOCK/`.
+`make help` lists the other targets; each layout stage saves its database
+and DEF under `build/BLOCK/`. `make signoff` builds both levels from the
+sources to GDS, runs the sign-off command on each and then the project's own
+checks (`SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`).
 
 The project needs the machine's `signoff` command, which is the project's
 sign-off: only SIGNOFF PASS is signed off, and `signoff/` holds its
@@ -85,7 +93,7 @@ equivalence tools, their versions and which one runs each step are listed in
 |---|---|
 | `rtl/` | SystemVerilog of both levels, one module a file |
 | `model/` | bit-exact reference model |
-| `tb/` | top-level testbench and simulation models of the macros and the clock gate |
+| `tb/` | top-level testbench, the loader's frame count bench, the scan shift and reset benches, and simulation models of the macros and the clock gate |
 | `tests/cases/` | the known-optimum problem and its generator |
 | `constraints/` | SDC by level and mode |
 | `flow/` | layout stages and per-block setup, floorplan, clock and ECO files |
