@@ -447,14 +447,16 @@ beside the group sums, the ring node, the update unit and the 64x28 state
 macro (14.63 x 6.0 um). Ring pins are on M6 on the west (in) and east (out)
 edges, between the power straps. All other tile pins are on the south edge of
 the band. The outline is set so that the routed tile is at 48% utilization
-(cells, taps and macros over the core area); the derivation with the counted
-cell area is kept in runs/.
+(cells, taps and macros over the core area). At RTL freeze this gives a tile
+of 95.472 x 172.800 um with a core of 93.312 x 170.100 um (47.8% when routed)
+and a block of 415.872 x 400.320 um. ``floorplan.rst`` derives them from the
+counted cell area.
 
 Block. A strip of about 40 um along the south edge holds the top logic. Row 0
 above it holds tiles 0 to 3 from west to east in orientation R0. Row 1 holds
 tiles 7 to 4 from west to east, mirrored about the vertical axis, so the ring
 runs east in row 0 and west in row 1 and folds at both ends. Channels between
-tiles are 8 um (at most 10 um). The top routes M1 to M7 and reaches row 1 over
+tiles are 8.64 um (at most 10 um). The top routes M1 to M7 and reaches row 1 over
 row 0 on M7. M8 and M9 carry power only.
 
 Tiles route M1 to M6. Their grid is M1 and M2 rails, M5 straps across the
