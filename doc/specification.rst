@@ -382,10 +382,12 @@ A reset of one domain alone:
   handshakes return to idle. The loader drops beats up to the next TLAST before
   it takes a header, because the reset can fall mid-frame, and the host sends
   a null frame to end that drop. A result packet in progress ends without
-  TLAST, and the next one is marked by ``m_axis_tuser``. FRAMES returns to 0. The fabric side sees
-  ``CORE_RESET`` in STATUS, abandons a start or clear in flight, and refuses a
-  START while the bit is set. The macros keep their contents, but a run
-  interrupted by the reset may have changed the state macro.
+  TLAST, and the next one is marked by ``m_axis_tuser``. FRAMES returns to 0.
+  The fabric side sees ``CORE_RESET`` in STATUS, abandons a start or clear in
+  flight, and refuses a START while the bit is set. The macros keep their contents, but a run
+  interrupted by the reset may have changed the state macro: the oscillators
+  that the cut update pass had already written keep their new state, in the
+  pass's serpentine order, and the others keep the state of the step before.
 * Fabric reset. The registers return to their reset values and both handshakes
   return to idle. The core stops nothing: a run goes on to its end and raises
   ``irq_done`` if it was enabled at its start. Because the reset can clear the
