@@ -103,3 +103,4 @@ Records
 * ``interface-cases.rst``: the second review's port cases, run on the old and new RTL.
 * ``top-shift-hold.rst``: the top's chains by clock and the ECO stage.
 * ``signoff-2.rst``: both levels signed off from a clean clone, with the record.
+* ``tile-mutants.rst``: the four survivors of the tile's draw, and the test that kills one.

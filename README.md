@@ -58,9 +58,11 @@ constraints by level and mode; synthesis, floorplan, power grid, scan,
 placement, clock tree, routing, ECO and GDS of both levels (`flow/`); flat
 timing and the hand-off views (`make flat-timing`, `make handoff`).
 
-Open: nothing is on `signoff/pending`. The three surviving mutants change no
-port in the functional mode, as `runs/bench-2.rst` shows, so they have no
-test; that is a hand proof backed by random simulation, not a formal one. The
+Open: nothing is on `signoff/pending`. The top's three surviving mutants and
+three of the tile's four change no port in the functional mode, as
+`runs/bench-2.rst` and `runs/tile-mutants.rst` show, so they have no test;
+that is reasoning backed by random simulation, not a formal proof. The tile's
+fourth survivor is killed by a bench part added after signoff-2. The
 DRC deck checks a sample of windows, and figures that rest on the fakeram
 views or on the tile's views at the top are estimates.
 
