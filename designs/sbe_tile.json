@@ -40,7 +40,8 @@
     "data": ["tests/cases"],
     "seconds": 40,
     "instance": "dut.u_tile0",
-    "plusargs": ["+test=workload"]
+    "plusargs": ["+test=workload",
+      "+test=interface_cases"]
   },
   "spec": "doc/specification.rst",
   "model": "model/sbe_ref_pkg.sv",
