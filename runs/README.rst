@@ -82,6 +82,10 @@ engine-3check   53f262e  signoff run ... --only, all but the  all pass
                          function checks, drc and levels
 signoff-2       ea17691  make signoff SIGNOFF_FLAGS=--record  SIGNOFF PASS on sbe_tile and sbe_engine;
                          in a clean clone                     own checks and flat timing pass
+signoff-3       45fa837  make signoff, same clone and build   SIGNOFF PASS on both, figures as recorded;
+                                                              tile mutant 29 still survives there
+tile-3          729405b  signoff run signoff/sbe_tile.toml    SIGNOFF PASS; mutants 27 of 30 with the
+                         with interface_cases in its runs     interface_cases run
 ==============  =======  ===================================  =========================================
 
 engine-drc1 judged the top of c45a750 with the chains by clock that 94fb418

@@ -61,3 +61,9 @@ This is reasoning backed by random simulation, not a formal proof: sign-off's
 own proof works on the tile with free inputs, where these three are visible,
 and no proof at the engine level was tried. The comparison ran in the
 simulator only, with one AHB transfer at a time and cut frames never finished.
+
+After the part was added, the tile's own sign-off still showed 29 as a
+survivor (signoff-3), because the tile's design file ran only the workload
+run. It now runs ``+test=interface_cases`` as well (729405b), and the tile's
+whole sign-off on the same layout (tile-3) caught 27 of 30, with 12, 15 and 27
+left, and kept SIGNOFF PASS with its record figures unchanged.

@@ -14,7 +14,8 @@ every oscillator is updated once, takes 256 core cycles.
 Both levels are **signed off**: a clean clone of ea17691 ran `make signoff`,
 and the sign-off command gave SIGNOFF PASS on `sbe_tile` and on `sbe_engine`,
 with the project's own checks passing after them (`runs/signoff-2.rst`).
-`runs/signoff.csv` holds that run's figures.
+`runs/signoff.csv` holds that run's figures. A second whole run after the last
+bench change (signoff-3, 45fa837) passed again with the same figures.
 
 RTL freeze is declared at f7132f7: the RTL of both levels has not changed
 since, and CI runs coverage from then on. The tile's outline follows the
@@ -33,7 +34,7 @@ um), and the block is 415.872 x 400.320 um.
 | ring hops | one cycle, flop to flop | +312.6 ps setup and +45.0 ps hold on the worst hops after routing; each hop register to register through buffers (`make check-targets`) | signoff-2, ea17691 |
 | cycles per step | 256 | 256 (bench, from START to `irq_done`) | signoff-2, ea17691 |
 | read-to-field latency | 6 cycles or fewer | 5 (LATENCY register) | signoff-2, ea17691 |
-| bench, coverage, mutants | all runs pass; 90% lines and branches; 26 of 30 and 14 of 20 | 12 runs pass; top 100% and 100%, tile 98.9% and 98.4%; top 27 of 30 and 20 of 20, tile 26 of 30 and 20 of 20 | signoff-2, ea17691 |
+| bench, coverage, mutants | all runs pass; 90% lines and branches; 26 of 30 and 14 of 20 | 12 runs pass; top 100% and 100%, tile 98.9% and 98.4%; top 27 of 30 and 20 of 20, tile 27 of 30 and 20 of 20 | signoff-2, ea17691; tile-3, 729405b |
 | scan chains | every chain shifts | 4 tile chains and 6 block chains shift whole (`make scan-shift`) | signoff-2, ea17691 |
 | reset | no unknown control output | passes (`make reset-x`) | signoff-2, ea17691 |
 | tile utilization | 48% | 47.8% routed (cells, taps and macros over the core) | signoff-2, ea17691 |
@@ -62,7 +63,8 @@ Open: nothing is on `signoff/pending`. The top's three surviving mutants and
 three of the tile's four change no port in the functional mode, as
 `runs/bench-2.rst` and `runs/tile-mutants.rst` show, so they have no test;
 that is reasoning backed by random simulation, not a formal proof. The tile's
-fourth survivor is killed by a bench part added after signoff-2. The
+fourth survivor is killed by a bench part added after signoff-2, and the
+tile's whole sign-off with it (tile-3) passes as well. The
 DRC deck checks a sample of windows, and figures that rest on the fakeram
 views or on the tile's views at the top are estimates.
 
