@@ -10,6 +10,7 @@ BUILD = build
 STAMPS = $(BUILD)/md5
 
 include tools/tools.mk
+include flow/setup.mk
 -include flow/flow.mk
 
 # Sources, in the order of design.json

@@ -1,5 +1,6 @@
 # Layout stages, included by the Makefile after tools/tools.mk, which gives the
-# place-and-route command, the thread count and the library lists.
+# place-and-route command and the thread count, and flow/setup.mk, which gives the
+# kit's and the memories' lists.
 
 FLOW_DIR      := flow
 LAYOUT_BLOCKS ?= sbe_tile sbe_engine
