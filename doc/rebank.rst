@@ -71,7 +71,13 @@ the same rotated column holds global column (300 + 64t) mod 512.
 Memory list
 -----------
 
-The ASAP7 platform of the flow still provides fakeram_256x128. The flow's setup
-therefore builds its memory list by query, and fakeram_256x128 is not in it.
-The check scripts/check_memory_list fails if any netlist or library list names
-fakeram_256x128. That check is planned and does not exist yet.
+The ASAP7 platform still provides fakeram_256x128. ``flow/setup.mk`` builds the
+memory list by query over the platform's fakeram views, keeps fakeram_256x64
+and fakeram7_64x28, and leaves fakeram_256x128 out by name. Synthesis, every
+layout stage and the timing views read these lists.
+
+``make check-memory-list`` runs ``scripts/check_memory_list.sh``. It reads the
+library and LEF lists as make resolves them and fails if any of them loads
+fakeram_256x128, or if a macro list holds anything but the two macros in use.
+It also fails if a netlist or DEF under build/ names fakeram_256x128. Its
+failures on bad lists are recorded in ``runs/memory-list.rst``.
