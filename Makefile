@@ -35,7 +35,8 @@ help:
 	@echo "check-targets                      SLVT share, routed tile utilization, ring hops"
 	@echo "scan-shift reset-x                 scan shift through every chain, four-state reset run"
 	@echo "frame-count                        the loader's Gray frame count through its wrap"
-	@echo "flat-timing handoff                flat timing of the hierarchy, hand-off views"
+	@echo "flat-timing                        flat timing of the hierarchy"
+	@echo "handoff check-handoff              hand-off views of both levels, each SDC in a fresh timing session"
 	@echo "pictures                           doc/images from the finished levels"
 	@echo "check-memory-list                  no withdrawn macro in libraries or netlists"
 	@echo "signoff-early-tile signoff-early-engine signoff-tile signoff-engine signoff"
@@ -222,11 +223,16 @@ signoff-engine: $(BUILD)/sbe_engine/5_finish.gds sbe_tile-views
 	$(SIGNOFF) run signoff/sbe_engine.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 
 # Every level from the sources to GDS, the command on each, then the project's
-# own checks; a failure of one does not hide the others
+# own checks and the hand-off views; a failure of one does not hide the others
 signoff:
 	@status=0; \
-	for target in signoff-tile signoff-engine scan-shift reset-x frame-count check-targets flat-timing; do \
+	for target in signoff-tile signoff-engine scan-shift reset-x frame-count check-targets flat-timing \
+	    check-memory-list check-handoff; do \
 	  $(MAKE) $$target || { echo "$$target: FAIL"; status=1; }; \
+	done; \
+	for block in $(LAYOUT_BLOCKS); do \
+	  echo "hand-off MD5SUMS of $$block"; \
+	  cat $(HANDOFF_DIR)/$$block/MD5SUMS || status=1; \
 	done; \
 	exit $$status
 

@@ -10,6 +10,7 @@ STAMPS        ?= $(BUILD)/md5
 PICTURE_RUN ?= QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit
 CHECK_RUN   ?= openroad -no_init -no_splash -exit
 STREAM_RUN  ?= QT_QPA_PLATFORM=offscreen klayout -zz
+STA_RUN     ?= sta -no_init -no_splash -exit
 
 FLOW_LIB = $(FLOW_DIR)/lib/util.tcl $(FLOW_DIR)/lib/power_grid.tcl $(FLOW_DIR)/lib/scan.tcl
 
@@ -351,12 +352,50 @@ $(BUILD)/sbe_engine/sbe_engine_%.lib: $(call layout_stamp,$(BUILD)/sbe_engine/$(
 sbe_engine-views: $(foreach corner,$(TILE_VIEW_CORNERS),$(BUILD)/sbe_engine/sbe_engine_$(corner).lib)
 
 
+# Standalone SDC of each level, mode and corner, written from the finished
+# layout's netlist and parasitics with the port budgets resolved against its
+# clock tree. Sign-off's timer writes them: the router's own chose reference
+# registers behind clock gates that other timers leave unclocked in shift mode
+# (runs/handoff-sdc.rst).
+HANDOFF_MODES = func shift
+HANDOFF_CORNERS = slow fast
+HANDOFF_SDC_DIR = $(BUILD)/$(1)/handoff_sdc
+handoff_sdc_source_func = $$($(1)_SDC)
+handoff_sdc_source_shift = $$($(1)_SHIFT)
+HANDOFF_LIBS_slow = $(LIBS_SS) $(MACRO_LIBS)
+HANDOFF_LIBS_fast = $(LIBS_FF) $(MACRO_LIBS)
+HANDOFF_BLOCK_LIBS_sbe_engine = $(BUILD)/sbe_tile/sbe_tile_$(1).lib
+
+define handoff_sdc
+$(call HANDOFF_SDC_DIR,$(1))/$(1)_$(2)_$(3).sdc: $$(call layout_stamp,$(BUILD)/$(1)/final/$(1).v \
+    $(BUILD)/$(1)/final/$(1)_$(3).spef $(call handoff_sdc_source_$(2),$(1)) $(FLOW_DIR)/lib/handoff_sdc.tcl \
+    $(call HANDOFF_BLOCK_LIBS_$(1),$(3))) $(STAMPS)/route.vars
+	@mkdir -p $(call HANDOFF_SDC_DIR,$(1)) $(BUILD)/$(1)/logs
+	@echo "$(2) hand-off SDC of $(1) at the $(3) corner, log in $(BUILD)/$(1)/logs/handoff_sdc_$(2)_$(3).log"
+	@HANDOFF_DESIGN=$(1) HANDOFF_MODE=$(2) HANDOFF_CORNER=$(3) \
+	  HANDOFF_LIBS='$(HANDOFF_LIBS_$(3)) $(call HANDOFF_BLOCK_LIBS_$(1),$(3))' \
+	  HANDOFF_NETLIST=$(BUILD)/$(1)/final/$(1).v HANDOFF_SPEF=$(BUILD)/$(1)/final/$(1)_$(3).spef \
+	  HANDOFF_SOURCE=$(call handoff_sdc_source_$(2),$(1)) HANDOFF_SDC=$$@ \
+	  $(STA_RUN) $(FLOW_DIR)/lib/handoff_sdc.tcl > $(BUILD)/$(1)/logs/handoff_sdc_$(2)_$(3).log 2>&1 \
+	  || { tail -30 $(BUILD)/$(1)/logs/handoff_sdc_$(2)_$(3).log; exit 1; }
+	@grep -E '^hand-off sdc' $(BUILD)/$(1)/logs/handoff_sdc_$(2)_$(3).log
+endef
+
+$(foreach block,$(LAYOUT_BLOCKS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS), \
+  $(eval $(call handoff_sdc,$(block),$(mode),$(corner))))))
+
+$(foreach block,$(LAYOUT_BLOCKS),$(eval $(STAMPS)/$(BUILD)/$(block)/final/$(block).v.md5: $(BUILD)/$(block)/final/$(block).v))
+$(foreach block,$(LAYOUT_BLOCKS),$(foreach corner,$(SPEF_CORNERS), \
+  $(eval $(STAMPS)/$(BUILD)/$(block)/final/$(block)_$(corner).spef.md5: $(BUILD)/$(block)/final/$(block)_$(corner).spef)))
+
+
 # Hand-off views of each level, as source:name pairs
 HANDOFF_DIR = $(BUILD)/handoff
 handoff_common = $(BUILD)/$(1)/$(FINAL_STAGE).gds:$(1).gds $(BUILD)/$(1)/$(1).lef:$(1).lef \
   $(BUILD)/$(1)/final/$(1).v:$(1).v \
   $(foreach corner,$(SPEF_CORNERS),$(BUILD)/$(1)/final/$(1)_$(corner).spef:$(1)_$(corner).spef) \
-  constraints/$(1)/func.sdc:$(1)_func.sdc constraints/$(1)/shift.sdc:$(1)_shift.sdc
+  $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS), \
+    $(call HANDOFF_SDC_DIR,$(1))/$(1)_$(mode)_$(corner).sdc:$(1)_$(mode)_$(corner).sdc))
 HANDOFF_sbe_tile = $(call handoff_common,sbe_tile) \
   $(foreach corner,$(TILE_VIEW_CORNERS),$(BUILD)/sbe_tile/sbe_tile_$(corner).lib:sbe_tile_$(corner).lib)
 HANDOFF_sbe_engine = $(call handoff_common,sbe_engine) \
@@ -370,3 +409,9 @@ handoff: $(foreach block,$(LAYOUT_BLOCKS),$(call handoff_sources,$(block)))
 	  $(foreach pair,$(HANDOFF_$(block)),cp $(subst :, $(HANDOFF_DIR)/$(block)/,$(pair)) &&) \
 	  (cd $(HANDOFF_DIR)/$(block) && md5sum * > MD5SUMS) && \
 	  echo "hand-off of $(block): $$(ls $(HANDOFF_DIR)/$(block) | grep -vc MD5SUMS) files in $(HANDOFF_DIR)/$(block)";)
+
+# Each hand-off SDC in a fresh timing session from the hand-off folder and the kit
+.PHONY: check-handoff
+check-handoff: handoff
+	@STA_RUN='$(STA_RUN)' SLOW_LIBS='$(LIBS_SS)' FAST_LIBS='$(LIBS_FF)' MACRO_LIBS='$(MACRO_LIBS)' \
+	  scripts/check_handoff_sdc.sh $(HANDOFF_DIR) $(BUILD)
