@@ -32,7 +32,7 @@ help:
 	@echo "bench                              every bench run of design.json"
 	@echo "BLOCK-place BLOCK-cts BLOCK-route BLOCK-eco BLOCK-finish  layout stages of sbe_tile or sbe_engine"
 	@echo "BLOCK-check-floorplan              floorplan and scan targets of a placed level"
-	@echo "check-targets                      SLVT share, routed tile utilization, ring hops"
+	@echo "check-targets                      SLVT share, routed size, tile utilization, ring hops"
 	@echo "scan-shift reset-x                 scan shift through every chain, four-state reset run"
 	@echo "frame-count                        the loader's Gray frame count through its wrap"
 	@echo "flat-timing                        flat timing of the hierarchy"
@@ -167,15 +167,17 @@ CHECK_TARGETS_ENV = TECH_LEF='$(TECH_LEF)' SC_LEFS='$(SC_LEFS)' MACRO_LEFS='$(MA
 
 .PHONY: check-targets check-targets-tile check-targets-engine
 check-targets-tile: $(BUILD)/sbe_tile/5_finish.odb
-	@$(CHECK_TARGETS_ENV) BLOCK=sbe_tile DEF=$(BUILD)/sbe_tile/5_finish.def \
+	@rm -f $(BUILD)/sbe_tile/size.txt
+	@$(CHECK_TARGETS_ENV) BLOCK=sbe_tile DEF=$(BUILD)/sbe_tile/5_finish.def SIZE_OUT=$(BUILD)/sbe_tile/size.txt \
 	  $(CHECK_RUN) scripts/check_targets.tcl 2>&1 | grep -E '^(ok|MISS|check_)'
 
-check-targets-engine: $(BUILD)/sbe_engine/5_finish.odb
-	@$(CHECK_TARGETS_ENV) BLOCK=sbe_engine DEF=$(BUILD)/sbe_engine/5_finish.def \
+# The block's size counts the routed tile eight times
+check-targets-engine: $(BUILD)/sbe_engine/5_finish.odb check-targets-tile
+	@$(CHECK_TARGETS_ENV) BLOCK=sbe_engine DEF=$(BUILD)/sbe_engine/5_finish.def TILE_SIZE=$(BUILD)/sbe_tile/size.txt \
 	  BLOCK_LEFS=$(BUILD)/sbe_tile/sbe_tile.lef $(CHECK_RUN) scripts/check_targets.tcl 2>&1 \
 	  | grep -E '^(ok|MISS|check_)'
 
-check-targets: check-targets-tile check-targets-engine
+check-targets: check-targets-engine
 
 
 # Memory list

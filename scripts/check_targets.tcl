@@ -1,7 +1,7 @@
-# Targets of a finished level that sign-off does not measure: SLVT share,
+# Targets of a finished level that sign-off does not measure: SLVT share, size,
 # utilization of the routed tile, and the ring hops as register to register.
-# Run in OpenROAD with BLOCK, DEF, TECH_LEF, SC_LEFS, MACRO_LEFS and BLOCK_LEFS set;
-# exits 1 on any miss.
+# Run in OpenROAD with BLOCK, DEF, TECH_LEF, SC_LEFS, MACRO_LEFS and BLOCK_LEFS set,
+# and SIZE_OUT (tile) or TILE_SIZE (top) for the block's count; exits 1 on any miss.
 
 set max_slvt_share 0.32
 set want_utilization 0.48
@@ -197,6 +197,63 @@ proc reset_gate_to_registers {term} {
     }
   }
   return 1
+}
+
+# Size of the routed level, and for the top the whole block with its eight tiles.
+# The requirements estimate about 196,000 placed cells and 72 SRAM macros; only
+# the macro count and the tile count are bound.
+set size [dict create cells 0 taps 0 fill 0 macros 0 tiles 0]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set name [$master getName]
+  if {$name eq "sbe_tile"} {
+    dict incr size tiles
+  } elseif {[$master isBlock]} {
+    dict incr size macros
+  } elseif {[regexp {^TAP} $name]} {
+    dict incr size taps
+  } elseif {[regexp {^(FILLER|DECAP)} $name]} {
+    dict incr size fill
+  } else {
+    dict incr size cells
+  }
+}
+set size_text [format "%d cells, %d taps, %d fill and decap cells, %d macros" \
+  [dict get $size cells] [dict get $size taps] [dict get $size fill] [dict get $size macros]]
+
+if {$::env(BLOCK) eq "sbe_tile"} {
+  if {[dict get $size macros] != 9} {
+    miss "routed tile: $size_text, 9 macros expected"
+  } else {
+    pass "routed tile: $size_text"
+  }
+  if {[info exists ::env(SIZE_OUT)]} {
+    set stream [open $::env(SIZE_OUT) w]
+    puts $stream $size
+    close $stream
+  }
+} else {
+  set tile_size {}
+  if {![info exists ::env(TILE_SIZE)] || [catch {
+    set stream [open $::env(TILE_SIZE)]
+    set tile_size [read $stream]
+    close $stream
+  }] || ![dict exists $tile_size cells]} {
+    miss "no size of the routed tile (TILE_SIZE)"
+  } else {
+    set tiles [dict get $size tiles]
+    set block_cells [expr {[dict get $size cells] + $tiles * [dict get $tile_size cells]}]
+    set block_taps [expr {[dict get $size taps] + $tiles * [dict get $tile_size taps]}]
+    set block_macros [expr {[dict get $size macros] + $tiles * [dict get $tile_size macros]}]
+    pass "routed top: $size_text, $tiles tiles"
+    set text [format "routed block: %d cells (top %d and %d x %d), %d taps, %d SRAM macros; about 196,000 cells and 72 macros estimated" \
+      $block_cells [dict get $size cells] $tiles [dict get $tile_size cells] $block_taps $block_macros]
+    if {$tiles != 8 || $block_macros != 72} {
+      miss "$text, 8 tiles and 72 macros expected"
+    } else {
+      pass $text
+    }
+  }
 }
 
 if {$::env(BLOCK) eq "sbe_tile"} {
