@@ -78,10 +78,45 @@ The three surviving mutants are those of ``bench-2.rst`` (numbered 11, 29 and
 32 in this draw) in tile code that did not change, so the reasons given there
 still hold.
 
+START before the last frame, and SR-5 as found
+-----------------------------------------------
+
+Two parts were added later, written from the interface specification by a
+testbench author who did not write the RTL. Each part now prints its name when
+it starts and its count of checks when it ends.
+
+``start_before_last_frame`` loads a problem whose last state frame (tile 7)
+the host still holds. START is written with ``s_axis_tvalid`` low, and the
+frame's header is offered in the first cycle in which ``s_axis_tready`` shows
+the run. The part checks that the start is accepted, that every STATUS read
+during the run shows BUSY 1, DONE 0 and no START_REFUSED, that FRAMES stays at
+527, and that the result packet, ``irq_done`` and BEST_* match the model of
+the problem with tile 7's earlier state. The header is taken only after the
+third result beat (cycle 20,051 against 20,049), FRAMES then reads 528, and a
+second run matches the model with the frame in. The part checks too that the
+held frame changes both results, so a run that took it would fail.
+
+``sr5_exact`` repeats review case SR-5 as it was found. The receiver takes
+beat 0 of a result packet, ``rst_n`` alone is asserted, the problem's state is
+reloaded after the null frame and a new run's packet arrives. The bench's
+receiver model must drop exactly one unfinished packet on ``m_axis_tuser`` and
+close one three-beat packet that matches the model and does not hold the old
+beat 0.
+
+Both parts passed on the RTL of f7132f7, and the whole run ended with
+``371 checks, 0 failed`` and ``BENCH PASS`` (197.4 us simulated, against
+153.5 us before). On scratch copies of the RTL, outside the repository, the
+parts failed as they should: with the stream ready no longer held low during a
+run, (a) saw the header taken during the run; with ``m_axis_tuser`` never set,
+(b) saw no packet dropped and the old beat 0 in a four-beat packet.
+
 Weaknesses
 ----------
 
 The count's wrap is covered only by the loader's own bench. RTL simulation has
 no metastability, so only ``make frame-count`` tells a Gray count from a binary
-one. A START that arrives before the last frame (accepted, the frame then
-waits) and a packet cut after its second beat are not run.
+one. ``start_before_last_frame`` offers the frame only once the run shows on
+``s_axis_tready``, so a beat that races the START crossing is not run, and it
+holds back a state frame only, not a coupling row. ``sr5_exact`` cuts the
+packet after beat 0. A cut after beat 1 is still not run, and the couplings
+are not resent, since they stay in the macros across a core reset.
