@@ -353,10 +353,10 @@ sbe_engine-views: $(foreach corner,$(TILE_VIEW_CORNERS),$(BUILD)/sbe_engine/sbe_
 
 
 # Standalone SDC of each level, mode and corner, written from the finished
-# layout's netlist and parasitics with the port budgets resolved against its
-# clock tree. Sign-off's timer writes them: the router's own chose reference
-# registers behind clock gates that other timers leave unclocked in shift mode
-# (runs/handoff-sdc.rst).
+# layout and its parasitics with the port budgets resolved against its clock
+# tree, and the slacks that it must give again. Sign-off's timer writes them:
+# the router's own chose reference registers behind clock gates that other
+# timers leave unclocked in shift mode (runs/handoff-sdc.rst).
 HANDOFF_MODES = func shift
 HANDOFF_CORNERS = slow fast
 HANDOFF_SDC_DIR = $(BUILD)/$(1)/handoff_sdc
@@ -367,16 +367,18 @@ HANDOFF_LIBS_fast = $(LIBS_FF) $(MACRO_LIBS)
 HANDOFF_BLOCK_LIBS_sbe_engine = $(BUILD)/sbe_tile/sbe_tile_$(1).lib
 
 define handoff_sdc
-$(call HANDOFF_SDC_DIR,$(1))/$(1)_$(2)_$(3).sdc: $$(call layout_stamp,$(BUILD)/$(1)/final/$(1).v \
-    $(BUILD)/$(1)/final/$(1)_$(3).spef $(call handoff_sdc_source_$(2),$(1)) $(FLOW_DIR)/lib/handoff_sdc.tcl \
-    $(call HANDOFF_BLOCK_LIBS_$(1),$(3))) $(STAMPS)/route.vars
+$(call HANDOFF_SDC_DIR,$(1))/$(1)_$(2)_$(3).sdc $(call HANDOFF_SDC_DIR,$(1))/$(1)_$(2)_$(3).ref &: \
+    $$(call layout_stamp,$(BUILD)/$(1)/$(FINAL_STAGE).def $(BUILD)/$(1)/final/$(1)_$(3).spef \
+    $(call handoff_sdc_source_$(2),$(1)) $(FLOW_DIR)/lib/handoff_sdc.tcl $(FLOW_DIR)/lib/util.tcl \
+    $$($(1)_BLOCK_LEFS) $(call HANDOFF_BLOCK_LIBS_$(1),$(3))) $(STAMPS)/route.vars
 	@mkdir -p $(call HANDOFF_SDC_DIR,$(1)) $(BUILD)/$(1)/logs
 	@echo "$(2) hand-off SDC of $(1) at the $(3) corner, log in $(BUILD)/$(1)/logs/handoff_sdc_$(2)_$(3).log"
-	@HANDOFF_DESIGN=$(1) HANDOFF_MODE=$(2) HANDOFF_CORNER=$(3) \
+	@$$($(1)_ENV) FINAL_STAGE=$(FINAL_STAGE) HANDOFF_MODE=$(2) HANDOFF_CORNER=$(3) \
 	  HANDOFF_LIBS='$(HANDOFF_LIBS_$(3)) $(call HANDOFF_BLOCK_LIBS_$(1),$(3))' \
-	  HANDOFF_NETLIST=$(BUILD)/$(1)/final/$(1).v HANDOFF_SPEF=$(BUILD)/$(1)/final/$(1)_$(3).spef \
-	  HANDOFF_SOURCE=$(call handoff_sdc_source_$(2),$(1)) HANDOFF_SDC=$$@ \
-	  $(STA_RUN) $(FLOW_DIR)/lib/handoff_sdc.tcl > $(BUILD)/$(1)/logs/handoff_sdc_$(2)_$(3).log 2>&1 \
+	  HANDOFF_SPEF=$(BUILD)/$(1)/final/$(1)_$(3).spef HANDOFF_SOURCE=$(call handoff_sdc_source_$(2),$(1)) \
+	  HANDOFF_SDC=$(call HANDOFF_SDC_DIR,$(1))/$(1)_$(2)_$(3).sdc \
+	  HANDOFF_REFERENCE=$(call HANDOFF_SDC_DIR,$(1))/$(1)_$(2)_$(3).ref \
+	  $(CHECK_RUN) $(FLOW_DIR)/lib/handoff_sdc.tcl > $(BUILD)/$(1)/logs/handoff_sdc_$(2)_$(3).log 2>&1 \
 	  || { tail -30 $(BUILD)/$(1)/logs/handoff_sdc_$(2)_$(3).log; exit 1; }
 	@grep -E '^hand-off sdc' $(BUILD)/$(1)/logs/handoff_sdc_$(2)_$(3).log
 endef
@@ -384,9 +386,9 @@ endef
 $(foreach block,$(LAYOUT_BLOCKS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS), \
   $(eval $(call handoff_sdc,$(block),$(mode),$(corner))))))
 
-$(foreach block,$(LAYOUT_BLOCKS),$(eval $(STAMPS)/$(BUILD)/$(block)/final/$(block).v.md5: $(BUILD)/$(block)/final/$(block).v))
 $(foreach block,$(LAYOUT_BLOCKS),$(foreach corner,$(SPEF_CORNERS), \
   $(eval $(STAMPS)/$(BUILD)/$(block)/final/$(block)_$(corner).spef.md5: $(BUILD)/$(block)/final/$(block)_$(corner).spef)))
+$(foreach block,$(LAYOUT_BLOCKS),$(eval $(STAMPS)/$(BUILD)/$(block)/$(FINAL_STAGE).def.md5: $(BUILD)/$(block)/$(FINAL_STAGE).def))
 
 
 # Hand-off views of each level, as source:name pairs

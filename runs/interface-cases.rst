@@ -81,9 +81,8 @@ still hold.
 START before the last frame, and SR-5 as found
 -----------------------------------------------
 
-Two parts were added later, written from the interface specification by a
-testbench author who did not write the RTL. Each part now prints its name when
-it starts and its count of checks when it ends.
+Two parts were added later, written from the interface specification. Each
+part now prints its name when it starts and its count of checks when it ends.
 
 ``start_before_last_frame`` loads a problem whose last state frame (tile 7)
 the host still holds. START is written with ``s_axis_tvalid`` low, and the
