@@ -66,11 +66,18 @@ scan               ``scan_en``, ``scan_in``,  south
 The outside figure is the chip's share of the cycle, as the maximum input or
 output delay, and the minimum is 0 ps on all ports. Both count from the mean
 clock arrival at the block's registers, not from the ``clk`` pin. We sign off
-each port register within 50 ps of that mean, so the chip can treat the block
-as one register whose clock arrives at the block's mean insertion delay. For
-example, if the block's mean insertion delay is L, a chip register clocked L
-after the block's ``clk`` pin has 650 ps for its clock-to-output and wire into
-``s_axis_tdata``. L comes from the block's timing run and is not known yet.
+each port register within 50 ps of that mean (in signoff-2, 23.6 ps on
+``core_clk`` and 12.0 ps on ``fabric_clk`` at the slow corner), so the chip
+can treat the block as one register whose clock arrives at the block's mean
+insertion delay. For example, if the block's mean insertion delay is L, a chip
+register clocked L after the block's ``clk`` pin has 650 ps for its
+clock-to-output and wire into ``s_axis_tdata``.
+
+L differs between the corners, and no run record states it for the signed-off
+layout. It is read from the hand-off SDC of the corner (see Hand-off views),
+where every port delay of a clock names one register clock pin of the block,
+the one nearest the mean arrival, as its ``-reference_pin``. L is the clock
+arrival at that pin in a timing run on the hand-off netlist and SPEF.
 
 The inside figures follow from the period less the outside share and the 30 ps
 uncertainty:
@@ -186,25 +193,44 @@ coupling is a 4-bit value from -8 to +7.
 Scan
 ----
 
-The block has six scan chains. Chains 0 to 3 run from ``scan_in[3:0]``
-through the four chains of tile 0, then those of tile 1 and so on up to tile
-7, and out on ``scan_out[3:0]``. Chains 4 and 5 run from ``scan_in[5:4]``
-through the top's flops to ``scan_out[5:4]``. Shift runs with both clocks
-at 10 ns and ``scan_en`` high, and ``scan_en`` is also the test enable of all
-clock gates.
+The block has six scan chains. Chains 0 to 3 run through the four chains of
+the tiles in turn, and chains 4 and 5 through the top's own flops. Shift runs
+with both clocks at 10 ns and in phase and with ``scan_en`` high, and
+``scan_en`` is also the test enable of all clock gates.
+
+=====  ==================================  =====================================  ==============
+chain  ports                               runs through                           flops
+=====  ==================================  =====================================  ==============
+0..3   ``scan_in[3:0]`` to                 chain n of tile 0, then of tile 1 and  4,184 to 4,192
+       ``scan_out[3:0]``                   so on up to tile 7
+4      ``scan_in[4]`` to ``scan_out[4]``   the ``fabric_clk`` flops, a lockup     1,588
+                                           latch, then ``core_clk`` flops
+5      ``scan_in[5]`` to ``scan_out[5]``   the other ``core_clk`` flops of the    1,589
+                                           top
+=====  ==================================  =====================================  ==============
+
+The flop counts are those of the stitched chains in signoff-2, whose scan
+shift run moved a pattern through all six with no wrong bit. Because chain 4
+starts with the ``fabric_clk`` flops, ``scan_in[4]`` is timed against
+``fabric_clk`` and the other scan inputs against ``core_clk``. In the shift
+mode the tester has 4 ns of the 10 ns period outside the block on each scan
+port, and the other ports keep their functional budgets.
 
 The two flops of each reset synchronizer are not on the chains, so shifting
 does not load them. Hold ``rst_n`` and ``hresetn`` high for at least two edges
 of each clock before the first capture, so that the synchronized resets are at
-a known value. The chain lengths are set when the chains are stitched after
-placement, and will be given with the stitched netlist.
+a known value.
 
 
 Power
 -----
 
-The figures below are estimates from the macro figures of the specification,
-at 1 GHz during a run, and no power has been measured yet.
+Sign-off estimates power from the bench's workload run (``test=workload``) in
+the functional mode at the typical corner. In signoff-2 it gave 44.9 mW for one tile and 360.6 mW
+for the block, which is about 515 mA at the nominal 0.7 V. The block's figure
+sees the tiles only through their views, and the fakeram views are typical
+only, so both figures are estimates. The specification budgets the macros as
+follows:
 
 ===========================  ======  ========  =========
 item                         count   each      total
@@ -214,76 +240,166 @@ fakeram7_64x28               8       0.5 mW    4.0 mW
 macros in all                                  132.0 mW
 ===========================  ======  ========  =========
 
-At the nominal 0.7 V supply, the macros alone draw about 190 mA. The block's
-budget for supply drop is 2.5% on each rail, 1.0% in the tiles and 1.5% at the
-top. The chip's drop up to the block's supply pins comes on top of that.
-Inside the block, M1 to M7 carry signals and M8 and M9 carry only power.
+The block's budget for supply drop is 2.5% on each rail, 1.0% in the tiles and
+1.5% at the top. The static analysis of signoff-2 read 0.52% in the tile and
+0.74% at the top, where the tiles again count only as their views state. The
+chip's drop up to the block's supply pins comes on top of that. Inside the
+block, M1 to M7 carry signals and M8 and M9 carry only power.
 
 
 Hand-off views
 --------------
 
-``make handoff`` collects the views of both levels from the finished layouts
-into ``build/handoff/sbe_tile`` and ``build/handoff/sbe_engine``, with an
-``MD5SUMS`` file in each folder. The chip needs only the engine's views. The
-tile's views are there for a flat analysis of the whole block or for a reuse
-of the tile on its own.
+``make handoff`` copies the views of both levels into
+``build/handoff/sbe_engine`` and ``build/handoff/sbe_tile`` and writes an
+``MD5SUMS`` file in each folder. ``make signoff`` ends with it. The chip needs
+only the engine's folder. The tile's folder is there for a flat analysis of
+the whole block or for a reuse of the tile on its own. Every view is made from
+the finished layout of its level (stage ``5_finish``), and the files are named
+after the level, as shown here for the engine:
 
-==========  ==============================  ================================
-view        sbe_engine                      sbe_tile
-==========  ==============================  ================================
-layout      ``sbe_engine.gds``              ``sbe_tile.gds``
-abstract    ``sbe_engine.lef``              ``sbe_tile.lef``
-timing      ``sbe_engine_slow.lib``,        ``sbe_tile_slow.lib``,
-            ``sbe_engine_typical.lib``,     ``sbe_tile_typical.lib``,
-            ``sbe_engine_fast.lib``         ``sbe_tile_fast.lib``
-netlist     ``sbe_engine.v``                ``sbe_tile.v``
-parasitics  ``sbe_engine_slow.spef``,       ``sbe_tile_slow.spef``,
-            ``sbe_engine_fast.spef``        ``sbe_tile_fast.spef``
-SDC         ``sbe_engine_func.sdc``,        ``sbe_tile_func.sdc``,
-            ``sbe_engine_shift.sdc``        ``sbe_tile_shift.sdc``
-==========  ==============================  ================================
+==========  ==================================  ================  ==================================
+view        file                                corners           made by
+==========  ==================================  ================  ==================================
+layout      ``sbe_engine.gds``                                    KLayout merge of the finished DEF
+                                                                  with the cells' GDS and, for the
+                                                                  engine, the tile's GDS
+abstract    ``sbe_engine.lef``                                    abstract of the finished layout
+timing      ``sbe_engine_<corner>.lib``         slow, typical,    timing model, one corner a
+                                                fast              session, functional mode
+netlist     ``sbe_engine.v``                                      netlist of the finished layout
+parasitics  ``sbe_engine_<corner>.spef``        slow, fast        extraction of the finished layout
+SDC         ``sbe_engine_<mode>_<corner>.sdc``  ``func`` and      ``flow/lib/handoff_sdc.tcl`` from
+                                                ``shift``, each   the netlist and the SPEF of the
+                                                slow and fast     corner
+==========  ==================================  ================  ==================================
 
-The engine's GDS already holds the eight tiles. The fakeram macros have no
-layout in the platform, so they stay empty cells in both GDS files and the
-chip's assembly must supply them. The abstracts block every routing layer over
-the whole outline (M1 to M9 for the engine), so the chip routes around the
-block and reaches it only at its pins.
+The engine's GDS contains the tile's GDS, placed eight times. The fakeram
+macros have no layout in the platform, so ``fakeram_256x64`` and
+``fakeram7_64x28`` stay empty cells in both GDS files and the chip's assembly
+must supply them.
 
-The netlists are written from the finished layouts and leave out the fill,
-decap and tap cells, which have no timing view. The engine's netlist
-instantiates ``sbe_tile`` eight times, so it must be read together with the
-tile's netlist. Each SPEF covers one level, and a flat analysis reads the
-tile's SPEF once for each instance (``read_spef -path u_tile0`` and so on).
-The platform's extraction rules have a single RC model, so the slow and fast
-SPEF files are equal. They are kept apart so that a kit with corner-specific
-rules fits the same flow.
+The netlists leave out the fill, decap and tap cells, which have no signal pin
+and no timing view. The engine's netlist instantiates ``sbe_tile`` eight
+times, so it is read together with the tile's netlist or the tile's Liberty
+view. Each SPEF covers one level, and a flat analysis reads the tile's SPEF
+once for each instance (``read_spef -path u_tile0`` and so on). The platform's
+extraction rules have a single RC model, so the slow and fast SPEF files are
+equal. They are kept apart so that a kit with corner-specific rules fits the
+same flow.
 
-The Liberty views model the functional mode only. Each one was written in a
-session that loaded only its own corner, from an SDC without the port driving
-cells, so the chip's own drivers add their delay once. The engine's views
-contain the tile's view of the same corner. Path exceptions that use
-``-through`` or ``-to``, among them the reset bounds and the scan input's
-false path toward ``fabric_clk``, are not carried into the engine's views, so
-those views can be pessimistic on such paths.
+Each Liberty view was written in a session that loaded only its own corner
+(the SS, TT or FF standard cells, with the typical fakeram views in all three),
+from the functional SDC without its ``set_driving_cell`` lines, so the chip's
+own drivers add their delay once. The engine's view of a corner reads the
+tile's view of the same corner. Every input has a setup and a hold check
+against its clock except the two clocks, ``scan_en``, which the functional
+mode holds at 0, and the 19 AHB inputs that the register file does not decode
+(``ahb_haddr[1:0]``, ``ahb_htrans[0]`` and ``ahb_hwdata[31:16]``). The reset
+bounds of the SDC (500 ps at most and no hold check from ``rst_n`` and
+``hresetn`` to their synchronizers) are not carried into the views, which give
+both pins an ordinary setup and hold check against their clock instead, so the
+views can be pessimistic there.
 
-The SDC files are the block's own constraints. They source the sign-off port
-budget procedures (``at_mean_arrival``), so a tool that reads them needs those
-procedures too, or the port delays must be rewritten against a fixed reference
-register. Times are in ps and capacitances in fF.
+The SDC files in ``constraints/`` place the port budgets through a procedure
+of the sign-off installation and load only where it is installed. The hand-off
+SDC files need nothing of the kind. ``flow/lib/handoff_sdc.tcl`` reads the
+finished netlist and the SPEF of one corner into sign-off's timer, applies the
+mode's SDC on the routed clock tree and writes the constraints back out. Each
+port budget becomes an input or output delay whose ``-reference_pin`` is the
+clock pin of the register nearest the mean arrival, one pin for each clock.
+That register differs between the corners and the modes, so each corner has a
+file of its own. The files also hold the clocks, uncertainties, derates, port
+drivers and loads, the reset bounds and the crossing exceptions. Times are in
+ps and capacitances in fF.
+
+``make check-handoff`` loads each hand-off SDC in a fresh timing session that
+reads only the hand-off folder and the kit's libraries, with the tile's Liberty
+view of the corner under the engine. It compares the worst setup and hold
+slack with those of the ``constraints/`` SDC on the same netlist and SPEF,
+within 1 ps, and fails a file that sources or opens anything outside the
+folder. On the layouts rebuilt from f759c85 all eight files matched exactly
+(``runs/handoff-sdc.rst``). The whole sign-off runs (signoff-2 and signoff-3)
+predate the hand-off SDC files, so none of them has checked these files.
+
+Outline. The abstracts give the engine a size of 415.872 x 400.320 um and the
+tile 95.472 x 172.800 um, both with the origin at the lower left corner.
+``doc/floorplan.rst`` derives both outlines.
+
+Pins. The engine has 616 signal pins and the tile 363, besides ``VDD`` and
+``VSS``. The LEF gives the place of every pin, and ``doc/floorplan.rst`` gives
+the rules that place them.
+
+===============================================  =====  =====  ================================
+pins of ``sbe_engine``                           side   layer  place
+===============================================  =====  =====  ================================
+``scan_in[4:0]``, ``scan_out[4:0]``              south  M5     west end, from 24 um east of
+                                                               the core's west edge
+``s_axis_tdata``, ``s_axis_tvalid``,             south  M5     west half
+``s_axis_tlast``, ``s_axis_tready``
+``clk``, ``rst_n``, ``scan_en``,                 south  M5     middle
+``scan_in[5]``, ``scan_out[5]``
+``m_axis_tdata``, ``m_axis_tvalid``,             south  M5     east half
+``m_axis_tlast``, ``m_axis_tuser``,
+``m_axis_tready``, ``irq_done``
+``hclk``, ``hresetn``, ``ahb_*``                 west   M4     over the height of the strip
+``VDD``, ``VSS``                                 top    M9     straps over the whole block
+===============================================  =====  =====  ================================
+
+===============================================  =====  =====  ================================
+pins of ``sbe_tile``                             side   layer  place
+===============================================  =====  =====  ================================
+``clk``, ``rst_n``, ``scan_*``, ``load_*``,      south  M5     x = 25.9 to 69.6 um
+``sched_*``, ``result_*``, ``perf_latency``
+``ring_in_data``, ``ring_in_valid``              west   M6     y = 69.1 to 103.2 um
+``ring_out_data``, ``ring_out_valid``            east   M6     y = 69.1 to 103.2 um
+``VDD``, ``VSS``                                 top    M6     straps across the whole tile
+===============================================  =====  =====  ================================
+
+Supply. The engine's ``VDD`` and ``VSS`` pins are its 24 M9 straps of each
+net, 1.6 um wide and running the whole height of the block, at a pitch of
+17.28 um with VSS and VDD 8.64 um apart (VSS at x = 7.08 um and VDD at
+15.72 um, then every 17.28 um). Under them, horizontal M8 straps of the same
+width and pitch lie over the tiles' straps (VSS at y = 5.350 um and VDD at
+14.374 um above each multiple of 17.28 um). M8 carries no pin. The tile's
+supply pins are its 20 M6 straps of each net, 0.288 um wide, running from the
+west edge to the east edge at a pitch of 8.64 um (VSS at y = 5.350 um and VDD
+at 5.734 um above each multiple of 8.64 um). In the engine, M7 straps join
+them to M8. ``doc/floorplan.rst`` gives the whole grid.
+
+Keep-outs. The engine's abstract blocks M1 to M9 and the four threshold
+implant layers (LVTN, LVTP, SLVTN and SLVTP) over its whole outline, so the
+chip routes around the block and reaches it only at its pins. The tile's
+abstract blocks M1 to M6 and the same implant layers, and leaves M7 to M9 to
+the engine, which routes signals on M7 and its grid on M7 to M9 over the
+tiles. Neither abstract states a halo.
+
+Clocks, resets and budgets. The clocks, their uncertainty and the reset order
+are those of Clocks and resets above, and the port budgets are those of Ports
+and budgets. In the hand-off SDC files ``core_clk`` and ``fabric_clk`` run at
+1,000 and 2,500 ps in the functional mode and both at 10,000 ps in the shift
+mode, as propagated clocks. The budgets count from the reference register of
+their clock, which is where L is read.
+
+Several views rest on estimates:
+
+* The fakeram views are typical only. Every timing view and every slack that
+  includes a macro uses them at all three corners, with a 10% derate on the
+  macros in the SDC, and the macros' power comes from them too.
+* The block's power and IR drop see the tiles only through the tiles' Liberty
+  views.
+* DRC is judged on the windows that sign-off draws. In signoff-2 these were 36
+  of the tile's 180 windows and 345 of the top's 1,722.
 
 
 Open items
 ----------
 
-* The power of the logic, and so of the whole block, is not estimated yet. It
-  will come from the sign-off's power run on the workload.
-* The outline, the pin positions and the clock insertion delay L come from the
-  layout and are not fixed yet. The specification places only the stream,
-  interrupt and AHB groups. The edges given above for the clocks, the resets
-  and scan follow their domains and can still move.
-* Timing figures that rest on the fakeram views are estimates, because those
-  views are typical-only.
+* Timing and power figures that rest on the fakeram views are estimates,
+  because those views are typical only, and the macros have no layout.
+* The block's power and IR drop are estimates, because the top sees the tiles
+  only through their views.
+* DRC has run only on the windows that sign-off draws.
 * Test patterns for the scan chains are not yet implemented.
 * A test of the macros and a path to read them back are not yet implemented.
 * Only 64 oscillators a tile are implemented, and the energy has no
