@@ -85,6 +85,18 @@ and DEF under `build/BLOCK/`. `make signoff` builds both levels from the
 sources to GDS, runs the sign-off command on each and then the project's own
 checks (`SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`).
 
+The hand-off views of both levels come from
+
+    make handoff THREADS=8
+    make check-handoff
+
+The first builds both levels from the sources to GDS (about ten minutes on
+eight threads) and collects GDS, LEF, Liberty, netlist, SPEF and the
+standalone SDC files in `build/handoff/sbe_engine` and `build/handoff/sbe_tile`,
+each with its `MD5SUMS`. The second loads each SDC in a fresh timing session
+from the hand-off folder and the kit alone. `doc/integration.rst` describes
+the views, and `make signoff` ends with both steps.
+
 The project needs the machine's `signoff` command, which is the project's
 sign-off: only SIGNOFF PASS is signed off, and `signoff/` holds its
 configurations and the locked limits. The synthesis, layout, simulation and
