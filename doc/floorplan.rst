@@ -166,9 +166,9 @@ rows (within the 8 to 10 um allowed), the row pitch is 181.44 um = 21 x 8.64 um.
 Row 1 is mirrored about the vertical axis, which keeps every strap at its
 height, so the M6 straps of both rows lie on one grid of 8.64 um. Any M8 pitch of
 n x 8.64 um then lands on M6 straps in both rows, as long as its offset is the
-row 0 origin plus 5.734 um (VDD) or 5.350 um (VSS). For example, the top can put
-an M8 VDD strap over one period and its VSS strap over the next, 8.64 um apart,
-at a pair pitch of 25.92 um (n = 3).
+row 0 origin plus 5.734 um (VDD) or 5.350 um (VSS). The top puts its M8 VSS
+strap over one period and its VDD strap over the next, at a pair pitch of
+17.28 um (n = 2), as the grid table below gives.
 
 M5 pitch and IR drop. The tile's share of the drop is 1.0% of 0.7 V, that is
 7.0 mV per rail. The macros draw 8 x 2.0 + 0.5 = 16.5 mW. The logic drew about
