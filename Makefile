@@ -26,20 +26,26 @@ TILE_LIB_SLOW = $(BUILD)/sbe_tile/sbe_tile_slow.lib
 
 .PHONY: help
 help:
-	@echo "synth-tile synth-engine synth      synthesis of each level"
-	@echo "eq-tile eq-engine                  equivalence of each netlist with its RTL"
+	@echo "Every target takes THREADS=n (8 by default)."
+	@echo "synth-tile synth-engine synth      synthesis of each level (the top's reads the finished tile's view)"
+	@echo "eq-tile eq-engine eq-tile-placed   equivalence of each netlist, and of the placed tile, with the RTL"
 	@echo "sim TEST=name [SEED=n]             one bench run"
 	@echo "bench                              every bench run of design.json"
-	@echo "BLOCK-place BLOCK-cts BLOCK-route BLOCK-eco BLOCK-finish  layout stages of sbe_tile or sbe_engine"
+	@echo "BLOCK-floorplan BLOCK-place BLOCK-cts BLOCK-route BLOCK-eco BLOCK-finish"
+	@echo "                                   layout stages of BLOCK, sbe_tile or sbe_engine"
 	@echo "BLOCK-check-floorplan              floorplan and scan targets of a placed level"
+	@echo "sbe_tile-abstract sbe_tile-views   the finished tile's LEF and its slow, typical and fast Liberty"
 	@echo "check-targets                      SLVT share, routed size, tile utilization, ring hops"
 	@echo "scan-shift reset-x                 scan shift through every chain, four-state reset run"
 	@echo "frame-count                        the loader's Gray frame count through its wrap"
 	@echo "flat-timing                        flat timing of the hierarchy"
 	@echo "handoff check-handoff              hand-off views of both levels, each SDC in a fresh timing session"
 	@echo "pictures                           doc/images from the finished levels"
-	@echo "check-memory-list                  no withdrawn macro in libraries or netlists"
-	@echo "signoff-early-tile signoff-early-engine signoff-tile signoff-engine signoff"
+	@echo "check-memory-list print-memory-lists  no withdrawn macro in libraries or netlists; the lists"
+	@echo "signoff-validate                   reads both sign-off configurations"
+	@echo "signoff-early-tile signoff-early-engine  sign-off's constraint checks on the placed tile, the top's netlist"
+	@echo "signoff-tile signoff-engine        the sign-off command on one finished level"
+	@echo "signoff                            both levels to GDS, the command on each, own checks, hand-off"
 	@echo "ci                                 what CI runs"
 
 
@@ -122,13 +128,16 @@ sim: $(SIM_DIR)/files.f
 
 bench: $(SIM_DIR)/files.f
 	@python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' \
-	  | while read -r args; do \
+	  | { status=0; \
+	    while read -r args; do \
 	      name=$$(echo $$args | tr -d '+' | tr ' ' ','); \
 	      echo "bench run $$name"; \
 	      $(SIM_RUN) -f $< --top $(BENCH_TOP) --seed $(SEED) $$args +period_ns=1 2>&1 \
 	        | tee $(SIM_DIR)/$$name.log; \
-	      grep -q '^BENCH PASS' $(SIM_DIR)/$$name.log && ! grep -q 'BENCH FAIL' $(SIM_DIR)/$$name.log; \
-	    done
+	      grep -q '^BENCH PASS' $(SIM_DIR)/$$name.log && ! grep -q 'BENCH FAIL' $(SIM_DIR)/$$name.log \
+	        || { echo "bench run $$name: FAIL"; status=1; }; \
+	    done; \
+	    exit $$status; }
 
 
 # Own checks
@@ -209,10 +218,10 @@ signoff-validate:
 	$(SIGNOFF) validate signoff/sbe_engine.toml
 
 signoff-early-tile: $(EARLY_TILE)
-	$(SIGNOFF) run signoff/sbe_tile.toml --early $<
+	$(SIGNOFF) run signoff/sbe_tile.toml --early $< -j $(THREADS)
 
 signoff-early-engine: $(EARLY_ENGINE)
-	$(SIGNOFF) run signoff/sbe_engine.toml --early $<
+	$(SIGNOFF) run signoff/sbe_engine.toml --early $< -j $(THREADS)
 
 # SIGNOFF_FLAGS=--record writes the figures of a whole run to runs/signoff.csv
 SIGNOFF_FLAGS ?=
@@ -234,7 +243,8 @@ signoff:
 	done; \
 	for block in $(LAYOUT_BLOCKS); do \
 	  echo "hand-off MD5SUMS of $$block"; \
-	  cat $(HANDOFF_DIR)/$$block/MD5SUMS || status=1; \
+	  if [ -f $(HANDOFF_DIR)/$$block/MD5SUMS ]; then cat $(HANDOFF_DIR)/$$block/MD5SUMS; \
+	  else echo "no MD5SUMS for $$block"; status=1; fi; \
 	done; \
 	exit $$status
 

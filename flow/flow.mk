@@ -131,7 +131,7 @@ $(BUILD)/$(1)/5_finish.odb: $$(call layout_stamp,$(BUILD)/$(1)/4_eco.odb \
 
 # The GDS is merged by KLayout from the finished DEF, the cells' GDS and the
 # block's GDS; the fakeram macros ship none and stay empty cells.
-$(BUILD)/$(1)/5_finish.gds: $(BUILD)/$(1)/5_finish.odb $(FLOW_DIR)/lib/stream_tech.py
+$(BUILD)/$(1)/5_finish.gds: $(BUILD)/$(1)/5_finish.odb $(FLOW_DIR)/lib/stream_tech.py $(FLOW_DIR)/lib/gds_clean_stamps.py
 	@python3 $(FLOW_DIR)/lib/stream_tech.py $(PLATFORM_DIR)/KLayout/asap7.lyt $(BUILD)/$(1)/stream.lyt \
 	  $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS) $$($(1)_BLOCK_LEFS)
 	@GDS_ALLOW_EMPTY='fakeram.*' $(STREAM_RUN) -rd design_name=$(1) \
@@ -141,6 +141,8 @@ $(BUILD)/$(1)/5_finish.gds: $(BUILD)/$(1)/5_finish.odb $(FLOW_DIR)/lib/stream_te
 	  -rd tech_file=$(abspath $(BUILD)/$(1)/stream.lyt) -rd layer_map="" \
 	  -r $(FLOW_HOME)/util/def2stream.py > $(BUILD)/$(1)/logs/5_stream.log 2>&1 \
 	  || { tail -20 $(BUILD)/$(1)/logs/5_stream.log; rm -f $$@; exit 1; }
+	@$(STREAM_RUN) -rd gds_file=$(abspath $(BUILD)/$(1)/5_finish.gds) -r $(FLOW_DIR)/lib/gds_clean_stamps.py \
+	  >> $(BUILD)/$(1)/logs/5_stream.log 2>&1 || { tail -20 $(BUILD)/$(1)/logs/5_stream.log; rm -f $$@; exit 1; }
 	@echo "streamed $$@"
 
 $(BUILD)/$(1)/1_floorplan.def: $(BUILD)/$(1)/1_floorplan.odb ;
@@ -409,6 +411,7 @@ handoff: $(foreach block,$(LAYOUT_BLOCKS),$(call handoff_sources,$(block)))
 	@$(foreach block,$(LAYOUT_BLOCKS), \
 	  rm -rf $(HANDOFF_DIR)/$(block) && mkdir -p $(HANDOFF_DIR)/$(block) && \
 	  $(foreach pair,$(HANDOFF_$(block)),cp $(subst :, $(HANDOFF_DIR)/$(block)/,$(pair)) &&) \
+	  git describe --always --dirty > $(HANDOFF_DIR)/$(block)/COMMIT && \
 	  (cd $(HANDOFF_DIR)/$(block) && md5sum * > MD5SUMS) && \
 	  echo "hand-off of $(block): $$(ls $(HANDOFF_DIR)/$(block) | grep -vc MD5SUMS) files in $(HANDOFF_DIR)/$(block)";)
 

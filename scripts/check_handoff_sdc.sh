@@ -14,6 +14,10 @@ tolerance=1.0
 : "${SLOW_LIBS:?}" "${FAST_LIBS:?}" "${MACRO_LIBS:?}"
 timing_run=${STA_RUN:-sta -no_init -no_splash -exit}
 script=$(realpath scripts/handoff_timing.tcl)
+# Session logs stay in the build folder; each session runs in an empty folder
+logs=$build/handoff_check
+rm -rf "$logs"
+mkdir -p "$logs"
 work=$(mktemp -d)
 trap 'rm -rf "$work"' EXIT
 failed=0
@@ -59,9 +63,9 @@ for design in sbe_tile sbe_engine; do
 
       # Nothing may be sourced or read from outside the folder
       if grep -nE '^[[:space:]]*(source|read_|load|package)\b|\[[[:space:]]*(source|open|exec|file)\b|/opt/|\$::env|\$env' "$sdc" \
-          > "$work/outside"; then
+          > "$logs/outside"; then
         fail "$sdc reaches outside the hand-off folder:"
-        head -5 "$work/outside" | sed 's/^/  /'
+        head -5 "$logs/outside" | sed 's/^/  /'
         continue
       fi
 
@@ -69,7 +73,7 @@ for design in sbe_tile sbe_engine; do
       block_libs=""
       [[ $design == sbe_engine ]] && block_libs=sbe_tile_$corner.lib
 
-      handed=$(session "$work/${design}_${mode}_${corner}_handoff.log" "$libs" \
+      handed=$(session "$logs/${design}_${mode}_${corner}.log" "$libs" \
         "${block_libs:+$handoff/sbe_tile/$block_libs}" "$folder/$design.v" "$design" \
         "$folder/${design}_$corner.spef" "$sdc") || true
       if [[ -z $handed ]]; then fail "$name: no slack with the hand-off SDC"; continue; fi

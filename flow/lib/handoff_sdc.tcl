@@ -41,6 +41,9 @@ file delete $out.raw
 set stream [open $out w]
 puts $stream [format "# %s, %s mode, %s corner, from the finished layout with the port budgets at the routed tree's mean arrival" \
   [stage_env BLOCK] $mode $corner]
+# The fakeram views are in ns and pF, and a timer takes its units from the first
+# library it reads, so the file states its own.
+puts $stream "set_units -time ps -capacitance fF"
 puts -nonewline $stream $text
 close $stream
 
