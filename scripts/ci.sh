@@ -31,14 +31,17 @@ step tools bash -c 'for tool in signoff make python3 tclsh verilator openroad; d
 # Sign-off's own function checks on the frozen RTL: lock, design, bench, mutants and coverage
 step function signoff run signoff/sbe_engine.toml --only lock,design,bench,mutants,coverage -j "$threads" --out "$log_dir/function"
 
-# Synthesis of both levels, and no withdrawn macro in any list or netlist
+# Synthesis of both levels, and no withdrawn macro in any list or netlist. The
+# top's synthesis reads the finished tile's slow view, so this step also lays
+# the tile out to GDS.
 step synthesis make THREADS="$threads" synth
 step memory-list make check-memory-list
 
 # The loader's Gray frame count, which sign-off does not judge
 step frame-count make THREADS="$threads" frame-count
 
-# The tile through placement, its floorplan and scan targets, and its last netlist against the RTL
+# The tile's placement (already built by the synthesis step), its floorplan and
+# scan targets, and its placed netlist against the RTL
 step tile-placement make THREADS="$threads" sbe_tile-place
 step tile-floorplan make THREADS="$threads" sbe_tile-check-floorplan
 step tile-equivalence make THREADS="$threads" eq-tile-placed
