@@ -252,9 +252,13 @@ Hand-off views
 
 ``make handoff`` copies the views of both levels into
 ``build/handoff/sbe_engine`` and ``build/handoff/sbe_tile`` and writes an
-``MD5SUMS`` file in each folder. ``make signoff`` ends with it. The chip needs
-only the engine's folder. The tile's folder is there for a flat analysis of
-the whole block or for a reuse of the tile on its own. Every view is made from
+``MD5SUMS`` file in each folder, beside a ``COMMIT`` file that names the
+commit it was built from. ``make signoff`` ends with it. The chip's assembly
+needs only the engine's LEF, Liberty and GDS. A timing run on the engine's
+netlist, SPEF and SDC also needs the tile's folder, for the tile's Liberty
+views or its netlist and SPEF, and the tile's folder serves a reuse of the
+tile on its own. The GDS files are written without time stamps, so a rebuild
+of the same commit gives the same sums. Every view is made from
 the finished layout of its level (stage ``5_finish``), and the files are named
 after the level, as shown here for the engine:
 
@@ -270,8 +274,8 @@ timing      ``sbe_engine_<corner>.lib``         slow, typical,    timing model, 
 netlist     ``sbe_engine.v``                                      netlist of the finished layout
 parasitics  ``sbe_engine_<corner>.spef``        slow, fast        extraction of the finished layout
 SDC         ``sbe_engine_<mode>_<corner>.sdc``  ``func`` and      ``flow/lib/handoff_sdc.tcl`` from
-                                                ``shift``, each   the netlist and the SPEF of the
-                                                slow and fast     corner
+                                                ``shift``, each   the finished DEF and the SPEF of
+                                                slow and fast     the corner
 ==========  ==================================  ================  ==================================
 
 The engine's GDS contains the tile's GDS, placed eight times. The fakeram
@@ -304,14 +308,17 @@ views can be pessimistic there.
 The SDC files in ``constraints/`` place the port budgets through a procedure
 of the sign-off installation and load only where it is installed. The hand-off
 SDC files need nothing of the kind. ``flow/lib/handoff_sdc.tcl`` reads the
-finished netlist and the SPEF of one corner into sign-off's timer, applies the
+finished DEF and the SPEF of one corner into sign-off's timer, applies the
 mode's SDC on the routed clock tree and writes the constraints back out. Each
 port budget becomes an input or output delay whose ``-reference_pin`` is the
 clock pin of the register nearest the mean arrival, one pin for each clock.
 That register differs between the corners and the modes, so each corner has a
 file of its own. The files also hold the clocks, uncertainties, derates, port
 drivers and loads, the reset bounds and the crossing exceptions. Times are in
-ps and capacitances in fF.
+ps and capacitances in fF, and each file says so with ``set_units``. The
+fakeram views are in ns and pF, so read the ASAP7 cell libraries before them:
+a timer takes its units from the first library it reads, and with the fakeram
+views first the units line gives a warning.
 
 ``make check-handoff`` loads each hand-off SDC in a fresh timing session that
 reads only the hand-off folder and the kit's libraries, with the tile's Liberty
