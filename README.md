@@ -74,34 +74,48 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs the sign-off command's function checks (lock, design, bench, mutants
-and coverage), synthesis of both levels with the memory-list check, the
-loader's frame count run, the tile flow
-through placement with its floorplan and scan check, the equivalence of the
-placed tile with the RTL, the top's placement, and early sign-off of both
-levels on their placements, and ends with a line of passed and failed counts.
+It checks that the tools are present, runs the sign-off command's function
+checks (lock, design, bench, mutants and coverage), synthesizes both levels
+with the memory-list check, runs the loader's frame count bench, checks the
+tile's floorplan, scan targets and placed netlist against the RTL, places the
+top on the tile's views, and runs early sign-off of both levels on their
+placements. The top's synthesis reads the finished tile's slow view, so the
+synthesis step lays the tile out to GDS first. A clean run took about 15
+minutes on four threads, most of it in mutants, and ends with a line of passed
+and failed counts. The early runs print SIGNOFF PARTIAL, as a run of some
+checks always does. `THREADS` sets the thread count of every target (8 by
+default). `.ci/run` builds in `/var/cache/sbe-ci`, which it empties first, so
+two clones must not run it at once.
+
 `make help` lists the other targets; each layout stage saves its database
 and DEF under `build/BLOCK/`. `make signoff` builds both levels from the
-sources to GDS, runs the sign-off command on each and then the project's own
-checks (`SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`).
+sources to GDS, runs the sign-off command on each, then the project's own
+checks and the hand-off views (`SIGNOFF_FLAGS=--record` writes
+`runs/signoff.csv`, `SIGNOFF_FLAGS=--release` applies the release bars). A
+whole run takes a little over an hour on eight threads, most of it in the
+top's DRC.
 
 The hand-off views of both levels come from
 
     make handoff THREADS=8
     make check-handoff
 
-The first builds both levels from the sources to GDS (about ten minutes on
-eight threads) and collects GDS, LEF, Liberty, netlist, SPEF and the
-standalone SDC files in `build/handoff/sbe_engine` and `build/handoff/sbe_tile`,
-each with its `MD5SUMS`. The second loads each SDC in a fresh timing session
-from the hand-off folder and the kit alone. `doc/integration.rst` describes
-the views, and `make signoff` ends with both steps.
+The first builds both levels from the sources to GDS (about six minutes on
+four threads from an empty build) and collects GDS, LEF, Liberty, netlist,
+SPEF and the standalone SDC files in `build/handoff/sbe_engine` and
+`build/handoff/sbe_tile`, each with its `MD5SUMS` and `COMMIT`. The second
+copies the folder again and loads each SDC in a fresh timing session from the
+hand-off folder and the kit alone (about two minutes). `doc/integration.rst`
+describes the views, and `make signoff` ends with both steps.
 
 The project needs the machine's `signoff` command, which is the project's
 sign-off: only SIGNOFF PASS is signed off, and `signoff/` holds its
 configurations and the locked limits. The synthesis, layout, simulation and
 equivalence tools, their versions and which one runs each step are listed in
-`tools/README.rst`. The ASAP7 platform is read from `$FLOW_HOME`.
+`tools/README.rst`. Open tools do the rest: OpenROAD's `openroad` and `sta`
+for the pictures, the own checks and the hand-off SDC, KLayout for the GDS
+merge, Verilator for CI's tool check, and ImageMagick's `convert` for
+`make pictures`. The ASAP7 platform is read from `$FLOW_HOME`.
 
 ## Layout of the repository
 
@@ -111,10 +125,12 @@ equivalence tools, their versions and which one runs each step are listed in
 | `model/` | bit-exact reference model |
 | `tb/` | top-level testbench, the loader's frame count bench, the scan shift and reset benches, and simulation models of the macros and the clock gate |
 | `tests/cases/` | the known-optimum problem and its generator |
+| `design.json`, `designs/` | sources, bench runs and claims of the top and of the tile, as sign-off reads them |
 | `constraints/` | SDC by level and mode |
 | `flow/` | layout stages and per-block setup, floorplan, clock and ECO files |
 | `tools/` | everything that names the project's tools |
-| `scripts/` | CI driver and the project's own checks |
+| `scripts/` | CI driver, the project's own checks and the margin table |
+| `.ci/` | CI entry, which installs what the checks use and runs `make ci` |
 | `signoff/` | sign-off configurations and locked limits |
 | `doc/` | specification, interface, floorplan, rebank note, review table, integration notes |
 | `runs/` | table of runs and run records |
