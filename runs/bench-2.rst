@@ -18,7 +18,10 @@ on 1e02263, with the start commit of the crossings fixed:
     figures: bench_read_to_field_cycles=5 bench_cycles_per_step=256
 
 All eleven runs pass. The mutants caught 27 of 30 over all modules (at least
-26 needed) and 20 of 20 in control logic (at least 14).
+26 needed) and 20 of 20 in control logic (at least 14). Sign-off numbers the
+mutants of each draw, and the same mutant can take another number in a later
+run (the clock gate's survivor is 11 in later runs), so survivors are matched
+by their source line.
 
 No test was added for the three survivors, because none of them changes a
 port of ``sbe_engine`` in the functional mode, which we showed from the RTL
