@@ -86,6 +86,15 @@ signoff-3       45fa837  make signoff, same clone and build   SIGNOFF PASS on bo
                                                               tile mutant 29 still survives there
 tile-3          729405b  signoff run signoff/sbe_tile.toml    SIGNOFF PASS; mutants 27 of 30 with the
                          with interface_cases in its runs     interface_cases run
+handoff-sdc-1   b69cd5d  make check-handoff on the layouts    8 of 8 hand-off SDC files give the routed
+                         rebuilt from f759c85                 slacks exactly; fails on a sourcing SDC
+interface-4     a19475d  make sim TEST=interface_cases        371 checks, 0 failed, with the parts
+                                                              start_before_last_frame and sr5_exact
+trial-1         7ee86cc  make ci, make handoff, make          CI 12 passed in 14 min 45 s (4 threads);
+                         check-handoff in a fresh clone       hand-off 5 min 41 s; check PASS
+signoff-4       b69cd5d  make signoff in a clean clone        SIGNOFF PASS on both with the outline
+                                                              goals and the record; own checks and
+                                                              hand-off pass
 ==============  =======  ===================================  =========================================
 
 engine-drc1 judged the top of c45a750 with the chains by clock that 94fb418
@@ -108,3 +117,7 @@ Records
 * ``top-shift-hold.rst``: the top's chains by clock and the ECO stage.
 * ``signoff-2.rst``: both levels signed off from a clean clone, with the record.
 * ``tile-mutants.rst``: the four survivors of the tile's draw, and the test that kills one.
+* ``memory-list.rst``: the memory list in the flow's setup, and its check failing on bad lists.
+* ``handoff-sdc.rst``: the standalone hand-off SDC and its check.
+* ``signoff-4.rst``: the closure run with the outline goals.
+* ``margin.rst``: slack by path group, level, mode and corner of signoff-4.
