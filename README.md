@@ -11,11 +11,11 @@ every oscillator is updated once, takes 256 core cycles.
 
 ![Routed block: eight tiles in a folded ring over the south strip](doc/images/sbe_engine_finish.png)
 
-Both levels are **signed off**: a clean clone of ea17691 ran `make signoff`,
-and the sign-off command gave SIGNOFF PASS on `sbe_tile` and on `sbe_engine`,
-with the project's own checks passing after them (`runs/signoff-2.rst`).
-`runs/signoff.csv` holds that run's figures. A second whole run after the last
-bench change (signoff-3, 45fa837) passed again with the same figures.
+Both levels are **signed off**: a clean clone of b69cd5d ran `make signoff`
+(signoff-4), and the sign-off command gave SIGNOFF PASS on `sbe_tile` and on
+`sbe_engine` with the locked outline goals, the project's own checks and the
+hand-off views passing after them (`runs/signoff-4.rst`). Its figures equal
+those of `runs/signoff.csv`, which signoff-2 (ea17691) recorded.
 
 RTL freeze is declared at f7132f7: the RTL of both levels has not changed
 since, and CI runs coverage from then on. The tile's outline follows the
@@ -26,28 +26,33 @@ um), and the block is 415.872 x 400.320 um.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock, slow corner | 1.0 ns | tile +59.0 ps, top +8.1 ps (sign-off); flat hierarchy +9.1 ps | signoff-2, ea17691 |
-| hold, fast corner | met | tile +8.2 ps, top +13.1 ps functional and +6.6 ps shift (sign-off); flat +9.0 ps | signoff-2, ea17691 |
-| fabric clock | 2.5 ns | met in the top's sign-off timing | signoff-2, ea17691 |
-| scan shift clock | 10 ns | met, worst setup +4.7 ns | signoff-2, ea17691 |
-| port registers against the mean arrival | within 50 ps | tile 14.1 ps; top 23.6 ps (core_clk), 12.0 ps (fabric_clk), slow corner | signoff-2, ea17691 |
-| ring hops | one cycle, flop to flop | +312.6 ps setup and +45.0 ps hold on the worst hops after routing; each hop register to register through buffers (`make check-targets`) | signoff-2, ea17691 |
-| cycles per step | 256 | 256 (bench, from START to `irq_done`) | signoff-2, ea17691 |
-| read-to-field latency | 6 cycles or fewer | 5 (LATENCY register) | signoff-2, ea17691 |
-| bench, coverage, mutants | all runs pass; 90% lines and branches; 26 of 30 and 14 of 20 | 12 runs pass; top 100% and 100%, tile 98.9% and 98.4%; top 27 of 30 and 20 of 20, tile 27 of 30 and 20 of 20 | signoff-2, ea17691; tile-3, 729405b |
-| scan chains | every chain shifts | 4 tile chains and 6 block chains shift whole (`make scan-shift`) | signoff-2, ea17691 |
-| reset | no unknown control output | passes (`make reset-x`) | signoff-2, ea17691 |
-| tile utilization | 48% | 47.8% routed (cells, taps and macros over the core) | signoff-2, ea17691 |
-| channels between tiles | 10 um or less | 8.64 um | signoff-2, ea17691 |
-| static IR drop | 2.5% per rail (1.0% tile, 1.5% top) | tile 0.52%, top 0.74% (estimate, the tiles count only as their views state) | signoff-2, ea17691 |
-| SLVT share | 32% of cells or less | tile 7.4%, top 15.1% of the routed cells | signoff-2, ea17691 |
-| DRC, LVS | clean | both levels pass (the deck on 36 of 180 tile windows and 345 of 1,722 top windows) | signoff-2, ea17691 |
-| cells | 23,000 a tile, 12,000 top (estimates) | 9,196 a tile, 8,452 top at synthesis | signoff-2, ea17691 |
+| core clock, slow corner | 1.0 ns | tile +59.0 ps, top +8.1 ps (a scan input under its functional budget; worst functional data path +10.2 ps), flat hierarchy +9.1 ps | signoff-4, b69cd5d |
+| hold, fast corner | met | tile +8.2 ps, top +13.1 ps functional and +6.6 ps shift (sign-off); flat +9.0 ps | signoff-4, b69cd5d |
+| fabric clock | 2.5 ns | met in the top's sign-off timing | signoff-4, b69cd5d |
+| scan shift clock | 10 ns | met, worst setup +4.7 ns | signoff-4, b69cd5d |
+| port registers against the mean arrival | within 50 ps | tile 14.1 ps; top 23.6 ps (core_clk), 12.0 ps (fabric_clk), slow corner | signoff-4, b69cd5d |
+| ring hops | one cycle, flop to flop | +297.9 ps setup (fold hops) and +45.5 ps hold; each hop register to register through buffers (`make check-targets`) | signoff-4, b69cd5d |
+| cycles per step | 256 | 256 (bench, from START to `irq_done`) | signoff-4, b69cd5d |
+| read-to-field latency | 6 cycles or fewer | 5 (LATENCY register) | signoff-4, b69cd5d |
+| bench, coverage, mutants | all runs pass; 90% lines and branches; 26 of 30 and 14 of 20 | 12 runs pass; top 100% and 100%, tile 98.9% and 98.4%; top 27 of 30 and 20 of 20, tile 27 of 30 and 20 of 20 | signoff-4, b69cd5d |
+| scan chains | every chain shifts | 4 tile chains and 6 block chains shift whole (`make scan-shift`) | signoff-4, b69cd5d |
+| reset | no unknown control output | passes (`make reset-x`) | signoff-4, b69cd5d |
+| die area (goal) | tile 16,498 um2, block 166,482 um2 at most | 16,497.6 um2 and 166,482 um2 | signoff-4, b69cd5d |
+| tile utilization | 48% | 47.8% routed (cells, taps and macros over the core) | signoff-4, b69cd5d |
+| channels between tiles | 10 um or less | 8.64 um | signoff-4, b69cd5d |
+| static IR drop | 2.5% per rail (1.0% tile, 1.5% top) | tile 0.52%, top 0.74% (estimate, the tiles count only as their views state) | signoff-4, b69cd5d |
+| SLVT share | 32% of cells or less | tile 7.4%, top 15.1% of the routed cells | signoff-4, b69cd5d |
+| DRC, LVS | clean | both levels pass (the deck on 36 of 180 tile windows and 345 of 1,722 top windows) | signoff-4, b69cd5d |
+| placed cells | about 196,000 (23,000 a tile, 12,000 top, estimates) | 116,855 routed logic cells in the block: 11,997 a tile and 20,879 at the top (9,196 and 8,452 at synthesis) | signoff-4, b69cd5d |
+| SRAM macros | 72 | 72 (9 a tile) | signoff-4, b69cd5d |
 
-Figures that involve the macros rest on typical-only fakeram views, so they
-are estimates, and so are the top's power and drop, which see the tiles only
-through their views. `runs/` keeps the table of runs and a record of each run
-that decided something.
+The block holds 60% of the estimated cells because each tile has 64
+oscillators, the largest count allowed, and nothing was added to reach a size
+(`runs/size.rst`). Figures that involve the macros rest on typical-only
+fakeram views, so they are estimates, and so are the top's power and drop,
+which see the tiles only through their views. `runs/margin.rst` gives the
+slack of every path group, and `runs/` keeps the table of runs and a record
+of each run that decided something.
 
 ## What is closed and what is open
 
