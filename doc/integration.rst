@@ -66,18 +66,26 @@ scan               ``scan_en``, ``scan_in``,  south
 The outside figure is the chip's share of the cycle, as the maximum input or
 output delay, and the minimum is 0 ps on all ports. Both count from the mean
 clock arrival at the block's registers, not from the ``clk`` pin. We sign off
-each port register within 50 ps of that mean (in signoff-2, 23.6 ps on
+each port register within 50 ps of that mean (in signoff-4, 23.6 ps on
 ``core_clk`` and 12.0 ps on ``fabric_clk`` at the slow corner), so the chip
 can treat the block as one register whose clock arrives at the block's mean
 insertion delay. For example, if the block's mean insertion delay is L, a chip
 register clocked L after the block's ``clk`` pin has 650 ps for its
 clock-to-output and wire into ``s_axis_tdata``.
 
-L differs between the corners, and no run record states it for the signed-off
-layout. It is read from the hand-off SDC of the corner (see Hand-off views),
-where every port delay of a clock names one register clock pin of the block,
-the one nearest the mean arrival, as its ``-reference_pin``. L is the clock
-arrival at that pin in a timing run on the hand-off netlist and SPEF.
+L differs between the corners. Sign-off's timing of signoff-4 gave these
+means at the block's registers:
+
+==========  ========  ========  ========
+clock       SS        TT        FF
+==========  ========  ========  ========
+core_clk    440.1 ps  324.2 ps  258.1 ps
+fabric_clk  493.6 ps  356.2 ps  275.6 ps
+==========  ========  ========  ========
+
+The hand-off SDC of each corner (see Hand-off views) needs no number, because
+every port delay of a clock names one register clock pin of the block, the one
+nearest the mean arrival, as its ``-reference_pin``.
 
 The inside figures follow from the period less the outside share and the 30 ps
 uncertainty:
@@ -209,7 +217,7 @@ chain  ports                               runs through                         
                                            top
 =====  ==================================  =====================================  ==============
 
-The flop counts are those of the stitched chains in signoff-2, whose scan
+The flop counts are those of the stitched chains in signoff-4, whose scan
 shift run moved a pattern through all six with no wrong bit. Because chain 4
 starts with the ``fabric_clk`` flops, ``scan_in[4]`` is timed against
 ``fabric_clk`` and the other scan inputs against ``core_clk``. In the shift
@@ -226,7 +234,8 @@ Power
 -----
 
 Sign-off estimates power from the bench's workload run (``test=workload``) in
-the functional mode at the typical corner. In signoff-2 it gave 44.9 mW for one tile and 360.6 mW
+the functional mode at the typical corner. In signoff-4 it gave 44.9 mW for
+one tile and 360.6 mW
 for the block, which is about 515 mA at the nominal 0.7 V. The block's figure
 sees the tiles only through their views, and the fakeram views are typical
 only, so both figures are estimates. The specification budgets the macros as
@@ -241,7 +250,7 @@ macros in all                                  132.0 mW
 ===========================  ======  ========  =========
 
 The block's budget for supply drop is 2.5% on each rail, 1.0% in the tiles and
-1.5% at the top. The static analysis of signoff-2 read 0.52% in the tile and
+1.5% at the top. The static analysis of signoff-4 read 0.52% in the tile and
 0.74% at the top, where the tiles again count only as their views state. The
 chip's drop up to the block's supply pins comes on top of that. Inside the
 block, M1 to M7 carry signals and M8 and M9 carry only power.
@@ -326,8 +335,7 @@ view of the corner under the engine. It compares the worst setup and hold
 slack with those of the ``constraints/`` SDC on the same netlist and SPEF,
 within 1 ps, and fails a file that sources or opens anything outside the
 folder. On the layouts rebuilt from f759c85 all eight files matched exactly
-(``runs/handoff-sdc.rst``). The whole sign-off runs (signoff-2 and signoff-3)
-predate the hand-off SDC files, so none of them has checked these files.
+(``runs/handoff-sdc.rst``), and again in the closure run signoff-4.
 
 Outline. The abstracts give the engine a size of 415.872 x 400.320 um and the
 tile 95.472 x 172.800 um, both with the origin at the lower left corner.
@@ -395,7 +403,7 @@ Several views rest on estimates:
   macros in the SDC, and the macros' power comes from them too.
 * The block's power and IR drop see the tiles only through the tiles' Liberty
   views.
-* DRC is judged on the windows that sign-off draws. In signoff-2 these were 36
+* DRC is judged on the windows that sign-off draws. In signoff-4 these were 36
   of the tile's 180 windows and 345 of the top's 1,722.
 
 
