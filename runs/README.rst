@@ -95,6 +95,11 @@ trial-1         7ee86cc  make ci, make handoff, make          CI 12 passed in 14
 signoff-4       b69cd5d  make signoff in a clean clone        SIGNOFF PASS on both with the outline
                                                               goals and the record; own checks and
                                                               hand-off pass
+ci-release      7122a4a  .ci/run in a fresh clone, four       12 passed, 0 failed
+                         threads, empty HOME
+release-1.0     7122a4a  make signoff with SIGNOFF_FLAGS=     SIGNOFF PASS on both with the release
+                         --release, in a clean clone          bars; figures as recorded; own checks and
+                                                              hand-off pass
 ==============  =======  ===================================  =========================================
 
 engine-drc1 judged the top of c45a750 with the chains by clock that 94fb418
@@ -121,3 +126,4 @@ Records
 * ``handoff-sdc.rst``: the standalone hand-off SDC and its check.
 * ``signoff-4.rst``: the closure run with the outline goals.
 * ``margin.rst``: slack by path group, level, mode and corner of signoff-4.
+* ``release-1.0.rst``: the release run, its deliverables and the hand-off sums.

@@ -9,13 +9,15 @@ holds the AXI4-Stream problem port, the AHB-Lite register file, the schedule
 generator, the load distributor and the energy tracker. One step, in which
 every oscillator is updated once, takes 256 core cycles.
 
-![Routed block: eight tiles in a folded ring over the south strip](doc/images/sbe_engine_finish.png)
+![Routed block of release 1.0 (7122a4a): eight tiles in a folded ring over the south strip, drawn by make pictures](doc/images/sbe_engine_finish.png)
 
-Both levels are **signed off**: a clean clone of b69cd5d ran `make signoff`
-(signoff-4), and the sign-off command gave SIGNOFF PASS on `sbe_tile` and on
-`sbe_engine` with the locked outline goals, the project's own checks and the
-hand-off views passing after them (`runs/signoff-4.rst`). Its figures equal
-those of `runs/signoff.csv`, which signoff-2 (ea17691) recorded.
+Both levels are **signed off** at release 1.0, commit 7122a4a: a clean clone
+ran `make signoff SIGNOFF_FLAGS=--release` (release-1.0), and the sign-off
+command gave SIGNOFF PASS on `sbe_tile` and on `sbe_engine` with the release
+bars, the locked outline goals and the record, and the project's own checks
+and the hand-off views passed after them (`runs/release-1.0.rst`). Its
+figures equal those of `runs/signoff.csv`, which signoff-2 (ea17691)
+recorded, and of the closure run signoff-4 (b69cd5d).
 
 RTL freeze is declared at f7132f7: the RTL of both levels has not changed
 since, and CI runs coverage from then on. The tile's outline follows the
@@ -26,25 +28,25 @@ um), and the block is 415.872 x 400.320 um.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock, slow corner | 1.0 ns | tile +59.0 ps, top +8.1 ps (a scan input under its functional budget; worst functional data path +10.2 ps), flat hierarchy +9.1 ps | signoff-4, b69cd5d |
-| hold, fast corner | met | tile +8.2 ps, top +13.1 ps functional and +6.6 ps shift (sign-off); flat +9.0 ps | signoff-4, b69cd5d |
-| fabric clock | 2.5 ns | met in the top's sign-off timing | signoff-4, b69cd5d |
-| scan shift clock | 10 ns | met, worst setup +4.7 ns | signoff-4, b69cd5d |
-| port registers against the mean arrival | within 50 ps | tile 14.1 ps; top 23.6 ps (core_clk), 12.0 ps (fabric_clk), slow corner | signoff-4, b69cd5d |
-| ring hops | one cycle, flop to flop | +297.9 ps setup (fold hops) and +45.5 ps hold; each hop register to register through buffers (`make check-targets`) | signoff-4, b69cd5d |
-| cycles per step | 256 | 256 (bench, from START to `irq_done`) | signoff-4, b69cd5d |
-| read-to-field latency | 6 cycles or fewer | 5 (LATENCY register) | signoff-4, b69cd5d |
-| bench, coverage, mutants | all runs pass; 90% lines and branches; 26 of 30 and 14 of 20 | 12 runs pass; top 100% and 100%, tile 98.9% and 98.4%; top 27 of 30 and 20 of 20, tile 27 of 30 and 20 of 20 | signoff-4, b69cd5d |
-| scan chains | every chain shifts | 4 tile chains and 6 block chains shift whole (`make scan-shift`) | signoff-4, b69cd5d |
-| reset | no unknown control output | passes (`make reset-x`) | signoff-4, b69cd5d |
-| die area (goal) | tile 16,498 um2, block 166,482 um2 at most | 16,497.6 um2 and 166,482 um2 | signoff-4, b69cd5d |
-| tile utilization | 48% | 47.8% routed (cells, taps and macros over the core) | signoff-4, b69cd5d |
-| channels between tiles | 10 um or less | 8.64 um | signoff-4, b69cd5d |
-| static IR drop | 2.5% per rail (1.0% tile, 1.5% top) | tile 0.52%, top 0.74% (estimate, the tiles count only as their views state) | signoff-4, b69cd5d |
-| SLVT share | 32% of cells or less | tile 7.4%, top 15.1% of the routed cells | signoff-4, b69cd5d |
-| DRC, LVS | clean | both levels pass (the deck on 36 of 180 tile windows and 345 of 1,722 top windows) | signoff-4, b69cd5d |
-| placed cells | about 196,000 (23,000 a tile, 12,000 top, estimates) | 116,855 routed logic cells in the block: 11,997 a tile and 20,879 at the top (9,196 and 8,452 at synthesis) | signoff-4, b69cd5d |
-| SRAM macros | 72 | 72 (9 a tile) | signoff-4, b69cd5d |
+| core clock, slow corner | 1.0 ns | tile +59.0 ps, top +8.1 ps (a scan input under its functional budget; worst functional data path +10.2 ps), flat hierarchy +9.1 ps | release-1.0, 7122a4a |
+| hold, fast corner | met | tile +8.2 ps, top +13.1 ps functional and +6.6 ps shift (sign-off); flat +9.0 ps | release-1.0, 7122a4a |
+| fabric clock | 2.5 ns | met in the top's sign-off timing | release-1.0, 7122a4a |
+| scan shift clock | 10 ns | met, worst setup +4.7 ns | release-1.0, 7122a4a |
+| port registers against the mean arrival | within 50 ps | tile 14.1 ps; top 23.6 ps (core_clk), 12.0 ps (fabric_clk), slow corner | release-1.0, 7122a4a |
+| ring hops | one cycle, flop to flop | +297.9 ps setup (fold hops) and +45.5 ps hold; each hop register to register through buffers (`make check-targets`) | release-1.0, 7122a4a |
+| cycles per step | 256 | 256 (bench, from START to `irq_done`) | release-1.0, 7122a4a |
+| read-to-field latency | 6 cycles or fewer | 5 (LATENCY register) | release-1.0, 7122a4a |
+| bench, coverage, mutants | all runs pass; 90% lines and branches; 26 of 30 and 14 of 20 | 12 runs pass; top 100% and 100%, tile 98.9% and 98.4%; top 27 of 30 and 20 of 20, tile 27 of 30 and 20 of 20 | release-1.0, 7122a4a |
+| scan chains | every chain shifts | 4 tile chains and 6 block chains shift whole (`make scan-shift`) | release-1.0, 7122a4a |
+| reset | no unknown control output | passes (`make reset-x`) | release-1.0, 7122a4a |
+| die area (goal) | tile 16,498 um2, block 166,482 um2 at most | 16,497.6 um2 and 166,482 um2 | release-1.0, 7122a4a |
+| tile utilization | 48% | 47.8% routed (cells, taps and macros over the core) | release-1.0, 7122a4a |
+| channels between tiles | 10 um or less | 8.64 um | release-1.0, 7122a4a |
+| static IR drop | 2.5% per rail (1.0% tile, 1.5% top) | tile 0.52%, top 0.74% (estimate, the tiles count only as their views state) | release-1.0, 7122a4a |
+| SLVT share | 32% of cells or less | tile 7.4%, top 15.1% of the routed cells | release-1.0, 7122a4a |
+| DRC, LVS | clean | both levels pass (the deck on 36 of 180 tile windows and 345 of 1,722 top windows) | release-1.0, 7122a4a |
+| placed cells | about 196,000 (23,000 a tile, 12,000 top, estimates) | 116,855 routed logic cells in the block: 11,997 a tile and 20,879 at the top (9,196 and 8,452 at synthesis) | release-1.0, 7122a4a |
+| SRAM macros | 72 | 72 (9 a tile) | release-1.0, 7122a4a |
 
 The block holds 60% of the estimated cells because each tile has 64
 oscillators, the largest count allowed, and nothing was added to reach a size
@@ -54,24 +56,28 @@ which see the tiles only through their views. `runs/margin.rst` gives the
 slack of every path group, and `runs/` keeps the table of runs and a record
 of each run that decided something.
 
-## What is closed and what is open
+## Release 1.0
 
-Closed: the specification, interface, rebank note, floorplan notes and review
-table in `doc/`; the RTL of both levels; the reference model and the
-twelve-run testbench (`tb/`), which passes with coverage and mutants under the
-sign-off command; the scan shift, four-state reset and frame count runs;
-constraints by level and mode; synthesis, floorplan, power grid, scan,
-placement, clock tree, routing, ECO and GDS of both levels (`flow/`); flat
-timing and the hand-off views (`make flat-timing`, `make handoff`).
+Release 1.0 is commit 7122a4a, tagged `v1.0`, signed off by the run
+release-1.0 (`runs/release-1.0.rst`). CI passed on a fresh clone of the same
+commit. The hand-off views and their sums are listed in that record, and
+`doc/integration.rst` describes them.
 
-Open: nothing is on `signoff/pending`. The top's three surviving mutants and
-three of the tile's four change no port in the functional mode, as
-`runs/bench-2.rst` and `runs/tile-mutants.rst` show, so they have no test;
-that is reasoning backed by random simulation, not a formal proof. The tile's
-fourth survivor is killed by a bench part added after signoff-2, and the
-tile's whole sign-off with it (tile-3) passes as well. The
-DRC deck checks a sample of windows, and figures that rest on the fakeram
-views or on the tile's views at the top are estimates.
+Closed: the specification, interface, rebank note, floorplan notes, review
+table and integration notes in `doc/`; the RTL of both levels; the reference
+model and the twelve-run testbench (`tb/`), which passes with coverage and
+mutants under the sign-off command; the scan shift, four-state reset and
+frame count runs; constraints by level and mode; synthesis, floorplan, power
+grid, scan, placement, clock tree, routing, ECO and GDS of both levels
+(`flow/`); flat timing, the memory-list check, the size count and the
+hand-off views with their standalone SDC files.
+
+Open: nothing is on `signoff/pending` or `tb/pending`. Three mutants survive
+at each level; they change no port in the functional mode, as
+`runs/bench-2.rst` and `runs/tile-mutants.rst` show by reasoning and random
+simulation, not by a formal proof. The DRC deck checks a sample of windows.
+Figures that rest on the typical-only fakeram views, and the top's power and
+IR drop, which see the tiles only through their views, are estimates.
 
 ## Building and testing
 
