@@ -335,7 +335,8 @@ view of the corner under the engine. It compares the worst setup and hold
 slack with those of the ``constraints/`` SDC on the same netlist and SPEF,
 within 1 ps, and fails a file that sources or opens anything outside the
 folder. On the layouts rebuilt from f759c85 all eight files matched exactly
-(``runs/handoff-sdc.rst``), and again in the closure run signoff-4.
+(``runs/handoff-sdc.rst``), and again in the closure run signoff-4 and the
+release run release-1.0.
 
 Outline. The abstracts give the engine a size of 415.872 x 400.320 um and the
 tile 95.472 x 172.800 um, both with the origin at the lower left corner.

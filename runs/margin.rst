@@ -4,7 +4,8 @@ Margin by path group
 Worst setup and hold slack by path group, level, mode and corner of the
 closure run signoff-4 (b69cd5d), read from the timing facts that sign-off
 keeps (``build/signoff/NAME/timing/MODE/CORNER/sta.tsv``) by
-``scripts/margin_table.py``. Slacks are in ps.
+``scripts/margin_table.py``. Slacks are in ps. The release run release-1.0
+(7122a4a) gave the same table to the last digit.
 
 Sign-off keeps the worst path of each endpoint with its startpoint, for the
 endpoints with the least slack (5,001 a side at the tile), so an endpoint
