@@ -69,7 +69,12 @@ if {[llength $clock_gates]} {
   set_dont_touch $clock_gates
 }
 
-read_sdc -read_dir /opt/signoff constraints/$block/func.sdc
+read_sdc -read_dir /opt/signoff -read_dir constraints constraints/$block/func.sdc
+# An SDC line that fails is only a warning here, so a constraint file that
+# defines no clock would leave the design untimed: stop instead.
+if {![llength [all_clocks]]} {
+  error "constraints/$block/func.sdc defines no clock"
+}
 
 # Room for what placement and the clock tree lose: the estimate met 1.0 ns with
 # ripple adders that missed by 120 ps once placed, because synthesis keeps no
