@@ -76,14 +76,14 @@ synth_env = SYNTH_LIBS='$(LIBS_SS)' MACRO_LIBS='$(MACRO_LIBS)' \
   THREADS=$(THREADS)
 
 $(BUILD)/sbe_tile/synth/sbe_tile.v: $(call stamp,tools/synth.tcl designs/sbe_tile.json $(TILE_RTL) \
-    constraints/sbe_tile/func.sdc) $(STAMPS)/synth.vars
+    constraints/sbe_tile/func.sdc constraints/core_period.tcl) $(STAMPS)/synth.vars
 	@mkdir -p $(@D)
 	@echo "synthesis of sbe_tile, log in $(@D)/sbe_tile.log"
 	@$(synth_env) $(SYNTH_RUN) sbe_tile designs/sbe_tile.json 2>&1 | tee $(@D)/sbe_tile.log
 
 # The top takes the tile as a black box, with its timing once the layout has written it
 $(BUILD)/sbe_engine/synth/sbe_engine.v: $(call stamp,tools/synth.tcl design.json $(ENGINE_RTL) \
-    constraints/sbe_engine/func.sdc $(wildcard $(TILE_LIB_SLOW))) $(STAMPS)/synth.vars
+    constraints/sbe_engine/func.sdc constraints/core_period.tcl $(wildcard $(TILE_LIB_SLOW))) $(STAMPS)/synth.vars
 	@mkdir -p $(@D)
 	@echo "synthesis of sbe_engine, log in $(@D)/sbe_engine.log"
 	@$(synth_env) BLOCK_LIBS='$(TILE_LIB_SLOW)' $(SYNTH_RUN) sbe_engine design.json sbe_tile 2>&1 \

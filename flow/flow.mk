@@ -12,6 +12,9 @@ CHECK_RUN   ?= openroad -no_init -no_splash -exit
 STREAM_RUN  ?= QT_QPA_PLATFORM=offscreen klayout -zz
 STA_RUN     ?= sta -no_init -no_splash -exit
 
+# The core period that every SDC sources
+PERIOD_FILE = constraints/core_period.tcl
+
 FLOW_LIB = $(FLOW_DIR)/lib/util.tcl $(FLOW_DIR)/lib/power_grid.tcl $(FLOW_DIR)/lib/scan.tcl
 
 # Content stamps: a stamp is rewritten only when the sum of its file changes, so a
@@ -74,7 +77,7 @@ $(BUILD)/$(1)/1_floorplan.odb: $$(call layout_stamp,$$($(1)_NETLIST) $(FLOW_DIR)
 $(STAMPS)/$$($(1)_NETLIST).md5: $$($(1)_NETLIST)
 $(STAMPS)/$(BUILD)/$(1)/1_floorplan.odb.md5: $(BUILD)/$(1)/1_floorplan.odb
 
-$(BUILD)/$(1)/2_place.odb: $$(call layout_stamp,$(BUILD)/$(1)/1_floorplan.odb $$($(1)_SDC) \
+$(BUILD)/$(1)/2_place.odb: $$(call layout_stamp,$(BUILD)/$(1)/1_floorplan.odb $$($(1)_SDC) $(PERIOD_FILE) \
     $(FLOW_DIR)/$(1)/setup.tcl $(FLOW_DIR)/lib/place.tcl $(FLOW_LIB) $$($(1)_BLOCK_LIBS)) $(STAMPS)/layout.vars
 	@mkdir -p $(BUILD)/$(1)/logs
 	@echo "placement of $(1), log in $(BUILD)/$(1)/logs/2_place.log"
@@ -86,7 +89,7 @@ $(BUILD)/$(1)/2_place.odb: $$(call layout_stamp,$(BUILD)/$(1)/1_floorplan.odb $$
 
 $(STAMPS)/$(BUILD)/$(1)/2_place.odb.md5: $(BUILD)/$(1)/2_place.odb
 
-$(BUILD)/$(1)/3_cts.odb: $$(call layout_stamp,$(BUILD)/$(1)/2_place.odb $$($(1)_SDC) \
+$(BUILD)/$(1)/3_cts.odb: $$(call layout_stamp,$(BUILD)/$(1)/2_place.odb $$($(1)_SDC) $(PERIOD_FILE) \
     $(FLOW_DIR)/$(1)/clock.tcl $(FLOW_DIR)/lib/cts.tcl $$($(1)_ROUTE_LIB)) $(STAMPS)/route.vars
 	@mkdir -p $(BUILD)/$(1)/logs
 	@echo "clock tree of $(1), log in $(BUILD)/$(1)/logs/3_cts.log"
@@ -98,7 +101,7 @@ $(BUILD)/$(1)/3_cts.odb: $$(call layout_stamp,$(BUILD)/$(1)/2_place.odb $$($(1)_
 
 $(STAMPS)/$(BUILD)/$(1)/3_cts.odb.md5: $(BUILD)/$(1)/3_cts.odb
 
-$(BUILD)/$(1)/4_route.odb: $$(call layout_stamp,$(BUILD)/$(1)/3_cts.odb $$($(1)_SDC) \
+$(BUILD)/$(1)/4_route.odb: $$(call layout_stamp,$(BUILD)/$(1)/3_cts.odb $$($(1)_SDC) $(PERIOD_FILE) \
     $(FLOW_DIR)/$(1)/clock.tcl $$(wildcard $(FLOW_DIR)/$(1)/route.tcl) $(FLOW_DIR)/lib/route.tcl $$($(1)_ROUTE_LIB)) \
     $(STAMPS)/route.vars
 	@mkdir -p $(BUILD)/$(1)/logs
@@ -109,7 +112,7 @@ $(BUILD)/$(1)/4_route.odb: $$(call layout_stamp,$(BUILD)/$(1)/3_cts.odb $$($(1)_
 
 $(STAMPS)/$(BUILD)/$(1)/4_route.odb.md5: $(BUILD)/$(1)/4_route.odb
 
-$(BUILD)/$(1)/4_eco.odb: $$(call layout_stamp,$(BUILD)/$(1)/4_route.odb $$($(1)_SDC) \
+$(BUILD)/$(1)/4_eco.odb: $$(call layout_stamp,$(BUILD)/$(1)/4_route.odb $$($(1)_SDC) $(PERIOD_FILE) \
     $(FLOW_DIR)/$(1)/clock.tcl $(FLOW_DIR)/$(1)/eco.tcl $$(wildcard $(FLOW_DIR)/$(1)/route.tcl) \
     $(FLOW_DIR)/lib/eco.tcl $$($(1)_ROUTE_LIB)) $(STAMPS)/route.vars
 	@mkdir -p $(BUILD)/$(1)/logs
@@ -238,7 +241,7 @@ $(TILE_VIEW_DIR)/func.sdc: $(call layout_stamp,$(sbe_tile_SDC))
 $(STAMPS)/$(TILE_VIEW_DIR)/func.sdc.md5: $(TILE_VIEW_DIR)/func.sdc
 
 $(BUILD)/sbe_tile/sbe_tile_%.lib: $(call layout_stamp,$(BUILD)/sbe_tile/$(TILE_VIEW_STAGE).odb \
-    $(TILE_VIEW_DIR)/func.sdc $(FLOW_DIR)/sbe_tile/setup.tcl $(FLOW_DIR)/lib/timing_view.tcl \
+    $(TILE_VIEW_DIR)/func.sdc $(PERIOD_FILE) $(FLOW_DIR)/sbe_tile/setup.tcl $(FLOW_DIR)/lib/timing_view.tcl \
     $(FLOW_DIR)/lib/util.tcl) $(STAMPS)/views.vars
 	@mkdir -p $(BUILD)/sbe_tile/logs
 	@echo "$* view of sbe_tile from $(TILE_VIEW_STAGE), log in $(BUILD)/sbe_tile/logs/view_$*.log"
@@ -340,7 +343,7 @@ $(TOP_VIEW_DIR)/func.sdc: $(call layout_stamp,$(sbe_engine_SDC))
 $(STAMPS)/$(TOP_VIEW_DIR)/func.sdc.md5: $(TOP_VIEW_DIR)/func.sdc
 
 $(BUILD)/sbe_engine/sbe_engine_%.lib: $(call layout_stamp,$(BUILD)/sbe_engine/$(FINAL_STAGE).odb \
-    $(TOP_VIEW_DIR)/func.sdc $(BUILD)/sbe_tile/sbe_tile_%.lib $(FLOW_DIR)/sbe_engine/setup.tcl \
+    $(TOP_VIEW_DIR)/func.sdc $(PERIOD_FILE) $(BUILD)/sbe_tile/sbe_tile_%.lib $(FLOW_DIR)/sbe_engine/setup.tcl \
     $(FLOW_DIR)/lib/timing_view.tcl $(FLOW_DIR)/lib/util.tcl $(sbe_engine_BLOCK_LEFS)) $(STAMPS)/views.vars
 	@mkdir -p $(BUILD)/sbe_engine/logs
 	@echo "$* view of sbe_engine from $(FINAL_STAGE), log in $(BUILD)/sbe_engine/logs/view_$*.log"
@@ -371,7 +374,7 @@ HANDOFF_BLOCK_LIBS_sbe_engine = $(BUILD)/sbe_tile/sbe_tile_$(1).lib
 define handoff_sdc
 $(call HANDOFF_SDC_DIR,$(1))/$(1)_$(2)_$(3).sdc $(call HANDOFF_SDC_DIR,$(1))/$(1)_$(2)_$(3).ref &: \
     $$(call layout_stamp,$(BUILD)/$(1)/$(FINAL_STAGE).def $(BUILD)/$(1)/final/$(1)_$(3).spef \
-    $(call handoff_sdc_source_$(2),$(1)) $(FLOW_DIR)/lib/handoff_sdc.tcl $(FLOW_DIR)/lib/util.tcl \
+    $(call handoff_sdc_source_$(2),$(1)) $(PERIOD_FILE) $(FLOW_DIR)/lib/handoff_sdc.tcl $(FLOW_DIR)/lib/util.tcl \
     $$($(1)_BLOCK_LEFS) $(call HANDOFF_BLOCK_LIBS_$(1),$(3))) $(STAMPS)/route.vars
 	@mkdir -p $(call HANDOFF_SDC_DIR,$(1)) $(BUILD)/$(1)/logs
 	@echo "$(2) hand-off SDC of $(1) at the $(3) corner, log in $(BUILD)/$(1)/logs/handoff_sdc_$(2)_$(3).log"

@@ -22,6 +22,11 @@ sdc = ["constraints/sbe_engine/func.sdc"]
 name = "shift"
 sdc = ["constraints/sbe_engine/shift.sdc"]
 
+# The 1.1 GHz grade: a run at another core period fails its goals
+[[goal]]
+figure = "period_clk_ns"
+max = 0.909
+
 # Budgets that the limits leave open: the scan ports, and every port in shift mode
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]

@@ -1,7 +1,8 @@
 # sbe_engine, functional mode (ps, fF)
 
-# Clocks
-create_clock -name core_clk -period 1000 [get_ports clk]
+# Clocks; core_clk at the period of constraints/core_period.tcl
+source constraints/core_period.tcl
+create_clock -name core_clk -period $core_period [get_ports clk]
 create_clock -name fabric_clk -period 2500 [get_ports hclk]
 set_clock_uncertainty -setup 30 [get_clocks {core_clk fabric_clk}]
 set_clock_uncertainty -hold 8 [get_clocks {core_clk fabric_clk}]
@@ -67,10 +68,10 @@ set_false_path -hold -from [get_ports hresetn] -to [all_registers -async_pins]
 # Crossings between core_clk and fabric_clk
 # Each crossing is a two-flop synchronizer or a word held still until a synchronized
 # request or done level takes it, so one core period bounds the skew between its bits.
-set_max_delay -ignore_clock_latency 1000 -from [get_clocks core_clk] -to [get_clocks fabric_clk]
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks core_clk] -to [get_clocks fabric_clk]
 # Hold has no meaning between the unrelated clocks
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fabric_clk]
 # The same bound from the fabric side, for requests, configuration and the reset level
-set_max_delay -ignore_clock_latency 1000 -from [get_clocks fabric_clk] -to [get_clocks core_clk]
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks fabric_clk] -to [get_clocks core_clk]
 # Hold has no meaning between the unrelated clocks
 set_false_path -hold -from [get_clocks fabric_clk] -to [get_clocks core_clk]

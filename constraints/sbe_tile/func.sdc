@@ -1,7 +1,8 @@
 # sbe_tile, functional mode (ps, fF)
 
-# core_clk
-create_clock -name core_clk -period 1000 [get_ports clk]
+# core_clk, at the period of constraints/core_period.tcl
+source constraints/core_period.tcl
+create_clock -name core_clk -period $core_period [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks core_clk]
 set_clock_uncertainty -hold 8 [get_clocks core_clk]
 
@@ -28,9 +29,11 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival core_clk]
 
 # Every port is a register in the tile and a register at the top. The tile keeps
-# 270 ps on each side, so a ring hop leaves the top about 430 ps for its fold
-# link and a broadcast from the top's strip about 700 ps.
-set outside 700
+# 270 ps on each side at any period, since its port paths do not shrink with the
+# clock: at 909 ps a ring hop leaves the top 339 ps for its fold link and a
+# broadcast from the top's strip 609 ps (the specification's budget table).
+set inside 270
+set outside [expr {$core_period - 30 - $inside}]
 
 # Ring
 set_input_delay {*}$core -max $outside [get_ports {ring_in_valid ring_in_data*}]
@@ -48,7 +51,7 @@ set_output_delay {*}$core -min 0 [get_ports {result_* perf_latency*}]
 
 # Synchronous reset from the top's synchronizer
 # It reaches every register of the tile, so its tree gets 150 ps more than the other inputs.
-set_input_delay {*}$core -max 550 [get_ports rst_n]
+set_input_delay {*}$core -max [expr {$outside - 150}] [get_ports rst_n]
 set_input_delay {*}$core -min 0 [get_ports rst_n]
 
 # Scan chains, from and to the neighbouring tiles

@@ -33,10 +33,13 @@ set_input_delay {*}$core -min 0 [get_ports scan_in*]
 set_output_delay {*}$core -max 4000 [get_ports scan_out*]
 set_output_delay {*}$core -min 0 [get_ports scan_out*]
 
-# Functional ports keep their functional budgets
-set_input_delay {*}$core -max 700 [get_ports {ring_in_valid ring_in_data* load_* sched_*}]
+# Functional ports keep their functional budgets, from the core period as in
+# the functional mode
+source constraints/core_period.tcl
+set outside [expr {$core_period - 30 - 270}]
+set_input_delay {*}$core -max $outside [get_ports {ring_in_valid ring_in_data* load_* sched_*}]
 set_input_delay {*}$core -min 0 [get_ports {ring_in_valid ring_in_data* load_* sched_*}]
-set_output_delay {*}$core -max 700 [get_ports {ring_out_valid ring_out_data* result_* perf_latency*}]
+set_output_delay {*}$core -max $outside [get_ports {ring_out_valid ring_out_data* result_* perf_latency*}]
 set_output_delay {*}$core -min 0 [get_ports {ring_out_valid ring_out_data* result_* perf_latency*}]
-set_input_delay {*}$core -max 550 [get_ports rst_n]
+set_input_delay {*}$core -max [expr {$outside - 150}] [get_ports rst_n]
 set_input_delay {*}$core -min 0 [get_ports rst_n]

@@ -58,6 +58,11 @@ proc make_outline {} {
   set needed [expr {$macros + (1.0 + $::cell_growth) * $cells + $tap_area}]
   set core_width [round_up [expr {$needed / ($::target_utilization * $core_height)}] $::width_step]
   set die_width [expr {$core_width + 2 * $::die_margin_x}]
+  if {$die_width > $::max_die_width + 1e-6} {
+    puts [format "outline: %.3f um wanted, held at the outline goal's %.3f um" $die_width $::max_die_width]
+    set die_width $::max_die_width
+    set core_width [expr {$die_width - 2 * $::die_margin_x}]
+  }
 
   puts [format "outline: cells %.1f um2 (+%.0f%%), taps about %.1f um2, macros %.1f um2" \
     $cells [expr {100 * $::cell_growth}] $tap_area $macros]

@@ -13,6 +13,10 @@ set target_utilization 0.48
 # about 30% by the routed tile (route-3: 1,411 um2 synthesized, 1,808 um2 routed)
 set cell_growth 0.30
 set width_step 0.432
+# The outline goal of the tile is 16,498 um2, that is 95.472 x 172.800 um: the
+# width follows the cell area up to that and no further. The routed tile is then
+# held to 48% by make check-targets.
+set max_die_width 95.472
 
 # macros
 set coupling_master fakeram_256x64
