@@ -14,7 +14,7 @@ Ports of sbe_engine
 ======================  ===  =====  ===========  ====================================
 port                    dir  width  clock        function
 ======================  ===  =====  ===========  ====================================
-clk                     in   1      --           core clock, 1 GHz
+clk                     in   1      --           core clock, 1.1 GHz
 rst_n                   in   1      async        core reset, active low
 hclk                    in   1      --           fabric clock, 400 MHz
 hresetn                 in   1      async        fabric reset, active low
@@ -124,6 +124,13 @@ E is -s^T J s of the best vector with the diagonal masked. The engine stays
 busy until the third beat is taken; ``irq_done`` then rises if IRQ_ENABLE was
 set when the run started. Back-pressure on ``m_axis_tready`` holds the packet
 as long as needed, and no new run can start while it waits.
+
+After each beat but the last is taken, ``m_axis_tvalid`` is low for one cycle
+and the next beat is offered from the cycle after that. A sink that is always
+ready therefore takes the three beats in cycles 1, 3 and 5, counted from the
+first cycle with ``m_axis_tvalid`` high, and ``irq_done`` rises in cycle 6. A
+beat, once offered, stays valid and unchanged until it is taken or a core
+reset cuts the packet.
 
 A core reset can cut a packet: ``m_axis_tvalid`` falls as the reset is
 asserted and the rest of the packet is never sent. The receiver must discard

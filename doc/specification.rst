@@ -290,6 +290,16 @@ same cycle. It adds them, compares the sum with the best so far, and keeps the
 energy, the step m and the 512 signs in flops. After the result of s(S) it
 hands the best to the result unit, which sends the three-beat packet.
 
+The result unit offers beat 0 in the cycle after the best is final. A beat
+taken clears ``m_axis_tvalid`` for one cycle, in which the next beat is loaded
+into the output register, so beats 1 and 2 are each offered two cycles after
+the beat before was taken, and a packet takes at least five cycles. We pay
+those two cycles so that ``m_axis_tready`` drives only single flops
+(``m_tvalid``, ``refill``, DONE, the interrupt and the scheduler's busy flag)
+and never the clock gate of the 256 data flops, whose clock arrives about
+150 ps ahead of the registers it gates and would leave the port's 259 ps no
+room at 909 ps.
+
 Loading is allowed only while the engine is idle. The loader turns each stream
 beat into macro writes on the load bus, one 64-bit word a cycle, and holds
 ``s_axis_tready`` low while it writes. It keeps a Gray count of the frames
@@ -352,13 +362,18 @@ Clocks and resets
 ==============  ======  ===========  ===================================
 clock           port    period       domain
 ==============  ======  ===========  ===================================
-``core_clk``    clk     1.0 ns       tiles, loader, schedule, energy,
+``core_clk``    clk     0.909 ns     tiles, loader, schedule, energy,
                                      result, stream and interrupt ports
 ``fabric_clk``  hclk    2.5 ns       register file and AHB port
 ==============  ======  ===========  ===================================
 
 The clocks are asynchronous. In the ``shift`` mode both run at 10 ns with
 ``scan_en`` high.
+
+The core clock is signed off at 0.909 ns (the 1.1 GHz speed grade), so the
+same layout also meets the 1.0 ns of the 1.0 GHz grade. The period is one
+setting, ``constraints/core_period.tcl``, which every SDC of both levels and
+both modes reads; the budgets below that depend on it are given at 909 ps.
 
 Each reset (``rst_n`` for the core, ``hresetn`` for the fabric) enters a
 reset synchronizer whose flops have an asynchronous clear: the synchronized
@@ -474,17 +489,25 @@ Budgets
 item            budget
 ==============  ==============================================================
 stream ports    650 ps outside, counted from the mean clock arrival of the
-                level's registers; 1000 - 650 - 30 uncertainty leaves 320 ps
-                inside, so the port registers sit within about 100 um of the
-                pins and within 50 ps of the mean arrival
+                level's registers. 909 - 650 = 259 ps stay inside, 229 ps after
+                the 30 ps uncertainty, so the port registers sit within about
+                100 um of the pins and within 50 ps of the mean arrival, and
+                ``m_axis_tready`` and ``s_axis_*`` reach single flops through
+                a gate or two, never a clock gate's enable
+tile ports      the tile keeps 270 ps inside on each side at any period, so its
+                port budgets are 909 - 30 - 270 = 609 ps outside (459 ps for
+                ``rst_n``, whose tree reaches every register). A ring hop then
+                leaves the top 909 - 30 - 2 x 270 = 339 ps for the fold link,
+                and a broadcast from the strip 609 ps
 AHB port        1.1 ns outside of 2.5 ns
 irq_done        400 ps outside, driven straight from a register
 T1 stage        218 ps macro clock-to-output (240 ps with the 10% derate of a
-                typical-only view) leaves about 650 ps for negate, mask and
+                typical-only view) leaves about 560 ps for negate, mask and
                 the 8-input group sums
 ring hop        one cycle, flop to flop; the fold links are about 180 um of M7
 IR drop         2.5% per rail, shared as 1.0% in the tile and 1.5% at the top;
-                2.0 mW a fakeram_256x64 and 0.5 mW a fakeram7_64x28 at 1 GHz
+                2.0 mW a fakeram_256x64 and 0.5 mW a fakeram7_64x28 at 1 GHz,
+                10% more at 1.1 GHz
 threshold       LVT base, SLVT at most 32% of cells
 ==============  ==============================================================
 

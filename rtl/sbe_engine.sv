@@ -72,7 +72,8 @@ module sbe_engine (
   logic         busy;
   logic         done;
   logic         loader_idle;
-  logic         result_taken;
+  logic         packet_sent;
+  logic         busy_level;
   logic [15:0]  steps;
   logic         frame_short;
   logic         frame_long;
@@ -190,7 +191,7 @@ module sbe_engine (
     .core_rst_n          (core_rst_n),
     .scan_en             (scan_en),
     .start_accept        (start_accept),
-    .busy                (busy),
+    .busy                (busy_level),
     .done                (done),
     .frame_short         (frame_short),
     .frame_long          (frame_long),
@@ -211,9 +212,10 @@ module sbe_engine (
     .scan_en      (scan_en),
     .start_pulse  (start_pulse),
     .loader_idle  (loader_idle),
-    .result_taken (result_taken),
+    .packet_sent  (packet_sent),
     .start_accept (start_accept),
     .busy         (busy),
+    .busy_level   (busy_level),
     .cfg_steps    (cfg_steps_core),
     .cfg_dt       (cfg_dt_core),
     .cfg_ramp     (cfg_ramp_core),
@@ -284,7 +286,7 @@ module sbe_engine (
     .m_tlast        (m_axis_tlast),
     .m_tuser        (m_axis_tuser),
     .m_axis_tready  (m_axis_tready),
-    .result_taken   (result_taken),
+    .packet_sent    (packet_sent),
     .done           (done),
     .irq            (irq),
     .perf_latency   (perf_latency),

@@ -1,8 +1,15 @@
 // Result packet, DONE, interrupt and run statistics.
 // When the best vector is final, the three beats leave through a registered
-// output stage that advances on m_axis_tready. The first beat carries TUSER,
-// so that a receiver can drop a packet cut by a core reset. Taking the third
-// beat ends the run: DONE is set and irq_done rises if it was enabled at the start.
+// output stage. The first beat carries TUSER, so that a receiver can drop a
+// packet cut by a core reset. Taking the third beat ends the run: DONE is set
+// and irq_done rises if it was enabled at the start.
+//
+// m_axis_tready reaches only single flops: m_tvalid, refill, DONE, the
+// interrupt and packet_sent, which ends the scheduler's busy. A beat taken drops m_tvalid for one
+// cycle while refill loads the next beat, so the 256 data flops and their clock
+// gate are enabled by registers alone. Beats 1 and 2 therefore follow the beat
+// before them after a cycle without TVALID, and a packet takes five cycles
+// under a ready sink instead of three.
 module sbe_result (
   input  logic         clk,
   input  logic         rst_n,
@@ -29,7 +36,7 @@ module sbe_result (
   input  logic         m_axis_tready,
 
   // End of run
-  output logic         result_taken,
+  output logic         packet_sent,
   output logic         done,
   output logic         irq,
 
@@ -42,7 +49,8 @@ module sbe_result (
   logic         irq_enable;
   logic [1:0]   beat;
   logic         beat_taken;
-  logic         more_beats;
+  logic         refill;
+  logic         result_taken;
   logic         data_clk;
   logic [255:0] next_data;
   logic         stats_clk;
@@ -61,12 +69,12 @@ module sbe_result (
     end
   end
 
-  // more_beats is m_tvalid with a beat after this one, kept in a register so
-  // that m_axis_tready reaches the gate's early enable through one gate
+  // The data register loads the header on best_final and the next beat on
+  // refill, both registers, so m_axis_tready never reaches this gate
   sbe_clock_gate u_data_gate (
     .clk         (clk),
     .rst_n       (rst_n),
-    .enable      (best_final | (m_axis_tready & more_beats)),
+    .enable      (best_final | refill),
     .test_enable (scan_en),
     .gated_clk   (data_clk)
   );
@@ -79,24 +87,37 @@ module sbe_result (
     end
   end
 
+  // A beat taken clears m_tvalid and, unless it was the last, sets refill.
+  // In the refill cycle the next beat is loaded and offered from the next edge.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       m_tvalid <= 1'b0;
-      m_tlast <= 1'b0;
-      m_tuser <= 1'b0;
-      more_beats <= 1'b0;
-      beat <= '0;
+      refill <= 1'b0;
     end else if (best_final) begin
       m_tvalid <= 1'b1;
+      refill <= 1'b0;
+    end else if (refill) begin
+      m_tvalid <= 1'b1;
+      refill <= 1'b0;
+    end else if (beat_taken) begin
+      m_tvalid <= 1'b0;
+      refill <= (beat != 2'd2);
+    end
+  end
+
+  // Beat number, TLAST and TUSER change only with the data register
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      m_tlast <= 1'b0;
+      m_tuser <= 1'b0;
+      beat <= '0;
+    end else if (best_final) begin
       m_tlast <= 1'b0;
       m_tuser <= 1'b1;
-      more_beats <= 1'b1;
       beat <= '0;
-    end else if (beat_taken) begin
-      m_tvalid <= (beat != 2'd2);
+    end else if (refill) begin
       m_tlast <= (beat == 2'd1);
       m_tuser <= 1'b0;
-      more_beats <= (beat == 2'd0);
       beat <= beat + 1'b1;
     end
   end
@@ -107,12 +128,14 @@ module sbe_result (
       irq_enable <= 1'b0;
       done <= 1'b0;
       irq <= 1'b0;
+      packet_sent <= 1'b0;
     end else begin
       if (start_accept) begin
         irq_enable <= cfg_irq_enable;
       end
       done <= result_taken | (done & ~clear & ~start_accept);
       irq <= (result_taken & irq_enable) | (irq & ~clear & ~start_accept);
+      packet_sent <= result_taken;
     end
   end
 

@@ -11,9 +11,10 @@ module sbe_sched (
   // Start and end of a run
   input  logic        start_pulse,
   input  logic        loader_idle,
-  input  logic        result_taken,
+  input  logic        packet_sent,
   output logic        start_accept,
   output logic        busy,
+  output logic        busy_level,
 
   // Settings copied with the start request, held until the next request
   input  logic [15:0] cfg_steps,
@@ -70,14 +71,23 @@ module sbe_sched (
   logic [15:0]           k2_value;
 
   // Start and run state
+  // busy ends with the third result beat. packet_sent is the result unit's
+  // flop beside m_axis_tready, set in the cycle after that beat, so busy_run
+  // is cleared a cycle later and packet_sent masks that cycle. The port then
+  // reaches no flop here. The crossing into the fabric takes busy_run itself,
+  // which has no gate after it.
+  logic                  busy_run;
+
+  assign busy = busy_run & ~packet_sent;
+  assign busy_level = busy_run;
   assign start_accept = start_pulse & ~busy & loader_idle;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      busy <= 1'b0;
+      busy_run <= 1'b0;
       running <= 1'b0;
     end else begin
-      busy <= start_accept | (busy & ~result_taken);
+      busy_run <= start_accept | (busy_run & ~packet_sent);
       running <= start_accept | (running & ~(launch & is_flush));
     end
   end
