@@ -11,3 +11,62 @@ proc read_both_corners {} {
     read_liberty -corner fast $lib
   }
 }
+
+# Port delays at each corner's own mean arrival
+# The SDC counts port budgets from one reference register. With both corners in
+# one session the helper picks the register nearest the mean at both at once,
+# which at the top lies about 30 ps off the slow corner's mean, while sign-off
+# times one corner at a time from a register at that corner's mean. The flow
+# therefore takes the register nearest the slow corner's mean as the reference
+# of every maximum delay, which setup checks, and the one nearest the fast
+# corner's mean for every minimum delay, which hold checks.
+proc constrain_ports_per_corner {} {
+  set file [stage_env BUILD]/port_delays.sdc
+  write_sdc $file
+  set stream [open $file]
+  set text [read $stream]
+  close $stream
+  file delete $file
+
+  set references {}
+  foreach clock [all_clocks] {
+    set name [get_name $clock]
+    set found [::clock_arrival::sinks $name]
+    foreach corner {slow fast} {
+      if {![dict exists $found $corner]} {
+        continue
+      }
+      set pins [dict get $found $corner]
+      set mean [::clock_arrival::mean $pins]
+      set best ""
+      dict for {pin time} $pins {
+        if {$best eq "" || abs($time - $mean) < $gap} {
+          set best [get_full_name $pin]
+          set gap [expr {abs($time - $mean)}]
+        }
+      }
+      dict set references $name $corner $best
+    }
+  }
+
+  set count 0
+  set pattern {^set_(input|output)_delay (\S+) -clock \[get_clocks \{(\S+)\}\] (.*)-reference_pin \[get_pins \{[^\}]*\}\] (\[get_ports .*\])$}
+  foreach line [split $text \n] {
+    if {![regexp $pattern $line -> kind value clock flags ports]} {
+      continue
+    }
+    if {[lsearch -exact $flags -max] >= 0} {
+      set minmax -max
+      set pin [dict get $references $clock slow]
+    } else {
+      set minmax -min
+      set pin [dict get $references $clock fast]
+    }
+    eval unset_${kind}_delay -clock $clock $minmax $ports
+    eval set_${kind}_delay $value -clock $clock $flags -reference_pin [list [get_pins $pin]] $ports
+    incr count
+  }
+  puts [format "port delays: %d restated, maximum from %s, minimum from %s" $count \
+    [join [lmap {clock corners} $references {dict get $corners slow}] ", "] \
+    [join [lmap {clock corners} $references {dict get $corners fast}] ", "]]
+}

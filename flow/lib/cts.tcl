@@ -170,6 +170,7 @@ foreach {clock port leader} [setting clock_followers {}] {
 estimate_parasitics -placement
 read_sdc [stage_env SDC_FUNC]
 set_propagated_clock [all_clocks]
+constrain_ports_per_corner
 unset_case_analysis [get_ports scan_en]
 set_max_transition $output_max_transition [all_outputs]
 

@@ -17,6 +17,8 @@ read_both_corners
 read_db [stage_env BUILD]/4_route.odb
 source [stage_env PLATFORM_DIR]/setRC.tcl
 set_wire_rc -clock -layer $clock_net_layer
+set_dont_use [stage_env DONT_USE_CELLS]
+set_routing_layers -signal $min_routing_layer-$max_routing_layer
 set ::clock_tree_built 1
 
 # The port budgets count from the mean clock arrival, which the SDC finds on
@@ -25,6 +27,7 @@ proc extract_and_constrain {} {
   extract_parasitics -ext_model_file [stage_env PLATFORM_DIR]/rcx_patterns.rules -for_timing
   read_sdc [stage_env SDC_FUNC]
   set_propagated_clock [all_clocks]
+  constrain_ports_per_corner
   unset_case_analysis [get_ports scan_en]
   set_max_transition $::output_max_transition [all_outputs]
   set_max_fanout $::max_fanout [current_design]
@@ -37,8 +40,65 @@ proc report_slacks {when} {
   return [list $setup $hold]
 }
 
+# Hold padding on setup misses
+# Hold repair in the earlier stages pads paths on estimated wires. On the
+# extracted layout some input paths carry more padding than the fast corner
+# needs, and it costs them setup. A hold buffer on a path that misses setup
+# is taken out when every path through it keeps the hold margin without its
+# delay. The nets it joined are routed again.
+proc trim_hold_buffers {setup_margin hold_margin} {
+  set candidates {}
+  set_case_analysis 0 [get_ports scan_en]
+  foreach path [find_timing_paths -path_delay max -slack_max $setup_margin \
+      -group_path_count 100000 -endpoint_path_count 1 -corner slow] {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] ne "output" || [get_property $pin is_port]} {
+        continue
+      }
+      set inst [get_full_name [get_cells -of_objects $pin]]
+      if {[string match hold* $inst] && $inst ni $candidates} {
+        lappend candidates $inst
+      }
+    }
+  }
+  unset_case_analysis [get_ports scan_en]
+
+  set removed 0
+  foreach inst $candidates {
+    set hold [find_timing_paths -through [get_pins $inst/Y] -path_delay min -corner fast]
+    if {$hold eq ""} {
+      continue
+    }
+    set input ""
+    set output ""
+    foreach point [get_property $hold points] {
+      set name [get_full_name [get_property $point pin]]
+      if {$name eq "$inst/A"} {
+        set input [get_property $point arrival]
+      } elseif {$name eq "$inst/Y"} {
+        set output [get_property $point arrival]
+      }
+    }
+    if {$input eq "" || $output eq ""} {
+      continue
+    }
+    if {[get_property $hold slack] - ($output - $input) < $hold_margin} {
+      continue
+    }
+    set db_inst [[ord::get_db_block] findInst $inst]
+    foreach term {A Y} {
+      lappend ::trimmed_nets [[[$db_inst findITerm $term] getNet] getName]
+    }
+    remove_buffers [list $inst]
+    incr removed
+  }
+  puts "eco: $removed of [llength $candidates] hold buffers on setup misses taken out"
+}
+
 extract_and_constrain
 lassign [report_slacks before] setup hold
+set ::trimmed_nets {}
 
 if {$setup < 0 || $hold < 0} {
   set block [ord::get_db_block]
@@ -48,6 +108,9 @@ if {$setup < 0 || $hold < 0} {
   }
 
   global_route -start_incremental
+  if {$setup < $eco_setup_margin} {
+    trim_hold_buffers $eco_setup_margin $eco_hold_margin
+  }
   set_case_analysis 0 [get_ports scan_en]
   repair_timing -setup -skip_pin_swap -setup_margin $eco_setup_margin
   unset_case_analysis [get_ports scan_en]
@@ -84,6 +147,12 @@ if {$setup < 0 || $hold < 0} {
       if {$net ne "NULL" && ![$net isSpecial] && [lsearch -exact $rerouted $net] < 0} {
         lappend rerouted $net
       }
+    }
+  }
+  foreach name $::trimmed_nets {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [lsearch -exact $rerouted $net] < 0} {
+      lappend rerouted $net
     }
   }
   foreach net $rerouted {

@@ -24,6 +24,7 @@ set ::clock_tree_built 1
 proc read_functional_sdc {} {
   read_sdc [stage_env SDC_FUNC]
   set_propagated_clock [all_clocks]
+  constrain_ports_per_corner
   unset_case_analysis [get_ports scan_en]
   set_max_transition $::output_max_transition [all_outputs]
   set_max_fanout $::max_fanout [current_design]
