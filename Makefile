@@ -45,6 +45,7 @@ help:
 	@echo "signoff-validate                   reads both sign-off configurations"
 	@echo "signoff-early-tile signoff-early-engine  sign-off's constraint checks on the placed tile, the top's netlist"
 	@echo "signoff-tile signoff-engine        the sign-off command on one finished level"
+	@echo "grade-timing [GRADE_PERIOD_PS=1000]  sign-off's timing of both finished levels at another core period"
 	@echo "signoff                            both levels to GDS, the command on each, own checks, hand-off"
 	@echo "ci                                 what CI runs"
 
@@ -232,6 +233,25 @@ signoff-tile: $(BUILD)/sbe_tile/5_finish.gds
 # The top's level check needs the tile's own run on the same GDS and RTL
 signoff-engine: $(BUILD)/sbe_engine/5_finish.gds sbe_tile-views
 	$(SIGNOFF) run signoff/sbe_engine.toml -j $(THREADS) $(SIGNOFF_FLAGS)
+
+# Timing of the finished layout of both levels at another speed grade, from the
+# same files with the core period set for the run; the goals, which hold the
+# layout to the signed-off period, are left out. Each level writes its own folder.
+GRADE_PERIOD_PS ?= 1000
+GRADE_DIR = $(BUILD)/grade-$(GRADE_PERIOD_PS)
+
+.PHONY: grade-timing
+grade-timing: $(BUILD)/sbe_tile/5_finish.gds $(BUILD)/sbe_engine/5_finish.gds sbe_tile-views
+	@status=0; \
+	for block in sbe_tile sbe_engine; do \
+	  CORE_PERIOD_PS=$(GRADE_PERIOD_PS) $(SIGNOFF) run signoff/$$block.toml --only timing \
+	    --out $(GRADE_DIR)/$$block -j $(THREADS) > $(GRADE_DIR)-$$block.log 2>&1; \
+	  grep -E '^(PASS|FAIL|ERROR)|^ +fail|^figures|^SIGNOFF' $(GRADE_DIR)-$$block.log; \
+	  grep -q "period_ns=$$(awk 'BEGIN { printf "%g", $(GRADE_PERIOD_PS) / 1000 }') " $(GRADE_DIR)-$$block.log \
+	    || { echo "$$block: the run did not time the layout at $(GRADE_PERIOD_PS) ps"; status=1; }; \
+	  grep -q '^SIGNOFF PARTIAL' $(GRADE_DIR)-$$block.log || status=1; \
+	done; \
+	exit $$status
 
 # Every level from the sources to GDS, the command on each, then the project's
 # own checks and the hand-off views; a failure of one does not hide the others

@@ -277,3 +277,80 @@ exist yet.
        receiver drops an unfinished packet when it sees it.
      - ``interface_cases``, part ``packet_cut``; every packet's beats are
        checked for ``m_axis_tuser``
+
+
+Result stage for the 1.1 GHz grade
+----------------------------------
+
+The move of the core clock to 909 ps changed the result unit: a beat taken
+now drops ``m_axis_tvalid`` for one refill cycle, so that ``m_axis_tready``
+reaches single flops and not the clock gate of the 256 data flops. That
+change was reviewed against the requirements, the specification and the
+change alone, with the cases worked by hand and in a scratch simulation of
+the old and new result units. The findings and what covers them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 33 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - RG-1
+     - The changed SDC files source ``constraints/core_period.tcl``, which the
+       change under review did not contain, so the period had no value.
+     - serious
+     - The file is part of the same commit (1be5b15) and sets 909 ps.
+       Synthesis stops on an SDC that defines no clock.
+     - sign-off's ``sdc`` check and the ``period_ns`` goal (0.909) of both
+       levels
+   * - RG-2
+     - The clock table, the port table and the stream and T1 budgets still
+       gave 1.0 ns, 320 ps and 650 ps.
+     - moderate
+     - The tables give 0.909 ns, 229 ps inside the stream ports and about
+       560 ps after the T1 macro read.
+     - ``specification.rst`` and ``interface.rst`` as committed
+   * - RG-3
+     - The IR-drop figures rest on the macro power at 1 GHz (2.0 and 0.5 mW).
+       At 1.1 GHz it is 10% higher.
+     - moderate
+     - Sign-off's ``ir`` check takes the macro power from the locked limits,
+       so its drop figures are estimates at 1 GHz. The release record scales
+       the macro share to 1.1 GHz.
+     - ``runs/release-1.1.rst``
+   * - RG-4
+     - No document said why the core clock moves past the 1.0 GHz target.
+     - minor
+     - The specification states the 1.1 GHz speed grade and that the same
+       layout meets 1.0 GHz, with the timing of both in the README.
+     - ``make grade-timing`` on the released layout
+   * - RG-5
+     - The tile SDC cited a budget table that had no tile-port row.
+     - minor
+     - The budget table has a tile-port row (270 ps inside, 609 ps outside,
+       339 ps for a fold link).
+     - ``specification.rst``
+   * - RG-6
+     - The beat timing counted from "the result is final", which no port
+       shows, and said a beat stays valid until taken, which a core reset
+       breaks.
+     - minor
+     - The interface counts from the first cycle with ``m_axis_tvalid`` high
+       (beats taken in cycles 1, 3 and 5, ``irq_done`` in cycle 6) and names
+       the core reset.
+     - ``backpressure`` and ``interface_cases`` (``packet_cut``,
+       ``sr5_exact``); the bench checks ``irq_done`` one cycle after the
+       third beat
+
+The cases that showed no fault were these: a sink that is always ready, one
+that is ready in the refill cycles only, alternating and random ready over 200
+packets, ready held low for hundreds of cycles on each beat, a core reset in
+each of cycles 0 to 8 of a packet, START and CLEAR in a refill cycle, and the
+cone of ``m_axis_tready`` after synthesis, which ends at ``m_tvalid``,
+``refill``, DONE, the interrupt and ``packet_sent``. The locked bench covers
+the random and held sinks (``backpressure``), the core reset cuts
+(``packet_cut``, ``sr5_exact``) and the interrupt cycle; the alternating sink
+and a START in a refill cycle have no bench run.

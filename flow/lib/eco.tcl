@@ -96,11 +96,57 @@ proc trim_hold_buffers {setup_margin hold_margin} {
   puts "eco: $removed of [llength $candidates] hold buffers on setup misses taken out"
 }
 
-extract_and_constrain
-lassign [report_slacks before] setup hold
-set ::trimmed_nets {}
+# Port buffers on setup misses
+# The flow puts the smallest buffer on every port. Where a port's path still
+# misses the setup margin, its buffer is one size up, as long as the paths
+# through it keep the hold margin, and stays so: hold repair had sized such
+# buffers down again.
+proc size_port_buffers {setup_margin hold_margin bigger} {
+  set candidates {}
+  set_case_analysis 0 [get_ports scan_en]
+  foreach path [find_timing_paths -path_delay max -slack_max $setup_margin \
+      -group_path_count 100000 -endpoint_path_count 1 -corner slow] {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin is_port] || [get_property $pin direction] ne "output"} {
+        continue
+      }
+      set inst [get_full_name [get_cells -of_objects $pin]]
+      if {([string match input* $inst] || [string match output* $inst]) && $inst ni $candidates} {
+        lappend candidates $inst
+      }
+    }
+  }
+  unset_case_analysis [get_ports scan_en]
 
-if {$setup < 0 || $hold < 0} {
+  set sized 0
+  foreach inst $candidates {
+    if {[get_property [get_cells $inst] ref_name] eq $bigger} {
+      continue
+    }
+    set hold [find_timing_paths -through [get_pins $inst/Y] -path_delay min -corner fast]
+    if {$hold ne "" && [get_property $hold slack] < $hold_margin + 5} {
+      continue
+    }
+    replace_cell $inst $bigger
+    set_dont_touch [get_cells $inst]
+    incr sized
+  }
+  puts "eco: $sized of [llength $candidates] port buffers on setup misses sized up to $bigger"
+}
+
+# Each round repairs the routed layout and routes it again. A second round
+# takes out the hold padding that the first round's legalizing and routing
+# left on paths that still miss setup.
+for {set round 1} {$round <= [setting eco_rounds 1]} {incr round} {
+  extract_and_constrain
+  lassign [report_slacks "before round $round"] setup hold
+  set ::trimmed_nets {}
+  if {$setup >= $eco_setup_margin && $hold >= 0 && [sta::max_slew_violation_count] == 0} {
+    puts "eco: no repair needed in round $round"
+    break
+  }
+
   set block [ord::get_db_block]
   set before [dict create]
   foreach inst [$block getInsts] {
@@ -110,7 +156,9 @@ if {$setup < 0 || $hold < 0} {
   global_route -start_incremental
   if {$setup < $eco_setup_margin} {
     trim_hold_buffers $eco_setup_margin $eco_hold_margin
+    size_port_buffers $eco_setup_margin $eco_hold_margin [setting eco_port_buffer BUFx4_ASAP7_75t_L]
   }
+  repair_design
   set_case_analysis 0 [get_ports scan_en]
   repair_timing -setup -skip_pin_swap -setup_margin $eco_setup_margin
   unset_case_analysis [get_ports scan_en]
@@ -179,8 +227,6 @@ if {$setup < 0 || $hold < 0} {
     }
   }
   puts "router: $::markers markers left"
-} else {
-  puts "eco: no repair needed"
 }
 
 save_stage 4_eco

@@ -1,6 +1,12 @@
 # Top ECO settings, applied to the routed database with extracted wires
 
 # Sign-off extracts the wires again and picks its own reference register for
-# the port budgets, so the repair keeps some slack in hand
-set eco_setup_margin 10
-set eco_hold_margin 10
+# the port budgets, which read the top's input paths up to 5 ps worse than the
+# flow does at 909 ps, so the repair keeps more slack in hand for setup
+set eco_setup_margin 20
+
+# The top's input paths fit between fast-corner hold and slow-corner setup with
+# little to spare at 909 ps, and sign-off read the flow's internal hold paths up
+# to 3 ps worse, so the hold margin is smaller than the setup one
+set eco_hold_margin 8
+
