@@ -51,6 +51,7 @@ module sbe_result (
   logic         beat_taken;
   logic         refill;
   logic         result_taken;
+  logic         control_clk;
   logic         data_clk;
   logic [255:0] next_data;
   logic         stats_clk;
@@ -87,9 +88,21 @@ module sbe_result (
     end
   end
 
+  // The control flops below change only while a packet is out, in the cycle
+  // after the last beat and on a clear or a start. Their gate puts them on a
+  // gated branch like the banks that set the mean clock arrival, so that the
+  // port's setup at the slow corner and hold at the fast one both hold.
+  sbe_clock_gate u_control_gate (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .enable      (best_final | m_tvalid | refill | packet_sent | clear | start_accept),
+    .test_enable (scan_en),
+    .gated_clk   (control_clk)
+  );
+
   // A beat taken clears m_tvalid and, unless it was the last, sets refill.
   // In the refill cycle the next beat is loaded and offered from the next edge.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge control_clk) begin
     if (!rst_n) begin
       m_tvalid <= 1'b0;
       refill <= 1'b0;
@@ -106,7 +119,7 @@ module sbe_result (
   end
 
   // Beat number, TLAST and TUSER change only with the data register
-  always_ff @(posedge clk) begin
+  always_ff @(posedge control_clk) begin
     if (!rst_n) begin
       m_tlast <= 1'b0;
       m_tuser <= 1'b0;
@@ -123,7 +136,7 @@ module sbe_result (
   end
 
   // DONE and interrupt
-  always_ff @(posedge clk) begin
+  always_ff @(posedge control_clk) begin
     if (!rst_n) begin
       irq_enable <= 1'b0;
       done <= 1'b0;
