@@ -15,6 +15,11 @@ STA_RUN     ?= sta -no_init -no_splash -exit
 # The core period that every SDC sources
 PERIOD_FILE = constraints/core_period.tcl
 
+# Margins of the hold plan before the ECO, in ps: setup misses below the first,
+# hold kept above the second at the fast corner
+HOLD_PLAN_SETUP_MARGIN ?= 15
+HOLD_PLAN_HOLD_MARGIN ?= 6
+
 FLOW_LIB = $(FLOW_DIR)/lib/util.tcl $(FLOW_DIR)/lib/power_grid.tcl $(FLOW_DIR)/lib/scan.tcl
 
 # Content stamps: a stamp is rewritten only when the sum of its file changes, so a
@@ -39,6 +44,11 @@ $(STAMPS)/layout.vars: FORCE
 
 # Later stages also read the fast corner and stream the cells' layouts
 ROUTE_VARS = $(LAYOUT_VARS) $(LIBS_FF) $(CELL_GDS)
+
+$(STAMPS)/holdplan.vars: FORCE
+	@mkdir -p $(@D)
+	@echo '$(HOLD_PLAN_SETUP_MARGIN) $(HOLD_PLAN_HOLD_MARGIN)' > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(STAMPS)/route.vars: FORCE
 	@mkdir -p $(@D)
@@ -112,7 +122,54 @@ $(BUILD)/$(1)/4_route.odb: $$(call layout_stamp,$(BUILD)/$(1)/3_cts.odb $$($(1)_
 
 $(STAMPS)/$(BUILD)/$(1)/4_route.odb.md5: $(BUILD)/$(1)/4_route.odb
 
-$(BUILD)/$(1)/4_eco.odb: $$(call layout_stamp,$(BUILD)/$(1)/4_route.odb $$($(1)_SDC) $(PERIOD_FILE) \
+# Parasitics of a routed stage as sign-off extracts them, and the hold buffers
+# that its setup misses can give up, read by sign-off's timer one corner a
+# session: before the ECO (4_route) and after it (4_eco)
+$(BUILD)/$(1)/4_route.spef: $$(call layout_stamp,$(BUILD)/$(1)/4_route.odb $(FLOW_DIR)/lib/extract.tcl \
+    $(FLOW_DIR)/lib/util.tcl $$($(1)_BLOCK_LEFS)) $(STAMPS)/layout.vars
+	@mkdir -p $(BUILD)/$(1)/logs
+	@$$($(1)_ENV) EXTRACT_STAGE=4_route EXTRACT_SPEF=$$@ $(CHECK_RUN) $(FLOW_DIR)/lib/extract.tcl \
+	  > $(BUILD)/$(1)/logs/4_route_extract.log 2>&1 || { tail -30 $(BUILD)/$(1)/logs/4_route_extract.log; exit 1; }
+	@grep -E '^extraction' $(BUILD)/$(1)/logs/4_route_extract.log
+
+$(STAMPS)/$(BUILD)/$(1)/4_route.spef.md5: $(BUILD)/$(1)/4_route.spef
+
+$(BUILD)/$(1)/4_route.holdplan: $$(call layout_stamp,$(BUILD)/$(1)/4_route.spef $$($(1)_SDC) $(PERIOD_FILE) \
+    $(FLOW_DIR)/lib/hold_plan.tcl $(FLOW_DIR)/lib/util.tcl $$($(1)_BLOCK_LEFS) $$($(1)_BLOCK_LIBS)) $(STAMPS)/route.vars $(STAMPS)/holdplan.vars
+	@$$($(1)_ENV) PLAN_STAGE=4_route PLAN_CORNER=slow PLAN_LIBS='$(LIBS_SS)' PLAN_BLOCK_LIBS='$$($(1)_BLOCK_LIBS)' \
+	  PLAN_MARGIN=$(HOLD_PLAN_SETUP_MARGIN) PLAN_FILE=$$@.slow $(CHECK_RUN) $(FLOW_DIR)/lib/hold_plan.tcl \
+	  > $(BUILD)/$(1)/logs/4_route_holdplan_slow.log 2>&1 || { tail -30 $(BUILD)/$(1)/logs/4_route_holdplan_slow.log; exit 1; }
+	@$$($(1)_ENV) PLAN_STAGE=4_route PLAN_CORNER=fast PLAN_LIBS='$(LIBS_FF)' PLAN_BLOCK_LIBS='$$($(1)_BLOCK_LIBS_FAST)' \
+	  PLAN_MARGIN=$(HOLD_PLAN_HOLD_MARGIN) PLAN_CANDIDATES=$$@.slow PLAN_FILE=$$@ $(CHECK_RUN) $(FLOW_DIR)/lib/hold_plan.tcl \
+	  > $(BUILD)/$(1)/logs/4_route_holdplan_fast.log 2>&1 || { tail -30 $(BUILD)/$(1)/logs/4_route_holdplan_fast.log; exit 1; }
+	@grep -h -E '^hold plan' $(BUILD)/$(1)/logs/4_route_holdplan_slow.log $(BUILD)/$(1)/logs/4_route_holdplan_fast.log
+
+$(STAMPS)/$(BUILD)/$(1)/4_route.holdplan.md5: $(BUILD)/$(1)/4_route.holdplan
+
+$(BUILD)/$(1)/4_eco.spef: $$(call layout_stamp,$(BUILD)/$(1)/4_eco.odb $(FLOW_DIR)/lib/extract.tcl \
+    $(FLOW_DIR)/lib/util.tcl $$($(1)_BLOCK_LEFS)) $(STAMPS)/layout.vars
+	@mkdir -p $(BUILD)/$(1)/logs
+	@$$($(1)_ENV) EXTRACT_STAGE=4_eco EXTRACT_SPEF=$$@ $(CHECK_RUN) $(FLOW_DIR)/lib/extract.tcl \
+	  > $(BUILD)/$(1)/logs/4_eco_extract.log 2>&1 || { tail -30 $(BUILD)/$(1)/logs/4_eco_extract.log; exit 1; }
+	@grep -E '^extraction' $(BUILD)/$(1)/logs/4_eco_extract.log
+
+$(STAMPS)/$(BUILD)/$(1)/4_eco.spef.md5: $(BUILD)/$(1)/4_eco.spef
+
+$(BUILD)/$(1)/4_eco.holdplan: $$(call layout_stamp,$(BUILD)/$(1)/4_eco.spef $$($(1)_SDC) $(PERIOD_FILE) \
+    $(FLOW_DIR)/lib/hold_plan.tcl $(FLOW_DIR)/lib/util.tcl $$($(1)_BLOCK_LEFS) $$($(1)_BLOCK_LIBS)) $(STAMPS)/route.vars $(STAMPS)/holdplan.vars
+	@$$($(1)_ENV) PLAN_STAGE=4_eco PLAN_CORNER=slow PLAN_LIBS='$(LIBS_SS)' PLAN_BLOCK_LIBS='$$($(1)_BLOCK_LIBS)' \
+	  PLAN_MARGIN=$(HOLD_PLAN_SETUP_MARGIN) PLAN_FILE=$$@.slow $(CHECK_RUN) $(FLOW_DIR)/lib/hold_plan.tcl \
+	  > $(BUILD)/$(1)/logs/4_eco_holdplan_slow.log 2>&1 || { tail -30 $(BUILD)/$(1)/logs/4_eco_holdplan_slow.log; exit 1; }
+	@$$($(1)_ENV) PLAN_STAGE=4_eco PLAN_CORNER=fast PLAN_LIBS='$(LIBS_FF)' PLAN_BLOCK_LIBS='$$($(1)_BLOCK_LIBS_FAST)' \
+	  PLAN_MARGIN=$(HOLD_PLAN_HOLD_MARGIN) PLAN_CANDIDATES=$$@.slow PLAN_FILE=$$@ $(CHECK_RUN) $(FLOW_DIR)/lib/hold_plan.tcl \
+	  > $(BUILD)/$(1)/logs/4_eco_holdplan_fast.log 2>&1 || { tail -30 $(BUILD)/$(1)/logs/4_eco_holdplan_fast.log; exit 1; }
+	@grep -h -E '^hold plan' $(BUILD)/$(1)/logs/4_eco_holdplan_slow.log $(BUILD)/$(1)/logs/4_eco_holdplan_fast.log
+
+$(STAMPS)/$(BUILD)/$(1)/4_eco.holdplan.md5: $(BUILD)/$(1)/4_eco.holdplan
+
+
+$(BUILD)/$(1)/4_eco.odb: $$(call layout_stamp,$(BUILD)/$(1)/4_route.odb $(BUILD)/$(1)/4_route.spef \
+    $(BUILD)/$(1)/4_route.holdplan $$($(1)_SDC) $(PERIOD_FILE) \
     $(FLOW_DIR)/$(1)/clock.tcl $(FLOW_DIR)/$(1)/eco.tcl $$(wildcard $(FLOW_DIR)/$(1)/route.tcl) \
     $(FLOW_DIR)/lib/eco.tcl $$($(1)_ROUTE_LIB)) $(STAMPS)/route.vars
 	@mkdir -p $(BUILD)/$(1)/logs
@@ -123,7 +180,16 @@ $(BUILD)/$(1)/4_eco.odb: $$(call layout_stamp,$(BUILD)/$(1)/4_route.odb $$($(1)_
 
 $(STAMPS)/$(BUILD)/$(1)/4_eco.odb.md5: $(BUILD)/$(1)/4_eco.odb
 
-$(BUILD)/$(1)/5_finish.odb: $$(call layout_stamp,$(BUILD)/$(1)/4_eco.odb \
+$(BUILD)/$(1)/4_trim.odb: $$(call layout_stamp,$(BUILD)/$(1)/4_eco.odb $(BUILD)/$(1)/4_eco.holdplan \
+    $(FLOW_DIR)/lib/trim.tcl $$(wildcard $(FLOW_DIR)/$(1)/route.tcl) $$($(1)_ROUTE_LIB)) $(STAMPS)/route.vars
+	@echo "hold trim of $(1), log in $(BUILD)/$(1)/logs/4_trim.log"
+	@$$($(1)_ROUTE_ENV) $(PNR_RUN) $(FLOW_DIR)/lib/trim.tcl > $(BUILD)/$(1)/logs/4_trim.log 2>&1 \
+	  || { tail -30 $(BUILD)/$(1)/logs/4_trim.log; exit 1; }
+	@grep -E '^(eco|trim|router|elapsed)' $(BUILD)/$(1)/logs/4_trim.log
+
+$(STAMPS)/$(BUILD)/$(1)/4_trim.odb.md5: $(BUILD)/$(1)/4_trim.odb
+
+$(BUILD)/$(1)/5_finish.odb: $$(call layout_stamp,$(BUILD)/$(1)/4_trim.odb \
     $$(wildcard $(FLOW_DIR)/$(1)/route.tcl) $(FLOW_DIR)/lib/finish.tcl $$($(1)_ROUTE_LIB) $$($(1)_BLOCK_GDS)) \
     $(STAMPS)/route.vars
 	@mkdir -p $(BUILD)/$(1)/logs
@@ -153,6 +219,7 @@ $(BUILD)/$(1)/2_place.def: $(BUILD)/$(1)/2_place.odb ;
 $(BUILD)/$(1)/3_cts.def: $(BUILD)/$(1)/3_cts.odb ;
 $(BUILD)/$(1)/4_route.def: $(BUILD)/$(1)/4_route.odb ;
 $(BUILD)/$(1)/4_eco.def: $(BUILD)/$(1)/4_eco.odb ;
+$(BUILD)/$(1)/4_trim.def: $(BUILD)/$(1)/4_trim.odb ;
 $(BUILD)/$(1)/5_finish.def: $(BUILD)/$(1)/5_finish.odb ;
 
 $(BUILD)/$(1)/2_place.png: $(BUILD)/$(1)/2_place.def $(FLOW_DIR)/lib/picture.tcl

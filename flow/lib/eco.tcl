@@ -23,8 +23,12 @@ set ::clock_tree_built 1
 
 # The port budgets count from the mean clock arrival, which the SDC finds on
 # the extracted tree, so it is read again after every extraction.
-proc extract_and_constrain {} {
-  extract_parasitics -ext_model_file [stage_env PLATFORM_DIR]/rcx_patterns.rules -for_timing
+proc extract_and_constrain {{spef ""}} {
+  if {$spef ne ""} {
+    read_spef $spef
+  } else {
+    extract_parasitics -ext_model_file [stage_env PLATFORM_DIR]/rcx_patterns.rules -for_timing
+  }
   read_sdc [stage_env SDC_FUNC]
   set_propagated_clock [all_clocks]
   constrain_ports_per_corner
@@ -98,7 +102,8 @@ proc trim_hold_buffers {setup_margin hold_margin} {
 
 # Port buffers on setup misses
 # The flow puts the smallest buffer on every port. Where a port's path still
-# misses the setup margin, its buffer is one size up, as long as the paths
+# misses the setup margin and its buffer is still smaller than the given one,
+# that size takes its place in the same threshold flavor, as long as the paths
 # through it keep the hold margin, and stays so: hold repair had sized such
 # buffers down again.
 proc size_port_buffers {setup_margin hold_margin bigger} {
@@ -120,15 +125,18 @@ proc size_port_buffers {setup_margin hold_margin bigger} {
   unset_case_analysis [get_ports scan_en]
 
   set sized 0
+  regexp {^BUFx(\d+)} $bigger -> wanted
   foreach inst $candidates {
-    if {[get_property [get_cells $inst] ref_name] eq $bigger} {
+    set master [get_property [get_cells $inst] ref_name]
+    if {![regexp {^BUFx(\d+)[a-z]*_(ASAP7_75t_\w+)$} $master -> drive flavor] || $drive >= $wanted} {
       continue
     }
+    set bigger_here [regsub {ASAP7_75t_\w+$} $bigger $flavor]
     set hold [find_timing_paths -through [get_pins $inst/Y] -path_delay min -corner fast]
     if {$hold ne "" && [get_property $hold slack] < $hold_margin + 5} {
       continue
     }
-    replace_cell $inst $bigger
+    replace_cell $inst $bigger_here
     set_dont_touch [get_cells $inst]
     incr sized
   }
@@ -139,7 +147,11 @@ proc size_port_buffers {setup_margin hold_margin bigger} {
 # takes out the hold padding that the first round's legalizing and routing
 # left on paths that still miss setup.
 for {set round 1} {$round <= [setting eco_rounds 1]} {incr round} {
-  extract_and_constrain
+  if {$round == 1} {
+    extract_and_constrain [stage_env BUILD]/4_route.spef
+  } else {
+    extract_and_constrain
+  }
   lassign [report_slacks "before round $round"] setup hold
   set ::trimmed_nets {}
   if {$setup >= $eco_setup_margin && $hold >= 0 && [sta::max_slew_violation_count] == 0} {
@@ -154,6 +166,9 @@ for {set round 1} {$round <= [setting eco_rounds 1]} {incr round} {
   }
 
   global_route -start_incremental
+  if {$round == 1} {
+    take_planned_hold_buffers [stage_env BUILD]/4_route.holdplan
+  }
   if {$setup < $eco_setup_margin} {
     trim_hold_buffers $eco_setup_margin $eco_hold_margin
     size_port_buffers $eco_setup_margin $eco_hold_margin [setting eco_port_buffer BUFx4_ASAP7_75t_L]

@@ -10,7 +10,7 @@ if {[file exists $flow_dir/[stage_env BLOCK]/route.tcl]} {
 source $flow_dir/lib/power_grid.tcl
 
 read_physical_views
-read_db [stage_env BUILD]/4_eco.odb
+read_db [stage_env BUILD]/4_trim.odb
 
 # fill
 filler_placement [setting fill_cells {}]

@@ -117,3 +117,55 @@ proc run_hook {name} {
   uplevel #0 [list source $folder/$name.tcl]
   return 1
 }
+
+# The technology LEF gives the cut layers no resistance, so extraction would
+# leave every via at 0 ohm while sign-off extracts with the platform's figures.
+# The platform's RC script has them for the estimates, in kilohms.
+proc set_cut_resistance {} {
+  set stream [open [stage_env PLATFORM_DIR]/setRC.tcl]
+  set text [read $stream]
+  close $stream
+  set count 0
+  foreach {match layer resistance} [regexp -all -inline -line {^\s*set_layer_rc\s+-via\s+(\S+)\s+-resistance\s+(\S+)} $text] {
+    set cut [[ord::get_db_tech] findLayer $layer]
+    if {$cut eq "NULL"} {
+      error "the platform's RC script names $layer, which the technology lacks"
+    }
+    $cut setResistance [expr {1000.0 * $resistance}]
+    incr count
+  }
+  if {$count == 0} {
+    error "no via resistance in [stage_env PLATFORM_DIR]/setRC.tcl"
+  }
+}
+
+# Hold buffers of the hold plan, which sign-off's timer found the paths could
+# spare. This tool reads those paths' hold tighter, so the nets they joined are
+# held from hold repair.
+proc take_planned_hold_buffers {file} {
+  set stream [open $file]
+  set names [split [string trim [read $stream]] \n]
+  close $stream
+  set block [ord::get_db_block]
+  set taken 0
+  foreach name $names {
+    set inst [$block findInst $name]
+    if {$name eq "" || $inst eq "NULL"} {
+      continue
+    }
+    set nets {}
+    foreach term {A Y} {
+      lappend nets [[[$inst findITerm $term] getNet] getName]
+    }
+    remove_buffers [list $name]
+    foreach net_name $nets {
+      lappend ::trimmed_nets $net_name
+      set net [$block findNet $net_name]
+      if {$net ne "NULL"} {
+        set_dont_touch [get_nets $net_name]
+      }
+    }
+    incr taken
+  }
+  puts "eco: $taken of [llength $names] hold buffers of the hold plan taken out"
+}
