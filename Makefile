@@ -116,6 +116,8 @@ eq-tile-placed: $(BUILD)/sbe_tile/2_place.odb
 SIM_DIR = $(BUILD)/sim
 SEED ?= 1
 TEST ?= workload
+# The bench runs the core clock at the period that design.json gives, as sign-off does
+BENCH_PERIOD_NS := $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
 
 $(SIM_DIR)/files.f: $(call stamp,design.json)
 	@mkdir -p $(@D)
@@ -123,7 +125,7 @@ $(SIM_DIR)/files.f: $(call stamp,design.json)
 
 .PHONY: sim bench
 sim: $(SIM_DIR)/files.f
-	$(SIM_RUN) -f $< --top $(BENCH_TOP) --seed $(SEED) +test=$(TEST) +period_ns=1 2>&1 \
+	$(SIM_RUN) -f $< --top $(BENCH_TOP) --seed $(SEED) +test=$(TEST) +period_ns=$(BENCH_PERIOD_NS) 2>&1 \
 	  | tee $(SIM_DIR)/$(TEST).log
 	@grep -q '^BENCH PASS' $(SIM_DIR)/$(TEST).log && ! grep -q 'BENCH FAIL' $(SIM_DIR)/$(TEST).log
 
@@ -133,7 +135,7 @@ bench: $(SIM_DIR)/files.f
 	    while read -r args; do \
 	      name=$$(echo $$args | tr -d '+' | tr ' ' ','); \
 	      echo "bench run $$name"; \
-	      $(SIM_RUN) -f $< --top $(BENCH_TOP) --seed $(SEED) $$args +period_ns=1 2>&1 \
+	      $(SIM_RUN) -f $< --top $(BENCH_TOP) --seed $(SEED) $$args +period_ns=$(BENCH_PERIOD_NS) 2>&1 \
 	        | tee $(SIM_DIR)/$$name.log; \
 	      grep -q '^BENCH PASS' $(SIM_DIR)/$$name.log && ! grep -q 'BENCH FAIL' $(SIM_DIR)/$$name.log \
 	        || { echo "bench run $$name: FAIL"; status=1; }; \

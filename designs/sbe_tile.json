@@ -16,7 +16,7 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.0, "target_ns": 1.0}
+    {"port": "clk", "period_ns": 0.909, "target_ns": 1.0}
   ],
   "reset": {"port": "rst_n", "active": "low", "sync": true},
   "bench": {

@@ -55,7 +55,11 @@ set_input_delay {*}$core -max [expr {$outside - 150}] [get_ports rst_n]
 set_input_delay {*}$core -min 0 [get_ports rst_n]
 
 # Scan chains, from and to the neighbouring tiles
-set_input_delay {*}$core -max $outside [get_ports scan_in*]
+# Tile 0 takes the block's scan inputs and tile 7 drives its scan outputs over
+# about 230 um of the top's wire, under the stream ports' budget in this mode,
+# so the tile keeps only 150 ps inside on its scan ports.
+set scan_outside [expr {$core_period - 30 - 150}]
+set_input_delay {*}$core -max $scan_outside [get_ports scan_in*]
 set_input_delay {*}$core -min 0 [get_ports scan_in*]
-set_output_delay {*}$core -max $outside [get_ports scan_out*]
+set_output_delay {*}$core -max $scan_outside [get_ports scan_out*]
 set_output_delay {*}$core -min 0 [get_ports scan_out*]
