@@ -203,6 +203,8 @@ if {$over_tiles > 0 || $outside > 0} {
 }
 
 # Pin sides and layers
+set channel_bottom [[[dict get $tiles 0] getBBox] yMax]
+set channel_top [lindex $row_bottoms 1]
 proc pin_edge {box} {
   set die $::die
   if {[$box xMin] == [$die xMin]} {
@@ -234,7 +236,7 @@ foreach bterm [$block getBTerms] {
     }
     continue
   }
-  if {[regexp {^(ahb_|hclk$|hresetn$)} $name]} {
+  if {[regexp {^(ahb_|hclk$|hresetn$|scan_out\[[0-3]\]$)} $name]} {
     set wanted west
   } elseif {[regexp {^(s_axis_|m_axis_|irq_done$|clk$|rst_n$|scan_)} $name]} {
     set wanted south
@@ -256,7 +258,12 @@ foreach bterm [$block getBTerms] {
         miss "pin $name on $layer, above $want_top_layer"
         incr pin_misses
       }
-      if {$wanted eq "west" && [$box yMax] > $strip_top} {
+      if {[regexp {^scan_out} $name]} {
+        if {$edge eq "west" && ([$box yMin] < $channel_bottom || [$box yMax] > $channel_top)} {
+          miss "pin $name lies outside the channel between the tile rows"
+          incr pin_misses
+        }
+      } elseif {$wanted eq "west" && [$box yMax] > $strip_top} {
         miss "pin $name lies above the strip"
         incr pin_misses
       }
@@ -268,7 +275,7 @@ foreach bterm [$block getBTerms] {
   }
 }
 if {$pin_misses == 0} {
-  pass "pins: [join [lmap {edge count} $sides {format "%d %s" $count $edge}] ", "], AHB at the strip, supply pins on $want_supply_pin_layer"
+  pass "pins: [join [lmap {edge count} $sides {format "%d %s" $count $edge}] ", "], AHB at the strip, tile chains' scan outputs between the tile rows, supply pins on $want_supply_pin_layer"
 }
 
 # Stream registers under their pins, through the gates and buffers at the port

@@ -24,7 +24,7 @@ sdc = ["constraints/sbe_engine/shift.sdc"]
 
 # The 1.1 GHz grade: a run at another core period fails its goals
 [[goal]]
-figure = "period_clk_ns"
+figure = "period_ns"
 max = 0.909
 
 # Budgets that the limits leave open: the scan ports, and every port in shift mode

@@ -16,7 +16,7 @@ sdc = ["constraints/sbe_tile/shift.sdc"]
 
 # The 1.1 GHz grade: a run at another core period fails its goals
 [[goal]]
-figure = "period_clk_ns"
+figure = "period_ns"
 max = 0.909
 
 # Port budgets of the tile, chosen in constraints/sbe_tile/func.sdc. The tile

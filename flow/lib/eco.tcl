@@ -91,6 +91,9 @@ proc trim_hold_buffers {setup_margin hold_margin} {
       continue
     }
     set db_inst [[ord::get_db_block] findInst $inst]
+    if {[port_buffer $db_inst]} {
+      continue
+    }
     foreach term {A Y} {
       lappend ::trimmed_nets [[[$db_inst findITerm $term] getNet] getName]
     }

@@ -139,6 +139,17 @@ proc set_cut_resistance {} {
   }
 }
 
+# A buffer that is a port's only buffer: sign-off wants one at every port
+proc port_buffer {inst} {
+  foreach term {A Y} {
+    set net [[$inst findITerm $term] getNet]
+    if {$net ne "NULL" && [llength [$net getBTerms]] > 0} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # Hold buffers of the hold plan, which sign-off's timer found the paths could
 # spare. This tool reads those paths' hold tighter, so the nets they joined are
 # held from hold repair.
@@ -150,7 +161,7 @@ proc take_planned_hold_buffers {file} {
   set taken 0
   foreach name $names {
     set inst [$block findInst $name]
-    if {$name eq "" || $inst eq "NULL"} {
+    if {$name eq "" || $inst eq "NULL" || [port_buffer $inst]} {
       continue
     }
     set nets {}

@@ -176,10 +176,11 @@ proc place_south_pins {names left right} {
   }
 }
 
-# South edge from west to east: the tile scan chains and chain 4, the stream
-# input, the clock, reset, scan enable and chain 5 in the middle, then the stream
-# output and the interrupt. The AHB port and its clock and reset are on the
-# west edge beside the register file.
+# South edge from west to east: the tile chains' scan inputs and chain 4, the
+# stream input, the clock, reset, scan enable and chain 5 in the middle, then the
+# stream output and the interrupt. The AHB port and its clock and reset are on
+# the west edge beside the register file, the tile chains' scan outputs on the
+# west edge between the tile rows.
 proc place_block_pins {} {
   lassign [south_pin_span] left right
   set middle [expr {($left + $right) / 2}]
@@ -187,7 +188,10 @@ proc place_block_pins {} {
 
   set west_scan {}
   for {set chain 0} {$chain <= 4} {incr chain} {
-    lappend west_scan "scan_in\[$chain\]" "scan_out\[$chain\]"
+    lappend west_scan "scan_in\[$chain\]"
+    if {$chain == 4} {
+      lappend west_scan "scan_out\[$chain\]"
+    }
   }
   set west_end [expr {$left + $pitch * [llength $west_scan]}]
   place_south_pins $west_scan $left $west_end
@@ -202,6 +206,18 @@ proc place_block_pins {} {
 
   set stream_out [concat m_axis_tvalid m_axis_tlast m_axis_tuser m_axis_tready irq_done [ports_matching m_axis_tdata*]]
   place_south_pins $stream_out [expr {$middle + $half + $::stream_pin_margin}] $right
+
+  # The tile chains end in tile 7, the west tile of the upper row, so their
+  # scan outputs leave on the west edge in the channel between the tile rows.
+  # From the south edge they would cross tile 0 in one hop of about 230 um.
+  lassign [master_size $::partition_master] tile_width tile_height
+  set channel_bottom [expr {[tile_row_bottom] + $tile_height}]
+  set step [expr {$::tile_channel_y / 4}]
+  set y [expr {$channel_bottom + $step / 2}]
+  for {set chain 0} {$chain < 4} {incr chain} {
+    place_pin -pin_name "scan_out\[$chain\]" -layer $::west_pin_layer -location [list 0 $y] -force_to_die_boundary
+    set y [expr {$y + $step}]
+  }
 
   set core [[ord::get_db_block] getCoreArea]
   set bottom [expr {[to_um [$core yMin]] + 1.0}]
