@@ -9,6 +9,7 @@ sbe_engine,exceptions,15
 sbe_engine,hold_slack_ns,0.008584
 sbe_engine,max_delays_ns,1.409
 sbe_engine,period_ns,0.909
+sbe_engine,power_mw,383.436
 sbe_engine,setup_slack_ns,0.020938
 sbe_engine,synth_cells,8523
 sbe_engine,timed_endpoints,16570
