@@ -428,8 +428,10 @@ Pins
 ==========================================  ======  ===========================
 pins                                        layer   place
 ==========================================  ======  ===========================
-``scan_in[4:0]``, ``scan_out[4:0]``         M5      south, at the west end of
+``scan_in[4:0]``, ``scan_out[4]``           M5      south, at the west end of
                                                     the strip
+``scan_out[3:0]``                           M4      west, in the channel
+                                                    between the tile rows
 ``s_axis_tdata``, ``s_axis_tvalid``,        M5      south, spread evenly over
 ``s_axis_tlast``, ``s_axis_tready``                 the west half
 ``clk``, ``rst_n``, ``scan_en``,            M5      south, in the middle
@@ -441,6 +443,12 @@ pins                                        layer   place
                                                     the strip
 ``VDD``, ``VSS``                            M9      the M9 straps
 ==========================================  ======  ===========================
+
+The tile chains end in tile 7, the west tile of the upper row, so their scan
+outputs leave on the west edge in the channel between the tile rows, 2.16 um
+apart. From the south edge they crossed tile 0 in one hop of about 230 um of
+M7, with no row for a repeater under it, and the flat timing of the top at
+0.909 ns missed on them (``runs/grade-1.1.rst``).
 
 The south pins start 24 um east of the west edge, past the register file. The
 stream data pins are 0.64 um (input) or 0.69 um (output) apart, and every

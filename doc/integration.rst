@@ -2,14 +2,14 @@ SBE engine integration notes
 ============================
 
 The SBE engine is a hard block for ASAP7 that solves Ising problems of 512
-fully connected spins. It has two clock domains. The core domain (``clk``,
-1 GHz) holds the eight tiles, the 256-bit problem stream in and out and the
-done interrupt. The fabric domain (``hclk``, 400 MHz) holds the 32-bit AHB-Lite
-register file. The host loads couplings and initial states over the stream,
-starts a run over AHB and gets the best sign vector back as a three-beat
-packet. Port lists, frame formats and the register map are in
-``interface.rst``, and these notes cover what the chip around the block has to
-provide.
+fully connected spins. It has two clock domains. The core domain (``clk``, 1.1
+GHz, which also serves the 1.0 GHz grade) holds the eight tiles, the 256-bit
+problem stream in and out and the done interrupt. The fabric domain (``hclk``,
+400 MHz) holds the 32-bit AHB-Lite register file. The host loads couplings and
+initial states over the stream, starts a run over AHB and gets the best sign
+vector back as a three-beat packet. Port lists, frame formats and the register
+map are in ``interface.rst``, and these notes cover what the chip around the
+block has to provide.
 
 
 Clocks and resets
@@ -18,7 +18,7 @@ Clocks and resets
 ==========  ===========  ==========  =======================================
 port        clock        period      note
 ==========  ===========  ==========  =======================================
-clk         core_clk     1.0 ns      stream ports and ``irq_done``
+clk         core_clk     0.909 ns    stream ports and ``irq_done``
 hclk        fabric_clk   2.5 ns      AHB ports
 rst_n       async                    core reset, active low
 hresetn     async                    fabric reset, active low
@@ -66,22 +66,25 @@ scan               ``scan_en``, ``scan_in``,  south
 The outside figure is the chip's share of the cycle, as the maximum input or
 output delay, and the minimum is 0 ps on all ports. Both count from the mean
 clock arrival at the block's registers, not from the ``clk`` pin. We sign off
-each port register within 50 ps of that mean (in signoff-4, 23.6 ps on
-``core_clk`` and 12.0 ps on ``fabric_clk`` at the slow corner), so the chip
+each port register within 50 ps of that mean (17.7 ps at worst in the run
+release-1.1, slow corner), so the chip
 can treat the block as one register whose clock arrives at the block's mean
 insertion delay. For example, if the block's mean insertion delay is L, a chip
 register clocked L after the block's ``clk`` pin has 650 ps for its
 clock-to-output and wire into ``s_axis_tdata``.
 
-L differs between the corners. Sign-off's timing of signoff-4 gave these
-means at the block's registers:
+L differs between the corners. Sign-off's timing of release 1.1 (the run
+release-1.1, 78d8c73) gave these means at the block's registers:
 
 ==========  ========  ========  ========
 clock       SS        TT        FF
 ==========  ========  ========  ========
-core_clk    440.1 ps  324.2 ps  258.1 ps
-fabric_clk  493.6 ps  356.2 ps  275.6 ps
+core_clk    423.7 ps  311.5 ps  248.1 ps
+fabric_clk  485.9 ps  351.2 ps  272.4 ps
 ==========  ========  ========  ========
+
+Release 1.0 (7122a4a) has its own layout, with ``core_clk`` at 440.1, 324.2
+and 258.1 ps and ``fabric_clk`` at 493.6, 356.2 and 275.6 ps.
 
 The hand-off SDC of each corner (see Hand-off views) needs no number, because
 every port delay of a clock names one register clock pin of the block, the one
@@ -93,9 +96,9 @@ uncertainty:
 ==============  ========  =======  ======
 port group      period    outside  inside
 ==============  ========  =======  ======
-stream          1000 ps   650 ps   320 ps
+stream          909 ps    650 ps   229 ps
 AHB             2500 ps   1100 ps  1370 ps
-``irq_done``    1000 ps   400 ps   570 ps
+``irq_done``    909 ps    400 ps   479 ps
 ==============  ========  =======  ======
 
 Each stream, interrupt and AHB port is registered inside the block, and
@@ -217,7 +220,7 @@ chain  ports                               runs through                         
                                            top
 =====  ==================================  =====================================  ==============
 
-The flop counts are those of the stitched chains in signoff-4, whose scan
+The flop counts are those of the stitched chains in release-1.1, whose scan
 shift run moved a pattern through all six with no wrong bit. Because chain 4
 starts with the ``fabric_clk`` flops, ``scan_in[4]`` is timed against
 ``fabric_clk`` and the other scan inputs against ``core_clk``. In the shift
@@ -234,9 +237,9 @@ Power
 -----
 
 Sign-off estimates power from the bench's workload run (``test=workload``) in
-the functional mode at the typical corner. In signoff-4 it gave 44.9 mW for
-one tile and 360.6 mW
-for the block, which is about 515 mA at the nominal 0.7 V. The block's figure
+the functional mode at the typical corner, with the core clock at 0.909 ns.
+In release-1.1 it gave 47.7 mW for one tile and 383.4 mW for the block, which
+is about 548 mA at the nominal 0.7 V. The block's figure
 sees the tiles only through their views, and the fakeram views are typical
 only, so both figures are estimates. The specification budgets the macros as
 follows:
@@ -244,14 +247,17 @@ follows:
 ===========================  ======  ========  =========
 item                         count   each      total
 ===========================  ======  ========  =========
-fakeram_256x64               64      2.0 mW    128.0 mW
-fakeram7_64x28               8       0.5 mW    4.0 mW
-macros in all                                  132.0 mW
+fakeram_256x64               64      2.2 mW    140.8 mW
+fakeram7_64x28               8       0.55 mW   4.4 mW
+macros in all                                  145.2 mW
 ===========================  ======  ========  =========
 
-The block's budget for supply drop is 2.5% on each rail, 1.0% in the tiles and
-1.5% at the top. The static analysis of signoff-4 read 0.52% in the tile and
-0.74% at the top, where the tiles again count only as their views state. The
+The macro figures are the specification's 2.0 and 0.5 mW at 1 GHz, scaled to
+1.1 GHz. The block's budget for supply drop is 2.5% on each rail, 1.0% in the
+tiles and 1.5% at the top. The static analysis of release-1.1 read 0.56% in
+the tile and 0.79% at the top, where the tiles again count only as their
+views state; it takes the macro power at 1 GHz, so the macro share of those
+figures is about 10% low. The
 chip's drop up to the block's supply pins comes on top of that. Inside the
 block, M1 to M7 carry signals and M8 and M9 carry only power.
 
@@ -335,8 +341,8 @@ view of the corner under the engine. It compares the worst setup and hold
 slack with those of the ``constraints/`` SDC on the same netlist and SPEF,
 within 1 ps, and fails a file that sources or opens anything outside the
 folder. On the layouts rebuilt from f759c85 all eight files matched exactly
-(``runs/handoff-sdc.rst``), and again in the closure run signoff-4 and the
-release run release-1.0.
+(``runs/handoff-sdc.rst``), and again in the release runs release-1.0 and
+release-1.1.
 
 Outline. The abstracts give the engine a size of 415.872 x 400.320 um and the
 tile 95.472 x 172.800 um, both with the origin at the lower left corner.
@@ -349,8 +355,10 @@ the rules that place them.
 ===============================================  =====  =====  ================================
 pins of ``sbe_engine``                           side   layer  place
 ===============================================  =====  =====  ================================
-``scan_in[4:0]``, ``scan_out[4:0]``              south  M5     west end, from 24 um east of
+``scan_in[4:0]``, ``scan_out[4]``                south  M5     west end, from 24 um east of
                                                                the core's west edge
+``scan_out[3:0]``                                west   M4     in the channel between the tile
+                                                               rows, y = 217.1 to 223.5 um
 ``s_axis_tdata``, ``s_axis_tvalid``,             south  M5     west half
 ``s_axis_tlast``, ``s_axis_tready``
 ``clk``, ``rst_n``, ``scan_en``,                 south  M5     middle
@@ -393,9 +401,10 @@ tiles. Neither abstract states a halo.
 Clocks, resets and budgets. The clocks, their uncertainty and the reset order
 are those of Clocks and resets above, and the port budgets are those of Ports
 and budgets. In the hand-off SDC files ``core_clk`` and ``fabric_clk`` run at
-1,000 and 2,500 ps in the functional mode and both at 10,000 ps in the shift
+909 and 2,500 ps in the functional mode and both at 10,000 ps in the shift
 mode, as propagated clocks. The budgets count from the reference register of
-their clock, which is where L is read.
+their clock, which is where L is read. The hand-off of release 1.0 (7122a4a)
+has ``core_clk`` at 1,000 ps instead, with the layout of that release.
 
 Several views rest on estimates:
 
@@ -404,8 +413,9 @@ Several views rest on estimates:
   macros in the SDC, and the macros' power comes from them too.
 * The block's power and IR drop see the tiles only through the tiles' Liberty
   views.
-* DRC is judged on the windows that sign-off draws. In signoff-4 these were 36
-  of the tile's 180 windows and 345 of the top's 1,722.
+* DRC is judged on the windows that sign-off draws: 36 of the tile's 180
+  windows and 345 of the top's 1,722 in a run, and 90 tile windows over the
+  release run and nine further seeds (``runs/release-1.1.rst``).
 
 
 Open items

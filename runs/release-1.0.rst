@@ -148,3 +148,8 @@ Skipped or estimated
 * Three mutants survive at each level (the tile's 12, 15 and 27, the top's 11,
   29 and 32). They are shown unobservable by reasoning and random simulation
   (``tile-mutants.rst``, ``bench-2.rst``), not by a formal proof.
+* Sign-off's rtl check of the tile is not a full proof: 429 of its 7,074
+  compare points (the state macro's write data ``u_update.u_state_macro.u_macro/wd_in``
+  and others) rest on 20,000 random cycles, as its note in the release run
+  says. The check compares with ``scan_en`` = 0 and leaves the scan outputs
+  out.
