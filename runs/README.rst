@@ -38,7 +38,13 @@ route-3 top             0eb1e28   route       -1.9      -1.9       +4.5   0     
 route-4 top             c45a750   eco         +16.5     0          +14.0  0          0    n/r          n/r
 route-4 tile            53f262e   route       +49.8     0          +9.0   0          0    1,411        9,205
 route-5 top             53f262e   eco         +10.3     0          +13.7  0          0    1,433        8,460
+route-6 tile, 0.909 ns  2f6f64d   eco         -4.1      n/r        +9.9   0          0    1,447        9,630
+route-6 top, 0.909 ns   2f6f64d   eco         +14.5     0          +7.2   0          0    1,438        8,531
 ======================  ========  ==========  ========  =========  =====  =========  ===  ===========  =====
+
+The route-6 rows are the flow's own timer after the ECO at a core period of
+0.909 ns; sign-off read the same layouts at +5.3 ps (tile) and +20.9 ps (top)
+of setup and +9.7 and +8.6 ps of hold.
 
 The 100 ps and 200 ps rows were trials of the synthesis margin on the working
 tree of 5a28b62; 44531de keeps 150 ps. From place-5 top on, the top is timed
@@ -100,6 +106,29 @@ ci-release      7122a4a  .ci/run in a fresh clone, four       12 passed, 0 faile
 release-1.0     7122a4a  make signoff with SIGNOFF_FLAGS=     SIGNOFF PASS on both with the release
                          --release, in a clean clone          bars; figures as recorded; own checks and
                                                               hand-off pass
+grade-first     1be5b15  signoff run ... --only timing on     1.1 GHz grade, RTL of release 1.0: tile
+                         both levels at 0.909 ns              +43.0 ps; top -83.1 ps (result data gate),
+                                                              -25.6, -12.1, -5.1 and -1.6 ps elsewhere
+closure-1.1     b1acdcb  make signoff SIGNOFF_FLAGS=--record  FAIL: top setup -2.2 ps on input ports,
+                                                              power and IR on the workload's 1 ns clock,
+                                                              flat timing -25.4 ps on a scan output
+closure-1.1b    c163a32  make signoff SIGNOFF_FLAGS=--record  SIGNOFF PASS on sbe_tile; the top's run
+                                                              stopped at mutants and drc once attempt
+                                                              3's flat timing had missed by 4.3 ps
+record-1.1      692a434  signoff run ... --record --only the  all pass; top +20.9 ps setup and +8.6 ps
+                         figure groups, both levels           hold, tile +5.3 and +9.7 ps at 0.909 ns
+release-1.1a    508e5e9  make signoff with SIGNOFF_FLAGS=     SIGNOFF PASS on sbe_tile; the top passed
+                         --release, in a clean clone          every check but the record, which lacked
+                                                              its power figure; own checks pass
+grade-1000      2f6f64d  make grade-timing (core period       both levels pass every timing group: tile
+                         1,000 ps)                            +5.3 ps, top +111.9 ps setup
+drc-seeds-1.1   2f6f64d  signoff run ... --only drc --seed N  seeds 101 to 109 pass; 90 of 180 tile
+                         on the tile, N = 101 to 110          windows drawn in all; 110 stopped
+ci-1.1          78d8c73  .ci/run in a fresh clone, three      12 passed, 0 failed
+                         threads, empty HOME
+release-1.1     78d8c73  make signoff with SIGNOFF_FLAGS=     SIGNOFF PASS on both with the release
+                         --release, in a clean clone          bars at 0.909 ns; figures as recorded;
+                                                              own checks and hand-off pass
 ==============  =======  ===================================  =========================================
 
 engine-drc1 judged the top of c45a750 with the chains by clock that 94fb418
@@ -127,3 +156,5 @@ Records
 * ``signoff-4.rst``: the closure run with the outline goals.
 * ``margin.rst``: slack by path group, level, mode and corner of signoff-4.
 * ``release-1.0.rst``: the release run, its deliverables and the hand-off sums.
+* ``grade-1.1.rst``: the 1.1 GHz grade, from the first look at 0.909 ns to closure.
+* ``release-1.1.rst``: the release run of the 1.1 GHz grade, the DRC draws beyond the sample and the hand-off sums.

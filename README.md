@@ -1,83 +1,99 @@
 # SBE engine
 
 The SBE engine is a simulated-bifurcation optimizer for Ising problems of 512
-fully connected spins, built for ASAP7 at 1.0 GHz. Eight identical tiles of 64
-oscillators sit on a 64-bit sign-vector ring in a folded 2x4 arrangement, each
-with eight 256x64 coupling macros (two for each 256x128 macro of the withdrawn
-plan) and one 64x28 state macro. A strip of shared logic along the south edge
-holds the AXI4-Stream problem port, the AHB-Lite register file, the schedule
-generator, the load distributor and the energy tracker. One step, in which
-every oscillator is updated once, takes 256 core cycles.
+fully connected spins, built for ASAP7 in two speed grades: 1.1 GHz (a core
+clock of 0.909 ns at the slow corner) and 1.0 GHz, which the same layout meets.
+Eight identical tiles of 64 oscillators sit on a 64-bit sign-vector ring in a
+folded 2x4 arrangement, each with eight 256x64 coupling macros (two for each
+256x128 macro of the withdrawn plan) and one 64x28 state macro. A strip of
+shared logic along the south edge holds the AXI4-Stream problem port, the
+AHB-Lite register file, the schedule generator, the load distributor and the
+energy tracker. One step, in which every oscillator is updated once, takes 256
+core cycles.
 
-![Routed block of release 1.0 (7122a4a): eight tiles in a folded ring over the south strip, drawn by make pictures](doc/images/sbe_engine_finish.png)
+![Routed block of release 1.1 (508e5e9): eight tiles in a folded ring over the south strip, drawn by make pictures](doc/images/sbe_engine_finish.png)
 
-Both levels are **signed off** at release 1.0, commit 7122a4a: a clean clone
-ran `make signoff SIGNOFF_FLAGS=--release` (release-1.0), and the sign-off
-command gave SIGNOFF PASS on `sbe_tile` and on `sbe_engine` with the release
-bars, the locked outline goals and the record, and the project's own checks
-and the hand-off views passed after them (`runs/release-1.0.rst`). Its
-figures equal those of `runs/signoff.csv`, which signoff-2 (ea17691)
-recorded, and of the closure run signoff-4 (b69cd5d).
+Both levels are **signed off at 1.1 GHz** in release 1.1, commit 78d8c73: a
+clean clone ran `make signoff SIGNOFF_FLAGS=--release` (release-1.1), and the
+sign-off command gave SIGNOFF PASS on `sbe_tile` and on `sbe_engine` at a core
+period of 0.909 ns, with the release bars, the outline and period goals and
+the record, and the project's own checks and the hand-off views passed after
+them (`runs/release-1.1.rst`). The same layout times clean at 1.0 ns
+(grade-1000). Release 1.0, commit 7122a4a, stays signed off at 1.0 GHz with
+its own layout.
 
-RTL freeze is declared at f7132f7: the RTL of both levels has not changed
-since, and CI runs coverage from then on. The tile's outline follows the
-routed tile at 48% of the core: 95.472 x 172.800 um (core 93.312 x 170.100
-um), and the block is 415.872 x 400.320 um.
+The core period is one setting, `constraints/core_period.tcl` (909 ps), which
+every SDC of both levels and both modes, synthesis and the layout read; a run
+at another period fails the configurations' `period_ns` goal, and
+`make grade-timing` times the finished layout at another period (1,000 ps by
+default). The tile's outline is 95.472 x 172.800 um (core 93.312 x 170.100
+um) at 48% utilization, and the block is 415.872 x 400.320 um.
 
 ## Targets
 
-| target | specification | measured | run, commit |
+The 1.1 GHz column is the release run of release 1.1 unless a row says
+otherwise; the 1.0 GHz column is the timing run grade-1000 of the same
+layout, with the core period at 1,000 ps and nothing else changed. Release
+1.0's own figures are in `runs/release-1.0.rst`.
+
+| target | specification | 1.1 GHz (0.909 ns) | 1.0 GHz (1.0 ns) |
 |---|---|---|---|
-| core clock, slow corner | 1.0 ns | tile +59.0 ps, top +8.1 ps (a scan input under its functional budget; worst functional data path +10.2 ps), flat hierarchy +9.1 ps | release-1.0, 7122a4a |
-| hold, fast corner | met | tile +8.2 ps, top +13.1 ps functional and +6.6 ps shift (sign-off); flat +9.0 ps | release-1.0, 7122a4a |
-| fabric clock | 2.5 ns | met in the top's sign-off timing | release-1.0, 7122a4a |
-| scan shift clock | 10 ns | met, worst setup +4.7 ns | release-1.0, 7122a4a |
-| port registers against the mean arrival | within 50 ps | tile 14.1 ps; top 23.6 ps (core_clk), 12.0 ps (fabric_clk), slow corner | release-1.0, 7122a4a |
-| ring hops | one cycle, flop to flop | +297.9 ps setup (fold hops) and +45.5 ps hold; each hop register to register through buffers (`make check-targets`) | release-1.0, 7122a4a |
-| cycles per step | 256 | 256 (bench, from START to `irq_done`) | release-1.0, 7122a4a |
-| read-to-field latency | 6 cycles or fewer | 5 (LATENCY register) | release-1.0, 7122a4a |
-| bench, coverage, mutants | all runs pass; 90% lines and branches; 26 of 30 and 14 of 20 | 12 runs pass; top 100% and 100%, tile 98.9% and 98.4%; top 27 of 30 and 20 of 20, tile 27 of 30 and 20 of 20 | release-1.0, 7122a4a |
-| scan chains | every chain shifts | 4 tile chains and 6 block chains shift whole (`make scan-shift`) | release-1.0, 7122a4a |
-| reset | no unknown control output | passes (`make reset-x`) | release-1.0, 7122a4a |
-| die area (goal) | tile 16,498 um2, block 166,482 um2 at most | 16,497.6 um2 and 166,482 um2 | release-1.0, 7122a4a |
-| tile utilization | 48% | 47.8% routed (cells, taps and macros over the core) | release-1.0, 7122a4a |
-| channels between tiles | 10 um or less | 8.64 um | release-1.0, 7122a4a |
-| static IR drop | 2.5% per rail (1.0% tile, 1.5% top) | tile 0.52%, top 0.74% (estimate, the tiles count only as their views state) | release-1.0, 7122a4a |
-| SLVT share | 32% of cells or less | tile 7.4%, top 15.1% of the routed cells | release-1.0, 7122a4a |
-| DRC, LVS | clean | both levels pass (the deck on 36 of 180 tile windows and 345 of 1,722 top windows) | release-1.0, 7122a4a |
-| placed cells | about 196,000 (23,000 a tile, 12,000 top, estimates) | 116,855 routed logic cells in the block: 11,997 a tile and 20,879 at the top (9,196 and 8,452 at synthesis) | release-1.0, 7122a4a |
-| SRAM macros | 72 | 72 (9 a tile) | release-1.0, 7122a4a |
+| core clock setup, slow corner | period met | tile +5.3 ps, top +20.9 ps, flat hierarchy +4.0 ps | tile +5.3 ps, top +111.9 ps (grade-1000) |
+| hold, fast corner | met | tile +9.7 ps, top +8.6 ps (functional and shift); flat +2.1 ps at the slow corner, +5.5 ps at the fast | tile +9.7 ps, top +8.6 ps (grade-1000) |
+| fabric clock | 2.5 ns | met in the top's timing | met (grade-1000) |
+| scan shift clock | 10 ns | met; sign-off's worst setup in the shift mode is +453.8 ps, the recovery of `rst_n` into its synchronizer under its 500 ps max-delay bound (crossings and reset group); the scan chains' own paths have 4.7 ns and more | met (grade-1000) |
+| port registers against the mean arrival | within 50 ps | tile 11.8 ps, top 17.7 ps, slow corner | same layout |
+| ring hops | one cycle, flop to flop | met, each hop register to register through buffers (`make check-targets`) | met |
+| cycles per step | 256 | 256 (bench, from START to `irq_done`) | 256 |
+| read-to-field latency | 6 cycles or fewer | 5 (LATENCY register) | 5 |
+| bench, coverage, mutants | all runs pass; 90% lines and branches; 26 of 30 and 14 of 20 | 12 runs pass; top 100% and 100%, tile 98.9% and 98.4%; top 27 of 30 and 19 of 20, tile 27 of 30 and 20 of 20 | as 1.1 |
+| scan chains | every chain shifts | 4 tile chains and 6 block chains shift whole (`make scan-shift`) | as 1.1 |
+| reset | no unknown control output | passes (`make reset-x`) | as 1.1 |
+| die area (goal) | tile 16,498 um2, block 166,482 um2 at most | 16,497.6 um2 and 166,482 um2 | same layout |
+| tile utilization | 48% | 48.5% routed (cells, taps and macros over the core) | same layout |
+| channels between tiles | 10 um or less | 8.64 um | same layout |
+| static IR drop | 2.5% per rail (1.0% tile, 1.5% top) | tile 0.56%, top 0.79% (estimates, macro power at 1 GHz) | lower |
+| power, workload at TT | none given | tile 47.7 mW, block 383.4 mW (estimates) | lower |
+| SLVT share | 32% of cells or less | tile 18.6%, top 7.7% of the routed cells | same layout |
+| DRC, LVS | clean | both levels pass (the deck on 36 of 180 tile windows and 345 of 1,722 top windows; further tile draws in `runs/release-1.1.rst`) | same layout |
+| placed cells | about 196,000 (23,000 a tile, 12,000 top, estimates) | 129,531 routed logic cells in the block: 13,428 a tile and 22,107 at the top (9,621 and 8,523 at synthesis) | same layout |
+| SRAM macros | 72 | 72 (9 a tile) | same layout |
 
 The block holds 60% of the estimated cells because each tile has 64
 oscillators, the largest count allowed, and nothing was added to reach a size
 (`runs/size.rst`). Figures that involve the macros rest on typical-only
 fakeram views, so they are estimates, and so are the top's power and drop,
-which see the tiles only through their views. `runs/margin.rst` gives the
-slack of every path group, and `runs/` keeps the table of runs and a record
-of each run that decided something.
+which see the tiles only through their views. The drop figures also take the
+macro power at 1 GHz from the locked limits, so at 1.1 GHz they are about 10%
+low in the macro share. `runs/` keeps the table of runs and a record of each
+run that decided something; `runs/grade-1.1.rst` follows the 1.1 GHz grade
+from its first look to closure.
+
+## Release 1.1
+
+Release 1.1 is commit 78d8c73, signed off by the run release-1.1
+(`runs/release-1.1.rst`). It is named by its commit only; the repository
+holds no tag. The speed grade moved the core clock to 0.909 ns and changed the
+result stage (a refill cycle between beats, so `m_axis_tready` reaches single
+flops, and the control flops on a clock gate of their own), the tile chains'
+scan output pins (west edge, between the tile rows) and the layout flow (port
+budgets per corner, parasitics and hold trims as sign-off times them);
+`runs/grade-1.1.rst` gives each change with its cause.
+
+Open: nothing is on `tb/pending`. Three mutants of the full draw survive at
+each level, as in release 1.0, and at the top one mutant of the control draw
+survives (93, `u_result.beat[1]` held at 0 in the refill branch); the bench is
+locked, so it stands as a listed weakness. The DRC deck checks a sample of
+windows. Figures that rest on the typical-only fakeram views, the top's power
+and IR drop, and the drop figures at 1.1 GHz are estimates.
 
 ## Release 1.0
 
-Release 1.0 is commit 7122a4a, tagged `v1.0`, signed off by the run
-release-1.0 (`runs/release-1.0.rst`). CI passed on a fresh clone of the same
-commit. The hand-off views and their sums are listed in that record, and
-`doc/integration.rst` describes them.
-
-Closed: the specification, interface, rebank note, floorplan notes, review
-table and integration notes in `doc/`; the RTL of both levels; the reference
-model and the twelve-run testbench (`tb/`), which passes with coverage and
-mutants under the sign-off command; the scan shift, four-state reset and
-frame count runs; constraints by level and mode; synthesis, floorplan, power
-grid, scan, placement, clock tree, routing, ECO and GDS of both levels
-(`flow/`); flat timing, the memory-list check, the size count and the
-hand-off views with their standalone SDC files.
-
-Open: nothing is on `signoff/pending` or `tb/pending`. Three mutants survive
-at each level; they change no port in the functional mode, as
-`runs/bench-2.rst` and `runs/tile-mutants.rst` show by reasoning and random
-simulation, not by a formal proof. The DRC deck checks a sample of windows.
-Figures that rest on the typical-only fakeram views, and the top's power and
-IR drop, which see the tiles only through their views, are estimates.
+Release 1.0 is commit 7122a4a, signed off by the run release-1.0
+(`runs/release-1.0.rst`) at 1.0 GHz with its own layout. It too is named by
+its commit only; the repository holds no tag. Its figures are in that record:
+tile +59.0 ps and top +8.1 ps of setup at 1.0 ns, where the top's worst was a
+scan input under its functional budget.
 
 ## Building and testing
 
