@@ -221,7 +221,10 @@ START_REFUSED and leaves everything else as it was.
 The problem and START arrive by different paths, and nothing orders them. If
 the first beat of a frame has reached the loader when START reaches the core,
 the start is refused. If it has not, the start is accepted, the frame waits
-until the run ends, and the run works on the problem without it. The host
+until the run ends, and the run works on the problem without it. A first beat
+taken on the clock edge at which START reaches the core has not reached the
+loader yet, so the start is accepted and the beat waits in the loader until
+the run ends. The host
 therefore reads FRAMES before START and waits until it has counted every
 frame that the run needs.
 
