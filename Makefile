@@ -42,6 +42,7 @@ help:
 	@echo "handoff check-handoff              hand-off views of both levels, each SDC in a fresh timing session"
 	@echo "pictures                           doc/images from the finished levels"
 	@echo "check-memory-list print-memory-lists  no withdrawn macro in libraries or netlists; the lists"
+	@echo "flow-cells                         cells that the layout added, by kind, after a sign-off run"
 	@echo "signoff-validate                   reads both sign-off configurations"
 	@echo "signoff-early-tile signoff-early-engine  sign-off's constraint checks on the placed tile, the top's netlist"
 	@echo "signoff-tile signoff-engine        the sign-off command on one finished level"
@@ -196,6 +197,12 @@ check-targets: check-targets-engine
 .PHONY: check-memory-list print-memory-lists
 check-memory-list:
 	scripts/check_memory_list.sh
+
+# Needs the routed netlists and sign-off's report of each level
+.PHONY: flow-cells
+flow-cells:
+	python3 scripts/flow_cells.py $(BUILD) sbe_tile
+	python3 scripts/flow_cells.py $(BUILD) sbe_engine
 
 print-memory-lists:
 	@echo "MACRO_LEFS $(MACRO_LEFS)"

@@ -418,6 +418,110 @@ Several views rest on estimates:
   release run and nine further seeds (``runs/release-1.1.rst``).
 
 
+Cells added by the layout flow
+------------------------------
+
+From synthesis to the routed netlist the top grows from 8,523 to 22,107
+cells and the tile from 9,621 to 13,428. Both figures count what sign-off
+counts (``synth_cells`` and ``placed_cells`` in its report). The tiles are
+left out at the top and the fakeram macros in the tile, and so are the fill,
+decap and tap cells, which have no signal pin and are not in the routed
+netlists. The figures below come from the routed netlists of the release 1.1
+run (78d8c73), counted on that run's build folder by ``make flow-cells``,
+which runs::
+
+    python3 scripts/flow_cells.py build sbe_engine
+    python3 scripts/flow_cells.py build sbe_tile
+
+The script sorts every added cell by the name the flow gave it. Repair
+buffers have generic names, so they are sorted by the pins their buffer tree
+reaches: the tiles' ``load_*`` pins for the load bus, ``ring_*`` for the ring,
+``result_signs`` for the sign vector and ``sched_*`` for the schedule
+broadcast. The script fails if the kinds do not add up to the routed count or
+if its counts differ from sign-off's report.
+
+=====================================  ======  ======
+``sbe_engine`` cells                   cells   share
+=====================================  ======  ======
+synthesized cells kept                 8,520   38.5%
+hold buffers                           7,739   35.0%
+repair buffers, load bus               1,180   5.3%
+repair buffers, sign vector            1,074   4.9%
+repair buffers, schedule broadcast     757     3.4%
+repair buffers, ring                   601     2.7%
+repair buffers, scan enable and links  589     2.7%
+port buffers                           571     2.6%
+repair buffers, top logic              555     2.5%
+clock tree                             338     1.5%
+repair buffers, tile results           154     0.7%
+repair buffers, resets                 21      0.1%
+repair buffers, port paths             4       0.0%
+tie cells and the scan lockup latch    4       0.0%
+routed cells                           22,107  100%
+=====================================  ======  ======
+
+=====================================  ======  ======
+``sbe_tile`` cells                     cells   share
+=====================================  ======  ======
+synthesized cells kept                 9,607   71.5%
+hold buffers                           2,787   20.8%
+port buffers                           338     2.5%
+clock tree                             190     1.4%
+repair buffers, tile logic             189     1.4%
+repair buffers, macro pins             148     1.1%
+repair buffers, scan enable and links  128     1.0%
+repair buffers, ring                   30      0.2%
+repair buffers, sign vector            11      0.1%
+routed cells                           13,428  100%
+=====================================  ======  ======
+
+The top's clock tree holds the 314 buffers of the tree builder, 19 buffers
+that delay the ``hclk`` root to the core clock's mean arrival and 5 that
+balance the tiles' clock pins. The tile's holds 181 and a leaf buffer for each
+of its 9 macros.
+
+Scan stitching took out the tie cell and buffers that held the scan outputs
+low in synthesis (3 cells at the top and 5 in the tile), and timing repair
+removed 9 synthesized inverters in the tile. Some cells keep their
+name but change their master, so they leave the count as it is. Scan flops
+took the place of 3,178 flops at the top and 2,093 in the tile, and sizing
+changed these other cells:
+
+===========  =======  =========  ===========  ===========  ===========
+level        resized  drive up   drive down   lower Vt     higher Vt
+===========  =======  =========  ===========  ===========  ===========
+sbe_engine   748      275        35           272          253
+sbe_tile     1,978    148        241          585          1,151
+===========  =======  =========  ===========  ===========  ===========
+
+Headroom
+~~~~~~~~
+
+Sign-off bounds the size of the synthesized netlist only. Its logic cells,
+buffers and ties aside, may reach 1.5 times the planned cell count of the
+limits file. The routed count is reported but has no bar.
+
+===========  =======  ==============  =================  ======
+level        planned  sign-off bound  synthesized logic  routed
+===========  =======  ==============  =================  ======
+sbe_engine   24,000   36,000          8,519              22,107
+sbe_tile     46,000   69,000          9,616              13,428
+===========  =======  ==============  =================  ======
+
+The routed top is 1,893 cells under its planned 24,000 and the routed tile
+32,572 under its 46,000. Under sign-off's bound the top's synthesis has room
+for 27,481 more logic cells and the tile's for 59,384.
+
+Most of the growth at the top is hold buffers and the repeaters of the wires
+to the eight tiles, so a change costs more there than its synthesized cells
+suggest. Each further port bit brings a port buffer and about two hold buffers
+(1,143 hold buffers on the paths of 559 port buffers), and each further flop
+of the top about one hold buffer on the scan paths (3,440 for 3,178 flops).
+Each further bit of the ring adds about nine repeaters at the top (601 on 65
+bits over eight hops), and each further bit of the load bus about 15 (1,180
+on 77 bits), because it reaches all eight tiles.
+
+
 Open items
 ----------
 
