@@ -302,7 +302,13 @@ The netlists leave out the fill, decap and tap cells, which have no signal pin
 and no timing view. The engine's netlist instantiates ``sbe_tile`` eight
 times, so it is read together with the tile's netlist or the tile's Liberty
 view. Each SPEF covers one level, and a flat analysis reads the tile's SPEF
-once for each instance (``read_spef -path u_tile0`` and so on). The platform's
+once for each instance (``read_spef -path u_tile0`` and so on). Such an
+analysis should read the hand-off SDC of its mode and corner, whose port
+budgets count from registers of the top. The project's flat check
+(``make flat-timing``) does so. Read with the sign-off SDC, the budgets would
+count from the mean arrival of every register, the tiles' own among them, and
+on release 1.1 the flat hold slack at the slow corner then read +2.1 ps
+instead of +10.9 ps. The platform's
 extraction rules have a single RC model, so the slow and fast SPEF files are
 equal. They are kept apart so that a kit with corner-specific rules fits the
 same flow.

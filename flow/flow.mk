@@ -359,12 +359,20 @@ FLAT_TOP_DIR ?= $(BUILD)/sbe_engine/final
 FLAT_TILE_DIR ?= $(BUILD)/sbe_tile/final
 FLAT_SDC_func ?= $(sbe_engine_SDC)
 FLAT_SDC_shift ?= $(sbe_engine_SHIFT)
+# The port budgets count from the hand-off SDC's reference registers, which are
+# the top's, as the chip sees them. FLAT_REFERENCE=signoff reads the sign-off
+# SDC instead, whose budgets count from the mean arrival of every register,
+# the tiles' own among them.
+FLAT_REFERENCE ?= handoff
+flat_sdc_handoff = $(BUILD)/sbe_engine/handoff_sdc/sbe_engine_$(1)_$(2).sdc
+flat_sdc_signoff = $(FLAT_SDC_$(1))
+flat_sdc = $(call flat_sdc_$(FLAT_REFERENCE),$(1),$(2))
 FLAT_LIBS_slow = $(LIBS_SS) $(MACRO_LIBS)
 FLAT_LIBS_fast = $(LIBS_FF) $(MACRO_LIBS)
 
 flat_base = $(FLAT_DIR)/$(1)_$(2)
 define flat_session
-$(sbe_engine_ENV) FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_LIBS='$(FLAT_LIBS_$(2))' FLAT_SDC=$(FLAT_SDC_$(1)) \
+$(sbe_engine_ENV) FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_LIBS='$(FLAT_LIBS_$(2))' FLAT_SDC=$(call flat_sdc,$(1),$(2)) \
   TOP_NETLIST=$(FLAT_TOP_DIR)/sbe_engine.v TOP_SPEF=$(FLAT_TOP_DIR)/sbe_engine_$(2).spef \
   PARTITION_NETLIST=$(FLAT_TILE_DIR)/sbe_tile.v PARTITION_SPEF=$(FLAT_TILE_DIR)/sbe_tile_$(2).spef \
   FLAT_REPORT=$(call flat_base,$(1),$(2)).txt FLAT_PATHS=$(call flat_base,$(1),$(2))_paths.rpt \
@@ -375,11 +383,12 @@ echo >> $(FLAT_SUMMARY);
 endef
 
 .PHONY: flat-timing
-flat-timing: $(call final_files,sbe_tile) $(call final_files,sbe_engine)
+flat-timing: $(call final_files,sbe_tile) $(call final_files,sbe_engine) \
+    $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(call flat_sdc,$(mode),$(corner))))
 	@mkdir -p $(FLAT_DIR)
 	@rm -f $(FLAT_DIR)/*.txt $(FLAT_DIR)/*_paths.rpt
 	@echo "flat timing of sbe_engine, logs in $(FLAT_DIR)"
-	@echo "Flat timing of sbe_engine from $(FLAT_TOP_DIR) and $(FLAT_TILE_DIR)" > $(FLAT_SUMMARY)
+	@echo "Flat timing of sbe_engine from $(FLAT_TOP_DIR) and $(FLAT_TILE_DIR), port budgets from the $(FLAT_REFERENCE) SDC" > $(FLAT_SUMMARY)
 	@echo >> $(FLAT_SUMMARY)
 	@failed=0; \
 	$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(call flat_session,$(mode),$(corner)))) \

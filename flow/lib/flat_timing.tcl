@@ -141,15 +141,38 @@ if {[dict get $counts top,loaded] + [dict get $counts partition,loaded] + [dict 
 }
 
 # constraints
-# The clock trees are built, so the port budgets count from the mean arrival
-# of all registers, the partitions' own among them.
+# The hand-off SDC names the top register that its port budgets count from, so
+# the chip and this check time the ports alike. A sign-off SDC would count them
+# from the mean arrival of all registers here, the tiles' own among them.
 set ::clock_tree_built 1
 read_sdc $sdc
 set_propagated_clock [all_clocks]
-foreach clock [all_clocks] {
-  set words [at_mean_arrival [get_name $clock]]
-  set reference [expr {[llength $words] > 2 ? [get_full_name [lindex $words 3]] : "the clock edge"}]
-  note "port budgets of [get_name $clock]: from $reference"
+if {[info commands at_mean_arrival] ne ""} {
+  foreach clock [all_clocks] {
+    set words [at_mean_arrival [get_name $clock]]
+    set reference [expr {[llength $words] > 2 ? [get_full_name [lindex $words 3]] : "the clock edge"}]
+    note "port budgets of [get_name $clock]: from $reference, mean arrival of all registers"
+  }
+} else {
+  set references {}
+  set stream [open $sdc]
+  foreach line [split [read $stream] \n] {
+    if {[regexp {\-clock \[get_clocks \{([^\}]+)\}\].*-reference_pin \[get_pins \{([^\}]+)\}\]} $line -> clock pin]} {
+      dict set references $clock $pin 1
+    }
+  }
+  close $stream
+  if {![dict size $references]} {
+    stop "no -reference_pin in $sdc"
+  }
+  dict for {clock pins} $references {
+    foreach pin [dict keys $pins] {
+      if {![llength [get_pins -quiet $pin]]} {
+        stop "reference pin $pin of $clock is not in the flat design"
+      }
+      note "port budgets of $clock: from $pin, as in [file tail $sdc]"
+    }
+  }
 }
 
 # slack of the whole design
