@@ -19,3 +19,6 @@ TOOLS_PRESENT = for tool in gatesyn laypnr poppy eqcheck; do \
 
 # Steps that only the place-and-route tool has, sourced by the layout stages
 HOOK_DIR = tools/hooks
+
+# Sequential equivalence of a unit with its mutants, from reset
+MUTANT_PROOF_RUN = SYNTH_LIBS='$(LIBS_SS)' MACRO_LIBS='$(MACRO_LIBS)' THREADS=$(THREADS) tools/mutant_proof.sh
