@@ -42,6 +42,7 @@ help:
 	@echo "handoff check-handoff              hand-off views of both levels, each SDC in a fresh timing session"
 	@echo "pictures                           doc/images from the finished levels"
 	@echo "check-memory-list print-memory-lists  no withdrawn macro in libraries or netlists; the lists"
+	@echo "mutant-proofs [MUTANTS=names]      surviving mutants against their unit, from reset (slow)"
 	@echo "flow-cells                         cells that the layout added, by kind, after a sign-off run"
 	@echo "signoff-validate                   reads both sign-off configurations"
 	@echo "signoff-early-tile signoff-early-engine  sign-off's constraint checks on the placed tile, the top's netlist"
@@ -109,6 +110,17 @@ eq-engine: $(BUILD)/sbe_engine/synth/sbe_engine.v
 .PHONY: eq-tile-placed
 eq-tile-placed: $(BUILD)/sbe_tile/2_place.odb
 	$(EQ_LAYOUT_RUN) sbe_tile designs/sbe_tile.json 2_place
+
+# Surviving mutants against their unit, from reset (tests/mutants/mutants.txt).
+# Slow, so not part of CI: each proof may take MUTANT_BUDGET_S seconds.
+.PHONY: mutant-proofs mutant-proofs-tile mutant-proofs-engine
+mutant-proofs-tile:
+	$(MUTANT_PROOF_RUN) tile $(MUTANTS)
+
+mutant-proofs-engine:
+	$(MUTANT_PROOF_RUN) engine $(MUTANTS)
+
+mutant-proofs: mutant-proofs-tile mutant-proofs-engine
 
 
 # Simulation
