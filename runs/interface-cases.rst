@@ -118,4 +118,74 @@ one. ``start_before_last_frame`` offers the frame only once the run shows on
 ``s_axis_tready``, so a beat that races the START crossing is not run, and it
 holds back a state frame only, not a coupling row. ``sr5_exact`` cuts the
 packet after beat 0. A cut after beat 1 is still not run, and the couplings
-are not resent, since they stay in the macros across a core reset.
+are not resent, since they stay in the macros across a core reset. The race,
+a held coupling row and the later cuts have been run since release 1.2
+(below).
+
+
+Cases left unrun, added for release 1.2
+---------------------------------------
+
+Five more parts share the ``+test=interface_cases`` run, since sign-off allows
+twelve bench runs and all twelve are taken. They were written from the
+interface specification by an engineer who had not written the RTL, and the
+RTL was read afterwards only to build the scratch mutants below.
+
+=======================  ======  ===============================================
+part                     checks  what it runs
+=======================  ======  ===============================================
+``start_race``           217     zero-step runs, each started at the same phase
+                                 of ``hclk`` against ``clk``; a coupling header
+                                 offered in each core cycle from 9 to 30 after
+                                 the START write; both outcomes must occur, in
+                                 one change from refused to accepted
+``held_coupling_row``    32      ``start_before_last_frame`` with coupling row
+                                 333 held back instead of a state frame
+``packet_cut_beat1``     32      ``rst_n`` alone while beat 2 waits, after beats
+                                 0 and 1 were taken
+``packet_cut_refill``    63      ``rst_n`` in the refill cycle after beat 0, and
+                                 again after beat 1
+``last_beat_stall``      77      ``m_axis_tready`` low for 1, 5 and up to 40
+                                 cycles when each beat first shows valid
+=======================  ======  ===============================================
+
+After each cut the receiver model must drop exactly one unfinished packet, and
+the next packet must arrive whole (three beats, TLAST only on the third, TUSER
+only on the first), match the model and hold no beat of the cut one. In
+``last_beat_stall`` each beat must stay valid and unchanged until taken, the
+next beat must follow two cycles after the one before it was taken,
+``irq_done`` must rise in the cycle after the third beat, RUN_CYCLES must grow
+by exactly the cycles held, and no fourth beat may follow.
+
+In its first form ``start_race`` required a header of an accepted run to be
+taken after the run, and it failed at one offset (24). There the header is
+taken on the clock edge at which START reaches the core. The design accepts
+the start, keeps the beat in the loader through the run and writes the frame
+after it, and the run's result matches the model without the frame. The
+interface specification did not say which way that edge goes. It now says
+that such a beat has not reached the loader, and the check allows exactly that
+edge and no other. The RTL did not change.
+
+Each part failed on a scratch copy of the RTL, outside the repository, and
+passed on the RTL of a39df55:
+
+======================================================  =====================  ====================================================================
+scratch change                                          part                   first failing check
+======================================================  =====================  ====================================================================
+a beat on the port no longer blocks START               ``start_race``         header in cycle 23 taken while the start is accepted, before the run
+the loader takes beats during a run                     ``start_race``         ``s_axis_tready`` high in a cycle of the run
+the loader takes beats during a run                     ``held_coupling_row``  header taken before the third result beat
+no TUSER on the first packet after a cut                ``packet_cut_beat1``   no unfinished packet dropped, a packet of 5 beats
+``m_axis_tvalid`` not cleared by the core reset         ``packet_cut_beat1``   ``rst_n`` alone does not drop ``m_axis_tvalid``
+no refill after beat 1                                  ``packet_cut_refill``  the next run's packet does not arrive
+``refill`` not cleared by the core reset                ``packet_cut_refill``  the cut packet is resumed
+``beat[1]`` cleared on other control edges (mutant 93)  ``last_beat_stall``    5 beats taken, RUN_CYCLES 1305 for 1301
+======================================================  =====================  ====================================================================
+
+Mutant 93 is sign-off's surviving mutant of release 1.1. With it the packet
+without back-pressure passes and every stalled one
+fails, so only back-pressure on a waiting beat shows it. The whole
+``interface_cases`` run now ends with 792 checks, none failed, at 232 us
+simulated (180 us before). All twelve runs together took 18.5 s in sign-off's
+simulator on a loaded machine, against 18.2 s for the bench before the parts
+on the same machine.
