@@ -5,8 +5,10 @@
 # design.json). The mutants are the RTL edits of tests/mutants/mutants.txt.
 # Both designs are synthesized alike, so that the checker pairs what the
 # mutant leaves unchanged, and compared at the unit's ports after a reset of
-# three cycles, with scan_en held at 0. A verdict other than the expected one,
-# an undecided proof or a run that fails makes the script exit 1.
+# three cycles, with scan_en held at 0. The macros stay black boxes; both
+# designs take the proof copies of their wrappers (tests/mutants/macros), and
+# registers without a reset start alike in both. A verdict other than the
+# expected one, an undecided proof or a run that fails makes the script exit 1.
 set -euo pipefail
 
 level=$1
@@ -45,7 +47,8 @@ synthesize() {
   if [ -f "$source_dir/extra.f" ]; then
     mapfile -t -O "${#files[@]}" files < "$source_dir/extra.f"
   fi
-  gatesyn --top "$top" "${lib_args[@]}" --threads "$threads" --same-polarity --effort 0 \
+  cp tests/mutants/macros/*.sv "$source_dir/"
+  gatesyn --top "$top" "${lib_args[@]}" --threads "$threads" --same-polarity --effort 0 --registers keep \
     -o "$netlist" "${files[@]}" > "$log" 2>&1
 }
 
@@ -128,6 +131,7 @@ mode: reset
 clock: [$clocks]
 reset: {$resets}
 reset_cycles: 3
+unset_registers: coupled
 constants: {scan_en: 0}
 report_json: 'eq.json'
 log_file: 'eq.log'
