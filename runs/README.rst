@@ -129,6 +129,19 @@ ci-1.1          78d8c73  .ci/run in a fresh clone, three      12 passed, 0 faile
 release-1.1     78d8c73  make signoff with SIGNOFF_FLAGS=     SIGNOFF PASS on both with the release
                          --release, in a clean clone          bars at 0.909 ns; figures as recorded;
                                                               own checks and hand-off pass
+bench-parts     a39df55  the engine's bench in sign-off's     12 runs pass, interface_cases 792 checks;
+                         simulator, and each new part on a    each new part fails on its scratch mutant
+                         scratch mutant
+flat-handoff    f34b813  make flat-timing with the hand-off   all four pass; hold +10.9 ps functional
+                         SDC, on release 1.1's layout         SS, +3.8 ps shift FF; setup +4.0 ps
+drc-top-1.1     78d8c73  signoff run ... --only drc --seed N  seeds 101 to 104 pass; 941 of 1,722 top
+                         on the top, N = 101 to 104           windows drawn with the release draw
+mutant-proofs   34601f4  make mutant-proofs, 600 s and three  tile: all six survivors differ under free
+                         threads a proof                      inputs; engine: six undecided; both
+                                                              controls differ
+release-1.2     34601f4  make signoff with SIGNOFF_FLAGS=     SIGNOFF PASS on both with the release
+                         --release, in a clean clone          bars; figures and hand-off sums equal
+                                                              release 1.1's; own checks pass
 ==============  =======  ===================================  =========================================
 
 engine-drc1 judged the top of c45a750 with the chains by clock that 94fb418
@@ -158,3 +171,5 @@ Records
 * ``release-1.0.rst``: the release run, its deliverables and the hand-off sums.
 * ``grade-1.1.rst``: the 1.1 GHz grade, from the first look at 0.909 ns to closure.
 * ``release-1.1.rst``: the release run of the 1.1 GHz grade, the DRC draws beyond the sample and the hand-off sums.
+* ``mutant-proofs.rst``: the surviving mutants of release 1.1, the one the bench now kills and the proofs tried on the others.
+* ``release-1.2.rst``: the release run of release 1.2, the mutants, the top's DRC draws, flat timing by both references and the hand-off sums.
