@@ -354,3 +354,63 @@ cone of ``m_axis_tready`` after synthesis, which ends at ``m_tvalid``,
 the random and held sinks (``backpressure``), the core reset cuts
 (``packet_cut``, ``sr5_exact``) and the interrupt cycle; the alternating sink
 and a START in a refill cycle have no bench run.
+
+
+START race at the stream port
+-----------------------------
+
+The ``start_race`` bench part showed that the interface did not say which way
+a first beat goes when it is transferred on the clock edge at which the core
+decides the start. The design accepts the start there and keeps the beat, and
+the interface now says so. The change was reviewed against the requirements,
+the specification and the change alone. The RTL did not change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 33 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - RS-1
+     - "The edge at which START reaches the core" could be the synchronized
+       request, the capture of the settings or the commit four cycles later,
+       and no port shows any of them. The beat "had not reached the loader"
+       yet "waited in the loader", and the text did not say when
+       ``s_axis_tready`` falls.
+     - moderate
+     - The interface names the commit edge, from which RUN_CYCLES counts,
+       defines a transfer as ``s_axis_tvalid`` and ``s_axis_tready`` high,
+       and states that ``s_axis_tready`` is low from the next cycle until
+       the third result beat is taken. The request table has a row for the
+       case.
+     - ``interface_cases`` (``start_race``, offsets 9 to 30 around the
+       commit edge)
+   * - RS-2
+     - A fabric reset between the capture and the commit could leave a beat
+       held with no run to end, and the stream would stall.
+     - moderate
+     - A start that a fabric reset drops before it commits is never accepted,
+       so the stream goes on as before. The interface says so.
+     - reasoning from the request table; no bench run
+   * - RS-3
+     - The host could not tell from the procedure what to do after a refused
+       start.
+     - minor
+     - After a refused start the host waits until FRAMES has counted the
+       frame, then writes CLEAR and START again.
+     - ``interface_cases`` (``start_race`` checks START_REFUSED and FRAMES
+       on each refused start)
+   * - RS-4
+     - "Until the run ends" left open whether the held beat waits through the
+       result packet.
+     - minor
+     - The interface says until the third result beat is taken.
+     - ``interface_cases`` (``start_before_last_frame``,
+       ``held_coupling_row``)
+
+Nothing in the requirements orders START and the stream, and holding a taken
+beat through a run keeps to the stream protocol. A core reset during the run
+drops the held header under the rule for beats after a reset.

@@ -218,15 +218,20 @@ result waiting, and the loader between frames with its skid buffer empty. It
 then clears DONE and the error flags and sets BUSY. Otherwise it sets
 START_REFUSED and leaves everything else as it was.
 
-The problem and START arrive by different paths, and nothing orders them. If
-the first beat of a frame has reached the loader when START reaches the core,
-the start is refused. If it has not, the start is accepted, the frame waits
-until the run ends, and the run works on the problem without it. A first beat
-taken on the clock edge at which START reaches the core has not reached the
-loader yet, so the start is accepted and the beat waits in the loader until
-the run ends. The host
-therefore reads FRAMES before START and waits until it has counted every
-frame that the run needs.
+The problem and START arrive by different paths, and nothing orders them at
+the ports. The core decides on the clock edge at which it commits the start,
+four core cycles after it captures the settings. RUN_CYCLES counts from that
+edge. If the first beat of a frame was transferred (``s_axis_tvalid`` and
+``s_axis_tready`` high) before that edge, it has reached the loader and the
+start is refused. If it was not, the start is accepted, the frame waits until
+the third result beat is taken, and the run works on the problem without it.
+A beat transferred on the commit edge itself has not reached the loader, so
+the start is accepted and that beat waits in the loader. ``s_axis_tready`` is
+low from the cycle after the commit edge until the third result beat is taken.
+A start that a fabric reset drops before it commits leaves the stream as it
+was. The host therefore reads FRAMES before START and waits until it has
+counted every frame that the run needs. After a refused start it waits until
+FRAMES has counted the frame, then writes CLEAR and START again.
 
 CLEAR (CTRL[1] written as 1) raises the clear request. The core clears DONE,
 ``irq_done``, START_REFUSED and the frame error flags. Writing START and CLEAR
@@ -245,6 +250,8 @@ configuration write while BUSY        accepted; it applies to the next start
 START while a run is in progress      refused (START_REFUSED)
 START while a frame is in progress    refused; the frame goes on
 or a beat waits in the skid buffer
+first beat of a frame transferred on  accepted; the beat waits in the loader
+the edge that commits START           until the third result beat is taken
 START while the result waits on       refused; the packet goes on
 ``m_axis_tready``
 START while CORE_RESET is set         refused at once by the fabric, no request
