@@ -70,7 +70,11 @@ In its first form ``start_race`` failed at the one offset where the header is
 taken on the clock edge at which START reaches the core. The design accepts
 the start there and keeps the beat until the run ends, and the interface had
 not said which way that edge goes. The interface now says so (a39df55) and
-the RTL did not change. All twelve runs took 12.1 s in sign-off's simulator
+the RTL did not change. A review of that text against the requirements and
+the specification (RS-1 to RS-4 in ``doc/design_review.rst``) made it name
+the commit edge, from which RUN_CYCLES counts, and say when
+``s_axis_tready`` falls. That wording came after the release commit and
+changes no check. All twelve runs took 12.1 s in sign-off's simulator
 (``rtl_simulation_s``), against a limit of 40 s.
 
 Mutants
