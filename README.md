@@ -146,7 +146,11 @@ default). `.ci/run` builds in `/var/cache/sbe-ci`, which it empties first, so
 two clones must not run it at once.
 
 `make help` lists the other targets; each layout stage saves its database
-and DEF under `build/BLOCK/`. `make signoff` builds both levels from the
+and DEF under `build/BLOCK/`. Two of them stay out of CI: `make
+mutant-proofs` tries the proofs of the surviving mutants in
+`tests/mutants/mutants.txt` (up to ten minutes a mutant at the engine, and it
+exits 1 while any stays undecided), and `make flow-cells` counts the cells
+that the layout added, after a sign-off run. `make signoff` builds both levels from the
 sources to GDS, runs the sign-off command on each, then the project's own
 checks and the hand-off views (`SIGNOFF_FLAGS=--record` writes
 `runs/signoff.csv`, `SIGNOFF_FLAGS=--release` applies the release bars). A
