@@ -142,6 +142,8 @@ mutant-proofs   34601f4  make mutant-proofs, 600 s and three  tile: all six surv
 release-1.2     34601f4  make signoff with SIGNOFF_FLAGS=     SIGNOFF PASS on both with the release
                          --release, in a clean clone          bars; figures and hand-off sums equal
                                                               release 1.1's; own checks pass
+ci-1.2          34601f4  .ci/run in a fresh clone, eight      12 passed, 0 failed, 704 s
+                         threads, empty HOME
 ==============  =======  ===================================  =========================================
 
 engine-drc1 judged the top of c45a750 with the chains by clock that 94fb418

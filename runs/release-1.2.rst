@@ -15,7 +15,8 @@ empty build folder, ran
 which built both levels from the sources to GDS, signed each off with the
 release bars, ran the project's own checks and built the hand-off views. make
 exited 0 after 42 minutes. The release is named by its commit only; the
-repository holds no tag.
+repository holds no tag. CI (``.ci/run``, eight threads, empty HOME) passed
+on a fresh clone of the same commit: 12 passed, 0 failed.
 
 ::
 
