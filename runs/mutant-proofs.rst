@@ -83,4 +83,7 @@ nothing. The six therefore stay listed as not shown, with the reasons of
 as the only argument.
 
 An earlier attempt on tile mutant 12, with free register pairing and 900
-seconds, was undecided too.
+seconds, was undecided too. Tile mutant 15 was then run again at the engine
+level with a longer search on 14 threads, and stayed undecided after 1,917
+seconds, still without a relation that covers the pass counter of the
+mutant.
