@@ -91,8 +91,8 @@ mutant     change                  verdict
 tile 12    reset value of local    not shown: different at the tile's ports under inputs
            buffer 0, bit 21        that the engine never drives, undecided at the engine
                                    (600 s)
-tile 15    no reset of the pass    not shown, as 12
-           counter
+tile 15    no reset of the pass    not shown, as 12, and undecided again with a longer
+           counter                 search (1,917 s on 14 threads)
 tile 27    reset value of receive  not shown, as 12
            block 5, bit 15
 top 11     state capture bank      not shown, as 12, with the proof copies of the macro
