@@ -499,3 +499,27 @@ handoff: $(foreach block,$(LAYOUT_BLOCKS),$(call handoff_sources,$(block)))
 check-handoff: handoff
 	@STA_RUN='$(STA_RUN)' SLOW_LIBS='$(LIBS_SS)' FAST_LIBS='$(LIBS_FF)' MACRO_LIBS='$(MACRO_LIBS)' \
 	  scripts/check_handoff_sdc.sh $(HANDOFF_DIR) $(BUILD)
+
+
+# Hold buffers of each finished level by the path that each serves, read at the
+# fast corner, where every hold buffer's worst path lies, with the level's
+# extracted wires and the functional SDC with scan_en free, as the repair saw
+# them (scripts/hold_causes.py sorts them into classes)
+HOLD_CAUSE_CORNER ?= fast
+HOLD_CAUSE_LIBS_fast = $(LIBS_FF)
+HOLD_CAUSE_LIBS_slow = $(LIBS_SS)
+HOLD_CAUSE_BLOCK_LIBS_sbe_engine = $(BUILD)/sbe_tile/sbe_tile_$(HOLD_CAUSE_CORNER).lib
+HOLD_CAUSE_MARGIN ?= 10
+
+.PHONY: hold-causes
+hold-causes: $(call final_files,sbe_tile) $(call final_files,sbe_engine) \
+    $(BUILD)/sbe_tile/sbe_tile_$(HOLD_CAUSE_CORNER).lib
+	@$(foreach block,$(LAYOUT_BLOCKS), \
+	  echo "hold buffers of $(block) by cause, log in $(BUILD)/$(block)/logs/hold_causes.log" && \
+	  $($(block)_ENV) CAUSE_STAGE=$(FINAL_STAGE) CAUSE_SPEF=$(BUILD)/$(block)/final/$(block)_$(HOLD_CAUSE_CORNER).spef \
+	    CAUSE_LIBS='$(HOLD_CAUSE_LIBS_$(HOLD_CAUSE_CORNER)) $(HOLD_CAUSE_BLOCK_LIBS_$(block))' CAUSE_SDC=$($(block)_SDC) \
+	    CAUSE_FILE=$(BUILD)/$(block)/hold_causes.tsv $(PNR_RUN) $(FLOW_DIR)/lib/hold_causes.tcl \
+	    > $(BUILD)/$(block)/logs/hold_causes.log 2>&1 || { tail -20 $(BUILD)/$(block)/logs/hold_causes.log; exit 1; } && \
+	  python3 scripts/hold_causes.py $(block) $(BUILD)/$(block)/hold_causes.tsv --margin $(HOLD_CAUSE_MARGIN) \
+	    --netlist $(BUILD)/$(block)/final/$(block).v > $(BUILD)/$(block)/hold_causes.txt || exit 1 && \
+	  cat $(BUILD)/$(block)/hold_causes.txt &&) true
