@@ -144,6 +144,8 @@ release-1.2     34601f4  make signoff with SIGNOFF_FLAGS=     SIGNOFF PASS on bo
                                                               release 1.1's; own checks pass
 ci-1.2          34601f4  .ci/run in a fresh clone, eight      12 passed, 0 failed, 704 s
                          threads, empty HOME
+hold-causes     4aa212b  make hold-causes on release 1.2's    tile 2,787 hold buffers, 1,321 surplus at
+                         layout (34601f4), fast corner        10 ps; top 7,739, 5,059 surplus
 ==============  =======  ===================================  =========================================
 
 engine-drc1 judged the top of c45a750 with the chains by clock that 94fb418
@@ -175,3 +177,4 @@ Records
 * ``release-1.1.rst``: the release run of the 1.1 GHz grade, the DRC draws beyond the sample and the hand-off sums.
 * ``mutant-proofs.rst``: the surviving mutants of release 1.1, the one the bench now kills and the proofs tried on the others.
 * ``release-1.2.rst``: the release run of release 1.2, the mutants, the top's DRC draws, flat timing by both references and the hand-off sums.
+* ``hold-causes.rst``: release 1.2's hold buffers by class, with the cause of each and the change it calls for.
