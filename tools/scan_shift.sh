@@ -1,5 +1,8 @@
 #!/bin/bash
-# Scan shift simulation of the placed netlists in $BUILD (default build): tools/scan_shift.sh [--keep-netlist] sbe_tile|sbe_engine [OUT_DIR]
+# Scan shift simulation of the finished netlists in $BUILD (default build): tools/scan_shift.sh [--keep-netlist] sbe_tile|sbe_engine [OUT_DIR]
+# The chains are stitched after global placement and ordered again after the
+# clock tree, whose log gives their lengths; SCAN_STAGE (default 5_finish) names
+# the database that is shifted.
 # --keep-netlist simulates the netlists already in OUT_DIR, as edited for a fault run.
 set -euo pipefail
 
@@ -20,19 +23,26 @@ case $block in
   *) echo "no scan shift bench for $block" >&2; exit 1 ;;
 esac
 
-# The chain lengths come from the placement log, which must belong to the database
+stage=${SCAN_STAGE:-5_finish}
+
+# The chain lengths come from the clock tree's log, which must belong to the
+# database that the shifted stage grew from
 for level in "${levels[@]}"; do
-  if [ "$build/$level/2_place.odb" -nt "$build/$level/logs/2_place.log" ]; then
-    echo "$build/$level/logs/2_place.log is older than $build/$level/2_place.odb" >&2
+  if [ "$build/$level/3_cts.odb" -nt "$build/$level/logs/3_cts.log" ]; then
+    echo "$build/$level/logs/3_cts.log is older than $build/$level/3_cts.odb" >&2
+    exit 1
+  fi
+  if [ "$build/$level/3_cts.odb" -nt "$build/$level/$stage.odb" ]; then
+    echo "$build/$level/$stage.odb is older than $build/$level/3_cts.odb" >&2
     exit 1
   fi
 done
 
-# Placed netlists, without physical-only cells
+# Netlists of the stage, without physical-only cells
 if [ $keep_netlist -eq 0 ]; then
   for level in "${levels[@]}"; do
     cat > "$out/write_$level.tcl" <<TCL
-read_db $build/$level/2_place.odb
+read_db $build/$level/$stage.odb
 write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $out/$level.v
 TCL
     laypnr -threads "$threads" -exit "$out/write_$level.tcl" > "$out/write_$level.log" 2>&1 \
@@ -48,7 +58,7 @@ done
 gatesyn models "${lib_args[@]}" -o "$out/cells.v" > "$out/models.log" 2>&1 \
   || { tail -20 "$out/models.log"; exit 1; }
 
-# Chain lengths from the stitching report, checked against the scan flops of each netlist
+# Chain lengths from the clock tree stage's report, checked against the scan flops of each netlist
 python3 - "$block" "$out" "$build" <<'PY'
 import re
 import sys
@@ -58,7 +68,7 @@ block, out, build = sys.argv[1:4]
 
 def stitched(level):
     chains = {}
-    with open(f"{build}/{level}/logs/2_place.log") as log:
+    with open(f"{build}/{level}/logs/3_cts.log") as log:
         for line in log:
             found = re.match(r"scan chain (\d+): (\d+) flops", line)
             if found:
