@@ -157,17 +157,17 @@ bench: $(SIM_DIR)/files.f
 
 
 # Own checks
-# Scan shift through every chain of the placed netlists, and the four-state reset
-# run of the RTL. The top's chains run through the tile's placed netlist.
+# Scan shift through every chain of the finished netlists, and the four-state
+# reset run of the RTL. The top's chains run through the tile's finished netlist.
 SCAN_SHIFT_RUN = CELL_LIBS='$(LIBS_SS)' THREADS=$(THREADS) tools/scan_shift.sh
 RESET_X_FILES = tb/cells/ICGx1_ASAP7_75t_L.v $(ENGINE_RTL) tb/macros/fakeram_256x64.sv \
   tb/macros/fakeram7_64x28.sv tb/reset_x_tb.sv
 
 .PHONY: scan-shift scan-shift-tile scan-shift-engine reset-x frame-count pictures
-scan-shift-tile: $(BUILD)/sbe_tile/2_place.odb
+scan-shift-tile: $(BUILD)/sbe_tile/5_finish.odb
 	@$(SCAN_SHIFT_RUN) sbe_tile
 
-scan-shift-engine: $(BUILD)/sbe_tile/2_place.odb $(BUILD)/sbe_engine/2_place.odb
+scan-shift-engine: $(BUILD)/sbe_tile/5_finish.odb $(BUILD)/sbe_engine/5_finish.odb
 	@$(SCAN_SHIFT_RUN) sbe_engine
 
 scan-shift: scan-shift-tile scan-shift-engine

@@ -43,7 +43,7 @@ $(STAMPS)/layout.vars: FORCE
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # Later stages also read the fast corner and stream the cells' layouts
-ROUTE_VARS = $(LAYOUT_VARS) $(LIBS_FF) $(CELL_GDS)
+ROUTE_VARS = $(LAYOUT_VARS) $(LIBS_FF) $(CELL_GDS) $(HOLD_CELLS)
 
 $(STAMPS)/holdplan.vars: FORCE
 	@mkdir -p $(@D)
@@ -69,7 +69,7 @@ $(1)_ENV = BLOCK=$(1) BUILD=$(BUILD)/$(1) PLATFORM_DIR=$(PLATFORM_DIR) \
   BLOCK_LEFS='$$($(1)_BLOCK_LEFS)' BLOCK_LIBS='$$($(1)_BLOCK_LIBS)' HOOK_DIR=$(HOOK_DIR)
 
 $(1)_ROUTE_ENV = $$($(1)_ENV) LIBS_FF='$(LIBS_FF)' BLOCK_LIBS_FAST='$$($(1)_BLOCK_LIBS_FAST)' \
-  CELL_GDS='$(CELL_GDS)' BLOCK_GDS='$$($(1)_BLOCK_GDS)'
+  CELL_GDS='$(CELL_GDS)' BLOCK_GDS='$$($(1)_BLOCK_GDS)' HOLD_CELLS='$(HOLD_CELLS)'
 $(1)_ROUTE_LIB = $(FLOW_DIR)/lib/util.tcl $(FLOW_DIR)/lib/corners.tcl $(FLOW_DIR)/lib/clock_balance.tcl \
   $(FLOW_DIR)/lib/power_grid.tcl \
   $(FLOW_DIR)/$(1)/setup.tcl $$($(1)_BLOCK_LIBS) $$($(1)_BLOCK_LIBS_FAST)
@@ -100,7 +100,7 @@ $(BUILD)/$(1)/2_place.odb: $$(call layout_stamp,$(BUILD)/$(1)/1_floorplan.odb $$
 $(STAMPS)/$(BUILD)/$(1)/2_place.odb.md5: $(BUILD)/$(1)/2_place.odb
 
 $(BUILD)/$(1)/3_cts.odb: $$(call layout_stamp,$(BUILD)/$(1)/2_place.odb $$($(1)_SDC) $(PERIOD_FILE) \
-    $(FLOW_DIR)/$(1)/clock.tcl $(FLOW_DIR)/lib/cts.tcl $$($(1)_ROUTE_LIB)) $(STAMPS)/route.vars
+    $(FLOW_DIR)/$(1)/clock.tcl $(FLOW_DIR)/lib/cts.tcl $(FLOW_DIR)/lib/scan.tcl $$($(1)_ROUTE_LIB)) $(STAMPS)/route.vars
 	@mkdir -p $(BUILD)/$(1)/logs
 	@echo "clock tree of $(1), log in $(BUILD)/$(1)/logs/3_cts.log"
 	@$$($(1)_ROUTE_ENV) $(PNR_RUN) $(FLOW_DIR)/lib/cts.tcl > $(BUILD)/$(1)/logs/3_cts.log 2>&1 \

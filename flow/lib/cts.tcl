@@ -8,6 +8,7 @@ source $flow_dir/[stage_env BLOCK]/clock.tcl
 source $flow_dir/lib/power_grid.tcl
 source $flow_dir/lib/corners.tcl
 source $flow_dir/lib/clock_balance.tcl
+source $flow_dir/lib/scan.tcl
 
 read_physical_views
 read_both_corners
@@ -126,7 +127,17 @@ foreach {iterm net} $detached {
   if {$nearest eq ""} {
     error "no leaf of the [$net getName] tree for [[$iterm getInst] getName]"
   }
+  # The macros ask for 50 ps of hold at every pin, so their leaf buffers may
+  # hang higher in the tree than the register leaf's own parent, to clock the
+  # macros ahead of the registers that write them
   set parent [[$nearest findITerm A] getNet]
+  for {set level 0} {$level < [setting clock_macro_levels_up 0]} {incr level} {
+    set driver [$parent getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      break
+    }
+    set parent [[[$driver getInst] findITerm A] getNet]
+  }
   set buffer [odb::dbInst_create $block $macro_buffer clkbuf_macro_$index]
   set leaf_net [odb::dbNet_create $block clknet_macro_$index]
   $leaf_net setSigType CLOCK
@@ -162,6 +173,13 @@ foreach {clock port leader} [setting clock_followers {}] {
   detailed_placement
 }
 
+# The chains were stitched by location before the tree existed. Ordered again
+# leaf by leaf, a hop shares its clock path down to the leaf, and only the
+# hops between leaves see skew.
+if {[setting scan_order_by_leaf 0]} {
+  restitch_scan_chains_by_leaf $scan_chain_count [setting scan_first_chain 0]
+}
+
 # Port budgets count from the mean clock arrival, which the SDC takes from
 # the built tree. The wires are estimated first, because the SDC picks the
 # register nearest the mean as its reference, and without wires it picked one
@@ -189,7 +207,7 @@ repair_design
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
 unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 report_elapsed repair_timing $stage_start
 
 detailed_placement

@@ -180,7 +180,7 @@ for {set round 1} {$round <= [setting eco_rounds 1]} {incr round} {
   set_case_analysis 0 [get_ports scan_en]
   repair_timing -setup -skip_pin_swap -setup_margin $eco_setup_margin
   unset_case_analysis [get_ports scan_en]
-  repair_timing -hold -hold_margin $eco_hold_margin
+  repair_hold $eco_hold_margin
 
   # Only new and resized cells move in legalization
   set locked {}

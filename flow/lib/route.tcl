@@ -50,7 +50,7 @@ repair_design
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
 unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin $hold_margin
+repair_hold [setting route_hold_margin $hold_margin]
 detailed_placement
 connect_supplies
 global_route -end_incremental -congestion_report_file [stage_env BUILD]/4_route_congestion.rpt

@@ -366,3 +366,244 @@ proc stitch_scan_domains {chain_count first_chain end_exclude_regexp domain_orde
   }
   connect_supplies
 }
+
+# The instance that drives a scan input, traced back through buffers: a scan
+# flop's QN, a lockup latch's Q or a scan input port (returned as port:NAME)
+proc scan_source {net} {
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return "port:[$bterm getName]"
+      }
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      error "scan net [$net getName] has no driver"
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(BUF|HB)} $master]} {
+      set net [[$inst findITerm A] getNet]
+      continue
+    }
+    return $inst
+  }
+  error "scan net ends without a driver"
+}
+
+# The leaf of a clock pin: the instance that drives its net
+proc clock_leaf {inst} {
+  set driver [[[$inst findITerm CLK] getNet] getFirstOutput]
+  if {$driver eq "NULL"} {
+    error "the clock pin of [$inst getName] has no driver"
+  }
+  return [[$driver getInst] getName]
+}
+
+# Nearest-neighbour order of members {inst x y ...} from a point
+proc nearest_order {members x y} {
+  set order {}
+  while {[llength $members] > 0} {
+    set best 0
+    set gap -1
+    set index 0
+    foreach member $members {
+      set distance [expr {abs([lindex $member 1] - $x) + abs([lindex $member 2] - $y)}]
+      if {$gap < 0 || $distance < $gap} {
+        set best $index
+        set gap $distance
+      }
+      incr index
+    }
+    set member [lindex $members $best]
+    lappend order $member
+    set members [lreplace $members $best $best]
+    set x [lindex $member 1]
+    set y [lindex $member 2]
+  }
+  return $order
+}
+
+# A part of a chain in one clock, ordered leaf by leaf. The part keeps its
+# first and last flop as stitched, whose port paths and lockup latch were
+# closed with them. The leaves between follow the strip order of their centres
+# (chain_order), from the end nearer to the first flop, the first flop's leaf
+# first; each leaf's flops follow in nearest-neighbour order from where the
+# last leaf ended. A hop within a leaf then shares its whole clock path, and
+# only the hops between leaves see skew.
+proc leaf_order {part} {
+  set first [lindex $part 0]
+  set final [lindex $part end]
+  if {[llength $part] < 3} {
+    return [list $part [llength [lsort -unique [lmap member $part {clock_leaf [lindex $member 0]}]]]]
+  }
+  set leaves [dict create]
+  foreach member [lrange $part 1 end-1] {
+    dict lappend leaves [clock_leaf [lindex $member 0]] $member
+  }
+  set centres {}
+  dict for {leaf members} $leaves {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach member $members {
+      set sum_x [expr {$sum_x + [lindex $member 1]}]
+      set sum_y [expr {$sum_y + [lindex $member 2]}]
+    }
+    lappend centres [list $leaf [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]]
+  }
+  if {[llength $centres] > 2} {
+    set centres [chain_order $centres]
+  }
+  lassign $first inst x y
+  set head [lindex $centres 0]
+  set tail [lindex $centres end]
+  if {abs([lindex $tail 1] - $x) + abs([lindex $tail 2] - $y) <
+      abs([lindex $head 1] - $x) + abs([lindex $head 2] - $y)} {
+    set centres [lreverse $centres]
+  }
+  set index [lsearch -exact -index 0 $centres [clock_leaf $inst]]
+  if {$index > 0} {
+    set centres [concat [list [lindex $centres $index]] [lreplace $centres $index $index]]
+  }
+  set order [list $first]
+  foreach centre $centres {
+    lappend order {*}[nearest_order [dict get $leaves [lindex $centre 0]] $x $y]
+    set x [lindex $order end 1]
+    set y [lindex $order end 2]
+  }
+  lappend order $final
+  set count [llength [lsort -unique [lmap member $order {clock_leaf [lindex $member 0]}]]]
+  return [list $order $count]
+}
+
+# Chains ordered again once the clock tree is built. Each chain keeps its
+# flops, scan ports and lockup latches, and each part between latches its first
+# and last flop, so the chain still ends where end_exclude_regexp allowed; the
+# rest of each part is ordered leaf by leaf.
+proc restitch_scan_chains_by_leaf {chain_count first_chain} {
+  set block [ord::get_db_block]
+  # predecessor of every scan flop and latch on the chains
+  set previous [dict create]
+  set elements {}
+  foreach inst [scan_flops] {
+    set source [scan_source [[$inst findITerm SI] getNet]]
+    dict set previous [$inst getName] $source
+  }
+  foreach inst [$block getInsts] {
+    if {[string match scan_lockup_* [$inst getName]]} {
+      dict set previous [$inst getName] [scan_source [[$inst findITerm D] getNet]]
+    }
+  }
+  set next [dict create]
+  dict for {name source} $previous {
+    set key [expr {[string match port:* $source] ? $source : [$source getName]}]
+    if {[dict exists $next $key]} {
+      error "both [dict get $next $key] and $name follow $key on the scan chains"
+    }
+    dict set next $key $name
+  }
+
+  set scan_enable [port_net scan_en]
+  set stale {}
+  set total_leaves 0
+  set total_hops 0
+  set total_crossings_before 0
+  for {set chain $first_chain} {$chain < $first_chain + $chain_count} {incr chain} {
+    # the chain as stitched, split at its lockup latches
+    set parts {}
+    set part {}
+    set latches {}
+    set key "port:scan_in\[$chain\]"
+    set length 0
+    set before_leaf ""
+    while {[dict exists $next $key]} {
+      set name [dict get $next $key]
+      set inst [$block findInst $name]
+      if {[string match scan_lockup_* $name]} {
+        lappend parts $part
+        lappend latches $inst
+        set part {}
+      } else {
+        lassign [inst_center $inst] x y
+        lappend part [list $inst $x $y]
+        set leaf [clock_leaf $inst]
+        if {$before_leaf ne "" && $leaf ne $before_leaf} {
+          incr total_crossings_before
+        }
+        set before_leaf $leaf
+        incr length
+      }
+      set key $name
+    }
+    lappend parts $part
+    if {$length == 0} {
+      error "scan chain $chain has no flops"
+    }
+
+    # order each part leaf by leaf and connect it anew
+    set source_net [port_net "scan_in\[$chain\]"]
+    set order {}
+    set leaves 0
+    set index 0
+    foreach part $parts {
+      if {$index > 0} {
+        set latch [lindex $latches [expr {$index - 1}]]
+        lappend stale [[[$latch findITerm D] getNet] getName]
+        [$latch findITerm D] disconnect
+        [$latch findITerm D] connect $source_net
+        set source_net [output_net [$latch findITerm Q]]
+      }
+      lassign [leaf_order $part] part_order part_leaves
+      foreach member $part_order {
+        set inst [lindex $member 0]
+        set si [$inst findITerm SI]
+        if {[$si getNet] ne $source_net} {
+          lappend stale [[$si getNet] getName]
+          $si disconnect
+          $si connect $source_net
+        }
+        [$inst findITerm SE] connect $scan_enable
+        set source_net [output_net [$inst findITerm QN]]
+      }
+      lappend order {*}$part_order
+      incr leaves $part_leaves
+      incr index
+    }
+    drive_port "scan_out\[$chain\]" $source_net
+    set crossings 0
+    set before_leaf ""
+    foreach member $order {
+      set leaf [clock_leaf [lindex $member 0]]
+      if {$before_leaf ne "" && $leaf ne $before_leaf} {
+        incr crossings
+      }
+      set before_leaf $leaf
+    }
+    incr total_leaves $leaves
+    incr total_hops $crossings
+    puts [format "scan chain %d: %d flops, %d leaves, %d hops between leaves, %s, from %s to %s" \
+      $chain [llength $order] $leaves $crossings \
+      [expr {[llength $latches] > 0 ? "lockup latch [join [lmap latch $latches {$latch getName}] {, }]" : "no lockup latch"}] \
+      [[lindex $order 0 0] getName] [[lindex $order end 0] getName]]
+  }
+  # scan nets and their buffers that nothing reads any more
+  set dropped 0
+  foreach name [lsort -unique $stale] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr loads
+      }
+    }
+    if {$loads == 0 && [llength [$net getBTerms]] == 0} {
+      drop_unread_net $net
+      incr dropped
+    }
+  }
+  connect_supplies
+  puts "scan order by leaf: $total_hops hops between leaves, $total_crossings_before before, $dropped unread scan nets dropped"
+}

@@ -118,6 +118,22 @@ proc run_hook {name} {
   return 1
 }
 
+# Hold repair. The kit's delay cells (HOLD_CELLS) are free for this repair
+# alone and barred again after it, so that setup and design rule repair never
+# take them. A hook may give the repair flags of its own (hold_repair_flags).
+proc repair_hold {margin} {
+  set cells [optional_env HOLD_CELLS]
+  set ::hold_repair_flags {}
+  run_hook hold_repair
+  if {$cells ne ""} {
+    unset_dont_use $cells
+  }
+  repair_timing -hold -hold_margin $margin {*}$::hold_repair_flags
+  if {$cells ne ""} {
+    set_dont_use $cells
+  }
+}
+
 # The technology LEF gives the cut layers no resistance, so extraction would
 # leave every via at 0 ohm while sign-off extracts with the platform's figures.
 # The platform's RC script has them for the estimates, in kilohms.

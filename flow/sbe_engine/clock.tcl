@@ -30,7 +30,14 @@ for {set tile 0} {$tile < 8} {incr tile} {
 set port_buffer BUFx2_ASAP7_75t_L
 set output_max_transition 320
 set setup_margin 10
-set hold_margin 10
+
+# Hold margins before the ECO, from how far each stage's wires read a hold
+# path's slack from the extracted layout (doc/floorplan.rst, hold margins):
+# the ECO's margin less the 90th percentile of that error. Global-route wires
+# read a tenth of the top's hold paths 29 ps or more too short, the tile hops
+# among them, so the top pads before the ECO only paths that miss by more.
+set hold_margin -6
+set route_hold_margin -21
 
 # The stream and register file guides have done their work at placement
 set keep_placement_guides 0

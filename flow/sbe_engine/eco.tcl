@@ -10,3 +10,10 @@ set eco_setup_margin 20
 # to 3 ps worse, so the hold margin is smaller than the setup one
 set eco_hold_margin 8
 
+
+# The top repairs most of its hold on extracted wires, here, after the round's
+# setup repair. Hold cells on the stream inputs, which sit between fast-corner
+# hold and slow-corner setup, then cost setup that a second round gives back:
+# it takes out the hold cells that setup misses can spare and repairs setup
+# again with the hold cells in place
+set eco_rounds 2

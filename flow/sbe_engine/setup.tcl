@@ -66,6 +66,8 @@ set supply_voltage 0.7
 set partition_power_w 0.0465
 
 # scan
+# The chains are ordered again leaf by leaf once the clock tree is built
+set scan_order_by_leaf 1
 set scan_chain_count 2
 set scan_first_chain 4
 # The reset synchronizers keep their asynchronous clear and stay off the chains

@@ -20,4 +20,15 @@ set clock_max_slew 60
 set port_buffer BUFx2_ASAP7_75t_L
 set output_max_transition 320
 set setup_margin 10
-set hold_margin 10
+
+# Hold margins before the ECO, from how far each stage's wires read a hold
+# path's slack from the extracted layout (doc/floorplan.rst, hold margins):
+# the ECO's margin less the 90th percentile of that error. The repair pads
+# only ends that miss them; the ECO repairs the rest on extracted wires.
+set hold_margin 8
+set route_hold_margin 7
+
+# The macros' leaf buffers hang on the net one level above the nearest
+# register leaf's parent, which clocks them ahead of the registers that write
+# them (runs/hold-causes.rst, macro inputs)
+set clock_macro_levels_up 1

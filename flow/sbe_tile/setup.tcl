@@ -9,9 +9,10 @@ set die_height 172.8
 set die_margin_x 1.08
 set die_margin_y 1.35
 set target_utilization 0.48
-# Scan flops, the clock tree and hold buffers grow the synthesized cell area by
-# about 30% by the routed tile (route-3: 1,411 um2 synthesized, 1,808 um2 routed)
-set cell_growth 0.30
+# Scan flops, the clock tree and the repairs grow the synthesized cell area by
+# about 20% by the routed tile, now that hold repair pads only the paths that
+# miss (1,447.3 um2 synthesized, 1,741.8 um2 routed with the 3.5% lower outline)
+set cell_growth 0.20
 set width_step 0.432
 # The outline goal of the tile is 16,498 um2, that is 95.472 x 172.800 um: the
 # width follows the cell area up to that and no further. The routed tile is then
@@ -145,6 +146,8 @@ set macro_grid_pitch 1.08
 set macro_grid_offset 0.2
 
 # scan
+# The chains are ordered again leaf by leaf once the clock tree is built
+set scan_order_by_leaf 1
 set scan_chain_count 4
 # Reset synchronizer flops and synchronizer first stages stay off the chains
 set scan_exclude_regexp {reset_sync|(^|\.)stage1(\\?\[|\$|$)}
