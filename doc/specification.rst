@@ -440,8 +440,12 @@ has four chains (``scan_in[3:0]`` to ``scan_out[3:0]``). At the top,
 ``scan_in[3:0]`` run through the four chains of tile 0, then tile 1 and so on
 to tile 7 and ``scan_out[3:0]``, and ``scan_in[5:4]`` to ``scan_out[5:4]`` are
 the two chains of the top's own flops. The chains are stitched by placement
-after the first global placement; the RTL ties the scan outputs low. The reset
-synchronizer flops are not on the chains.
+after the first global placement and ordered again once the clock tree is
+built: each chain keeps its flops, its first and last flop and its lockup
+latch, and the flops between follow the tree's leaves, one leaf after the
+other, so that a hop shares its clock path down to the leaf and only the hops
+from one leaf to the next see skew. The RTL ties the scan outputs low. The
+reset synchronizer flops are not on the chains.
 
 The tester shifts with both clocks in phase, but a chain that changed clock
 at every hop between the register file and the core logic would need hold
@@ -464,9 +468,11 @@ beside the group sums, the ring node, the update unit and the 64x28 state
 macro (14.63 x 6.0 um). Ring pins are on M6 on the west (in) and east (out)
 edges, between the power straps. All other tile pins are on the south edge of
 the band. The outline is set so that the routed tile is at 48% utilization
-(cells, taps and macros over the core area). At RTL freeze this gives a tile
-of 95.472 x 172.800 um with a core of 93.312 x 170.100 um (47.8% when routed)
-and a block of 415.872 x 400.320 um. ``floorplan.rst`` derives them from the
+(cells, taps and macros over the core area). At RTL freeze this gave a tile
+of 95.472 x 172.800 um and a block of 415.872 x 400.320 um. Release 1.3 repairs
+hold with far fewer cells, and its outline is derived again at 48%: a tile of
+94.608 x 172.800 um with a core of 92.448 x 170.100 um (47.7% when routed)
+and a block of 412.416 x 400.320 um. ``floorplan.rst`` derives them from the
 counted cell area.
 
 Block. A strip of about 40 um along the south edge holds the top logic. Row 0
