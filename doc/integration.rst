@@ -308,10 +308,22 @@ budgets count from registers of the top. The project's flat check
 (``make flat-timing``) does so. Read with the sign-off SDC, the budgets would
 count from the mean arrival of every register, the tiles' own among them, and
 on release 1.1 the flat hold slack at the slow corner then read +2.1 ps
-instead of +10.9 ps. The platform's
-extraction rules have a single RC model, so the slow and fast SPEF files are
-equal. They are kept apart so that a kit with corner-specific rules fits the
-same flow.
+instead of +10.9 ps.
+
+The kit gives one parasitic set. Its extraction rules
+(``rcx_patterns.rules`` of the platform) hold a single RC model, with no
+best or worst corner of metal or dielectric, so ``<level>_slow.spef`` and
+``<level>_fast.spef`` are one extraction under two names, and their MD5 sums
+in ``MD5SUMS`` are equal. They are kept apart so that a kit with
+corner-specific rules fits the same flow and file names. A chip-level run
+should read both as the nominal wire and take the spread between corners from
+the cells alone: the sign-off of both levels did so, with cells and wires
+derated by 5% late and early (``set_timing_derate`` 0.95 and 1.05 in every
+SDC, the hand-off SDC included), which is the only allowance for wire
+variation in the figures of ``runs/``. A chip run whose own kit or foundry gives worst- and
+best-case interconnect should extract the levels again with those rules, and
+should not take the fast SPEF for a minimum-RC corner: hold at the fast corner
+was signed off with nominal wires.
 
 Each Liberty view was written in a session that loaded only its own corner
 (the SS, TT or FF standard cells, with the typical fakeram views in all three),
