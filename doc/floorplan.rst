@@ -32,37 +32,42 @@ times the M6 strap pitch of 8.64 um (see below).
 
 The width follows from the cell area. The target is 48% of the core for the
 routed tile, cells, taps and macros together. We count the standard cells of
-the netlist by their footprint and add 30% for what the layout adds to them:
-scan flops in place of plain ones, the clock tree, and the setup and hold
-repair. The routed tile of route-3 grew from 1,411 um2 of cells to 1,808 um2,
-which is where the figure comes from. We then add the taps and the macros and
-divide by 48% of the core height:
+the netlist by their footprint and add what the layout adds to them: scan
+flops in place of plain ones, the clock tree, and the setup and hold repair.
+Up to release 1.2 that was 30% (route-3 grew from 1,411 um2 of cells to
+1,808 um2), and the width was held at the outline goal of 95.472 um. Release
+1.3 repairs hold with about a seventh of the cells (``runs/hold-causes.rst``),
+and the same outline left the routed tile at 47.3%, below the 47.5% to 48.5%
+of the target, so the outline was derived again with the growth that the
+routed tile now shows, 20% (1,447.3 um2 synthesized, 1,731.5 um2 routed). We
+then add the taps and the macros and divide by 48% of the core height:
 
 ==============================  ===============
 item                            area (um2)
 ==============================  ===============
-standard cells (netlist)        1,411.1
-growth, 30%                     423.3
+standard cells (netlist)        1,447.3
+growth, 20%                     289.5
 taps, estimated                 73.5
 8 x fakeram_256x64              5,617.9
 1 x fakeram7_64x28              87.8
-total                           7,613.6
+total                           7,516.0
 ==============================  ===============
 
-7,613.6 / (0.48 x 170.10) = 93.25 um, rounded up to a multiple of 0.432 um (a
-whole number of sites and of M5 tracks) gives a core of 93.312 um. With 1.08 um
-on each side the die is 95.472 x 172.800 um. The routed tile of route-4 has
-1,819.7 um2 of cells, 56.1 um2 of taps and 5,705.7 um2 of macros on 15,872.4
-um2 of core, which is 47.8% (``make check-targets``). The plan's first guess of 105 x 172 um assumed about 23,000
-cells; the netlist has 9,205, so the tile came out narrower.
+7,516.0 / (0.48 x 170.10) = 92.05 um, rounded up to a multiple of 0.432 um (a
+whole number of sites and of M5 tracks) gives a core of 92.448 um. With 1.08 um
+on each side the die is 94.608 x 172.800 um. The routed tile of release 1.3's
+layout has 1,731.5 um2 of cells, 56.1 um2 of taps and 5,705.7 um2 of macros
+on 15,725.4 um2 of core, which is 47.7% (``make check-targets``). The plan's
+first guess of 105 x 172 um assumed about 23,000 cells; the netlist has 9,621,
+so the tile came out narrower.
 
 ==================  ==========================================
 figure              value
 ==================  ==========================================
-die                 95.472 x 172.800 um
-core                (1.080, 1.350) to (94.392, 171.450) um
-core area           15,872.4 um2
-center band         x = 19.960 to 75.512 um (55.6 um wide)
+die                 94.608 x 172.800 um
+core                (1.080, 1.350) to (93.528, 171.450) um
+core area           15,725.4 um2
+center band         x = 19.960 to 74.648 um (54.7 um wide)
 rows                630, 0.27 um, site asap7sc7p5t
 ==================  ==========================================
 
@@ -82,17 +87,17 @@ macro               x (um)       y (um)     orientation, pins face
 1                   1.080        44.160     MY, east
 2                   1.080        86.688     MY, east
 3                   1.080        129.216    MY, east
-4                   74.216       1.632      R0, west
-5                   74.216       44.160     R0, west
-6                   74.216       86.688     R0, west
-7                   74.216       129.216    R0, west
-state (64x28)       39.125       37.104     R0
+4                   76.808       1.632      R0, west
+5                   76.808       44.160     R0, west
+6                   76.808       86.688     R0, west
+7                   76.808       129.216    R0, west
+state (64x28)       39.989       37.104     R0
 ==================  ===========  =========  ======================
 
 Rows are kept 2.16 um away from the macros in x and 1.08 um in y. This channel
 leaves room for the hold buffers that every macro input will need (about 50 ps
 at each corner) and for the pin escapes on M4. Beside the state macro, the row
-pieces are 16.6 um wide on both sides, so both get taps.
+pieces are 17.9 um wide on both sides, so both get taps.
 
 The state macro was first placed in the middle of the band. The placer then put
 the update unit about 40 um further south, near the port registers of
@@ -273,6 +278,23 @@ buffer tree of at most 24 pins a net. The tree is built by the design rule
 repair of the placement stage, in which the fanout is capped and ``scan_en`` is
 left free of its case analysis for that reason.
 
+Stitched by location, the neighbours on a chain sit under different clock
+gates and leaves, because the tree does not exist yet: 1,291 of the 2,089 hops
+crossed from one leaf to another, their clock paths parted near the root, and
+the derates of 60 to 100 ps of unshared clock path left most of them short of
+hold (``runs/hold-causes.rst``). Once the tree is built, the clock tree stage
+orders each chain again (``restitch_scan_chains_by_leaf`` in
+``flow/lib/scan.tcl``). A chain keeps its flops, its scan pins and its first
+and last flop as stitched, whose port paths were closed with them. The flops
+between are grouped by the leaf that drives their clock pin; the leaves
+follow the strip order of their centres (west half up, east half down), from
+the end nearer to the first flop and starting with the first flop's own leaf,
+and within a leaf the flops follow in nearest-neighbour order from where the
+last leaf ended. A hop within a leaf then shares its whole clock path, and only
+the hops from one leaf to the next see skew: 212 in all (51, 65, 53 and 43 in
+chains 0 to 3). Scan nets and buffers that no scan input reads any more are
+removed. ``make scan-shift`` shifts every chain of the finished netlists.
+
 
 Placement
 ---------
@@ -297,6 +319,74 @@ that closed them are recorded in ``runs/tile-timing.rst`` and
 ``runs/synthesis-margin.rst``.
 
 The picture of the placed tile is ``build/sbe_tile/2_place.png``.
+
+
+Clock tree and hold repair
+--------------------------
+
+The tree is built for the registers and clock gates with the macros' clock
+pins taken off it; each macro then gets a leaf buffer of its own (BUFx4).
+Up to release 1.2 that buffer hung on the parent net of the nearest register
+leaf, and the macros were clocked 10 to 18 ps after the registers that write
+them. The fakeram views ask for 50 ps of hold at every pin, so 594 hold
+buffers stood in front of the macros. The buffer now hangs one level higher
+(``clock_macro_levels_up`` in ``flow/sbe_tile/clock.tcl``), and the macros are
+clocked ahead of those registers. The read data leave the macros earlier too,
+which the T1 stage can use.
+
+Hold repair takes only the ends that miss its margin, in every stage, and may
+use the kit's delay cells HB1xp67 to HB4xp67 (``HOLD_CELLS`` in
+``flow/setup.mk``), which give 12 to 32 ps at the fast corner in one cell
+against 14 ps for a BUFx2 of about the same area. The platform's don't-use
+pattern ``*xp*_ASAP7*`` bars them everywhere else: they are freed for the hold
+repair alone and barred again after it. Their pin access is judged by the
+router's markers (none left in either level) and by sign-off's DRC.
+
+Hold margins
+~~~~~~~~~~~~
+
+Each stage repairs hold on its own estimate of the wires: placement wires
+after the clock tree, global-route wires in the routing stage, and extracted
+wires in the ECO, which reads the parasitics as sign-off extracts them. A
+margin kept at every stage is paid once for each estimate, and where an
+estimate reads a path short it buys buffers that the routed layout does not
+need. The margins therefore follow from how far each estimate is off. The
+finished netlists of release 1.2 were timed once with each estimate and once
+with the extracted wires, at the fast corner, on the 1,861 tile and 2,690 top
+endpoints of hold-buffered paths (``runs/hold-causes.rst``). Extracted slack
+minus estimated slack:
+
+=====  ================  ======  ==========  ==========
+level  estimate          median  10% below   10% above
+=====  ================  ======  ==========  ==========
+tile   placement         +0.5    -1.7        +2.4
+tile   global route      +0.7    -1.3        +2.7
+top    placement         +3.4    -5.0        +14.2
+top    global route      +0.1    -12.7       +29.2
+=====  ================  ======  ==========  ==========
+
+The ECO's margin is what sign-off needs on top of the flow's own reading of
+the routed layout. For the tile it is 10 ps: the flat hierarchy read hold inside
+a block 4 to 6 ps worse than the block alone, and the tile's paths are in the
+flat check. For the top it is 8 ps: sign-off read the top's internal hold paths
+up to 3 ps worse than the flow, and the ECO's legalization moves cells by a
+few sites. A stage before the ECO takes the ECO's margin less the 90th
+percentile of its estimate's error, so that a path that it pads is seldom
+padded beyond what the ECO would ask, and the ECO repairs the rest on
+extracted wires:
+
+=====  ===============  ===============  =====================
+level  clock tree       routing          ECO (extracted wires)
+=====  ===============  ===============  =====================
+tile   10 - 2.4 = 8     10 - 2.7 = 7     10
+top    8 - 14.2 = -6    8 - 29.2 = -21   8
+=====  ===============  ===============  =====================
+
+All of them lie above the 8 ps of hold uncertainty that every check already
+carries. At the top the repair before routing thus keeps off the tile hops,
+which the global-route wires read up to 30 ps short, and most of the top's
+hold repair is done in the ECO; a second ECO round there gives back the setup
+that the hold cells on the stream inputs take (``flow/sbe_engine/eco.tcl``).
 
 
 Timing views
@@ -356,11 +446,11 @@ standard cells and 3,115 registers, before the tile took its final width.
 Outline
 -------
 
-The width follows from the tile row. The current tile abstract is 95.472 x
-172.800 um. With channels of 8.64 um between the tiles and 4.032 um outside
-the outer tiles for the fold links:
+The width follows from the tile row. The tile abstract of release 1.3 is
+94.608 x 172.800 um (95.472 um up to release 1.2). With channels of 8.64 um
+between the tiles and 4.032 um outside the outer tiles for the fold links:
 
-    4 x 95.472 + 3 x 8.64 + 2 x 4.032 = 415.872 um
+    4 x 94.608 + 3 x 8.64 + 2 x 4.032 = 412.416 um
 
 The height stacks the strip, the two rows and the channel between them. The
 strip holds 147 rows of 0.27 um (39.69 um) above a margin of 1.35 um, and row 0
@@ -372,9 +462,9 @@ starts 2.16 um above it, at y = 43.20 um. The row pitch is 172.80 + 8.64 =
 ==========================  ==============================================
 figure                      value
 ==========================  ==============================================
-die                         415.872 x 400.320 um
-core                        (1.080, 1.350) to (414.792, 398.970) um
-strip (rows)                x = 1.080 to 414.792 um, y = 1.350 to 41.040 um
+die                         412.416 x 400.320 um
+core                        (1.080, 1.350) to (411.336, 398.970) um
+strip (rows)                x = 1.080 to 411.336 um, y = 1.350 to 41.040 um
 channels                    8.64 um between tiles and between the rows
 rows                        147 in the strip, 24 in the channel between the
                             tile rows (y = 217.080 to 223.560 um)
@@ -398,7 +488,7 @@ Tiles
 
 Every tile origin lies on the M5 track pitch (0.048 um), so the tile's south
 pins, which sit on its own M5 tracks, also sit on the top's tracks. The tile
-width is a whole number of M5 pitches, and so is the step of 104.112 um from
+width is a whole number of M5 pitches, and so is the step of 103.248 um from
 one tile to the next. A mirrored tile maps its tracks onto the top's only with
 a shift of half a pitch, because the M5 tracks start 0.012 um in from the tile's
 west edge and 0.036 um in from its east edge. Row 1 is therefore 0.024 um east
@@ -408,12 +498,12 @@ of row 0.
 tile  instance   origin (um)           orientation
 ====  =========  ====================  ===========
 0     u_tile0    (4.032, 43.200)       R0
-1     u_tile1    (105.552, 43.200)     R0
-2     u_tile2    (207.072, 43.200)     R0
-3     u_tile3    (308.592, 43.200)     R0
-4     u_tile4    (308.616, 224.640)    MY
-5     u_tile5    (207.096, 224.640)    MY
-6     u_tile6    (105.576, 224.640)    MY
+1     u_tile1    (107.280, 43.200)     R0
+2     u_tile2    (210.528, 43.200)     R0
+3     u_tile3    (313.776, 43.200)     R0
+4     u_tile4    (313.800, 224.640)    MY
+5     u_tile5    (210.552, 224.640)    MY
+6     u_tile6    (107.304, 224.640)    MY
 7     u_tile7    (4.056, 224.640)      MY
 ====  =========  ====================  ===========
 
@@ -546,6 +636,13 @@ Chain 4 holds the register file and the fabric side of the crossings, so it
 changes clock between ``fabric_clk`` and ``core_clk``. Both clocks run in
 phase while shifting, and hold between them must be repaired after the clock
 tree.
+
+Once the tree is built the chains are ordered again leaf by leaf, as in the
+tile: each chain keeps its flops, its scan pins, its first and last flop, and
+chain 4 its lockup latch with the ``fabric_clk`` flop before it, and each part
+between them follows the leaves. The hops between leaves fell from 2,029 to
+207 (109 in chain 4, 98 in chain 5), and 23 scan nets that only a moved scan
+input had read were removed with their buffers.
 
 
 Placement

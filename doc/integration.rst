@@ -362,8 +362,8 @@ folder. On the layouts rebuilt from f759c85 all eight files matched exactly
 (``runs/handoff-sdc.rst``), and again in the release runs release-1.0 and
 release-1.1.
 
-Outline. The abstracts give the engine a size of 415.872 x 400.320 um and the
-tile 95.472 x 172.800 um, both with the origin at the lower left corner.
+Outline. The abstracts give the engine a size of 412.416 x 400.320 um and the
+tile 94.608 x 172.800 um, both with the origin at the lower left corner.
 ``doc/floorplan.rst`` derives both outlines.
 
 Pins. The engine has 616 signal pins and the tile 363, besides ``VDD`` and
