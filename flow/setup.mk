@@ -41,5 +41,6 @@ DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL*
 
 # The kit's delay cells, which the platform's pattern *xp*_ASAP7* bars: hold
 # repair alone may use them (flow/lib/util.tcl, repair_hold), and one of them
-# gives a hold path as much as two or three of the smallest buffers
-HOLD_CELLS = HB1xp67_ASAP7* HB2xp67_ASAP7* HB3xp67_ASAP7* HB4xp67_ASAP7*
+# gives a hold path as much as two or three of the smallest buffers. Only the
+# LVT ones: the SLVT ones give less delay and count towards the SLVT share.
+HOLD_CELLS = HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L

@@ -131,12 +131,14 @@ foreach {iterm net} $detached {
   # hang higher in the tree than the register leaf's own parent, to clock the
   # macros ahead of the registers that write them
   set parent [[$nearest findITerm A] getNet]
-  for {set level 0} {$level < [setting clock_macro_levels_up 0]} {incr level} {
+  set levels 0
+  while {$levels < [setting clock_macro_levels_up 0]} {
     set driver [$parent getFirstOutput]
     if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
       break
     }
     set parent [[[$driver getInst] findITerm A] getNet]
+    incr levels
   }
   set buffer [odb::dbInst_create $block $macro_buffer clkbuf_macro_$index]
   set leaf_net [odb::dbNet_create $block clknet_macro_$index]
@@ -148,8 +150,8 @@ foreach {iterm net} $detached {
   # legalizer takes it from there
   $buffer setLocation [expr {($pin_x + $leaf_x) / 2}] [expr {($pin_y + $leaf_y) / 2}]
   $buffer setPlacementStatus PLACED
-  puts [format "clock tree: %s on %s beside %s, %.1f um away" [[$iterm getInst] getName] \
-    [$buffer getName] [$nearest getName] [to_um $best]]
+  puts [format "clock tree: %s on %s beside %s, %.1f um away, %d levels above its parent" \
+    [[$iterm getInst] getName] [$buffer getName] [$nearest getName] [to_um $best] $levels]
   incr index
 }
 connect_supplies

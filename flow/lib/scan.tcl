@@ -503,8 +503,8 @@ proc restitch_scan_chains_by_leaf {chain_count first_chain} {
     dict set next $key $name
   }
 
-  set scan_enable [port_net scan_en]
   set stale {}
+  set visited 0
   set total_leaves 0
   set total_hops 0
   set total_crossings_before 0
@@ -534,10 +534,15 @@ proc restitch_scan_chains_by_leaf {chain_count first_chain} {
         incr length
       }
       set key $name
+      incr visited
     }
     lappend parts $part
     if {$length == 0} {
       error "scan chain $chain has no flops"
+    }
+    # the walk must end at the chain's scan output
+    if {[scan_source [[$block findBTerm "scan_out\[$chain\]"] getNet]] ne $inst} {
+      error "scan chain $chain: the walk from scan_in ends at $name, which does not drive scan_out\[$chain\]"
     }
 
     # order each part leaf by leaf and connect it anew
@@ -562,7 +567,6 @@ proc restitch_scan_chains_by_leaf {chain_count first_chain} {
           $si disconnect
           $si connect $source_net
         }
-        [$inst findITerm SE] connect $scan_enable
         set source_net [output_net [$inst findITerm QN]]
       }
       lappend order {*}$part_order
@@ -586,6 +590,11 @@ proc restitch_scan_chains_by_leaf {chain_count first_chain} {
       [expr {[llength $latches] > 0 ? "lockup latch [join [lmap latch $latches {$latch getName}] {, }]" : "no lockup latch"}] \
       [[lindex $order 0 0] getName] [[lindex $order end 0] getName]]
   }
+  # every flop and latch that follows another on the chains was reached
+  if {$visited != [dict size $previous]} {
+    error "the scan chains reach $visited flops and latches of the [dict size $previous] on them"
+  }
+
   # scan nets and their buffers that nothing reads any more
   set dropped 0
   foreach name [lsort -unique $stale] {

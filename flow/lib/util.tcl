@@ -128,9 +128,12 @@ proc repair_hold {margin} {
   if {$cells ne ""} {
     unset_dont_use $cells
   }
-  repair_timing -hold -hold_margin $margin {*}$::hold_repair_flags
+  set failed [catch {repair_timing -hold -hold_margin $margin {*}$::hold_repair_flags} message options]
   if {$cells ne ""} {
     set_dont_use $cells
+  }
+  if {$failed} {
+    return -options $options $message
   }
 }
 
