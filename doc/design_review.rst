@@ -414,3 +414,95 @@ the specification and the change alone. The RTL did not change.
 Nothing in the requirements orders START and the stream, and holding a taken
 beat through a run keeps to the stream protocol. A core reset during the run
 drops the held header under the rule for beats after a reset.
+
+
+Hold repair at its causes (release 1.3)
+---------------------------------------
+
+The chains' order after the clock tree, the macros' place in the tree, the
+delay cells for hold repair, the stage margins and the tile outline derived
+again at 48% were read against the requirements and the specification by a
+reviewer who read those two and the change of commits f81fa22 to 1209c21 only,
+and ran nothing. Findings and what was done:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 33 18
+
+   * - ID
+     - Finding
+     - Severity
+     - Fix or answer
+     - Covered by
+   * - RH-1
+     - The walk of a chain from its scan input stopped without an error at a
+       scan input fed by anything but a buffer, and flops it never reached
+       dropped out of the chain while the shift test, which takes its lengths
+       from the same stage, still passed.
+     - serious
+     - The walk must end at the flop that drives the chain's scan output,
+       and every flop and latch on the chains must be reached, or the stage
+       stops.
+     - a scratch run that fed one scan input through an inverter stopped the
+       stage (``runs/release-1.3.rst``); ``make scan-shift``
+   * - RH-2
+     - The reorder connected every SE pin straight to the ``scan_en`` port,
+       which undid the placement's buffer tree and left its buffers unloaded.
+     - moderate
+     - The reorder leaves SE as the placement connected it.
+     - no buffer of either finished level drives a net without a load (a
+       count over the finished DEF files)
+   * - RH-3
+     - Only the net that fed a moved scan input was swept, so a longer chain
+       of scan buffers could stay.
+     - minor
+     - No change: the sweep (``drop_unread_net``) already removes a net's
+       driving buffers and then their input nets in turn, until a net is
+       read or is not driven by a buffer.
+     - the top's clock tree log (12 unread scan nets removed); no buffer of
+       either finished level drives a net without a load
+   * - RH-4
+     - The macros' earlier clock also applies to the state macro, and costs
+       the address and write-data paths into the macros one buffer of setup.
+     - moderate
+     - Taken for all nine macros: the state macro's write data had the same
+       hold padding, and the tile's worst setup stayed on a scan input
+       (+5.6 ps). The level reached is logged for each macro.
+     - sign-off's slack and clocks checks of the tile
+   * - RH-5
+     - The delay-cell pattern also matched the SLVT cells, which count toward
+       the 32% share, and the don't-use list was not restored if the repair
+       failed.
+     - moderate
+     - Only the four LVT delay cells are freed, and the list is restored
+       before a failure is passed on. The tile's SLVT share fell from 23.4%
+       to 20.9% of cells.
+     - ``make check-targets``
+   * - RH-6
+     - The delay cells are barred by the platform, perhaps for pin access.
+     - moderate
+     - Pin access is judged on the result: no router marker in either level,
+       and sign-off's DRC on both GDS files.
+     - the release run's drc and routing checks
+   * - RH-7
+     - The outline is a frozen target, and a flow change should not move it.
+     - moderate
+     - The die-area goals of the limits are upper bounds and stay as they
+       are; the requirements hold the routed tile at 48%, and with the old
+       outline it fell to 47.3%, outside 47.5% to 48.5%. The outline is
+       derived again by the same rule (``floorplan.rst``), and the
+       specification gives the new one.
+     - ``make check-targets`` (47.6%), sign-off's goals
+   * - RH-8
+     - The specification did not say that a chain keeps the first and last
+       flop of each part between lockup latches, nor mention the macros'
+       clock, the delay cells or the stream inputs' hold cells within their
+       229 ps.
+     - minor
+     - The specification's scan, clock and budget text says so.
+     - text
+   * - RH-9
+     - A negative hold margin may be refused by some versions of the router.
+     - note
+     - The router takes it; ``tools/README.rst`` records the version.
+     - the clock tree and routing logs

@@ -370,6 +370,13 @@ clock           port    period       domain
 The clocks are asynchronous. In the ``shift`` mode both run at 10 ns with
 ``scan_en`` high.
 
+In the tile, the macros' clock pins are driven by leaf buffers of their own
+that hang one level above the parent of the nearest register leaf, so the
+macros are clocked ahead of the registers that write them, which meets most
+of the macros' 50 ps of hold without padding. Hold is repaired at the ends
+that miss it, with the kit's LVT delay cells (HB1xp67 to HB4xp67), which
+serve no other repair; ``floorplan.rst`` derives the margin of each stage.
+
 The core clock is signed off at 0.909 ns (the 1.1 GHz speed grade), so the
 same layout also meets the 1.0 ns of the 1.0 GHz grade. The period is one
 setting, ``constraints/core_period.tcl``, which every SDC of both levels and
@@ -441,10 +448,10 @@ has four chains (``scan_in[3:0]`` to ``scan_out[3:0]``). At the top,
 to tile 7 and ``scan_out[3:0]``, and ``scan_in[5:4]`` to ``scan_out[5:4]`` are
 the two chains of the top's own flops. The chains are stitched by placement
 after the first global placement and ordered again once the clock tree is
-built: each chain keeps its flops, its first and last flop and its lockup
-latch, and the flops between follow the tree's leaves, one leaf after the
-other, so that a hop shares its clock path down to the leaf and only the hops
-from one leaf to the next see skew. The RTL ties the scan outputs low. The
+built: each chain keeps its flops and its lockup latch, each part between
+lockup latches keeps its first and last flop, and the flops between follow
+the tree's leaves, one leaf after the other, so that a hop shares its clock
+path down to the leaf and only the hops from one leaf to the next see skew. The RTL ties the scan outputs low. The
 reset synchronizer flops are not on the chains.
 
 The tester shifts with both clocks in phase, but a chain that changed clock
@@ -468,12 +475,10 @@ beside the group sums, the ring node, the update unit and the 64x28 state
 macro (14.63 x 6.0 um). Ring pins are on M6 on the west (in) and east (out)
 edges, between the power straps. All other tile pins are on the south edge of
 the band. The outline is set so that the routed tile is at 48% utilization
-(cells, taps and macros over the core area). At RTL freeze this gave a tile
-of 95.472 x 172.800 um and a block of 415.872 x 400.320 um. Release 1.3 repairs
-hold with far fewer cells, and its outline is derived again at 48%: a tile of
-94.608 x 172.800 um with a core of 92.448 x 170.100 um (47.7% when routed)
-and a block of 412.416 x 400.320 um. ``floorplan.rst`` derives them from the
-counted cell area.
+(cells, taps and macros over the core area). This gives a tile of 94.608 x
+172.800 um with a core of 92.448 x 170.100 um (47.6% when routed) and a block
+of 412.416 x 400.320 um. ``floorplan.rst`` derives them from the counted cell
+area.
 
 Block. A strip of about 40 um along the south edge holds the top logic. Row 0
 above it holds tiles 0 to 3 from west to east in orientation R0. Row 1 holds
@@ -499,7 +504,10 @@ stream ports    650 ps outside, counted from the mean clock arrival of the
                 the 30 ps uncertainty, so the port registers sit within about
                 100 um of the pins and within 50 ps of the mean arrival, and
                 ``m_axis_tready`` and ``s_axis_*`` reach single flops through
-                a gate or two, never a clock gate's enable
+                a gate or two, never a clock gate's enable. The minimum delay
+                is 0 ps from the mean arrival, so the stream inputs also carry
+                the hold cells that their registers' clock asks for, inside
+                the same 229 ps
 tile ports      the tile keeps 270 ps inside on each side at any period, so its
                 port budgets are 909 - 30 - 270 = 609 ps outside (459 ps for
                 ``rst_n``, whose tree reaches every register). A ring hop then
