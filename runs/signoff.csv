@@ -1,30 +1,30 @@
 name,figure,value
 sbe_engine,bench_cycles_per_step,256
 sbe_engine,bench_read_to_field_cycles,5
-sbe_engine,cell_area_um2,2894.87
-sbe_engine,core_area_um2,91926.9
-sbe_engine,die_area_um2,166482
+sbe_engine,cell_area_um2,2301.15
+sbe_engine,core_area_um2,91159
+sbe_engine,die_area_um2,165098
 sbe_engine,excepted_endpoints,484
 sbe_engine,exceptions,15
-sbe_engine,hold_slack_ns,0.008584
+sbe_engine,hold_slack_ns,0.008085
 sbe_engine,max_delays_ns,1.409
 sbe_engine,period_ns,0.909
-sbe_engine,power_mw,383.436
-sbe_engine,setup_slack_ns,0.020938
-sbe_engine,synth_cells,8523
+sbe_engine,power_mw,382.575
+sbe_engine,setup_slack_ns,0.011069
+sbe_engine,synth_cells,8529
 sbe_engine,timed_endpoints,16570
-sbe_engine,wire_length_um,421795
+sbe_engine,wire_length_um,393562
 sbe_tile,bench_cycles_per_step,256
 sbe_tile,bench_read_to_field_cycles,5
-sbe_tile,cell_area_um2,1939.01
-sbe_tile,core_area_um2,9442.59
-sbe_tile,die_area_um2,16497.6
+sbe_tile,cell_area_um2,1728.58
+sbe_tile,core_area_um2,9295.62
+sbe_tile,die_area_um2,16348.3
 sbe_tile,excepted_endpoints,0
 sbe_tile,exceptions,2
-sbe_tile,hold_slack_ns,0.009672
+sbe_tile,hold_slack_ns,0.009947
 sbe_tile,period_ns,0.909
-sbe_tile,power_mw,47.6809
-sbe_tile,setup_slack_ns,0.005253
+sbe_tile,power_mw,47.5784
+sbe_tile,setup_slack_ns,0.005589
 sbe_tile,synth_cells,9621
 sbe_tile,timed_endpoints,10002
-sbe_tile,wire_length_um,107438
+sbe_tile,wire_length_um,100608
