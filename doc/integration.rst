@@ -439,14 +439,13 @@ Several views rest on estimates:
 Cells added by the layout flow
 ------------------------------
 
-From synthesis to the routed netlist the top grows from 8,523 to 22,107
-cells and the tile from 9,621 to 13,428. Both figures count what sign-off
+From synthesis to the routed netlist the top grows from 8,529 to 14,849
+cells and the tile from 9,621 to 10,955. Both figures count what sign-off
 counts (``synth_cells`` and ``placed_cells`` in its report). The tiles are
 left out at the top and the fakeram macros in the tile, and so are the fill,
 decap and tap cells, which have no signal pin and are not in the routed
-netlists. The figures below come from the routed netlists of the release 1.1
-run (78d8c73), counted on that run's build folder by ``make flow-cells``,
-which runs::
+netlists. The figures below come from the routed netlists of release 1.3's
+layout (record-1.3, a41bf71), counted by ``make flow-cells``, which runs::
 
     python3 scripts/flow_cells.py build sbe_engine
     python3 scripts/flow_cells.py build sbe_tile
@@ -461,46 +460,52 @@ if its counts differ from sign-off's report.
 =====================================  ======  ======
 ``sbe_engine`` cells                   cells   share
 =====================================  ======  ======
-synthesized cells kept                 8,520   38.5%
-hold buffers                           7,739   35.0%
-repair buffers, load bus               1,180   5.3%
-repair buffers, sign vector            1,074   4.9%
-repair buffers, schedule broadcast     757     3.4%
-repair buffers, ring                   601     2.7%
-repair buffers, scan enable and links  589     2.7%
-port buffers                           571     2.6%
-repair buffers, top logic              555     2.5%
-clock tree                             338     1.5%
-repair buffers, tile results           154     0.7%
-repair buffers, resets                 21      0.1%
-repair buffers, port paths             4       0.0%
+synthesized cells kept                 8,526   57.4%
+repair buffers, load bus               1,185   8.0%
+repair buffers, sign vector            1,147   7.7%
+repair buffers, schedule broadcast     774     5.2%
+repair buffers, top logic              644     4.3%
+port buffers                           593     4.0%
+hold buffers                           575     3.9%
+repair buffers, ring                   570     3.8%
+repair buffers, scan enable and links  321     2.2%
+clock tree                             329     2.2%
+repair buffers, tile results           153     1.0%
+repair buffers, resets                 23      0.2%
+repair buffers, port paths             5       0.0%
 tie cells and the scan lockup latch    4       0.0%
-routed cells                           22,107  100%
+routed cells                           14,849  100%
 =====================================  ======  ======
 
 =====================================  ======  ======
 ``sbe_tile`` cells                     cells   share
 =====================================  ======  ======
-synthesized cells kept                 9,607   71.5%
-hold buffers                           2,787   20.8%
-port buffers                           338     2.5%
-clock tree                             190     1.4%
-repair buffers, tile logic             189     1.4%
-repair buffers, macro pins             148     1.1%
-repair buffers, scan enable and links  128     1.0%
-repair buffers, ring                   30      0.2%
-repair buffers, sign vector            11      0.1%
-routed cells                           13,428  100%
+synthesized cells kept                 9,586   87.5%
+hold buffers                           372     3.4%
+port buffers                           324     3.0%
+repair buffers, tile logic             162     1.5%
+clock tree                             169     1.5%
+repair buffers, macro pins             145     1.3%
+repair buffers, scan enable and links  125     1.1%
+repair buffers, ring                   39      0.4%
+repair buffers, resets                 18      0.2%
+repair buffers, sign vector            14      0.1%
+repair buffers, schedule broadcast     1       0.0%
+routed cells                           10,955  100%
 =====================================  ======  ======
 
-The top's clock tree holds the 314 buffers of the tree builder, 19 buffers
-that delay the ``hclk`` root to the core clock's mean arrival and 5 that
-balance the tiles' clock pins. The tile's holds 181 and a leaf buffer for each
+Release 1.2 had 7,739 hold buffers at the top (35% of 22,107 routed cells)
+and 2,787 in the tile (21% of 13,428); ``runs/hold-causes.rst`` gives their
+causes and ``runs/release-1.3.rst`` what removed them.
+
+The top's clock tree holds the 311 buffers of the tree builder, 16 buffers
+that delay the ``hclk`` root to the core clock's mean arrival and 2 that
+balance the tiles' clock pins. The tile's holds 160 and a leaf buffer for each
 of its 9 macros.
 
 Scan stitching took out the tie cell and buffers that held the scan outputs
 low in synthesis (3 cells at the top and 5 in the tile), and timing repair
-removed 9 synthesized inverters in the tile. Some cells keep their
+removed 30 synthesized buffers and inverters in the tile. Some cells keep their
 name but change their master, so they leave the count as it is. Scan flops
 took the place of 3,178 flops at the top and 2,093 in the tile, and sizing
 changed these other cells:
@@ -508,8 +513,8 @@ changed these other cells:
 ===========  =======  =========  ===========  ===========  ===========
 level        resized  drive up   drive down   lower Vt     higher Vt
 ===========  =======  =========  ===========  ===========  ===========
-sbe_engine   748      275        35           272          253
-sbe_tile     1,978    148        241          585          1,151
+sbe_engine   505      197        35           206          105
+sbe_tile     2,057    115        226          528          1,285
 ===========  =======  =========  ===========  ===========  ===========
 
 Headroom
@@ -522,22 +527,22 @@ limits file. The routed count is reported but has no bar.
 ===========  =======  ==============  =================  ======
 level        planned  sign-off bound  synthesized logic  routed
 ===========  =======  ==============  =================  ======
-sbe_engine   24,000   36,000          8,519              22,107
-sbe_tile     46,000   69,000          9,616              13,428
+sbe_engine   24,000   36,000          8,525              14,849
+sbe_tile     46,000   69,000          9,616              10,955
 ===========  =======  ==============  =================  ======
 
-The routed top is 1,893 cells under its planned 24,000 and the routed tile
-32,572 under its 46,000. Under sign-off's bound the top's synthesis has room
-for 27,481 more logic cells and the tile's for 59,384.
+The routed top is 9,151 cells under its planned 24,000 and the routed tile
+35,045 under its 46,000. Under sign-off's bound the top's synthesis has room
+for 27,475 more logic cells and the tile's for 59,384.
 
-Most of the growth at the top is hold buffers and the repeaters of the wires
-to the eight tiles, so a change costs more there than its synthesized cells
-suggest. Each further port bit brings a port buffer and about two hold buffers
-(1,143 hold buffers on the paths of 559 port buffers), and each further flop
-of the top about one hold buffer on the scan paths (3,440 for 3,178 flops).
-Each further bit of the ring adds about nine repeaters at the top (601 on 65
-bits over eight hops), and each further bit of the load bus about 15 (1,180
-on 77 bits), because it reaches all eight tiles.
+Most of the growth at the top is the repeaters of the wires to the eight
+tiles, so a change costs more there than its synthesized cells suggest. Each
+further bit of the ring adds about nine repeaters at the top (570 on 65 bits
+over eight hops), and each further bit of the load bus about 15 (1,185 on 77
+bits), because it reaches all eight tiles. Each further stream input bit
+brings a port buffer and about one hold cell (337 hold buffers on the top's
+port inputs), since the derates on the clock path that its register does not
+share with the reference register leave it short of hold without one.
 
 
 Open items

@@ -146,10 +146,31 @@ ci-1.2          34601f4  .ci/run in a fresh clone, eight      12 passed, 0 faile
                          threads, empty HOME
 hold-causes     4aa212b  make hold-causes on release 1.2's    tile 2,787 hold buffers, 1,321 surplus at
                          layout (34601f4), fast corner        10 ps; top 7,739, 5,059 surplus
+hold-tile-1     317b4f8  tile to GDS with the chains by leaf  CTS setup -66.5 ps at scan_out: the
+                         from the nearest flop, macro leaves  chains' ends had left their pins; with
+                         higher, delay cells, stage margins   the ends kept near them, 434 hold
+                                                              buffers, +4.0 and +6.5 ps, 47.3% routed
+hold-tile-2     317b4f8  the same with the outline derived    47.7% routed, 376 hold buffers; setup
+                         again at 48% (core 92.448 um)        +1.2 ps: the new first flop of chain 2
+                                                              sat under a shallow gate
+hold-tile-3     317b4f8  each part keeps its first and last   369 hold buffers, +11.0 ps setup, +9.9 ps
+                         flop as stitched                     hold
+hold-top-1      317b4f8  the top on the tile of hold-tile-3,  1,103 hold buffers; setup +0.5 ps on the
+                         one ECO round                        stream inputs after the ECO's hold cells
+hold-top-2      317b4f8  two ECO rounds at the top            1,177 hold buffers, +1.4 ps setup, +7.6
+                                                              ps hold
+hold-review     a41bf71  scan_en left as placed, LVT delay    tile 372, +5.6 and +9.9 ps; top 575,
+                         cells only, walk checks              +11.1 and +8.1 ps (slack groups)
+record-1.3      a41bf71  signoff run ... --record, whole run  SIGNOFF PASS on both; tile 47.58 mW, top
+                         of each level, working build         382.57 mW; figures in runs/signoff.csv
 ==============  =======  ===================================  =========================================
 
 engine-drc1 judged the top of c45a750 with the chains by clock that 94fb418
 committed, and the tile of 100.656 um that 22471fb gave.
+
+hold-tile-1 to hold-top-2 ran on the working tree on the way to 317b4f8, whose
+flow files are those of hold-top-2; the states before it were not committed
+one by one, and ``runs/release-1.3.rst`` tells what each changed.
 
 Records
 -------
@@ -178,3 +199,4 @@ Records
 * ``mutant-proofs.rst``: the surviving mutants of release 1.1, the one the bench now kills and the proofs tried on the others.
 * ``release-1.2.rst``: the release run of release 1.2, the mutants, the top's DRC draws, flat timing by both references and the hand-off sums.
 * ``hold-causes.rst``: release 1.2's hold buffers by class, with the cause of each and the change it calls for.
+* ``release-1.3.rst``: the release run of release 1.3, the hold buffers by class before and after, and every figure against release 1.2.
