@@ -163,6 +163,13 @@ hold-review     a41bf71  scan_en left as placed, LVT delay    tile 372, +5.6 and
                          cells only, walk checks              +11.1 and +8.1 ps (slack groups)
 record-1.3      a41bf71  signoff run ... --record, whole run  SIGNOFF PASS on both; tile 47.58 mW, top
                          of each level, working build         382.57 mW; figures in runs/signoff.csv
+grade-1.3       a41bf71  make grade-timing (core period       both levels pass every timing group: tile
+                         1,000 ps) on the same layout         +5.6 ps, top +102.1 ps setup
+release-1.3     f03a1e0  make signoff with SIGNOFF_FLAGS=     SIGNOFF PASS on both with the release
+                         --release, in a clean clone, 14      bars and the record; own checks and
+                         threads                              hand-off pass; 47 min
+ci-1.3          f03a1e0  .ci/run in a fresh clone, eight      12 passed, 0 failed, 714 s
+                         threads, empty HOME
 ==============  =======  ===================================  =========================================
 
 engine-drc1 judged the top of c45a750 with the chains by clock that 94fb418

@@ -11,53 +11,57 @@ AHB-Lite register file, the schedule generator, the load distributor and the
 energy tracker. One step, in which every oscillator is updated once, takes 256
 core cycles.
 
-![Routed block of release 1.1 (508e5e9): eight tiles in a folded ring over the south strip, drawn by make pictures](doc/images/sbe_engine_finish.png)
+![Routed block of release 1.3 (f03a1e0): eight tiles in a folded ring over the south strip, drawn by make pictures](doc/images/sbe_engine_finish.png)
 
-Both levels are **signed off at 1.1 GHz** in release 1.2, commit 34601f4: a
-clean clone ran `make signoff SIGNOFF_FLAGS=--release` (release-1.2), and the
-sign-off command gave SIGNOFF PASS on `sbe_tile` and on `sbe_engine` at a core
-period of 0.909 ns, with the release bars, the outline and period goals and
-the record, and the project's own checks and the hand-off views passed after
-them (`runs/release-1.2.rst`). Release 1.2 keeps the RTL and layout of release
-1.1 (78d8c73), whose hand-off sums it gives again, and extends the bench and
-the checks around it. The same layout times clean at 1.0 ns (grade-1000).
-Release 1.0, commit 7122a4a, stays signed off at 1.0 GHz with its own layout.
+Both levels are **signed off at 1.1 GHz** in release 1.3, commit f03a1e0: a
+clean clone ran `make signoff THREADS=14 SIGNOFF_FLAGS=--release`
+(release-1.3), and the sign-off command gave SIGNOFF PASS on `sbe_tile` and on
+`sbe_engine` at a core period of 0.909 ns, with the release bars, the outline
+and period goals and the record, and the project's own checks and the hand-off
+views passed after them (`runs/release-1.3.rst`). Release 1.3 keeps the RTL
+and bench of release 1.2 and repairs hold at its causes: the tile's hold
+buffers fell from 2,787 to 372 and the top's from 7,739 to 575. The same
+layout times clean at 1.0 ns (`make grade-timing`). Releases 1.2 (34601f4),
+1.1 (78d8c73) and 1.0 (7122a4a, 1.0 GHz) keep their own records.
 
 The core period is one setting, `constraints/core_period.tcl` (909 ps), which
 every SDC of both levels and both modes, synthesis and the layout read; a run
 at another period fails the configurations' `period_ns` goal, and
 `make grade-timing` times the finished layout at another period (1,000 ps by
-default). The tile's outline is 95.472 x 172.800 um (core 93.312 x 170.100
-um) at 48% utilization, and the block is 415.872 x 400.320 um.
+default). The tile's outline is 94.608 x 172.800 um (core 92.448 x 170.100
+um) at 48% utilization, and the block is 412.416 x 400.320 um.
 
 ## Targets
 
-The 1.1 GHz column is the release run of release 1.2 unless a row says
-otherwise (its figures equal release 1.1's, on the same layout); the 1.0 GHz column is the timing run grade-1000 of the same
-layout, with the core period at 1,000 ps and nothing else changed. Release
-1.0's own figures are in `runs/release-1.0.rst`.
+The 1.1 GHz column is release 1.3's layout: the record run record-1.3 of
+commit a41bf71, whose layout the release run release-1.3 rebuilt, unless a row
+says otherwise; the 1.0 GHz column is `make grade-timing` on the same layout,
+with the core period at 1,000 ps and nothing else changed. Release 1.2's
+figures are in `runs/release-1.2.rst`, and the two are set side by side in
+`runs/release-1.3.rst`.
 
 | target | specification | 1.1 GHz (0.909 ns) | 1.0 GHz (1.0 ns) |
 |---|---|---|---|
-| core clock setup, slow corner | period met | tile +5.3 ps, top +20.9 ps, flat hierarchy +4.0 ps | tile +5.3 ps, top +111.9 ps (grade-1000) |
-| hold, fast corner | met | tile +9.7 ps, top +8.6 ps (functional and shift); flat hierarchy with the hand-off SDC +7.2 ps functional and +3.8 ps shift at the fast corner, +10.9 and +6.1 ps at the slow | tile +9.7 ps, top +8.6 ps (grade-1000) |
-| fabric clock | 2.5 ns | met in the top's timing | met (grade-1000) |
-| scan shift clock | 10 ns | met; sign-off's worst setup in the shift mode is +453.8 ps, the recovery of `rst_n` into its synchronizer under its 500 ps max-delay bound (crossings and reset group); the scan chains' own paths have 4.7 ns and more | met (grade-1000) |
-| port registers against the mean arrival | within 50 ps | tile 11.8 ps, top 17.7 ps, slow corner | same layout |
+| core clock setup, slow corner | period met | tile +5.6 ps, top +11.1 ps, flat hierarchy +13.5 ps | tile +5.6 ps, top +102.1 ps |
+| hold, fast corner | met | tile +9.9 ps, top +8.1 ps (functional and shift); flat hierarchy with the hand-off SDC +8.1 ps functional and +0.9 ps shift at the fast corner, +15.2 and +4.7 ps at the slow | tile +9.9 ps, top +8.1 ps |
+| fabric clock | 2.5 ns | met in the top's timing | met |
+| scan shift clock | 10 ns | met; sign-off's worst setup in the shift mode is +403.5 ps, the recovery of `rst_n` into its synchronizer under its 500 ps max-delay bound; the scan chains' own paths have 4.7 ns and more | met |
+| port registers against the mean arrival | within 50 ps | tile 13.9 ps, top 18.5 ps, slow corner | same layout |
 | ring hops | one cycle, flop to flop | met, each hop register to register through buffers (`make check-targets`) | met |
 | cycles per step | 256 | 256 (bench, from START to `irq_done`) | 256 |
 | read-to-field latency | 6 cycles or fewer | 5 (LATENCY register) | 5 |
-| bench, coverage, mutants | all runs pass; 90% lines and branches; 26 of 30 and 14 of 20 | 12 runs pass; top 100% and 100%, tile 98.9% and 98.4%; top 27 of 30 and 20 of 20, tile 27 of 30 and 20 of 20; six survivors not shown (`runs/mutant-proofs.rst`) | as 1.1 |
-| scan chains | every chain shifts | 4 tile chains and 6 block chains shift whole (`make scan-shift`) | as 1.1 |
-| reset | no unknown control output | passes (`make reset-x`) | as 1.1 |
-| die area (goal) | tile 16,498 um2, block 166,482 um2 at most | 16,497.6 um2 and 166,482 um2 | same layout |
-| tile utilization | 48% | 48.5% routed (cells, taps and macros over the core) | same layout |
+| bench, coverage, mutants | all runs pass; 90% lines and branches; 26 of 30 and 14 of 20 | 12 runs pass; top 100% and 100%, tile 98.9% and 98.4%; top 27 of 30 and 20 of 20, tile 27 of 30 and 20 of 20; six survivors not shown (`runs/mutant-proofs.rst`) | same RTL |
+| scan chains | every chain shifts | 4 tile chains and 6 block chains of the finished netlists shift whole (`make scan-shift`) | same layout |
+| reset | no unknown control output | passes (`make reset-x`) | same RTL |
+| die area (goal) | tile 16,498 um2, block 166,482 um2 at most | 16,348.3 um2 and 165,098.4 um2 | same layout |
+| tile utilization | 48% | 47.6% routed (cells, taps and macros over the core) | same layout |
 | channels between tiles | 10 um or less | 8.64 um | same layout |
 | static IR drop | 2.5% per rail (1.0% tile, 1.5% top) | tile 0.56%, top 0.79% (estimates, macro power at 1 GHz) | lower |
-| power, workload at TT | none given | tile 47.7 mW, block 383.4 mW (estimates) | lower |
-| SLVT share | 32% of cells or less | tile 18.6%, top 7.7% of the routed cells | same layout |
-| DRC, LVS | clean | both levels pass (the deck on 36 of 180 tile windows and 345 of 1,722 top windows a run; with further draws 90 tile and 941 top windows, no judged marker, `runs/release-1.2.rst`) | same layout |
-| placed cells | about 196,000 (23,000 a tile, 12,000 top, estimates) | 129,531 routed logic cells in the block: 13,428 a tile and 22,107 at the top (9,621 and 8,523 at synthesis; what the flow adds is in `doc/integration.rst`) | same layout |
+| power, workload at TT | none given | tile 47.6 mW, block 382.6 mW (estimates) | lower |
+| SLVT share | 32% of cells or less | tile 20.9%, top 14.1% of the routed cells | same layout |
+| DRC, LVS | clean | both levels pass (the deck on 36 of 180 tile windows and 345 of 1,722 top windows a run; with four and two more draws 72 tile and 694 top windows, no judged marker, `runs/release-1.3.rst`) | same layout |
+| placed cells | about 196,000 (23,000 a tile, 12,000 top, estimates) | 102,489 routed logic cells in the block: 10,955 a tile and 14,849 at the top (9,621 and 8,529 at synthesis; what the flow adds is in `doc/integration.rst`) | same layout |
+| hold buffers | none given | tile 372, top 575 (release 1.2: 2,787 and 7,739; `runs/release-1.3.rst`) | same layout |
 | SRAM macros | 72 | 72 (9 a tile) | same layout |
 
 The block holds 60% of the estimated cells because each tile has 64
@@ -69,6 +73,42 @@ macro power at 1 GHz from the locked limits, so at 1.1 GHz they are about 10%
 low in the macro share. `runs/` keeps the table of runs and a record of each
 run that decided something; `runs/grade-1.1.rst` follows the 1.1 GHz grade
 from its first look to closure.
+
+## Release 1.3
+
+Release 1.3 is commit f03a1e0, signed off by the run release-1.3
+(`runs/release-1.3.rst`). It is named by its commit only; the repository
+holds no tag. Its RTL, bench and targets are release 1.2's, at 0.909 ns; its
+layout repairs hold at the causes that `make hold-causes` found on release
+1.2's layout (`runs/hold-causes.rst`):
+
+* hold repair pads only the ends that miss its margin, and each stage's
+  margin follows from how far that stage's wires read a hold path from the
+  extracted layout, so the top repairs most of its hold on extracted wires;
+* each scan chain is ordered again after the clock tree, leaf by leaf, which
+  took the hops between leaves from 1,291 to 212 in the tile and from 2,006
+  to 201 at the top;
+* the tile's macros are clocked ahead of the registers that write them;
+* hold repair alone may use the kit's LVT delay cells (HB1xp67 to HB4xp67);
+* the tile outline was derived again at 48% (94.608 x 172.800 um), since the
+  old one left the routed tile at 47.3%, and the block's followed
+  (412.416 x 400.320 um).
+
+Hold buffers fell from 2,787 to 372 in the tile and from 7,739 to 575 at the
+top, routed cells from 13,428 to 10,955 and from 22,107 to 14,849, and the
+workload power at TT from 47.68 to 47.58 mW and from 383.44 to 382.57 mW
+(estimates; the macros draw 44.4 mW of each tile's). Every slack stays
+positive. The tile's worst setup and hold are higher than release 1.2's; the
+top's setup is +11.1 ps against +20.9 and its hold +8.1 against +8.6, and
+flat hold in the shift mode at the fast corner is +0.9 ps against +3.8, all on
+the stream inputs or a scan hop at its repair margin (the record gives each
+path and its reason).
+
+Open: nothing is on `tb/pending`. The six surviving mutants of release 1.2
+stay not shown. The DRC deck has drawn 72 of the tile's 180 windows and 694 of the top's 1,722 on this layout, with every HB delay cell of the tile and 587 of the top's 601 inside them. Figures that rest on the typical-only fakeram
+views, the top's power and IR drop, and the drop figures at 1.1 GHz are
+estimates. The thinnest margins are the stream inputs: top setup +11.1 ps,
+flat hold +0.9 ps in the shift mode at the fast corner.
 
 ## Release 1.2
 
