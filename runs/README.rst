@@ -170,6 +170,9 @@ release-1.3     f03a1e0  make signoff with SIGNOFF_FLAGS=     SIGNOFF PASS on bo
                          threads                              hand-off pass; 47 min
 ci-1.3          f03a1e0  .ci/run in a fresh clone, eight      12 passed, 0 failed, 714 s
                          threads, empty HOME
+drc-1.3         f03a1e0  signoff run ... --only drc --seed N  all pass; 72 of 180 tile and 694 of 1,722
+                         -j 6, tile 101 to 104, top 101 and   top windows drawn with the release draw;
+                         102, on the release's build          every tile delay cell inside them
 ==============  =======  ===================================  =========================================
 
 engine-drc1 judged the top of c45a750 with the chains by clock that 94fb418
