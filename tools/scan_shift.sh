@@ -2,7 +2,7 @@
 # Scan shift simulation of the finished netlists in $BUILD (default build): tools/scan_shift.sh [--keep-netlist] sbe_tile|sbe_engine [OUT_DIR]
 # The chains are stitched after global placement and ordered again after the
 # clock tree, whose log gives their lengths; SCAN_STAGE (default 5_finish) names
-# the database that is shifted.
+# the database that is shifted, and SCAN_STAGE_<level> that of one level.
 # --keep-netlist simulates the netlists already in OUT_DIR, as edited for a fault run.
 set -euo pipefail
 
@@ -23,11 +23,15 @@ case $block in
   *) echo "no scan shift bench for $block" >&2; exit 1 ;;
 esac
 
-stage=${SCAN_STAGE:-5_finish}
+stage_of() {
+  local name=SCAN_STAGE_$1
+  echo "${!name:-${SCAN_STAGE:-5_finish}}"
+}
 
 # The chain lengths come from the clock tree's log, which must belong to the
 # database that the shifted stage grew from
 for level in "${levels[@]}"; do
+  stage=$(stage_of "$level")
   if [ "$build/$level/3_cts.odb" -nt "$build/$level/logs/3_cts.log" ]; then
     echo "$build/$level/logs/3_cts.log is older than $build/$level/3_cts.odb" >&2
     exit 1
@@ -41,6 +45,7 @@ done
 # Netlists of the stage, without physical-only cells
 if [ $keep_netlist -eq 0 ]; then
   for level in "${levels[@]}"; do
+    stage=$(stage_of "$level")
     cat > "$out/write_$level.tcl" <<TCL
 read_db $build/$level/$stage.odb
 write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $out/$level.v

@@ -1,8 +1,12 @@
 # Synthesis of one level: gatesyn tools/synth.tcl BLOCK DESIGN_JSON [BLACKBOX ..]
+# SYNTH_OUT names another output folder, for the patched RTL of an ECO.
 
 lassign $argv block design_json
 set blackboxes [lrange $argv 2 end]
 set out build/$block/synth
+if {[info exists ::env(SYNTH_OUT)]} {
+  set out $::env(SYNTH_OUT)
+}
 file mkdir $out
 
 proc json_list {text key} {
