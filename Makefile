@@ -47,6 +47,9 @@ help:
 	@echo "signoff-validate                   reads both sign-off configurations"
 	@echo "signoff-early-tile signoff-early-engine  sign-off's constraint checks on the placed tile, the top's netlist"
 	@echo "signoff-tile signoff-engine        the sign-off command on one finished level"
+	@echo "eco-sources synth-eco              the RTL and bench with eco/*.patch applied, and its synthesis"
+	@echo "sbe_engine-patch                   the functional ECO on the finished top (stage 6_patch)"
+	@echo "signoff-engine-eco reset-x-eco     the sign-off command and the four-state run on the ECO"
 	@echo "grade-timing [GRADE_PERIOD_PS=1000]  sign-off's timing of both finished levels at another core period"
 	@echo "signoff                            both levels to GDS, the command on each, own checks, hand-off"
 	@echo "ci                                 what CI runs"
@@ -96,6 +99,48 @@ $(BUILD)/sbe_engine/synth/sbe_engine.v: $(call stamp,tools/synth.tcl design.json
 synth-tile: $(BUILD)/sbe_tile/synth/sbe_tile.v
 synth-engine: $(BUILD)/sbe_engine/synth/sbe_engine.v
 synth: synth-tile synth-engine
+
+
+# Functional ECO sources
+# Each patch in eco/ applies to a copy of rtl/ and tb/, in the order of its
+# name; design.json is rewritten to that copy, and the copy is synthesized for
+# the ECO stage and its sign-off (flow/flow.mk).
+# ECO_DIR and ECO_PATCHES are set with the layout rules.
+ECO_COPIED := $(sort $(wildcard rtl/*.sv tb/*.sv tb/*.svh))
+ECO_RTL = $(addprefix $(ECO_DIR)/src/,$(ENGINE_RTL))
+
+$(ECO_DIR)/src/patched: $(call stamp,$(ECO_PATCHES) $(ECO_COPIED))
+	@rm -rf $(ECO_DIR)/src
+	@mkdir -p $(ECO_DIR)/src
+	@cp -r rtl tb $(ECO_DIR)/src/
+	@for patch in $(ECO_PATCHES); do \
+	  echo "applying $$patch"; \
+	  patch -d $(ECO_DIR)/src -p1 --no-backup-if-mismatch --forward --batch -s < $$patch \
+	    || { echo "$$patch does not apply"; exit 1; }; \
+	done
+	@touch $@
+
+$(ECO_DIR)/design.json: design.json $(ECO_DIR)/src/patched
+	@python3 -c 'import json, sys; d = json.load(open("design.json")); s = sys.argv[1] + "/"; \
+	  moved = lambda p: s + p if p.split("/")[0] in ("rtl", "tb") else p; \
+	  d["files"] = [moved(f) for f in d["files"]]; \
+	  d["bench"]["files"] = [moved(f) for f in d["bench"]["files"]]; \
+	  d["bench"]["inc"] = [moved(f) for f in d["bench"]["inc"]]; \
+	  json.dump(d, open(sys.argv[2], "w"), indent=2)' $(ECO_DIR)/src $@
+
+$(ECO_DIR)/synth/sbe_engine.v: $(call stamp,tools/synth.tcl $(ECO_DIR)/design.json \
+    constraints/sbe_engine/func.sdc constraints/core_period.tcl $(wildcard $(TILE_LIB_SLOW))) \
+    $(ECO_DIR)/src/patched $(STAMPS)/synth.vars
+	@mkdir -p $(@D)
+	@echo "synthesis of the patched sbe_engine, log in $(@D)/sbe_engine.log"
+	@$(synth_env) BLOCK_LIBS='$(TILE_LIB_SLOW)' SYNTH_OUT=$(@D) $(SYNTH_RUN) sbe_engine $(ECO_DIR)/design.json sbe_tile \
+	  2>&1 | tee $(@D)/sbe_engine.log > /dev/null
+
+$(STAMPS)/$(ECO_DIR)/design.json.md5: $(ECO_DIR)/design.json
+
+.PHONY: eco-sources synth-eco
+eco-sources: $(ECO_DIR)/design.json
+synth-eco: $(ECO_DIR)/synth/sbe_engine.v
 
 
 # Equivalence of each netlist with its RTL, run in the real build folder
@@ -163,22 +208,27 @@ SCAN_SHIFT_RUN = CELL_LIBS='$(LIBS_SS)' THREADS=$(THREADS) tools/scan_shift.sh
 RESET_X_FILES = tb/cells/ICGx1_ASAP7_75t_L.v $(ENGINE_RTL) tb/macros/fakeram_256x64.sv \
   tb/macros/fakeram7_64x28.sv tb/reset_x_tb.sv
 
-.PHONY: scan-shift scan-shift-tile scan-shift-engine reset-x frame-count pictures
+.PHONY: scan-shift scan-shift-tile scan-shift-engine reset-x reset-x-eco frame-count pictures
 scan-shift-tile: $(BUILD)/sbe_tile/5_finish.odb
 	@$(SCAN_SHIFT_RUN) sbe_tile
 
-scan-shift-engine: $(BUILD)/sbe_tile/5_finish.odb $(BUILD)/sbe_engine/5_finish.odb
-	@$(SCAN_SHIFT_RUN) sbe_engine
+scan-shift-engine: $(BUILD)/sbe_tile/5_finish.odb $(BUILD)/sbe_engine/$(FINAL_STAGE_sbe_engine).odb
+	@SCAN_STAGE_sbe_engine=$(FINAL_STAGE_sbe_engine) $(SCAN_SHIFT_RUN) sbe_engine
 
 scan-shift: scan-shift-tile scan-shift-engine
 
 reset-x:
 	@THREADS=$(THREADS) tools/reset_x.sh $(BUILD)/reset_x $(RESET_X_FILES)
 
+# The same run on the RTL of the functional ECO
+reset-x-eco: $(ECO_DIR)/src/patched
+	@THREADS=$(THREADS) tools/reset_x.sh $(BUILD)/reset_x_eco tb/cells/ICGx1_ASAP7_75t_L.v $(ECO_RTL) \
+	  tb/macros/fakeram_256x64.sv tb/macros/fakeram7_64x28.sv tb/reset_x_tb.sv
+
 # Pictures in doc/images, scaled down from the finished levels
-pictures: $(BUILD)/sbe_tile/5_finish.png $(BUILD)/sbe_engine/5_finish.png
+pictures: $(BUILD)/sbe_tile/5_finish.png $(BUILD)/sbe_engine/$(FINAL_STAGE_sbe_engine).png
 	convert $(BUILD)/sbe_tile/5_finish.png -resize 500x doc/images/sbe_tile_finish.png
-	convert $(BUILD)/sbe_engine/5_finish.png -resize 1000x doc/images/sbe_engine_finish.png
+	convert $(BUILD)/sbe_engine/$(FINAL_STAGE_sbe_engine).png -resize 1000x doc/images/sbe_engine_finish.png
 
 # The loader's Gray frame count, through its wrap, as the fabric samples it
 FRAME_COUNT_FILES = tb/cells/ICGx1_ASAP7_75t_L.v rtl/sbe_pkg.sv rtl/sbe_clock_gate.sv rtl/sbe_loader.sv \
@@ -197,8 +247,9 @@ check-targets-tile: $(BUILD)/sbe_tile/5_finish.odb
 	  $(CHECK_RUN) scripts/check_targets.tcl 2>&1 | grep -E '^(ok|MISS|check_)'
 
 # The block's size counts the routed tile eight times
-check-targets-engine: $(BUILD)/sbe_engine/5_finish.odb check-targets-tile
-	@$(CHECK_TARGETS_ENV) BLOCK=sbe_engine DEF=$(BUILD)/sbe_engine/5_finish.def TILE_SIZE=$(BUILD)/sbe_tile/size.txt \
+check-targets-engine: $(BUILD)/sbe_engine/$(FINAL_STAGE_sbe_engine).odb check-targets-tile
+	@$(CHECK_TARGETS_ENV) BLOCK=sbe_engine DEF=$(BUILD)/sbe_engine/$(FINAL_STAGE_sbe_engine).def \
+	  TILE_SIZE=$(BUILD)/sbe_tile/size.txt \
 	  BLOCK_LEFS=$(BUILD)/sbe_tile/sbe_tile.lef $(CHECK_RUN) scripts/check_targets.tcl 2>&1 \
 	  | grep -E '^(ok|MISS|check_)'
 
@@ -234,7 +285,7 @@ EARLY_TILE = $(BUILD)/sbe_tile/synth/sbe_tile.v
 endif
 EARLY_ENGINE = $(BUILD)/sbe_engine/synth/sbe_engine.v
 
-.PHONY: signoff-validate signoff-early-tile signoff-early-engine signoff-tile signoff-engine signoff
+.PHONY: signoff-validate signoff-early-tile signoff-early-engine signoff-tile signoff-engine signoff-engine-eco signoff
 signoff-validate:
 	$(SIGNOFF) validate signoff/sbe_tile.toml
 	$(SIGNOFF) validate signoff/sbe_engine.toml
@@ -254,6 +305,11 @@ signoff-tile: $(BUILD)/sbe_tile/5_finish.gds
 # The top's level check needs the tile's own run on the same GDS and RTL
 signoff-engine: $(BUILD)/sbe_engine/5_finish.gds sbe_tile-views
 	$(SIGNOFF) run signoff/sbe_engine.toml -j $(THREADS) $(SIGNOFF_FLAGS)
+
+# The functional ECO of the top, against the frozen top's finished layout
+signoff-engine-eco: $(BUILD)/sbe_engine/6_patch.gds $(ECO_DIR)/synth/sbe_engine.v $(ECO_DIR)/design.json \
+    $(BUILD)/sbe_engine/5_finish.def sbe_tile-views
+	$(SIGNOFF) run signoff/sbe_engine_eco.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 
 # Timing of the finished layout of both levels at another speed grade, from the
 # same files with the core period set for the run; the goals, which hold the
@@ -278,8 +334,8 @@ grade-timing: $(BUILD)/sbe_tile/5_finish.gds $(BUILD)/sbe_engine/5_finish.gds sb
 # own checks and the hand-off views; a failure of one does not hide the others
 signoff:
 	@status=0; \
-	for target in signoff-tile signoff-engine scan-shift reset-x frame-count check-targets flat-timing \
-	    check-memory-list check-handoff; do \
+	for target in signoff-tile signoff-engine $(if $(ECO_PATCHES),signoff-engine-eco) scan-shift reset-x \
+	    $(if $(ECO_PATCHES),reset-x-eco) frame-count check-targets flat-timing check-memory-list check-handoff; do \
 	  $(MAKE) $$target || { echo "$$target: FAIL"; status=1; }; \
 	done; \
 	for block in $(LAYOUT_BLOCKS); do \

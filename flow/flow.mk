@@ -328,18 +328,22 @@ sbe_tile-views: $(foreach corner,$(TILE_VIEW_CORNERS),$(BUILD)/sbe_tile/sbe_tile
 
 
 # Final netlist and parasitics of each level, written from its finished layout
-FINAL_STAGE ?= 5_finish
+# The finished stage of each level. The top's is its functional ECO when eco/
+# holds a patch (see the ECO rules below).
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+FINAL_STAGE_sbe_tile = 5_finish
+FINAL_STAGE_sbe_engine = $(if $(ECO_PATCHES),6_patch,5_finish)
 SPEF_CORNERS = slow fast
 final_files = $(BUILD)/$(1)/final/$(1).v $(foreach corner,$(SPEF_CORNERS),$(BUILD)/$(1)/final/$(1)_$(corner).spef)
 
 define final_views
-$(STAMPS)/$(BUILD)/$(1)/$(FINAL_STAGE).odb.md5: $(BUILD)/$(1)/$(FINAL_STAGE).odb
+$(STAMPS)/$(BUILD)/$(1)/$(FINAL_STAGE_$(1)).odb.md5: $(BUILD)/$(1)/$(FINAL_STAGE_$(1)).odb
 
-$(call final_files,$(1)) &: $$(call layout_stamp,$(BUILD)/$(1)/$(FINAL_STAGE).odb $(FLOW_DIR)/$(1)/setup.tcl \
+$(call final_files,$(1)) &: $$(call layout_stamp,$(BUILD)/$(1)/$(FINAL_STAGE_$(1)).odb $(FLOW_DIR)/$(1)/setup.tcl \
     $(FLOW_DIR)/lib/handoff.tcl $(FLOW_DIR)/lib/util.tcl $$($(1)_BLOCK_LEFS)) $(STAMPS)/layout.vars
 	@mkdir -p $(BUILD)/$(1)/logs
-	@echo "netlist and parasitics of $(1) from $(FINAL_STAGE), log in $(BUILD)/$(1)/logs/final.log"
-	@$$($(1)_ENV) FINAL_STAGE=$(FINAL_STAGE) FINAL_DIR=$(BUILD)/$(1)/final SPEF_CORNERS='$(SPEF_CORNERS)' \
+	@echo "netlist and parasitics of $(1) from $(FINAL_STAGE_$(1)), log in $(BUILD)/$(1)/logs/final.log"
+	@$$($(1)_ENV) FINAL_STAGE=$(FINAL_STAGE_$(1)) FINAL_DIR=$(BUILD)/$(1)/final SPEF_CORNERS='$(SPEF_CORNERS)' \
 	  $(PNR_RUN) $(FLOW_DIR)/lib/handoff.tcl > $(BUILD)/$(1)/logs/final.log 2>&1 \
 	  || { tail -30 $(BUILD)/$(1)/logs/final.log; exit 1; }
 	@grep -E '^(final|elapsed)' $(BUILD)/$(1)/logs/final.log
@@ -398,12 +402,12 @@ flat-timing: $(call final_files,sbe_tile) $(call final_files,sbe_engine) \
 
 
 # Abstract of the top, for the chip
-$(BUILD)/sbe_engine/sbe_engine.lef: $(call layout_stamp,$(BUILD)/sbe_engine/$(FINAL_STAGE).odb \
+$(BUILD)/sbe_engine/sbe_engine.lef: $(call layout_stamp,$(BUILD)/sbe_engine/$(FINAL_STAGE_sbe_engine).odb \
     $(FLOW_DIR)/sbe_engine/setup.tcl $(FLOW_DIR)/lib/abstract.tcl $(FLOW_DIR)/lib/util.tcl $(sbe_engine_BLOCK_LEFS)) \
     $(STAMPS)/layout.vars
 	@mkdir -p $(BUILD)/sbe_engine/logs
-	@echo "abstract of sbe_engine from $(FINAL_STAGE), log in $(BUILD)/sbe_engine/logs/abstract.log"
-	@$(sbe_engine_ENV) ABSTRACT_STAGE=$(FINAL_STAGE) $(PNR_RUN) $(FLOW_DIR)/lib/abstract.tcl \
+	@echo "abstract of sbe_engine from $(FINAL_STAGE_sbe_engine), log in $(BUILD)/sbe_engine/logs/abstract.log"
+	@$(sbe_engine_ENV) ABSTRACT_STAGE=$(FINAL_STAGE_sbe_engine) $(PNR_RUN) $(FLOW_DIR)/lib/abstract.tcl \
 	  > $(BUILD)/sbe_engine/logs/abstract.log 2>&1 || { tail -30 $(BUILD)/sbe_engine/logs/abstract.log; exit 1; }
 	@grep -E '^abstract' $(BUILD)/sbe_engine/logs/abstract.log
 
@@ -418,12 +422,12 @@ $(TOP_VIEW_DIR)/func.sdc: $(call layout_stamp,$(sbe_engine_SDC))
 
 $(STAMPS)/$(TOP_VIEW_DIR)/func.sdc.md5: $(TOP_VIEW_DIR)/func.sdc
 
-$(BUILD)/sbe_engine/sbe_engine_%.lib: $(call layout_stamp,$(BUILD)/sbe_engine/$(FINAL_STAGE).odb \
+$(BUILD)/sbe_engine/sbe_engine_%.lib: $(call layout_stamp,$(BUILD)/sbe_engine/$(FINAL_STAGE_sbe_engine).odb \
     $(TOP_VIEW_DIR)/func.sdc $(PERIOD_FILE) $(BUILD)/sbe_tile/sbe_tile_%.lib $(FLOW_DIR)/sbe_engine/setup.tcl \
     $(FLOW_DIR)/lib/timing_view.tcl $(FLOW_DIR)/lib/util.tcl $(sbe_engine_BLOCK_LEFS)) $(STAMPS)/views.vars
 	@mkdir -p $(BUILD)/sbe_engine/logs
-	@echo "$* view of sbe_engine from $(FINAL_STAGE), log in $(BUILD)/sbe_engine/logs/view_$*.log"
-	@$(sbe_engine_ENV) VIEW_STAGE=$(FINAL_STAGE) VIEW_CORNER=$* \
+	@echo "$* view of sbe_engine from $(FINAL_STAGE_sbe_engine), log in $(BUILD)/sbe_engine/logs/view_$*.log"
+	@$(sbe_engine_ENV) VIEW_STAGE=$(FINAL_STAGE_sbe_engine) VIEW_CORNER=$* \
 	  VIEW_LIBS='$(VIEW_LIBS_$*) $(BUILD)/sbe_tile/sbe_tile_$*.lib' VIEW_SDC=$(TOP_VIEW_DIR)/func.sdc VIEW_FILE=$@ \
 	  $(PNR_RUN) $(FLOW_DIR)/lib/timing_view.tcl > $(BUILD)/sbe_engine/logs/view_$*.log 2>&1 \
 	  || { tail -30 $(BUILD)/sbe_engine/logs/view_$*.log; exit 1; }
@@ -449,12 +453,12 @@ HANDOFF_BLOCK_LIBS_sbe_engine = $(BUILD)/sbe_tile/sbe_tile_$(1).lib
 
 define handoff_sdc
 $(call HANDOFF_SDC_DIR,$(1))/$(1)_$(2)_$(3).sdc $(call HANDOFF_SDC_DIR,$(1))/$(1)_$(2)_$(3).ref &: \
-    $$(call layout_stamp,$(BUILD)/$(1)/$(FINAL_STAGE).def $(BUILD)/$(1)/final/$(1)_$(3).spef \
+    $$(call layout_stamp,$(BUILD)/$(1)/$(FINAL_STAGE_$(1)).def $(BUILD)/$(1)/final/$(1)_$(3).spef \
     $(call handoff_sdc_source_$(2),$(1)) $(PERIOD_FILE) $(FLOW_DIR)/lib/handoff_sdc.tcl $(FLOW_DIR)/lib/util.tcl \
     $$($(1)_BLOCK_LEFS) $(call HANDOFF_BLOCK_LIBS_$(1),$(3))) $(STAMPS)/route.vars
 	@mkdir -p $(call HANDOFF_SDC_DIR,$(1)) $(BUILD)/$(1)/logs
 	@echo "$(2) hand-off SDC of $(1) at the $(3) corner, log in $(BUILD)/$(1)/logs/handoff_sdc_$(2)_$(3).log"
-	@$$($(1)_ENV) FINAL_STAGE=$(FINAL_STAGE) HANDOFF_MODE=$(2) HANDOFF_CORNER=$(3) \
+	@$$($(1)_ENV) FINAL_STAGE=$(FINAL_STAGE_$(1)) HANDOFF_MODE=$(2) HANDOFF_CORNER=$(3) \
 	  HANDOFF_LIBS='$(HANDOFF_LIBS_$(3)) $(call HANDOFF_BLOCK_LIBS_$(1),$(3))' \
 	  HANDOFF_SPEF=$(BUILD)/$(1)/final/$(1)_$(3).spef HANDOFF_SOURCE=$(call handoff_sdc_source_$(2),$(1)) \
 	  HANDOFF_SDC=$(call HANDOFF_SDC_DIR,$(1))/$(1)_$(2)_$(3).sdc \
@@ -469,12 +473,12 @@ $(foreach block,$(LAYOUT_BLOCKS),$(foreach mode,$(HANDOFF_MODES),$(foreach corne
 
 $(foreach block,$(LAYOUT_BLOCKS),$(foreach corner,$(SPEF_CORNERS), \
   $(eval $(STAMPS)/$(BUILD)/$(block)/final/$(block)_$(corner).spef.md5: $(BUILD)/$(block)/final/$(block)_$(corner).spef)))
-$(foreach block,$(LAYOUT_BLOCKS),$(eval $(STAMPS)/$(BUILD)/$(block)/$(FINAL_STAGE).def.md5: $(BUILD)/$(block)/$(FINAL_STAGE).def))
+$(foreach block,$(LAYOUT_BLOCKS),$(eval $(STAMPS)/$(BUILD)/$(block)/$(FINAL_STAGE_$(block)).def.md5: $(BUILD)/$(block)/$(FINAL_STAGE_$(block)).def))
 
 
 # Hand-off views of each level, as source:name pairs
 HANDOFF_DIR = $(BUILD)/handoff
-handoff_common = $(BUILD)/$(1)/$(FINAL_STAGE).gds:$(1).gds $(BUILD)/$(1)/$(1).lef:$(1).lef \
+handoff_common = $(BUILD)/$(1)/$(FINAL_STAGE_$(1)).gds:$(1).gds $(BUILD)/$(1)/$(1).lef:$(1).lef \
   $(BUILD)/$(1)/final/$(1).v:$(1).v \
   $(foreach corner,$(SPEF_CORNERS),$(BUILD)/$(1)/final/$(1)_$(corner).spef:$(1)_$(corner).spef) \
   $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS), \
@@ -516,10 +520,64 @@ hold-causes: $(call final_files,sbe_tile) $(call final_files,sbe_engine) \
     $(BUILD)/sbe_tile/sbe_tile_$(HOLD_CAUSE_CORNER).lib
 	@$(foreach block,$(LAYOUT_BLOCKS), \
 	  echo "hold buffers of $(block) by cause, log in $(BUILD)/$(block)/logs/hold_causes.log" && \
-	  $($(block)_ENV) CAUSE_STAGE=$(FINAL_STAGE) CAUSE_SPEF=$(BUILD)/$(block)/final/$(block)_$(HOLD_CAUSE_CORNER).spef \
+	  $($(block)_ENV) CAUSE_STAGE=$(FINAL_STAGE_$(block)) CAUSE_SPEF=$(BUILD)/$(block)/final/$(block)_$(HOLD_CAUSE_CORNER).spef \
 	    CAUSE_LIBS='$(HOLD_CAUSE_LIBS_$(HOLD_CAUSE_CORNER)) $(HOLD_CAUSE_BLOCK_LIBS_$(block))' CAUSE_SDC=$($(block)_SDC) \
 	    CAUSE_FILE=$(BUILD)/$(block)/hold_causes.tsv $(PNR_RUN) $(FLOW_DIR)/lib/hold_causes.tcl \
 	    > $(BUILD)/$(block)/logs/hold_causes.log 2>&1 || { tail -20 $(BUILD)/$(block)/logs/hold_causes.log; exit 1; } && \
 	  python3 scripts/hold_causes.py $(block) $(BUILD)/$(block)/hold_causes.tsv --margin $(HOLD_CAUSE_MARGIN) \
 	    --netlist $(BUILD)/$(block)/final/$(block).v > $(BUILD)/$(block)/hold_causes.txt || exit 1 && \
 	  cat $(BUILD)/$(block)/hold_causes.txt &&) true
+
+
+# Functional ECO of the top
+# The frozen top's RTL and scripts stay as they are, so its routed database is
+# built as before. The patches in eco/ apply to a copy of rtl/ and tb/ (the
+# Makefile synthesizes that RTL), and stage 6_patch copies the input cones of
+# the registers that each patch's .registers file lists from the new netlist
+# into the finished top, places and routes them incrementally and keeps the rest.
+ECO_DIR = $(BUILD)/eco
+ECO_REGISTERS = $(ECO_PATCHES:.patch=.registers)
+
+$(ECO_DIR)/cones.tcl: $(call layout_stamp,$(ECO_DIR)/synth/sbe_engine.v $(ECO_REGISTERS) scripts/eco_cones.py) \
+    $(STAMPS)/layout.vars
+	@mkdir -p $(@D)
+	@python3 scripts/eco_cones.py $(ECO_DIR)/synth/sbe_engine.v $(addprefix --register-file ,$(ECO_REGISTERS)) \
+	  --liberty $(LIBS_SS) $(MACRO_LIBS) $(sbe_engine_BLOCK_LIBS) -o $@
+
+$(STAMPS)/$(ECO_DIR)/synth/sbe_engine.v.md5: $(ECO_DIR)/synth/sbe_engine.v
+$(STAMPS)/$(ECO_DIR)/cones.tcl.md5: $(ECO_DIR)/cones.tcl
+$(STAMPS)/$(BUILD)/sbe_engine/5_finish.odb.md5: $(BUILD)/sbe_engine/5_finish.odb
+
+$(BUILD)/sbe_engine/6_patch.odb: $(call layout_stamp,$(BUILD)/sbe_engine/5_finish.odb $(ECO_DIR)/cones.tcl \
+    $(FLOW_DIR)/lib/patch.tcl $(wildcard $(FLOW_DIR)/sbe_engine/route.tcl) $(sbe_engine_ROUTE_LIB)) $(STAMPS)/route.vars
+	@mkdir -p $(BUILD)/sbe_engine/logs
+	@echo "functional ECO of sbe_engine, log in $(BUILD)/sbe_engine/logs/6_patch.log"
+	@$(sbe_engine_ROUTE_ENV) PATCH_CONES=$(ECO_DIR)/cones.tcl $(PNR_RUN) $(FLOW_DIR)/lib/patch.tcl \
+	  > $(BUILD)/sbe_engine/logs/6_patch.log 2>&1 \
+	  || { tail -30 $(BUILD)/sbe_engine/logs/6_patch.log; exit 1; }
+	@grep -E '^(patch|router|fill|wiring|saved|elapsed)' $(BUILD)/sbe_engine/logs/6_patch.log
+
+$(STAMPS)/$(BUILD)/sbe_engine/6_patch.odb.md5: $(BUILD)/sbe_engine/6_patch.odb
+$(BUILD)/sbe_engine/6_patch.def: $(BUILD)/sbe_engine/6_patch.odb ;
+
+$(BUILD)/sbe_engine/6_patch.gds: $(BUILD)/sbe_engine/6_patch.odb $(FLOW_DIR)/lib/stream_tech.py $(FLOW_DIR)/lib/gds_clean_stamps.py
+	@python3 $(FLOW_DIR)/lib/stream_tech.py $(PLATFORM_DIR)/KLayout/asap7.lyt $(BUILD)/sbe_engine/stream.lyt \
+	  $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS) $(sbe_engine_BLOCK_LEFS)
+	@GDS_ALLOW_EMPTY='fakeram.*' $(STREAM_RUN) -rd design_name=sbe_engine \
+	  -rd in_def=$(abspath $(BUILD)/sbe_engine/6_patch.def) \
+	  -rd in_files="$(CELL_GDS) $(abspath $(sbe_engine_BLOCK_GDS))" -rd seal_file="" \
+	  -rd out_file=$(abspath $@) \
+	  -rd tech_file=$(abspath $(BUILD)/sbe_engine/stream.lyt) -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(BUILD)/sbe_engine/logs/6_stream.log 2>&1 \
+	  || { tail -20 $(BUILD)/sbe_engine/logs/6_stream.log; rm -f $@; exit 1; }
+	@$(STREAM_RUN) -rd gds_file=$(abspath $@) -r $(FLOW_DIR)/lib/gds_clean_stamps.py \
+	  >> $(BUILD)/sbe_engine/logs/6_stream.log 2>&1 || { tail -20 $(BUILD)/sbe_engine/logs/6_stream.log; rm -f $@; exit 1; }
+	@echo "streamed $@"
+
+$(BUILD)/sbe_engine/6_patch.png: $(BUILD)/sbe_engine/6_patch.def $(FLOW_DIR)/lib/picture.tcl
+	@$(sbe_engine_ENV) DEF=$(BUILD)/sbe_engine/6_patch.def PNG=$@ $(PICTURE_RUN) $(FLOW_DIR)/lib/picture.tcl \
+	  > $(BUILD)/sbe_engine/logs/6_patch_picture.log 2>&1 \
+	  || { tail -20 $(BUILD)/sbe_engine/logs/6_patch_picture.log; exit 1; }
+
+.PHONY: sbe_engine-patch
+sbe_engine-patch: $(BUILD)/sbe_engine/6_patch.odb $(BUILD)/sbe_engine/6_patch.gds $(BUILD)/sbe_engine/6_patch.png
