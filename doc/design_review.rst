@@ -393,8 +393,12 @@ the specification and the change alone. The RTL did not change.
        held with no run to end, and the stream would stall.
      - moderate
      - A start that a fabric reset drops before it commits is never accepted,
-       so the stream goes on as before. The interface says so.
-     - reasoning from the request table; no bench run
+       so the stream goes on as before. The interface says so, and since
+       release 1.4 it also gives the edge before which the reset drops it.
+     - ``fabric_reset_commit`` and ``core_reset_commit`` (``reset_edges``
+       run, 323 and 516 checks): the reset in each cycle from the START
+       write to three cycles past the commit edge, with and without a held
+       beat; the stream never stalled (``runs/release-1.4.rst``)
    * - RS-3
      - The host could not tell from the procedure what to do after a refused
        start.
@@ -506,3 +510,128 @@ and ran nothing. Findings and what was done:
      - note
      - The router takes it; ``tools/README.rst`` records the version.
      - the clock tree and routing logs
+
+
+Resets by interface (release 1.4)
+---------------------------------
+
+The bench parts of the specification's reset table were written from the
+interface text by engineers who had not written the RTL. They found one
+defect of the design and several places where the text did not decide the
+outcome. The RTL change (``eco/core_reset_level.patch``) and the new text were
+then read against the requirements and the specification by one reviewer, who
+read those and the change only and ran nothing. RR-1 to RR-7 come from the
+bench, RR-8 to RR-14 from the review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 33 18
+
+   * - ID
+     - Finding
+     - Severity
+     - Fix or answer
+     - Covered by
+   * - RR-1
+     - Both resets asserted, ``hresetn`` released first, START as the first
+       transfer: STATUS read 0x009 instead of 0x024, because the fabric reset
+       cleared the synchronizer of the core-in-reset level. The START entered
+       a handshake that the core, still in reset, never answered, and was
+       lost without START_REFUSED.
+     - moderate
+     - The two flops of that synchronizer take no reset (functional ECO on
+       release 1.3's layout). The interface says that CORE_RESET is valid
+       from the first transfer after ``hresetn``.
+     - ``both_resets_packet`` in the ECO's bench; sign-off of
+       ``sbe_engine_eco``
+   * - RR-2
+     - "``s_axis_tready`` is low for three or seven cycles after each payload
+       beat" is not what the skid buffer does: with a source always ready,
+       beats were taken 1, 2 and then 4 cycles apart.
+     - minor
+     - The interface gives the cycles of the first two frames of a burst
+       and the period after them.
+     - ``stream_pacing`` (``interface_cases`` run)
+   * - RR-3
+     - The text did not say how close to the commit edge a fabric reset
+       still drops the start.
+     - minor
+     - Dropped if ``hresetn`` falls before the second rising edge of ``clk``
+       ahead of the commit edge, run if it falls after it, either way close
+       to it.
+     - ``fabric_reset_commit``
+   * - RR-4
+     - A fabric reset clears START_REFUSED, so a start refused just before
+       it leaves no trace; the text did not say so.
+     - minor
+     - The interface says so and tells the host to read STATUS and FRAMES
+       again.
+     - ``fabric_reset_commit``
+   * - RR-5
+     - Whether a core reset during a handshake sets START_REFUSED was not
+       stated.
+     - minor
+     - It does not; the request table says so.
+     - ``core_reset_commit``
+   * - RR-6
+     - "Until the cycle after the reset synchronizer releases" could be read
+       two ways.
+     - minor
+     - ``s_axis_tready`` rises after the fourth ``clk`` edge after ``rst_n``
+       rises; the first beat is taken on the fifth at the earliest.
+     - ``core_reset_first_cycle``, ``core_reset_commit``
+   * - RR-7
+     - "At the next accepted start" did not say which edge ``irq_done``
+       falls on.
+     - minor
+     - The commit edge.
+     - ``fabric_reset_commit``
+   * - RR-8
+     - The specification's Top section still said that the loader holds
+       ``s_axis_tready`` low while it writes, against RR-2's text.
+     - moderate
+     - The sentence now names the skid buffer and points to the interface.
+     - text
+   * - RR-9
+     - The ready rule for the skid buffer could not be worked through to the
+       stated figures.
+     - minor
+     - The interface gives a table of the cycles of the first two frames,
+       and the bench checks every one of them.
+     - ``stream_pacing``
+   * - RR-10
+     - "After reset STATUS reads 0x0 or 0x4" is wrong after a core reset
+       alone, because START_REFUSED is kept by the fabric.
+     - minor
+     - The text says "after a fabric reset" and what each bit reads while
+       the core is in reset.
+     - text
+   * - RR-11
+     - CLEAR written while CORE_RESET is set had no stated outcome.
+     - minor
+     - START_REFUSED is cleared at once and no request is raised; the
+       request table has the row.
+     - text; no bench part writes CLEAR in a core reset
+   * - RR-12
+     - An ``rst_n`` pulse shorter than a fabric cycle can pass between two
+       ``hclk`` edges, so the fabric never sees it and does not abandon a
+       handshake in flight.
+     - minor
+     - The specification asks for at least 5 ns on each reset.
+     - text; no bench part drives a short pulse
+   * - RR-13
+     - The request table had ``irq_done`` fall when the clear handshake
+       ends; it falls when the request reaches the core.
+     - minor
+     - The table says so; DONE reads 0 once CLEAR_PENDING reads 0.
+     - text
+   * - RR-14
+     - No bench part stops ``hclk`` through a fabric reset while the core is
+       in reset, the one case where the synchronizer's samples come only
+       from the release edges.
+     - minor
+     - Listed, not covered. The reviewer worked the case through: the two
+       release edges of the fabric reset fill the synchronizer before the
+       first transfer completes.
+     - none
+

@@ -382,8 +382,16 @@ tile   10 - 2.4 = 8     10 - 2.7 = 7     10
 top    8 - 14.2 = -6    8 - 29.2 = -21   8
 =====  ===============  ===============  =====================
 
-All of them lie above the 8 ps of hold uncertainty that every check already
-carries. At the top the repair before routing thus keeps off the tile hops,
+A margin is the slack that the stage asks of an end after the 8 ps of hold
+uncertainty that every check carries, so the stage pads an end whose hold
+before uncertainty is below the margin plus 8 ps. The tile's margins and the
+top's ECO margin ask for more than the uncertainty (15 to 18 ps before it).
+The top's -6 and -21 ps ask for less than a met check: the clock tree stage
+pads only ends that its estimate reads below +2 ps before uncertainty, and the
+routing stage only ends below -13 ps. An end between those and a met check is
+left to the ECO, which times it on extracted wires with the full 8 ps and a
+margin of 8 ps on top. No check carries less uncertainty, and sign-off reads
+every end with it. At the top the repair before routing thus keeps off the tile hops,
 which the global-route wires read up to 30 ps short, and most of the top's
 hold repair is done in the ECO; a second ECO round there gives back the setup
 that the hold cells on the stream inputs take (``flow/sbe_engine/eco.tcl``).

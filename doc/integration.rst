@@ -44,7 +44,10 @@ The domains can be reset one at a time. A core reset aborts a run and shows as
 CORE_RESET in STATUS, and START is refused until it clears. A fabric reset
 clears the registers but lets a run in progress finish. After power-up, both
 resets are released and the host waits until STATUS no longer shows
-CORE_RESET before it sends the first START.
+CORE_RESET before it sends the first START. Hold each reset low for at least
+5 ns, so that the other domain sees it. Keep ``clk`` running while the core is
+out of reset and the host may write START or CLEAR, because the handshake
+waits for the core and every later AHB write waits behind it.
 
 
 Ports and budgets
@@ -226,6 +229,32 @@ starts with the ``fabric_clk`` flops, ``scan_in[4]`` is timed against
 ``fabric_clk`` and the other scan inputs against ``core_clk``. In the shift
 mode the tester has 4 ns of the 10 ns period outside the block on each scan
 port, and the other ports keep their functional budgets.
+
+The stream inputs are the thinnest hold margin of the shift mode. The flat
+check of release 1.3 times ``s_axis_tdata[128]`` into
+``u_loader.port_data[128]`` at +0.9 ps at the fast corner, against +8.1 ps on
+the same path in the functional mode. That path is not live while shifting.
+Every stream port register is a scan flop (SDFHx1) on chain 4, right after the
+lockup latch, and with ``scan_en`` high it captures its scan input, never
+``D``. The timer still checks ``D`` because the cell's Liberty gives ``D`` an
+unconditional hold arc beside the two that need ``SE`` low. The tester should
+still hold the functional inputs steady while shifting.
+
+The 7 ps come from the reference register that the hand-off SDC names. The
+register nearest to the mean clock arrival is picked in each mode. In the
+shift-mode session that writes the file, ``scan_en`` holds the test enable of
+every clock gate at 1, and the timer then carries only the falling clock edge
+through the gate: the kit's ICGx1 gives the enabled gate a fall-only arc under
+that condition, which the timer takes in place of the unconditional arc that
+carries the rise. The mean therefore counts only the 56 ``core_clk`` registers
+outside clock gates (the schedule counter, loader control and the
+synchronizers), 224.8 ps at the fast corner, against 232.9 ps over all 2,939
+top registers in the functional mode. The shift-mode budgets count from a
+register that is clocked 7 ps earlier (``u_sched.cycle[4]`` against
+``u_energy.signs[189]``), so every stream input looks 7 ps closer to a hold
+miss. The timing of the chains themselves is not affected, because sign-off's
+and the flat check's shift timing clock every gated register (their worst
+shift hold paths end on gated scan flops).
 
 The two flops of each reset synchronizer are not on the chains, so shifting
 does not load them. Hold ``rst_n`` and ``hresetn`` high for at least two edges

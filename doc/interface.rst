@@ -67,9 +67,25 @@ Null (type 0x00, with ``s_axis_tlast`` set on the header beat). A one-beat
 frame that writes nothing and sets no flag. The host sends it after a core
 reset (see below).
 
-Other header bits are ignored. A coupling beat is written in four cycles and a
-state beat in eight, so ``s_axis_tready`` is low for three or seven cycles
-after each payload beat. The couplings stay in the macros across runs and
+Other header bits are ignored. The loader takes a header in one cycle and
+writes a coupling payload beat in four cycles and a state payload beat in
+eight. Taken beats wait in a two-entry skid buffer, and ``s_axis_tready`` is
+high only while the buffer has room for every beat that the port may still
+take, so it can be high in consecutive cycles while the buffer fills. With a
+source that always has a beat ready and an empty buffer, the beats of two
+coupling frames are taken in these cycles:
+
+=======  ======  ===  ===  ===  ===  ===  ===  ===  ===
+frame    header  0    1    2    3    4    5    6    7
+=======  ======  ===  ===  ===  ===  ===  ===  ===  ===
+first    0       1    3    7    11   15   19   23   27
+second   31      35   36   41   45   49   53   57   61
+=======  ======  ===  ===  ===  ===  ===  ===  ===  ===
+
+From then on every frame follows the pattern of the second, 34 cycles after
+the one before. State frames follow the same pattern with eight cycles in
+place of four, 66 cycles apart. Payload beats 3 to 7 are therefore always
+taken one write time apart. The couplings stay in the macros across runs and
 resets. The state macro ends a run holding the run's final state, so the state
 frames are sent again before a run that must start from a chosen state.
 
@@ -102,8 +118,9 @@ ignored. This is the only drop that reaches past a frame's own TLAST: after
 FRAME_SHORT the next beat is taken as a header, and after FRAME_LONG or
 FRAME_TYPE the drop ends at the TLAST of the same frame. Beats are
 accepted only while the engine is idle: ``s_axis_tready`` is low while a run
-is in progress, and from the moment ``rst_n`` is asserted until the cycle
-after the reset synchronizer releases.
+is in progress, and from the moment ``rst_n`` is asserted until the fourth
+rising edge of ``clk`` after ``rst_n`` rises. The first beat after a core reset
+is therefore taken on the fifth edge at the earliest.
 
 
 Result packet
@@ -183,8 +200,12 @@ bit  name            meaning
 ===  ==============  ===========================================================
 
 Bits 0, 1, 2, 6, 7 and 8 cross from the core as levels through two-flop
-synchronizers, so they follow the core by two to three fabric cycles. After
-reset STATUS reads 0x0, or 0x4 while the core is still in reset.
+synchronizers, so they follow the core by two to three fabric cycles. After a
+fabric reset STATUS reads 0x0, or 0x4 while the core is still in reset. The
+core-in-reset level keeps crossing while the fabric is in reset, so CORE_RESET
+is valid from the first transfer after ``hresetn`` rises. While the core is in
+reset, bits 0, 1, 3, 4, 6, 7 and 8 read 0, and START_REFUSED, which the fabric
+keeps, stays as it was.
 
 A read in the transfer right after a write returns the state after that
 write: the written value of a settings register, and in STATUS the effect of a
@@ -229,13 +250,20 @@ A beat transferred on the commit edge itself has not reached the loader, so
 the start is accepted and that beat waits in the loader. ``s_axis_tready`` is
 low from the cycle after the commit edge until the third result beat is taken.
 A start that a fabric reset drops before it commits leaves the stream as it
-was. The host therefore reads FRAMES before START and waits until it has
-counted every frame that the run needs. After a refused start it waits until
-FRAMES has counted the frame, then writes CLEAR and START again.
+was. The start is dropped if ``hresetn`` falls before the second rising edge of
+``clk`` ahead of the commit edge, and it runs if ``hresetn`` falls after that
+edge. The reset crosses through a two-flop synchronizer, so one that falls
+close to that edge can go either way. The host therefore reads FRAMES before
+START and waits until it has counted every frame that the run needs. After a
+refused start it waits until FRAMES has counted the frame, then writes CLEAR
+and START again. A fabric reset clears START_REFUSED, so a start that the core
+refused just before the reset leaves no trace, and after a fabric reset the
+host reads STATUS and FRAMES again before it writes START.
 
-CLEAR (CTRL[1] written as 1) raises the clear request. The core clears DONE,
-``irq_done``, START_REFUSED and the frame error flags. Writing START and CLEAR
-together performs the clear first, then the start.
+CLEAR (CTRL[1] written as 1) clears START_REFUSED in the fabric at once and
+raises the clear request, on which the core clears DONE, ``irq_done`` and the
+frame error flags. Writing START and CLEAR together performs the clear first,
+then the start.
 
 Where requests meet:
 
@@ -255,12 +283,17 @@ the edge that commits START           until the third result beat is taken
 START while the result waits on       refused; the packet goes on
 ``m_axis_tready``
 START while CORE_RESET is set         refused at once by the fabric, no request
-CLEAR while DONE and ``irq_done``     both fall when the clear handshake ends
-                                      (CLEAR_PENDING reads 0 again)
+CLEAR while CORE_RESET is set         START_REFUSED cleared at once, no
+                                      request (CLEAR_PENDING stays 0); START
+                                      and CLEAR together leave START_REFUSED
+                                      set
+CLEAR while DONE and ``irq_done``     ``irq_done`` falls when the request
+                                      reaches the core, and DONE reads 0 once
+                                      CLEAR_PENDING reads 0 again
 CLEAR while BUSY                      clears only the flags; the run goes on
 core reset during a handshake         the fabric abandons it; START_PENDING and
                                       CLEAR_PENDING fall within three fabric
-                                      cycles
+                                      cycles, and START_REFUSED is not set
 fabric reset during a handshake       the core half returns to idle within three
                                       core cycles. The core commits a start four
                                       core cycles after it captures the
@@ -295,5 +328,5 @@ Interrupt
 
 ``irq_done`` is a core-domain level. It rises in the cycle after the third
 result beat is taken if IRQ_ENABLE was set at the start of the run, and falls
-when the clear handshake reaches the core, at the next accepted start, or at
-once when ``rst_n`` is asserted.
+when the clear handshake reaches the core, on the commit edge of the next
+accepted start, or at once when ``rst_n`` is asserted.

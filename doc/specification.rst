@@ -301,8 +301,9 @@ and never the clock gate of the 256 data flops, whose clock arrives about
 room at 909 ps.
 
 Loading is allowed only while the engine is idle. The loader turns each stream
-beat into macro writes on the load bus, one 64-bit word a cycle, and holds
-``s_axis_tready`` low while it writes. It keeps a Gray count of the frames
+beat into macro writes on the load bus, one 64-bit word a cycle, while the
+next beats wait in a two-entry skid buffer (the interface gives the cycles in
+which beats are taken). It keeps a Gray count of the frames
 written, which the register file reads as FRAMES, so that the host can see
 that the whole problem is in before it starts a run. The couplings stay in the
 macros across runs, so a new run needs only new state frames. The state macro
@@ -387,7 +388,13 @@ reset synchronizer whose flops have an asynchronous clear: the synchronized
 reset asserts at once and releases on the second rising edge after the port
 rises. These two flops are outside the scan chains. All other registers reset
 synchronously from the synchronized reset, because the ASAP7 scan flops have
-no asynchronous reset. Every clock gate is enabled while its domain is in
+no asynchronous reset. The two scan flops that carry the core-in-reset level
+into the fabric are the exception: they take no reset and keep sampling while
+the fabric is in reset, so the fabric knows from its first cycle after a
+fabric reset whether the core is still in reset. Each reset must stay low for
+at least 5 ns (two fabric cycles). A shorter ``rst_n`` pulse can pass between
+two ``hclk`` edges, and the fabric then misses it and does not abandon a
+handshake in flight. Every clock gate is enabled while its domain is in
 reset, so a gated bank still sees its reset.
 
 The port handshake outputs are forced to their idle values by the
@@ -527,3 +534,92 @@ threshold       LVT base, SLVT at most 32% of cells
 
 Timing figures that rest on the fakeram views are estimates, because those
 views are typical-only.
+
+
+Verification
+------------
+
+The top-level bench (``tb/sbe_engine_tb.sv``) drives the ports as the
+interface describes them and compares every result packet with the reference
+model (``model/sbe_ref_pkg.sv``). Its twelve runs are listed in
+``design.json``. The ``resets``, ``reset_edges`` and ``interface_cases`` runs
+are made of parts, and each part prints its check count. A part also runs
+alone with ``+test=NAME``.
+
+Each reset is tested alone and together with the other, on every interface,
+once asserted in the middle of traffic and once with an access in the first
+cycle after it ends. For the outputs the access is the receiving side: the
+sink holds ``m_axis_tready`` high from the first core cycle, and ``irq_done``
+is sampled in every cycle. The counts are the checks of each part in the bench
+runs of release 1.4 (the ECO's bench, ``runs/release-1.4.rst``).
+
+.. list-table:: Bench parts for each reset and interface
+   :header-rows: 1
+   :stub-columns: 1
+   :widths: 13 19 19 19 15 15
+
+   * - reset
+     - problem port input
+     - problem port output
+     - AHB port
+     - ``irq_done``
+     - START handshake
+   * - core alone
+     - | in traffic: ``core_reset_mid_frame`` (26), ``stream_reset_edge``
+         (3), ``core_clock_stop_reset`` (3), ``null_frame`` (75)
+       | first cycle: ``core_reset_first_cycle`` (34),
+         ``core_reset_mid_frame``, ``core_reset_commit`` (516)
+     - | in traffic: ``result_reset_edge`` (7), ``packet_cut`` (28),
+         ``packet_cut_beat1`` (32), ``packet_cut_refill`` (63),
+         ``sr5_exact`` (31)
+       | first cycle: ``core_reset_first_cycle``, ``result_reset_edge``,
+         ``packet_cut``
+     - | in traffic: ``core_reset_mid_run`` (17), ``start_during_core_reset``
+         (6), ``frames_count`` (49)
+       | first cycle: ``core_reset_first_cycle``, ``core_reset_mid_run``
+     - | in traffic: ``irq_reset_edge`` (14), ``core_clock_stop_reset``
+       | first cycle: ``core_reset_first_cycle``
+     - | in traffic: ``core_reset_in_handshake`` (14),
+         ``core_reset_commit``
+       | first cycle: ``core_reset_first_cycle``, ``core_reset_commit``
+   * - fabric alone
+     - | in traffic: ``fabric_reset_stream`` (17), ``fabric_reset_commit``
+         (323)
+       | first cycle: ``fabric_reset_stream``
+     - | in traffic: ``fabric_reset_packet`` (19)
+       | first cycle: ``fabric_reset_packet``
+     - | in traffic: ``fabric_reset_mid_run`` (15), ``ahb_wait_reset_edge``
+         (5), ``ahb_data_reset_edge`` (2), ``fabric_clock_stop_reset`` (5)
+       | first cycle: ``ahb_reset_release`` (17),
+         ``fabric_reset_first_start`` (36), ``fabric_reset_commit``
+     - | in traffic: ``fabric_reset_after_run`` (17), ``fabric_reset_packet``
+       | first cycle: ``fabric_reset_packet``
+     - | in traffic: ``fabric_reset_in_handshake`` (23),
+         ``fabric_reset_commit``
+       | first cycle: ``fabric_reset_first_start``, ``fabric_reset_commit``
+   * - both
+     - | in traffic: ``both_resets_load`` (33), ``both_resets_packet`` (27)
+       | first cycle: both parts
+     - | in traffic: ``both_resets_packet``
+       | first cycle: both parts
+     - | in traffic: ``both_resets_load``
+       | first cycle: both parts
+     - | in traffic: ``both_resets_load``
+       | first cycle: both parts
+     - | in traffic: both parts
+       | first cycle: ``both_resets_packet``
+
+Both parts of the last row assert the resets at one instant.
+``both_resets_load`` also releases them at one instant, and
+``both_resets_packet`` releases ``hresetn`` first, writes START as the first
+transfer while the core is still in reset, then releases ``rst_n`` and writes
+START again in the first fabric cycle.
+
+``fabric_reset_commit`` and ``core_reset_commit`` sweep one reset across the
+START handshake. They find the commit edge with a START that no reset
+disturbs, then assert the reset in each core cycle from the START write to
+three cycles past the commit edge, once with the first beat of a coupling frame
+taken before the commit edge and once with it taken on that edge. Each trial
+checks whether the run happens, the held beat, the stream, STATUS, FRAMES and
+``irq_done`` against the interface, then an AHB access in the first cycle after
+the reset, and each part ends with a full problem against the model.

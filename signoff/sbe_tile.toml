@@ -82,7 +82,7 @@ model = ["tb/macros/fakeram7_64x28.sv"]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops replace the plain ones after the floorplan and are stitched by location after global placement; the RTL ties scan_out low"
+reason = "scan flops replace the plain ones after the floorplan, are stitched by location after global placement and are ordered again by clock tree leaf after the clock tree; the RTL ties scan_out low"
 
 [power]
 mode = "func"
