@@ -18,12 +18,13 @@ synth = "build/eco/synth/sbe_engine.v"
 def = "$top_layout/6_patch.def"
 gds = "$top_layout/6_patch.gds"
 
-# Only the input cones of the two patched synchronizer flops change
+# Only the input cones of the two patched synchronizer flops change: their
+# next state, and the two gates of the old cones that the stage removes
 [frozen]
 start = "$top_layout/5_finish.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement", "logic"]
-except = []
-reason = "the patch takes the fabric reset out of the two flops of the core-in-reset synchronizer"
+except = ["u_cdc.u_sync_fabric.stage1[5]", "u_cdc.u_sync_fabric.sync_out[5]", "_12040_", "_12157_"]
+reason = "the patch takes the fabric reset out of the two flops of the core-in-reset synchronizer, which removes the AND and NOR of the old cones (_12157_, _12040_)"
 
 [[mode]]
 name = "func"
@@ -37,6 +38,28 @@ sdc = ["constraints/sbe_engine/shift.sdc"]
 [[goal]]
 figure = "period_ns"
 max = 0.909
+
+# The ECO's reach: one inverter in, the two gates of the old cones out, no
+# other cell moved or resized, and only the nets of the two cones routed again
+[[goal]]
+figure = "cells_added"
+max = 1
+
+[[goal]]
+figure = "cells_removed"
+max = 2
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 7
 
 # Budgets that the limits leave open: the scan ports, and every port in shift mode
 [[timing.port]]
