@@ -173,6 +173,30 @@ ci-1.3          f03a1e0  .ci/run in a fresh clone, eight      12 passed, 0 faile
 drc-1.3         f03a1e0  signoff run ... --only drc --seed N  all pass; 72 of 180 tile and 694 of 1,722
                          -j 6, tile 101 to 104, top 101 and   top windows drawn with the release draw;
                          102, on the release's build          every tile delay cell inside them
+bench-1.4       826b8e5  signoff run ... --only design,bench  12 runs pass on release 1.3's RTL, 2,517
+                         with the new reset parts             checks in about 18 s; with the patched
+                                                              check, both_resets_packet fails (STATUS
+                                                              0x009 for 0x024)
+mutants-1.4     826b8e5  signoff run signoff/sbe_engine.toml  27 of 30 and 20 of 20; the survivors 11,
+                         --only mutants                       29 and 32 of release 1.3 stay
+patch-1         15e25ef  stage 6_patch on a copy of release   cones copied as synthesized: 5 cells
+                         1.3's top, all fill taken out        (four inverters for stage1[5]), 66,025
+                                                              fill cells put back; +13.4 ps setup
+patch-2         15e25ef  chains folded, the leaf tapped at    1 cell; the stub on the reset flop's
+                         the nearest driver                   output cost the rst_n paths: -28.3 ps
+patch-3         0489165  chains folded, the nearest copy      1 cell in, 2 out, 3 fill cells moved,
+                         through buffers and inverter pairs   no marker; +13.1 and +8.1 ps, as before
+eco-1           0489165  make signoff-engine-eco              FAIL: 29 passed; frozen (the four
+                                                              changes not yet excepted) and record
+                                                              (no row); slacks as release 1.3's
+record-eco      6a9fb46  signoff run ... --record --only the  all pass; 15 figures written, goals 9
+                         figure checks of the ECO             of 9
+grade-eco       6a9fb46  signoff run sbe_engine_eco ...       +102.1 ps setup and +8.1 ps hold at a
+                         --only timing, 1,000 ps              core period of 1,000 ps
+release-1.4     6a9fb46  make signoff with SIGNOFF_FLAGS=     SIGNOFF PASS on sbe_tile, sbe_engine and
+                         --release, in a clean clone, 14      sbe_engine_eco with the release bars and
+                         threads                              the record; own checks and hand-off
+                                                              pass; 68 min
 ==============  =======  ===================================  =========================================
 
 engine-drc1 judged the top of c45a750 with the chains by clock that 94fb418
@@ -181,6 +205,10 @@ committed, and the tile of 100.656 um that 22471fb gave.
 hold-tile-1 to hold-top-2 ran on the working tree on the way to 317b4f8, whose
 flow files are those of hold-top-2; the states before it were not committed
 one by one, and ``runs/release-1.3.rst`` tells what each changed.
+
+patch-1 and patch-2 ran stage ``6_patch`` from the working tree on 15e25ef
+on a scratch copy of release 1.3's finished top; 0489165 commits the
+stage of patch-3.
 
 Records
 -------
@@ -210,3 +238,4 @@ Records
 * ``release-1.2.rst``: the release run of release 1.2, the mutants, the top's DRC draws, flat timing by both references and the hand-off sums.
 * ``hold-causes.rst``: release 1.2's hold buffers by class, with the cause of each and the change it calls for.
 * ``release-1.3.rst``: the release run of release 1.3, the hold buffers by class before and after, and every figure against release 1.2.
+* ``release-1.4.rst``: the reset table's new parts, RS-2 on the bench, the defect that one found and its functional ECO, and the release run.

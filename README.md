@@ -11,18 +11,20 @@ AHB-Lite register file, the schedule generator, the load distributor and the
 energy tracker. One step, in which every oscillator is updated once, takes 256
 core cycles.
 
-![Routed block of release 1.3 (f03a1e0): eight tiles in a folded ring over the south strip, drawn by make pictures](doc/images/sbe_engine_finish.png)
+![Routed block of release 1.4 (6a9fb46), the functional ECO of release 1.3's layout: eight tiles in a folded ring over the south strip, drawn by make pictures](doc/images/sbe_engine_finish.png)
 
-Both levels are **signed off at 1.1 GHz** in release 1.3, commit f03a1e0: a
+Both levels are **signed off at 1.1 GHz** in release 1.4, commit 6a9fb46: a
 clean clone ran `make signoff THREADS=14 SIGNOFF_FLAGS=--release`
-(release-1.3), and the sign-off command gave SIGNOFF PASS on `sbe_tile` and on
-`sbe_engine` at a core period of 0.909 ns, with the release bars, the outline
-and period goals and the record, and the project's own checks and the hand-off
-views passed after them (`runs/release-1.3.rst`). Release 1.3 keeps the RTL
-and bench of release 1.2 and repairs hold at its causes: the tile's hold
-buffers fell from 2,787 to 372 and the top's from 7,739 to 575. The same
-layout times clean at 1.0 ns (`make grade-timing`). Releases 1.2 (34601f4),
-1.1 (78d8c73) and 1.0 (7122a4a, 1.0 GHz) keep their own records.
+(release-1.4), and the sign-off command gave SIGNOFF PASS on `sbe_tile`, on
+the frozen top `sbe_engine` and on its functional ECO `sbe_engine_eco` at a
+core period of 0.909 ns, with the release bars, the goals and the record, and
+the project's own checks and the hand-off views passed after them
+(`runs/release-1.4.rst`). Release 1.4 tests each reset against each port on
+the bench, and fixes the one defect that those tests found as a functional
+ECO on release 1.3's routed top: one inverter in, two gates out, every slack as
+before. The tile and the frozen top are release 1.3's layouts, rebuilt to the
+same sums. The same layout times clean at 1.0 ns. Releases 1.3 (f03a1e0), 1.2
+(34601f4), 1.1 (78d8c73) and 1.0 (7122a4a, 1.0 GHz) keep their own records.
 
 The core period is one setting, `constraints/core_period.tcl` (909 ps), which
 every SDC of both levels and both modes, synthesis and the layout read; a run
@@ -33,12 +35,14 @@ um) at 48% utilization, and the block is 412.416 x 400.320 um.
 
 ## Targets
 
-The 1.1 GHz column is release 1.3's layout: the record run record-1.3 of
-commit a41bf71, whose layout the release run release-1.3 rebuilt, unless a row
-says otherwise; the 1.0 GHz column is `make grade-timing` on the same layout,
-with the core period at 1,000 ps and nothing else changed. Release 1.2's
-figures are in `runs/release-1.2.rst`, and the two are set side by side in
-`runs/release-1.3.rst`.
+The 1.1 GHz column is release 1.4: the tile and the top's figures of the
+record run record-1.3 (commit a41bf71), whose layout release-1.3 and
+release-1.4 rebuilt, and the ECO's figures of record-eco and release-1.4
+(commit 6a9fb46), which equal them unless a row says otherwise. The 1.0 GHz
+column is `make grade-timing` on release 1.3's layout and grade-eco on the
+ECO, with the core period at 1,000 ps and nothing else changed. Earlier
+releases' figures are in their records, and `runs/release-1.4.rst` sets 1.4
+against 1.3.
 
 | target | specification | 1.1 GHz (0.909 ns) | 1.0 GHz (1.0 ns) |
 |---|---|---|---|
@@ -50,17 +54,17 @@ figures are in `runs/release-1.2.rst`, and the two are set side by side in
 | ring hops | one cycle, flop to flop | met, each hop register to register through buffers (`make check-targets`) | met |
 | cycles per step | 256 | 256 (bench, from START to `irq_done`) | 256 |
 | read-to-field latency | 6 cycles or fewer | 5 (LATENCY register) | 5 |
-| bench, coverage, mutants | all runs pass; 90% lines and branches; 26 of 30 and 14 of 20 | 12 runs pass; top 100% and 100%, tile 98.9% and 98.4%; top 27 of 30 and 20 of 20, tile 27 of 30 and 20 of 20; six survivors not shown (`runs/mutant-proofs.rst`) | same RTL |
+| bench, coverage, mutants | all runs pass; 90% lines and branches; 26 of 30 and 14 of 20 | 12 runs pass with 2,518 checks on the ECO (every reset against every port, `doc/specification.rst`); top 100% and 100%, tile 98.9% and 98.4%; top 27 of 30 and 20 of 20, tile 27 of 30 and 20 of 20; six survivors not shown (`runs/mutant-proofs.rst`) | same RTL |
 | scan chains | every chain shifts | 4 tile chains and 6 block chains of the finished netlists shift whole (`make scan-shift`) | same layout |
-| reset | no unknown control output | passes (`make reset-x`) | same RTL |
+| reset | no unknown control output | passes on the RTL and the ECO's (`make reset-x`, `make reset-x-eco`) | same RTL |
 | die area (goal) | tile 16,498 um2, block 166,482 um2 at most | 16,348.3 um2 and 165,098.4 um2 | same layout |
 | tile utilization | 48% | 47.6% routed (cells, taps and macros over the core) | same layout |
 | channels between tiles | 10 um or less | 8.64 um | same layout |
 | static IR drop | 2.5% per rail (1.0% tile, 1.5% top) | tile 0.56%, top 0.79% (estimates, macro power at 1 GHz) | lower |
 | power, workload at TT | none given | tile 47.6 mW, block 382.6 mW (estimates) | lower |
-| SLVT share | 32% of cells or less | tile 20.9%, top 14.1% of the routed cells | same layout |
-| DRC, LVS | clean | both levels pass (the deck on 36 of 180 tile windows and 345 of 1,722 top windows a run; with four and two more draws 72 tile and 694 top windows, no judged marker, `runs/release-1.3.rst`) | same layout |
-| placed cells | about 196,000 (23,000 a tile, 12,000 top, estimates) | 102,489 routed logic cells in the block: 10,955 a tile and 14,849 at the top (9,621 and 8,529 at synthesis; what the flow adds is in `doc/integration.rst`) | same layout |
+| SLVT share | 32% of cells or less | tile 20.9%, top 14.1% of the routed cells (2,096 of 14,848 after the ECO) | same layout |
+| DRC, LVS | clean | both levels and the ECO pass (the deck on 36 of 180 tile windows and 345 of 1,722 top windows a run; on release 1.3's layout with four and two more draws 72 tile and 694 top windows, no judged marker, `runs/release-1.3.rst`; no further draw on the ECO) | same layout |
+| placed cells | about 196,000 (23,000 a tile, 12,000 top, estimates) | 102,488 routed logic cells in the block: 10,955 a tile and 14,848 at the top after the ECO (9,621 and 8,529 at synthesis; what the flow adds is in `doc/integration.rst`) | same layout |
 | hold buffers | none given | tile 372, top 575 (release 1.2: 2,787 and 7,739; `runs/release-1.3.rst`) | same layout |
 | SRAM macros | 72 | 72 (9 a tile) | same layout |
 
@@ -73,6 +77,51 @@ macro power at 1 GHz from the locked limits, so at 1.1 GHz they are about 10%
 low in the macro share. `runs/` keeps the table of runs and a record of each
 run that decided something; `runs/grade-1.1.rst` follows the 1.1 GHz grade
 from its first look to closure.
+
+## Release 1.4
+
+Release 1.4 is commit 6a9fb46, signed off by the run release-1.4
+(`runs/release-1.4.rst`). It is named by its commit only; the repository
+holds no tag. What changed:
+
+* The specification's Verification section has a table of each reset (core,
+  fabric, both) against each interface (stream input and output, AHB port,
+  `irq_done`, START handshake), naming the bench part that asserts the reset
+  in mid-traffic and the one that makes an access in the first cycle after it,
+  with its check count. The `resets` and `reset_edges` runs are split into
+  named parts, and new parts fill the empty cells.
+* RS-2 is run on the bench: `fabric_reset_commit` and `core_reset_commit`
+  assert each reset in every core cycle from the START write to three cycles
+  past the commit edge, with and without a held beat. The stream never
+  stalled, and each run matched the model.
+* One check failed on release 1.3: with both resets asserted and `hresetn`
+  released first, START as the first transfer read STATUS 0x009 instead of
+  0x024 and was lost. The core-in-reset synchronizer no longer takes the
+  fabric reset. The fix is a functional ECO on release 1.3's routed top
+  (`eco/core_reset_level.patch`, stage `6_patch`, `signoff/sbe_engine_eco.toml`
+  with a `[frozen]` table): one inverter added, two gates removed, seven nets
+  routed again, and every slack as in release 1.3. One reviewer read the
+  change and the new text (RR-8 to RR-14 in `doc/design_review.rst`).
+* The new parts found where the interface text did not decide the outcome,
+  and it now says: the cycles in which the loader takes beats (its old figure
+  was wrong), the edge before which a fabric reset drops a start, what each
+  reset does to START_REFUSED and CLEAR, the first beat after `rst_n`, and
+  5 ns as the shortest reset.
+* The integration notes explain the stream inputs' thinner hold in the shift
+  mode (not a live path while shifting; the hand-off writer's mean arrival
+  counts only the registers outside clock gates there), and the floorplan
+  notes what a negative hold margin means against the uncertainty.
+
+Open: nothing is on `tb/pending`. The six surviving mutants stay not shown;
+the new parts kill none of them. No bench part writes CLEAR during a core
+reset, drives an `rst_n` pulse shorter than 5 ns or stops `hclk` through a
+fabric reset with the core in reset (RR-11, RR-12 and RR-14 rest on the text).
+The DRC deck ran on sign-off's sample of the ECO's GDS only, and whether it
+drew the window of the one new cell was not determined. Figures that rest on
+the typical-only fakeram views, the top's power and IR drop, and the drop
+figures at 1.1 GHz are estimates. The thinnest margins are still the stream
+inputs: top setup +11.1 ps, flat hold +0.9 ps in the shift mode at the fast
+corner, on a path that is not live while shifting.
 
 ## Release 1.3
 
@@ -191,11 +240,19 @@ mutant-proofs` tries the proofs of the surviving mutants in
 `tests/mutants/mutants.txt` (up to ten minutes a mutant at the engine, and it
 exits 1 while any stays undecided), and `make flow-cells` counts the cells
 that the layout added, after a sign-off run. `make signoff` builds both levels from the
-sources to GDS, runs the sign-off command on each, then the project's own
-checks and the hand-off views (`SIGNOFF_FLAGS=--record` writes
-`runs/signoff.csv`, `SIGNOFF_FLAGS=--release` applies the release bars). A
-whole run takes a little over an hour on eight threads, most of it in the
-top's DRC.
+sources to GDS, applies the functional ECO of `eco/` to the finished top,
+runs the sign-off command on the tile, the frozen top and the ECO, then the
+project's own checks and the hand-off views, which come from the ECO's layout
+(`SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`, `SIGNOFF_FLAGS=--release`
+applies the release bars). A whole run takes about an hour and a half on 14
+threads, most of it in the top's DRC, twice.
+
+The ECO keeps the frozen top's RTL and scripts as they are: `make
+eco-sources` applies each `eco/*.patch` to a copy of `rtl/` and `tb/` in
+`build/eco/src`, `make synth-eco` synthesizes that copy, and `make
+sbe_engine-patch` runs stage `6_patch` on the finished top, which copies the
+input cones of the registers that the patch's `.registers` file lists
+(`flow/lib/patch.tcl`, `scripts/eco_cones.py`).
 
 The hand-off views of both levels come from
 
@@ -228,6 +285,7 @@ merge, Verilator for CI's tool check, and ImageMagick's `convert` for
 | `tb/` | top-level testbench, the loader's frame count bench, the scan shift and reset benches, and simulation models of the macros and the clock gate |
 | `tests/cases/` | the known-optimum problem and its generator |
 | `design.json`, `designs/` | sources, bench runs and claims of the top and of the tile, as sign-off reads them |
+| `eco/` | functional ECO of the top: RTL and bench patch, and the registers it changes |
 | `constraints/` | SDC by level and mode |
 | `flow/` | layout stages and per-block setup, floorplan, clock and ECO files |
 | `tools/` | everything that names the project's tools |
