@@ -197,6 +197,8 @@ release-1.4     6a9fb46  make signoff with SIGNOFF_FLAGS=     SIGNOFF PASS on sb
                          --release, in a clean clone, 14      sbe_engine_eco with the release bars and
                          threads                              the record; own checks and hand-off
                                                               pass; 68 min
+ci-1.4          85c1051  .ci/run in a fresh clone, eight      12 passed, 0 failed, 775 s
+                         threads, empty HOME
 ==============  =======  ===================================  =========================================
 
 engine-drc1 judged the top of c45a750 with the chains by clock that 94fb418
