@@ -69,7 +69,9 @@ module sbe_cdc (
   logic cfg_clk;
 
   // Into the fabric
-  sbe_sync #(.WIDTH(8)) u_sync_fabric (
+  // The core-in-reset level keeps sampling through the fabric reset, so that a
+  // START in the first cycle after hresetn already sees a core still in reset.
+  sbe_sync #(.WIDTH(8), .RESET_MASK(8'b1101_1111)) u_sync_fabric (
     .clk      (hclk),
     .rst_n    (fabric_rst_n),
     .async_in ({start_ack, clear_ack, ~core_rst_n, busy, done, frame_short, frame_long, frame_type}),

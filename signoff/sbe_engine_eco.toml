@@ -1,184 +1,0 @@
-# Functional ECO of the top on release 1.3's finished layout: the RTL, bench
-# and netlist of eco/core_reset_level.patch, the layout of stage 6_patch, and
-# the frozen top's finished DEF as the start. Limits, modes and budgets are
-# the top's own.
-include = "signoff/sbe_engine.limits.toml"
-design = "build/eco/design.json"
-
-# The tester drives both clocks in phase while shifting
-related_clocks = [["core_clk", "fabric_clk"]]
-
-# Folders of the tile's views and of the top's layout; -D points a run at copies
-[vars]
-tile_views = "build/sbe_tile"
-top_layout = "build/sbe_engine"
-
-[files]
-synth = "build/eco/synth/sbe_engine.v"
-def = "$top_layout/6_patch.def"
-gds = "$top_layout/6_patch.gds"
-
-# Only the input cones of the two patched synchronizer flops change: their
-# next state, and the two gates of the old cones that the stage removes
-[frozen]
-start = "$top_layout/5_finish.def"
-keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement", "logic"]
-except = ["u_cdc.u_sync_fabric.stage1[5]", "u_cdc.u_sync_fabric.sync_out[5]", "_12040_", "_12157_"]
-reason = "the patch takes the fabric reset out of the two flops of the core-in-reset synchronizer, which removes the AND and NOR of the old cones (_12157_, _12040_)"
-
-[[mode]]
-name = "func"
-sdc = ["constraints/sbe_engine/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/sbe_engine/shift.sdc"]
-
-# The 1.1 GHz grade: a run at another core period fails its goals
-[[goal]]
-figure = "period_ns"
-max = 0.909
-
-# The ECO's reach: one inverter in, the two gates of the old cones out, no
-# other cell moved or resized, and only the nets of the two cones routed again
-[[goal]]
-figure = "cells_added"
-max = 1
-
-[[goal]]
-figure = "cells_removed"
-max = 2
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-[[goal]]
-figure = "nets_rerouted"
-max = 7
-
-# Budgets that the limits leave open: the scan ports, and every port in shift mode
-[[timing.port]]
-name = ["scan_in*", "scan_out*"]
-modes = ["func"]
-input_ns = [0.0, 0.65]
-output_ns = [0.0, 0.65]
-
-[[timing.port]]
-name = ["s_axis_*", "m_axis_*"]
-modes = ["shift"]
-input_ns = [0.0, 0.65]
-output_ns = [0.0, 0.65]
-
-[[timing.port]]
-name = "ahb_*"
-modes = ["shift"]
-input_ns = [0.0, 1.1]
-output_ns = [0.0, 1.1]
-
-[[timing.port]]
-name = "irq_done"
-modes = ["shift"]
-output_ns = [0.0, 0.4]
-
-[[timing.port]]
-name = ["scan_in*", "scan_out*"]
-modes = ["shift"]
-input_ns = [0.0, 4.0]
-output_ns = [0.0, 4.0]
-
-[[macro]]
-name = "fakeram_256x64"
-model = ["tb/macros/fakeram_256x64.sv"]
-
-[[macro]]
-name = "fakeram7_64x28"
-model = ["tb/macros/fakeram7_64x28.sv"]
-
-[[macro]]
-name = "sbe_tile"
-lef = "$tile_views/sbe_tile.lef"
-gds = "$tile_views/5_finish.gds"
-lib = { slow = "$tile_views/sbe_tile_slow.lib", typical = "$tile_views/sbe_tile_typical.lib", fast = "$tile_views/sbe_tile_fast.lib" }
-
-# Resets
-[[crossing]]
-scheme = "reset"
-from = ["rst_n"]
-modes = ["func"]
-reason = "core reset pin, cleared into its two-flop synchronizer"
-
-[[crossing]]
-scheme = "reset"
-from = ["hresetn"]
-modes = ["func"]
-reason = "fabric reset pin, cleared into its two-flop synchronizer"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "hresetn"]
-modes = ["shift"]
-reason = "the tester holds both resets high while shifting; the synchronizers are off the chains"
-
-# Crossings between core_clk and fabric_clk
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_cdc.start_request*", "u_cdc.clear_request*", "u_fabric_reset.sync_rst_n*"]
-gated_by = ["u_core_reset.sync_rst_n*"]
-modes = ["func"]
-reason = "START and CLEAR requests of the four-phase handshakes and the fabric-in-reset level, into the core's two-flop synchronizer, which the core's synchronized reset clears"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_core_reset.sync_rst_n*"]
-modes = ["func"]
-reason = "core-in-reset level into the fabric's two-flop synchronizer, which keeps sampling through the fabric reset so that the level is valid from the first fabric cycle after it"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_cdc.start_ack*", "u_cdc.clear_ack*", "u_sched.busy*", "u_result.done*", "u_loader.frame_short*", "u_loader.frame_long*", "u_loader.frame_type*", "u_loader.frames_gray*"]
-gated_by = ["u_fabric_reset.sync_rst_n*"]
-modes = ["func"]
-reason = "handshake acknowledges, the busy, done and frame error levels, and the Gray frame count, which changes one bit at a time (make frame-count), into the fabric's two-flop synchronizers, which the fabric's synchronized reset clears"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_regs.steps*", "u_regs.dt*", "u_regs.ramp*", "u_regs.cscale*", "u_regs.irq_enable*"]
-modes = ["func"]
-reason = "configuration, held in the fabric while a start is pending and taken by the core on the synchronized start request"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_energy.best_sum*", "u_energy.best_step*", "u_result.run_cycles*", "u_result.latency*", "u_cdc.start_refused*"]
-modes = ["func"]
-reason = "results, held in the core while done is set and taken by the fabric when the synchronized done rises; the refusal flag changes with the start acknowledge and is read with the synchronized acknowledge"
-
-# Inputs that the register map leaves unread: byte address bits, the htrans
-# bit that tells NONSEQ from SEQ, and the write data above the 16-bit fields
-[[allow]]
-what = "unread_input"
-names = [
-  "ahb_haddr[0]", "ahb_haddr[1]", "ahb_htrans[0]",
-  "ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]",
-  "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]",
-]
-reason = "AHB bits that the register map does not decode: bits [1:0] of the address, htrans[0], and hwdata[31:16], since every register field is 16 bits or less"
-
-[[allow]]
-what = "latch"
-names = ["scan_lockup_4"]
-reason = "lockup latch of chain 4 between its last fabric_clk flop and its first core_clk flop, added with the scan chains; it holds the fabric bit for the low half of hclk so that the change of clock meets hold while shifting"
-
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops replace the plain ones after the floorplan, are stitched by location after global placement and are ordered again by clock tree leaf after the clock tree; the RTL ties scan_out low"
-
-[power]
-mode = "func"
-workload = "test=workload"
