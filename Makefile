@@ -34,6 +34,7 @@ help:
 	@echo "BLOCK-floorplan BLOCK-place BLOCK-cts BLOCK-route BLOCK-eco BLOCK-finish"
 	@echo "                                   layout stages of BLOCK, sbe_tile or sbe_engine"
 	@echo "BLOCK-check-floorplan              floorplan and scan targets of a placed level"
+	@echo "sbe_engine-check-floorplan-finished  the same for the finished top"
 	@echo "sbe_tile-abstract sbe_tile-views   the finished tile's LEF and its slow, typical and fast Liberty"
 	@echo "check-targets                      SLVT share, routed size, tile utilization, ring hops"
 	@echo "scan-shift reset-x                 scan shift through every chain, four-state reset run"
@@ -335,7 +336,8 @@ grade-timing: $(BUILD)/sbe_tile/5_finish.gds $(BUILD)/sbe_engine/5_finish.gds sb
 signoff:
 	@status=0; \
 	for target in signoff-tile signoff-engine $(if $(ECO_PATCHES),signoff-engine-eco) scan-shift reset-x \
-	    $(if $(ECO_PATCHES),reset-x-eco) frame-count check-targets flat-timing check-memory-list check-handoff; do \
+	    $(if $(ECO_PATCHES),reset-x-eco) frame-count check-targets sbe_engine-check-floorplan-finished flat-timing \
+	    check-memory-list check-handoff; do \
 	  $(MAKE) $$target || { echo "$$target: FAIL"; status=1; }; \
 	done; \
 	for block in $(LAYOUT_BLOCKS); do \

@@ -333,6 +333,13 @@ sbe_tile-views: $(foreach corner,$(TILE_VIEW_CORNERS),$(BUILD)/sbe_tile/sbe_tile
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 FINAL_STAGE_sbe_tile = 5_finish
 FINAL_STAGE_sbe_engine = $(if $(ECO_PATCHES),6_patch,5_finish)
+
+# The top's floorplan and scan targets on its finished layout, whose routing the
+# layer check then covers too
+.PHONY: sbe_engine-check-floorplan-finished
+sbe_engine-check-floorplan-finished: $(BUILD)/sbe_engine/$(FINAL_STAGE_sbe_engine).def
+	@$(sbe_engine_ENV) DEF=$< SETUP=$(FLOW_DIR)/sbe_engine/setup.tcl \
+	  $(CHECK_RUN) $(sbe_engine_CHECK) 2>&1 | grep -E '^(ok|MISS|  |check_)'
 SPEF_CORNERS = slow fast
 final_files = $(BUILD)/$(1)/final/$(1).v $(foreach corner,$(SPEF_CORNERS),$(BUILD)/$(1)/final/$(1)_$(corner).spef)
 

@@ -52,6 +52,7 @@ step early-tile signoff run signoff/sbe_tile.toml --early build/sbe_tile/2_place
 # are stitched and every exception of its constraints has paths to match
 step tile-views make THREADS="$threads" sbe_tile-views
 step top-placement make THREADS="$threads" sbe_engine-place
+step top-floorplan make THREADS="$threads" sbe_engine-check-floorplan
 step early-engine signoff run signoff/sbe_engine.toml --early build/sbe_engine/2_place.def -j "$threads" --out "$log_dir/early_engine"
 
 if [ ${#failures[@]} -gt 0 ]; then
