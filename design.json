@@ -75,7 +75,8 @@
       "+test=config_race",
       "+test=start_interlock",
       "+test=neg8",
-      "+test=interface_cases"
+      "+test=interface_cases",
+      "+test=bus_resets"
     ]
   },
   "spec": "doc/specification.rst",

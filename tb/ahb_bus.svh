@@ -1,0 +1,525 @@
+  // AHB-Lite bus with a default slave and one other slave, for the bus parts
+
+  localparam int SLAVE_DEFAULT = 0;
+  localparam int SLAVE_ENGINE = 1;
+  localparam int SLAVE_OTHER = 2;
+
+  // The engine decodes 0x000 to 0x0FF and the other slave 0x100 to 0x1FF
+  localparam logic [11:0] BUS_OTHER_ADDR = 12'h104;
+  localparam logic [11:0] BUS_PARK_ADDR = 12'h140;
+  localparam logic [31:0] BUS_OTHER_DATA = 32'hA5A5_0104;
+  localparam logic [11:0] BUS_UNMAPPED = 12'h040;
+  localparam real BUS_OUTPUT_DELAY = 0.1;
+  localparam int BUS_MAX = 16;
+
+  function automatic int bus_decode(logic [11:0] addr);
+    if (addr[11:8] == 4'h0) return SLAVE_ENGINE;
+    if (addr[11:8] == 4'h1) return SLAVE_OTHER;
+    return SLAVE_DEFAULT;
+  endfunction
+
+  // Reset of the bus: hresetn (bus-wide) or held high (the engine alone).
+  // bus_master_early lets the master out of its reset one edge ahead of the
+  // slaves, so that it can drive a NONSEQ in the cycle in which hresetn rises.
+  bit bus_shared_reset = 1'b0;
+  bit bus_master_early = 1'b0;
+  logic bus_resetn;
+  logic bus_master_resetn;
+
+  assign bus_resetn = bus_shared_reset ? hresetn : 1'b1;
+  assign bus_master_resetn = bus_resetn | bus_master_early;
+
+  // Transfers of the master and what each got
+  logic [11:0] bus_addr [BUS_MAX];
+  bit          bus_write [BUS_MAX];
+  logic [31:0] bus_wdata [BUS_MAX];
+  logic [31:0] bus_rdata [BUS_MAX];
+  bit          bus_error [BUS_MAX];
+  int          bus_waits [BUS_MAX];
+  longint      bus_address_edge [BUS_MAX];
+  longint      bus_end_edge [BUS_MAX];
+  int bus_count = 0;
+  int bus_release = 0;
+
+  // Master registers
+  int bus_next = 0;
+  int bus_address_index = -1;
+  int bus_data_index = -1;
+  logic [11:0] bus_master_addr = BUS_PARK_ADDR;
+  logic [1:0]  bus_master_trans = 2'b00;
+  bit          bus_master_write = 1'b0;
+  logic [31:0] bus_master_wdata = '0;
+
+  // Multiplexor select of the data phase, and the other slave's wait count
+  int bus_select = SLAVE_DEFAULT;
+  int bus_other_waits = 0;
+  int bus_other_left = 0;
+
+  logic        bus_hresp;
+  logic [31:0] bus_hrdata;
+
+  assign bus_hready = (bus_select == SLAVE_ENGINE) ? ahb_hreadyout :
+                      (bus_select == SLAVE_OTHER) ? (bus_other_left == 0) : 1'b1;
+  assign bus_hresp = (bus_select == SLAVE_ENGINE) ? ahb_hresp : 1'b0;
+  assign bus_hrdata = (bus_select == SLAVE_ENGINE) ? ahb_hrdata :
+                      (bus_select == SLAVE_OTHER) ? BUS_OTHER_DATA : 32'h0;
+
+  // Number of the last hclk edge, valid from BUS_OUTPUT_DELAY after it
+  longint bus_edge = 0;
+  event bus_tick;
+
+  // Every register of the bus samples at the edge and its output changes
+  // BUS_OUTPUT_DELAY later, as a flop's would. The engine's own flops sample
+  // the same edge, so the bench never races them.
+  always @(posedge hclk) begin
+    bit ready;
+    int select;
+    int other_left;
+    int address_index;
+    int data_index;
+    int next;
+    logic [11:0] addr;
+    logic [1:0] trans;
+    bit write;
+    logic [31:0] wdata;
+    if (bus_active) begin
+      ready = (bus_hready === 1'b1);
+      select = bus_select;
+      other_left = bus_other_left;
+      address_index = bus_address_index;
+      data_index = bus_data_index;
+      next = bus_next;
+      addr = bus_master_addr;
+      trans = bus_master_trans;
+      write = bus_master_write;
+      wdata = bus_master_wdata;
+
+      // Multiplexor and other slave
+      if (bus_resetn !== 1'b1) begin
+        select = SLAVE_DEFAULT;
+        other_left = 0;
+      end else if (ready) begin
+        select = bus_decode(bus_master_addr);
+        other_left = (select == SLAVE_OTHER && bus_master_trans[1]) ? bus_other_waits : 0;
+      end else if (other_left > 0) begin
+        other_left--;
+      end
+
+      // Master
+      if (bus_master_resetn !== 1'b1) begin
+        address_index = -1;
+        data_index = -1;
+        addr = BUS_PARK_ADDR;
+        trans = 2'b00;
+        write = 1'b0;
+        wdata = '0;
+      end else if (ready) begin
+        if (data_index >= 0) begin
+          bus_rdata[data_index] = bus_hrdata;
+          bus_error[data_index] = (bus_hresp === 1'b1);
+          bus_end_edge[data_index] = bus_edge + 1;
+        end
+        data_index = address_index;
+        if (address_index >= 0) bus_address_edge[address_index] = bus_edge + 1;
+        if (next < bus_release && next < bus_count) begin
+          address_index = next;
+          next++;
+          addr = bus_addr[address_index];
+          trans = 2'b10;
+          write = bus_write[address_index];
+        end else begin
+          address_index = -1;
+          addr = BUS_PARK_ADDR;
+          trans = 2'b00;
+          write = 1'b0;
+        end
+        wdata = (data_index >= 0 && bus_write[data_index]) ? bus_wdata[data_index] : '0;
+      end else if (data_index >= 0) begin
+        bus_waits[data_index]++;
+      end
+
+      #(BUS_OUTPUT_DELAY);
+      bus_edge++;
+      bus_select = select;
+      bus_other_left = other_left;
+      bus_address_index = address_index;
+      bus_data_index = data_index;
+      bus_next = next;
+      bus_master_addr = addr;
+      bus_master_trans = trans;
+      bus_master_write = write;
+      bus_master_wdata = wdata;
+      ahb_hsel = (bus_decode(addr) == SLAVE_ENGINE);
+      ahb_haddr = addr[7:0];
+      ahb_htrans = trans;
+      ahb_hwrite = write;
+      ahb_hwdata = wdata;
+      -> bus_tick;
+    end
+  end
+
+  // Both resets assert at once
+  always @(negedge bus_resetn) begin
+    if (bus_active) begin
+      bus_select = SLAVE_DEFAULT;
+      bus_other_left = 0;
+    end
+  end
+
+  always @(negedge bus_master_resetn) begin
+    if (bus_active) begin
+      bus_address_index = -1;
+      bus_data_index = -1;
+      bus_master_addr = BUS_PARK_ADDR;
+      bus_master_trans = 2'b00;
+      bus_master_write = 1'b0;
+      bus_master_wdata = '0;
+      ahb_hsel = 1'b0;
+      ahb_haddr = BUS_PARK_ADDR[7:0];
+      ahb_htrans = 2'b00;
+      ahb_hwrite = 1'b0;
+      ahb_hwdata = '0;
+    end
+  end
+
+  // Protocol of the engine's port on this bus. A slave drives HREADYOUT high
+  // in reset unless it holds a data phase, and ERROR takes two cycles.
+  int bus_idle_samples = 0;
+  int bus_idle_low = 0;
+  int bus_errors = 0;
+  int bus_error_wrong = 0;
+  bit bus_error_first = 1'b0;
+
+  function automatic bit bus_engine_data_phase();
+    return bus_data_index >= 0 && bus_decode(bus_addr[bus_data_index]) == SLAVE_ENGINE;
+  endfunction
+
+  always @(hclk_sample) begin
+    bit engine_phase;
+    if (bus_active) begin
+      engine_phase = bus_engine_data_phase();
+      if (hresetn === 1'b0 && !engine_phase) begin
+        bus_idle_samples++;
+        if (ahb_hreadyout !== 1'b1) bus_idle_low++;
+      end
+      if (engine_phase && ahb_hresp === 1'b1) begin
+        if (ahb_hreadyout !== 1'b1) begin
+          if (bus_error_first) bus_error_wrong++;
+          bus_error_first = 1'b1;
+        end else begin
+          if (!bus_error_first) bus_error_wrong++;
+          else bus_errors++;
+          bus_error_first = 1'b0;
+        end
+      end else begin
+        if (bus_error_first) bus_error_wrong++;
+        bus_error_first = 1'b0;
+      end
+    end
+  end
+
+  task automatic bus_attach(bit shared);
+    @(negedge hclk);
+    bus_shared_reset = shared;
+    bus_master_early = 1'b0;
+    bus_count = 0;
+    bus_release = 0;
+    bus_next = 0;
+    bus_address_index = -1;
+    bus_data_index = -1;
+    bus_master_addr = BUS_PARK_ADDR;
+    bus_master_trans = 2'b00;
+    bus_master_write = 1'b0;
+    bus_master_wdata = '0;
+    bus_select = SLAVE_DEFAULT;
+    bus_other_waits = 0;
+    bus_other_left = 0;
+    bus_idle_samples = 0;
+    bus_idle_low = 0;
+    bus_errors = 0;
+    bus_error_wrong = 0;
+    bus_error_first = 1'b0;
+    ahb_hsel = 1'b0;
+    ahb_haddr = BUS_PARK_ADDR[7:0];
+    ahb_htrans = 2'b00;
+    ahb_hwrite = 1'b0;
+    ahb_hwdata = '0;
+    bus_active = 1'b1;
+  endtask
+
+  task automatic bus_detach();
+    int waited;
+    waited = 0;
+    while ((bus_next < bus_release || bus_address_index >= 0 || bus_data_index >= 0) && waited < 100) begin
+      @(bus_tick);
+      waited++;
+    end
+    @(negedge hclk);
+    bus_active = 1'b0;
+    bus_shared_reset = 1'b0;
+    bus_master_early = 1'b0;
+    ahb_hsel = 1'b0;
+    ahb_haddr = '0;
+    ahb_htrans = 2'b00;
+    ahb_hwrite = 1'b0;
+    ahb_hwdata = '0;
+  endtask
+
+  // Queue a transfer; the master issues it once bus_release passes it
+  function automatic int bus_add(logic [11:0] addr, bit write, logic [31:0] data = '0);
+    int index;
+    index = bus_count;
+    bus_addr[index] = addr;
+    bus_write[index] = write;
+    bus_wdata[index] = data;
+    bus_rdata[index] = 'x;
+    bus_error[index] = 1'b0;
+    bus_waits[index] = 0;
+    bus_address_edge[index] = -1;
+    bus_end_edge[index] = -1;
+    bus_count++;
+    return index;
+  endfunction
+
+  task automatic bus_wait_edge(longint edge_number);
+    while (bus_edge < edge_number) @(bus_tick);
+  endtask
+
+  task automatic bus_wait_end(int index, int limit, string name);
+    int waited;
+    waited = 0;
+    while (bus_end_edge[index] < 0 && waited < limit) begin
+      @(bus_tick);
+      waited++;
+    end
+    if (bus_end_edge[index] < 0) check(0, $sformatf("%s: data phase ends within %0d fabric cycles", name, limit));
+  endtask
+
+  // One transfer issued and finished with both resets high
+  task automatic bus_access(logic [11:0] addr, bit write, logic [31:0] data, output int index);
+    index = bus_add(addr, write, data);
+    bus_release = bus_count;
+    bus_wait_end(index, 50, $sformatf("access to 0x%03h", addr));
+  endtask
+
+  function automatic string bus_response(int index);
+    return bus_error[index] ? "ERROR" : "OKAY";
+  endfunction
+
+  // The transfer ends OKAY by the fourth edge after hresetn rises. Edges are
+  // counted from rise_edge, the last edge before hresetn rose.
+  function automatic void bus_check_end(string name, int index, longint rise_edge);
+    check(bus_end_edge[index] >= 0 && bus_end_edge[index] <= rise_edge + 4 && !bus_error[index],
+          $sformatf("%s: data phase ends OKAY by the fourth edge after hresetn rises (%s on edge %0d, address phase on edge %0d)",
+                    name, bus_response(index), bus_end_edge[index] - rise_edge, bus_address_edge[index] - rise_edge));
+  endfunction
+
+  task automatic bus_check_effect(string name, int index);
+    int back;
+    if (bus_write[index]) begin
+      bus_access(bus_addr[index], 1'b0, '0, back);
+      check(bus_rdata[back] === bus_wdata[index] && !bus_error[back],
+            $sformatf("%s: the write takes effect (0x%02h reads 0x%08h, written 0x%08h)", name,
+                      bus_addr[index][7:0], bus_rdata[back], bus_wdata[index]));
+    end else begin
+      check(bus_rdata[index] === ENGINE_ID,
+            $sformatf("%s: the read returns ID (0x%08h)", name, bus_rdata[index]));
+    end
+  endtask
+
+  // Scenario that a case sets up on the bus, reported only when it is not met
+  function automatic void bus_expect(bit met, string what);
+    if (!met) check(0, what);
+  endfunction
+
+  // Unmapped access, so that the ERROR form is seen in every bus part, then
+  // the checks of the port's protocol
+  task automatic bus_protocol_checks(string part);
+    int index;
+    bus_access(BUS_UNMAPPED, 1'b0, '0, index);
+    check(bus_error[index] && bus_waits[index] == 1,
+          $sformatf("%s: unmapped read answers ERROR after one wait (%0d waits)", part, bus_waits[index]));
+    if (bus_idle_samples > 0) begin
+      check(bus_idle_low == 0,
+            $sformatf("%s: ahb_hreadyout 1 while hresetn is low and the engine holds no data phase (%0d of %0d samples low)",
+                      part, bus_idle_low, bus_idle_samples));
+    end else begin
+      note($sformatf("%s: hresetn was low only in the engine's data phases", part));
+    end
+    check(bus_errors > 0 && bus_error_wrong == 0,
+          $sformatf("%s: ERROR responses in their two-cycle form (%0d seen, %0d wrong)", part, bus_errors,
+                    bus_error_wrong));
+  endtask
+
+  // Bus-wide reset released just after edge 0. With early set the master is
+  // out of reset at edge 0 and the address phase is taken on edge 1, else the
+  // master drives IDLE on the other slave up to edge 1 and it is taken on edge 2.
+  task automatic bus_reset_case(string name, bit write, bit early, logic [31:0] value);
+    longint zero;
+    int index;
+
+    hresetn = 1'b0;
+    repeat (4) @(bus_tick);
+    index = bus_add(write ? {4'h0, REG_STEPS} : {4'h0, REG_ID}, write, value);
+    zero = bus_edge + 2;
+    bus_wait_edge(zero - 1);
+    if (early) begin
+      bus_master_early = 1'b1;
+      bus_release = bus_count;
+    end
+    bus_wait_edge(zero);
+    hresetn = 1'b1;
+    bus_release = bus_count;
+    bus_wait_end(index, 30, name);
+    bus_master_early = 1'b0;
+    bus_expect(bus_address_edge[index] == zero + (early ? 1 : 2),
+               $sformatf("%s: address phase taken on edge %0d after edge 0", name, bus_address_edge[index] - zero));
+    note($sformatf("%s: address phase on edge %0d, data phase ended on edge %0d with %s", name,
+                   bus_address_edge[index] - zero, bus_end_edge[index] - zero, bus_response(index)));
+    bus_check_end(name, index, zero);
+    bus_check_effect(name, index);
+  endtask
+
+  task automatic test_bus_reset_address_phase();
+    bring_up();
+    bus_attach(1'b1);
+    bus_reset_case("bus reset, write of STEPS taken on edge 2", 1'b1, 1'b0, 32'h0000_1357);
+    bus_reset_case("bus reset, write of STEPS taken on edge 1", 1'b1, 1'b1, 32'h0000_2468);
+    bus_reset_case("bus reset, read of ID taken on edge 2", 1'b0, 1'b0, '0);
+    bus_reset_case("bus reset, read of ID taken on edge 1", 1'b0, 1'b1, '0);
+    bus_protocol_checks("bus_reset_address_phase");
+    bus_detach();
+  endtask
+
+  // hresetn alone, with the bus running. The other slave holds its data phase
+  // for WAITS edges while the engine's transfer waits in its address phase.
+  // hresetn falls just after edge F, and the other slave's HREADYOUT rises
+  // after edge F (taken_edge 1) or F + 1 (taken_edge 2), so the bus takes the
+  // engine's address phase on that edge of the reset.
+  task automatic bus_running_case(string name, bit write, int taken_edge, logic [31:0] value);
+    localparam int WAITS = 6;
+    longint first;
+    longint ready_rise;
+    longint fall;
+    int other;
+    int index;
+
+    bus_other_waits = WAITS;
+    other = bus_add(BUS_OTHER_ADDR, 1'b0);
+    index = bus_add(write ? {4'h0, REG_CSCALE} : {4'h0, REG_ID}, write, value);
+    @(bus_tick);
+    bus_release = bus_count;
+    first = bus_edge + 1;
+    ready_rise = first + 1 + WAITS;
+    fall = ready_rise - (taken_edge - 1);
+    bus_wait_edge(fall - 1);
+    #(HCLK_PERIOD - BUS_OUTPUT_DELAY + 0.05);
+    hresetn = 1'b0;
+    #(6.0);
+    hresetn = 1'b1;
+    bus_wait_end(index, 30, name);
+    bus_expect(bus_address_edge[other] == first + 1 && bus_end_edge[other] == ready_rise + 1 &&
+               bus_address_edge[index] == fall + taken_edge,
+               $sformatf("%s: other slave's data phase ends and the engine's address phase is taken on edge %0d of the reset",
+                         name, bus_address_edge[index] - fall));
+    note($sformatf("%s: hresetn low from edge %0d + 0.05 ns for 6 ns, address phase on edge %0d, data phase ended on edge %0d with %s",
+                   name, fall, bus_address_edge[index], bus_end_edge[index], bus_response(index)));
+    bus_check_end(name, index, fall + 2);
+    bus_check_effect(name, index);
+    bus_other_waits = 0;
+  endtask
+
+  task automatic test_fabric_reset_bus_running();
+    bring_up();
+    bus_attach(1'b0);
+    bus_running_case("engine reset alone, write of CSCALE taken on edge 1 of the reset", 1'b1, 1, 32'h0000_0A51);
+    bus_running_case("engine reset alone, write of CSCALE taken on edge 2 of the reset", 1'b1, 2, 32'h0000_0B62);
+    bus_running_case("engine reset alone, read of ID taken on edge 1 of the reset", 1'b0, 1, '0);
+    bus_running_case("engine reset alone, read of ID taken on edge 2 of the reset", 1'b0, 2, '0);
+    bus_protocol_checks("fabric_reset_bus_running");
+    bus_detach();
+  endtask
+
+  // hresetn falls in the engine's own data phase: a write stalled behind the
+  // START handshake, and a plain write between its address and data edges
+  task automatic test_fabric_reset_data_phase();
+    logic [255:0] payload;
+    longint rise_edge;
+    string name;
+    int start_index;
+    int index;
+    int waited;
+
+    bring_up();
+    bus_attach(1'b0);
+
+    // A coupling frame left open makes the core refuse the START, so that
+    // the handshake runs without starting a run on an empty problem
+    stream_beat(coupling_header(17), 1'b0);
+    payload = '0;
+    stream_beat(payload, 1'b0);
+
+    name = "write stalled behind START";
+    start_index = bus_add({4'h0, REG_CTRL}, 1'b1, 32'h1);
+    index = bus_add({4'h0, REG_CSCALE}, 1'b1, 32'h0000_0C73);
+    bus_release = bus_count;
+    waited = 0;
+    while (bus_waits[index] < 2 && waited < 40) begin
+      @(bus_tick);
+      waited++;
+    end
+    bus_expect(bus_waits[index] >= 2 && bus_end_edge[index] < 0,
+               $sformatf("%s: CSCALE write waits in its data phase (%0d waits)", name, bus_waits[index]));
+    #(HCLK_PERIOD * 0.3);
+    hresetn = 1'b0;
+    #(6.0);
+    hresetn = 1'b1;
+    rise_edge = bus_edge;
+    bus_wait_end(index, 30, name);
+    note($sformatf("%s: START ended with %s; CSCALE write waited %0d edges, ended on edge %0d with %s",
+                   name, bus_response(start_index), bus_waits[index], bus_end_edge[index] - rise_edge,
+                   bus_response(index)));
+    bus_check_end(name, index, rise_edge);
+    bus_check_effect(name, index);
+    for (int b = 1; b < 8; b++) stream_beat(payload, b == 7);
+
+    name = "write cut between its address and data edges";
+    index = bus_add({4'h0, REG_STEPS}, 1'b1, 32'h0000_0D84);
+    bus_release = bus_count;
+    waited = 0;
+    while (bus_address_edge[index] < 0 && waited < 20) begin
+      @(bus_tick);
+      waited++;
+    end
+    bus_expect(bus_address_edge[index] == bus_edge, $sformatf("%s: address phase taken", name));
+    #(HCLK_PERIOD * 0.3);
+    hresetn = 1'b0;
+    #(6.0);
+    hresetn = 1'b1;
+    rise_edge = bus_edge;
+    bus_wait_end(index, 30, name);
+    note($sformatf("%s: address edge %0d, hresetn rose after edge %0d, data phase ended on edge %0d with %s",
+                   name, bus_address_edge[index], rise_edge, bus_end_edge[index], bus_response(index)));
+    bus_check_end(name, index, rise_edge);
+    bus_check_effect(name, index);
+
+    bus_protocol_checks("fabric_reset_data_phase");
+    bus_detach();
+  endtask
+
+  task automatic test_bus_resets(string only);
+    part_run = "bus_resets";
+    run_irq = 1'b0;
+    if (part_begin(only, "bus_reset_address_phase")) begin
+      test_bus_reset_address_phase();
+      part_end("bus_reset_address_phase");
+    end
+    if (part_begin(only, "fabric_reset_bus_running")) begin
+      test_fabric_reset_bus_running();
+      part_end("fabric_reset_bus_running");
+    end
+    if (part_begin(only, "fabric_reset_data_phase")) begin
+      test_fabric_reset_data_phase();
+      part_end("fabric_reset_data_phase");
+    end
+  endtask
