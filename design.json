@@ -76,7 +76,8 @@
       "+test=start_interlock",
       "+test=neg8",
       "+test=interface_cases",
-      "+test=bus_resets"
+      "+test=bus_resets",
+      "+test=core_reset_holds"
     ]
   },
   "spec": "doc/specification.rst",
