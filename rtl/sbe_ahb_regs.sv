@@ -8,6 +8,10 @@
 // STATUS shows BUSY and hides DONE from the START write until the handshake has
 // ended, because the core's new levels reach the fabric only through the
 // synchronizers.
+// The address phase flops take no reset: a transfer that the bus hands over
+// while the register file is in reset is held in its data phase and performed
+// in the cycle after the reset ends. Out of a data phase of its own, the port
+// drives HREADYOUT high, in reset too.
 module sbe_ahb_regs (
   input  logic        hclk,
   input  logic        rst_n,
@@ -80,8 +84,16 @@ module sbe_ahb_regs (
   logic [15:0] frames;
 
   logic        phase_clk;
+  logic        read_clk;
+  logic        phase_valid;
+  logic        phase_write;
+  logic        phase_mapped;
+  logic [3:0]  phase_index;
+  logic        phase_next;
+  logic        held;
+  logic        read_now;
+  logic [3:0]  read_index;
   logic        write_valid;
-  logic [3:0]  write_index;
   logic        error_first;
   logic        write_stall;
   logic        write_strobe;
@@ -124,10 +136,10 @@ module sbe_ahb_regs (
     assign frames[bit_index] = ^frames_gray[15:bit_index] & ~core_reset;
   end
 
-  assign forward = write_strobe & (write_index == address_index);
+  assign forward = write_strobe & (phase_index == address_index);
 
   always_comb begin
-    case (address_index)
+    case (read_index)
       REG_STATUS:      read_value = status;
       REG_IRQ_ENABLE:  read_value = {31'd0, forward ? ahb_hwdata[0] : irq_enable};
       REG_STEPS:       read_value = {16'd0, forward ? ahb_hwdata[15:0] : steps};
@@ -147,21 +159,44 @@ module sbe_ahb_regs (
   // Data phase registers, advanced only when the bus is ready
   sbe_clock_gate u_phase_gate (
     .clk         (hclk),
-    .rst_n       (rst_n),
+    .rst_n       (1'b1),
     .enable      (ahb_hready),
     .test_enable (scan_en),
     .gated_clk   (phase_clk)
   );
 
   always_ff @(posedge phase_clk) begin
+    phase_valid <= address_phase;
+    phase_write <= ahb_hwrite;
+    phase_mapped <= mapped;
+    phase_index <= address_index;
+  end
+
+  // A data phase that the reset overlaps is held until the first edge out of
+  // reset, which takes a held read's data; the transfer then goes on as usual.
+  assign phase_next = ahb_hready ? address_phase : phase_valid;
+
+  always_ff @(posedge hclk) begin
+    held <= phase_next & ~rst_n;
+  end
+
+  assign read_index = held ? phase_index : address_index;
+  assign read_now = held ? phase_valid & phase_mapped & ~phase_write
+                         : address_phase & mapped & ~ahb_hwrite;
+
+  sbe_clock_gate u_read_gate (
+    .clk         (hclk),
+    .rst_n       (rst_n),
+    .enable      (ahb_hready | held),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
     if (!rst_n) begin
-      write_valid <= 1'b0;
-      write_index <= '0;
       ahb_hrdata <= '0;
     end else begin
-      write_valid <= address_phase & mapped & ahb_hwrite;
-      write_index <= address_index;
-      ahb_hrdata <= (address_phase & mapped & ~ahb_hwrite) ? read_value : 32'd0;
+      ahb_hrdata <= read_now ? read_value : 32'd0;
     end
   end
 
@@ -171,17 +206,18 @@ module sbe_ahb_regs (
       error_first <= 1'b0;
       ahb_hresp <= 1'b0;
     end else begin
-      error_first <= address_phase & ~mapped;
-      ahb_hresp <= (address_phase & ~mapped) | error_first;
+      error_first <= held ? phase_valid & ~phase_mapped : address_phase & ~mapped;
+      ahb_hresp <= (held ? phase_valid & ~phase_mapped : address_phase & ~mapped) | error_first;
     end
   end
 
-  // Writes wait for the handshakes
+  // Writes wait for the reset to end and for the handshakes
+  assign write_valid = phase_valid & phase_write & phase_mapped & ~held & rst_n;
   assign write_stall = write_valid & (start_pending | clear_pending);
   assign write_strobe = write_valid & ~start_pending & ~clear_pending;
-  assign ahb_hreadyout = ~error_first & ~write_stall;
+  assign ahb_hreadyout = ~(phase_valid & (held | ~rst_n)) & ~error_first & ~write_stall;
 
-  assign ctrl_write = write_strobe & (write_index == REG_CTRL);
+  assign ctrl_write = write_strobe & (phase_index == REG_CTRL);
   assign start_write = ctrl_write & ahb_hwdata[0] & ~core_reset;
   assign clear_write = ctrl_write & ahb_hwdata[1] & ~core_reset;
 
@@ -197,7 +233,7 @@ module sbe_ahb_regs (
       done_seen <= 1'b0;
     end else begin
       start_refused <= refused_next;
-      if (write_strobe && write_index == REG_IRQ_ENABLE) begin
+      if (write_strobe && phase_index == REG_IRQ_ENABLE) begin
         irq_enable <= ahb_hwdata[0];
       end
       done_seen <= done;
@@ -208,7 +244,7 @@ module sbe_ahb_regs (
   sbe_clock_gate u_steps_gate (
     .clk         (hclk),
     .rst_n       (rst_n),
-    .enable      (write_strobe & (write_index == REG_STEPS)),
+    .enable      (write_strobe & (phase_index == REG_STEPS)),
     .test_enable (scan_en),
     .gated_clk   (steps_clk)
   );
@@ -216,7 +252,7 @@ module sbe_ahb_regs (
   sbe_clock_gate u_dt_gate (
     .clk         (hclk),
     .rst_n       (rst_n),
-    .enable      (write_strobe & (write_index == REG_DT)),
+    .enable      (write_strobe & (phase_index == REG_DT)),
     .test_enable (scan_en),
     .gated_clk   (dt_clk)
   );
@@ -224,7 +260,7 @@ module sbe_ahb_regs (
   sbe_clock_gate u_ramp_gate (
     .clk         (hclk),
     .rst_n       (rst_n),
-    .enable      (write_strobe & (write_index == REG_RAMP)),
+    .enable      (write_strobe & (phase_index == REG_RAMP)),
     .test_enable (scan_en),
     .gated_clk   (ramp_clk)
   );
@@ -232,7 +268,7 @@ module sbe_ahb_regs (
   sbe_clock_gate u_cscale_gate (
     .clk         (hclk),
     .rst_n       (rst_n),
-    .enable      (write_strobe & (write_index == REG_CSCALE)),
+    .enable      (write_strobe & (phase_index == REG_CSCALE)),
     .test_enable (scan_en),
     .gated_clk   (cscale_clk)
   );

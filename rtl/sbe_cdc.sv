@@ -106,9 +106,10 @@ module sbe_cdc (
   assign start_pending = (start_queued | start_request | start_ack_fabric) & ~core_reset_fabric;
   assign clear_pending = (clear_request | clear_ack_fabric) & ~core_reset_fabric;
 
-  // The core's refusal flag is taken without a synchronizer. It changed in the
-  // same core cycle as the acknowledge and holds until the next start, so it
-  // is settled by the time the synchronized acknowledge arrives.
+  // The core's refusal flag is taken without a synchronizer. It changes only in
+  // the core cycle that raises the acknowledge, and holds through a core reset
+  // until the next committed start, so it is settled by the time the
+  // synchronized acknowledge arrives.
   assign start_refused_set = start_request & start_ack_fabric & start_refused & ~core_reset_fabric;
 
   // Into the core
@@ -136,7 +137,6 @@ module sbe_cdc (
       start_wait <= '0;
       start_ack <= 1'b0;
       clear_ack <= 1'b0;
-      start_refused <= 1'b0;
     end else begin
       if (!start_live || start_pulse) begin
         start_wait <= '0;
@@ -145,9 +145,14 @@ module sbe_cdc (
       end
       start_ack <= start_live & (start_ack | start_pulse);
       clear_ack <= clear_request_core & ~fabric_reset_core;
-      if (start_pulse) begin
-        start_refused <= ~start_accept;
-      end
+    end
+  end
+
+  // The fabric can take the refusal after a core reset has begun, so the flag
+  // takes no reset and changes only on a committed start.
+  always_ff @(posedge clk) begin
+    if (start_pulse && core_rst_n) begin
+      start_refused <= ~start_accept;
     end
   end
 

@@ -49,6 +49,7 @@ module sbe_energy (
   logic [15:0]                 result_index;
   logic                        better;
   logic                        best_clk;
+  logic                        best_word_clk;
   logic signed [SUM_BITS-1:0]  best_sum;
 
   // Capture the tile outputs
@@ -179,14 +180,26 @@ module sbe_energy (
 
   always_ff @(posedge best_clk) begin
     if (!rst_n) begin
-      best_sum <= '0;
-      best_step <= '0;
       best_signs <= '0;
     end else begin
-      best_sum <= total;
-      best_step <= result_index;
       best_signs <= signs;
     end
+  end
+
+  // The fabric copies the best energy and step when its synchronized DONE
+  // rises, which can come after a core reset, so these take no reset and
+  // change only outside it; each run's first result sets them.
+  sbe_clock_gate u_best_word_gate (
+    .clk         (clk),
+    .rst_n       (1'b1),
+    .enable      (better & rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (best_word_clk)
+  );
+
+  always_ff @(posedge best_word_clk) begin
+    best_sum <= total;
+    best_step <= result_index;
   end
 
   assign best_energy = ENERGY_BITS'(best_sum);

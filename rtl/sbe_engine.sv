@@ -53,7 +53,6 @@ module sbe_engine (
   logic         frame_long_fabric;
   logic         frame_type_fabric;
   logic [15:0]  frames_gray_fabric;
-  logic         hreadyout;
   logic         cfg_irq_enable;
   logic [15:0]  cfg_steps;
   logic [15:0]  cfg_dt;
@@ -129,7 +128,6 @@ module sbe_engine (
   assign s_axis_tready = stream_ready & core_rst_n;
   assign m_axis_tvalid = m_tvalid & core_rst_n;
   assign irq_done = irq & core_rst_n;
-  assign ahb_hreadyout = hreadyout & fabric_rst_n;
 
   sbe_ahb_regs u_regs (
     .hclk              (hclk),
@@ -142,7 +140,7 @@ module sbe_engine (
     .ahb_hwdata        (ahb_hwdata),
     .ahb_hready        (ahb_hready),
     .ahb_hrdata        (ahb_hrdata),
-    .ahb_hreadyout     (hreadyout),
+    .ahb_hreadyout     (ahb_hreadyout),
     .ahb_hresp         (ahb_hresp),
     .start_write       (start_write),
     .clear_write       (clear_write),

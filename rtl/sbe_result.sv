@@ -152,23 +152,20 @@ module sbe_result (
     end
   end
 
-  // RUN_CYCLES counts from the accepted start to the third beat taken
+  // RUN_CYCLES counts from the accepted start to the third beat taken. The
+  // fabric copies both words when its synchronized DONE rises, which can come
+  // after a core reset, so they take no reset and change only outside it.
   sbe_clock_gate u_stats_gate (
     .clk         (clk),
-    .rst_n       (rst_n),
-    .enable      (start_accept | busy),
+    .rst_n       (1'b1),
+    .enable      ((start_accept | busy) & rst_n),
     .test_enable (scan_en),
     .gated_clk   (stats_clk)
   );
 
   always_ff @(posedge stats_clk) begin
-    if (!rst_n) begin
-      run_cycles <= '0;
-      latency <= '0;
-    end else begin
-      run_cycles <= start_accept ? 32'd0 : run_cycles + 1'b1;
-      latency <= perf_latency;
-    end
+    run_cycles <= start_accept ? 32'd0 : run_cycles + 1'b1;
+    latency <= perf_latency;
   end
 
 endmodule

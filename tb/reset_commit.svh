@@ -164,7 +164,7 @@
     logic [31:0] status;
     logic [31:0] first_steps;
     logic [31:0] value;
-    logic ready_at [3];
+    logic ready_at [4];
     longint reference;
     realtime fall;
     string name;
@@ -224,7 +224,7 @@
         ahb_seq_write[2] = 1'b0;
         fork
           ahb_sequence(3);
-          for (int e = 0; e < 3; e++) begin
+          for (int e = 0; e < 4; e++) begin
             @(hclk_sample);
             ready_at[e] = ahb_hreadyout;
           end
@@ -288,9 +288,11 @@
                        commit_taken.size() > 0 ? commit_taken[0] : -1, payload_edge);
     end
 
-    // The transfer held in its address phase after hresetn
-    check(ready_at[0] === 1'b0 && ready_at[1] === 1'b0 && ready_at[2] === 1'b1,
-          $sformatf("%s: first-cycle write held for two edges (%b%b%b)", name, ready_at[0], ready_at[1], ready_at[2]));
+    // The first-cycle write is taken on the first edge, and its data phase
+    // waits until the register file is out of reset
+    check(ready_at[0] === 1'b1 && ready_at[1] === 1'b0 && ready_at[2] === 1'b0 && ready_at[3] === 1'b1,
+          $sformatf("%s: first-cycle write taken, its data phase held for two edges (%b%b%b%b)", name,
+                    ready_at[0], ready_at[1], ready_at[2], ready_at[3]));
     check(!first_error && first_steps === 32'd3,
           $sformatf("%s: first-cycle write performed, STEPS reads %0d", name, first_steps));
     check((first_status & 32'h1FC) === 32'h0,
