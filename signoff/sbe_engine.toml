@@ -100,10 +100,16 @@ reason = "START and CLEAR requests of the four-phase handshakes and the fabric-i
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_cdc.start_ack*", "u_cdc.clear_ack*", "u_core_reset.sync_rst_n*", "u_sched.busy*", "u_result.done*", "u_loader.frame_short*", "u_loader.frame_long*", "u_loader.frame_type*", "u_loader.frames_gray*"]
+from = ["u_core_reset.sync_rst_n*"]
+modes = ["func"]
+reason = "core-in-reset level into the fabric's two-flop synchronizer, which keeps sampling through the fabric reset so that the level is valid from the first fabric cycle after it"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cdc.start_ack*", "u_cdc.clear_ack*", "u_sched.busy*", "u_result.done*", "u_loader.frame_short*", "u_loader.frame_long*", "u_loader.frame_type*", "u_loader.frames_gray*"]
 gated_by = ["u_fabric_reset.sync_rst_n*"]
 modes = ["func"]
-reason = "handshake acknowledges, the busy, done, core-in-reset and frame error levels, and the Gray frame count, which changes one bit at a time (make frame-count), into the fabric's two-flop synchronizers, which the fabric's synchronized reset clears"
+reason = "handshake acknowledges, the busy, done and frame error levels, and the Gray frame count, which changes one bit at a time (make frame-count), into the fabric's two-flop synchronizers, which the fabric's synchronized reset clears"
 
 [[crossing]]
 scheme = "qualified"
@@ -115,7 +121,7 @@ reason = "configuration, held in the fabric while a start is pending and taken b
 scheme = "qualified"
 from = ["u_energy.best_sum*", "u_energy.best_step*", "u_result.run_cycles*", "u_result.latency*", "u_cdc.start_refused*"]
 modes = ["func"]
-reason = "results, held in the core while done is set and taken by the fabric when the synchronized done rises; the refusal flag changes with the start acknowledge and is read with the synchronized acknowledge"
+reason = "results, which take no reset and change only while a run is in progress outside the core reset, so they hold from done until the next start, through a core reset, and are taken by the fabric when the synchronized done rises; the refusal flag takes no reset and changes only on a committed start, in the cycle that raises the acknowledge, so it holds through a core reset and is settled when the fabric reads it with the synchronized acknowledge (bench run core_reset_holds)"
 
 # Inputs that the register map leaves unread: byte address bits, the htrans
 # bit that tells NONSEQ from SEQ, and the write data above the 16-bit fields
