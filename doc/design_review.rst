@@ -518,8 +518,7 @@ Resets by interface (release 1.4)
 The bench parts of the specification's reset table were written from the
 interface text by engineers who had not written the RTL. They found one
 defect of the design and several places where the text did not decide the
-outcome. The RTL change (``eco/core_reset_level.patch``) and the new text were
-then read against the requirements and the specification by one reviewer, who
+outcome. The RTL change and the new text were then read against the requirements and the specification by one reviewer, who
 read those and the change only and ran nothing. RR-1 to RR-7 come from the
 bench, RR-8 to RR-14 from the review.
 
@@ -539,11 +538,9 @@ bench, RR-8 to RR-14 from the review.
        a handshake that the core, still in reset, never answered, and was
        lost without START_REFUSED.
      - moderate
-     - The two flops of that synchronizer take no reset (functional ECO on
-       release 1.3's layout). The interface says that CORE_RESET is valid
-       from the first transfer after ``hresetn``.
-     - ``both_resets_packet`` in the ECO's bench; sign-off of
-       ``sbe_engine_eco``
+     - The two flops of that synchronizer take no reset. The interface says
+       that CORE_RESET is valid from the first transfer after ``hresetn``.
+     - ``both_resets_packet``
    * - RR-2
      - "``s_axis_tready`` is low for three or seven cycles after each payload
        beat" is not what the skid buffer does: with a source always ready,
@@ -571,7 +568,9 @@ bench, RR-8 to RR-14 from the review.
      - Whether a core reset during a handshake sets START_REFUSED was not
        stated.
      - minor
-     - It does not; the request table says so.
+     - The reset sets no START_REFUSED, and a refusal that the core made
+       before it is set once its acknowledge reaches the fabric, and stays;
+       the request table says so.
      - ``core_reset_commit``
    * - RR-6
      - "Until the cycle after the reset synchronizer releases" could be read
@@ -617,7 +616,8 @@ bench, RR-8 to RR-14 from the review.
        ``hclk`` edges, so the fabric never sees it and does not abandon a
        handshake in flight.
      - minor
-     - The specification asks for at least 5 ns on each reset.
+     - The specification asks for at least two ``hclk`` cycles and at least
+       5 ns on each reset.
      - text; no bench part drives a short pulse
    * - RR-13
      - The request table had ``irq_done`` fall when the clear handshake

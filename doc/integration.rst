@@ -19,7 +19,8 @@ Clocks and resets
 port        clock        period      note
 ==========  ===========  ==========  =======================================
 clk         core_clk     0.909 ns    stream ports and ``irq_done``
-hclk        fabric_clk   2.5 ns      AHB ports
+hclk        fabric_clk   2.5 ns      AHB ports; hclk may run at 400 MHz or
+                                     slower
 rst_n       async                    core reset, active low
 hresetn     async                    fabric reset, active low
 ==========  ===========  ==========  =======================================
@@ -34,18 +35,21 @@ block each one enters a synchronizer with an asynchronous clear, so the reset
 takes effect at once and is released on the second rising edge of its clock
 after the pin rises. The clock must therefore run for the release, but not for
 the assertion. While a reset is asserted, the handshake outputs sit at their
-idle values even with the clock stopped (``s_axis_tready``, ``m_axis_tvalid``
-and ``irq_done`` low in core reset, ``ahb_hreadyout`` low in fabric reset).
-``ahb_hreadyout`` stays low until the register file has left its reset, two
-``hclk`` edges after ``hresetn`` rises, so the bus must allow wait states
-there; a transfer started in the first cycle after the reset is then taken.
+idle values even with the clock stopped: ``s_axis_tready``, ``m_axis_tvalid``
+and ``irq_done`` low in core reset, and ``ahb_hreadyout`` high in fabric reset
+outside a data phase of the port. The port's address phase flops take no
+reset, so from power-up ``ahb_hreadyout`` is known from the first ``hclk`` edge
+in reset. A transfer that the bus hands the port during the fabric reset or in
+the two ``hclk`` cycles after it waits in its data phase, with
+``ahb_hreadyout`` low, until the register file is out of reset, and is then
+performed, so the bus must allow wait states there.
 
 The domains can be reset one at a time. A core reset aborts a run and shows as
 CORE_RESET in STATUS, and START is refused until it clears. A fabric reset
 clears the registers but lets a run in progress finish. After power-up, both
 resets are released and the host waits until STATUS no longer shows
-CORE_RESET before it sends the first START. Hold each reset low for at least
-5 ns, so that the other domain sees it. Keep ``clk`` running while the core is
+CORE_RESET before it sends the first START. Each reset stays low for at least
+two ``hclk`` cycles and at least 5 ns, so that the other domain sees it. Keep ``clk`` running while the core is
 out of reset and the host may write START or CLEAR, because the handshake
 waits for the core and every later AHB write waits behind it.
 
@@ -131,10 +135,9 @@ number of frames sent, because a frame still in the network can otherwise
 arrive after the start and be left out of the run. Before the first START, the host must send all
 512 coupling rows (frame type 0x01) and the eight state frames
 (type 0x02), one frame for each row and each tile, in any order. Frames are
-taken only while the engine is idle. A coupling frame takes about 33 core
-cycles (one header beat and eight payload beats of four cycles) and a state
-frame about 65, so a full load from a source that never stalls takes about
-17,400 cycles, or 17.4 us.
+taken only while the engine is idle. Coupling frames follow each other 34 core
+cycles apart and state frames 66, so a full load from a source that never
+stalls takes about 512 x 34 + 8 x 66 = 17,936 cycles, or 16.3 us at 0.909 ns.
 
 The couplings stay in the macros across runs and across both resets, so a new
 run on the same problem needs no new coupling frames, and a single row can be
@@ -177,8 +180,8 @@ step  access                 offset  value        meaning
 After step 7, BUSY shows that the start was taken and START_REFUSED that it
 was not. A start is refused while a run is in progress, while a frame is
 open, while a result waits and while the core is in reset. The run takes a
-little over (S + 4) x 256 core cycles, about 257 us here, and RUN_CYCLES gives
-the exact count.
+little over (S + 4) x 256 core cycles, about 234 us here (257 us at 1.0 ns),
+and RUN_CYCLES gives the exact count.
 
 Beat 0 of the packet holds the best energy, its step and S, and beats 1 and 2
 hold the 512 signs. BEST_ENERGY, BEST_STEP, RUN_CYCLES and LATENCY can also be
@@ -259,7 +262,9 @@ shift hold paths end on gated scan flops).
 The two flops of each reset synchronizer are not on the chains, so shifting
 does not load them. Hold ``rst_n`` and ``hresetn`` high for at least two edges
 of each clock before the first capture, so that the synchronized resets are at
-a known value.
+a known value. Pulse ``core_clk`` and ``fabric_clk`` in separate capture
+cycles, or mask the ``fabric_clk`` flops that take ``core_clk`` data, because
+no mode times hold between the two clocks.
 
 
 Power

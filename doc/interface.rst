@@ -104,6 +104,8 @@ FRAME_TYPE    header type other than 0x01 or 0x02, except a     nothing, up to
               null frame                                        TLAST
 ============  ================================================  ==================
 
+A header of another type with TLAST sets FRAME_TYPE only.
+
 A frame counts as written when the last write of its eighth payload beat has
 been issued; a FRAME_LONG frame counts, a short one does not. FRAMES in the
 register map gives the count.
@@ -172,8 +174,9 @@ offset  register      access  reset        fields
 0x18    CSCALE        RW      0            [15:0] CSCALE, c0 x 2^16
 0x1C    BEST_ENERGY   R       0            E of the best vector of the last run
 0x20    BEST_STEP     R       0            [15:0] step m of the best vector
-0x24    RUN_CYCLES    R       0            core cycles from the accepted start to the
-                                           third result beat taken
+0x24    RUN_CYCLES    R       0            ``clk`` rising edges after the commit edge,
+                                           up to and including the edge on which the
+                                           third beat is taken
 0x28    LATENCY       R       0            [3:0] read-to-field cycles measured by tile 0
 0x2C    ID            R       0x5BE0_0100
 0x30    FRAMES        R       0            [15:0] frames written since the last core
@@ -181,7 +184,20 @@ offset  register      access  reset        fields
 ======  ============  ======  ===========  ==============================================
 
 Any other offset gives an ERROR response: ``ahb_hreadyout`` low with
-``ahb_hresp`` high, then both high, and the access has no effect.
+``ahb_hresp`` high, then both high, and the access has no effect. A write to a
+read-only register gets OKAY and has no effect. Bits outside a register's
+fields read 0 and are ignored on write.
+
+In reset the port drives ``ahb_hreadyout`` high, as AHB-Lite asks, except in a
+data phase of its own, which it extends with wait states as any slave may. A
+transfer whose address phase the bus completes while the register file is in
+reset, from the assertion of ``hresetn`` to the second rising edge of ``hclk``
+after it rises, and a transfer whose data phase ``hresetn`` cuts, are held in
+their data phase with ``ahb_hreadyout`` low and performed once the register
+file is out of reset: a write takes effect and a read returns the register
+after the reset, with OKAY, on the fourth rising edge of ``hclk`` after
+``hresetn`` rises (ERROR on the fourth and fifth for an unmapped offset). No
+transfer is performed while the register file is in reset.
 
 STATUS bits:
 
@@ -201,9 +217,11 @@ bit  name            meaning
 
 Bits 0, 1, 2, 6, 7 and 8 cross from the core as levels through two-flop
 synchronizers, so they follow the core by two to three fabric cycles. After a
-fabric reset STATUS reads 0x0, or 0x4 while the core is still in reset. The
-core-in-reset level keeps crossing while the fabric is in reset, so CORE_RESET
-is valid from the first transfer after ``hresetn`` rises. While the core is in
+fabric reset, FRAMES and STATUS bits 0, 1, 6, 7 and 8 read 0 until the
+transfer whose address phase is on the fifth rising edge of ``hclk`` after
+``hresetn`` rises. The core-in-reset level keeps crossing while the fabric is
+in reset, so CORE_RESET is valid from the first transfer after ``hresetn``
+rises. While the core is in
 reset, bits 0, 1, 3, 4, 6, 7 and 8 read 0, and START_REFUSED, which the fabric
 keeps, stays as it was.
 
@@ -226,7 +244,9 @@ and never reads a value that the count did not hold. It reads 0 while
 CORE_RESET is set.
 
 BEST_ENERGY, BEST_STEP, RUN_CYCLES and LATENCY are copied into the fabric when
-DONE rises, and hold until the next DONE. They are valid while DONE is set.
+DONE rises, and hold until the next DONE. They are valid while DONE is set. A
+core reset leaves them, so once STATUS has shown DONE they keep that run's
+values until the next DONE; a fabric reset sets them to 0.
 
 
 Start, clear and configuration
@@ -235,9 +255,12 @@ Start, clear and configuration
 START (CTRL[0] written as 1) raises the start request. The core captures
 STEPS, DT, RAMP, CSCALE and IRQ_ENABLE when it sees the request, then
 acknowledges. The core accepts the start only if it is idle: no run and no
-result waiting, and the loader between frames with its skid buffer empty. It
-then clears DONE and the error flags and sets BUSY. Otherwise it sets
-START_REFUSED and leaves everything else as it was.
+result waiting, and the loader between frames with its skid buffer empty. The
+loader is between frames from the cycle after a frame's last write is issued,
+when FRAMES counts it, and during the drop after a core reset. The core then
+clears DONE and the error flags and sets BUSY. Otherwise it sets START_REFUSED
+and leaves everything else as it was. An accepted START leaves START_REFUSED as
+it is.
 
 The problem and START arrive by different paths, and nothing orders them at
 the ports. The core decides on the clock edge at which it commits the start,
@@ -263,7 +286,8 @@ host reads STATUS and FRAMES again before it writes START.
 CLEAR (CTRL[1] written as 1) clears START_REFUSED in the fabric at once and
 raises the clear request, on which the core clears DONE, ``irq_done`` and the
 frame error flags. Writing START and CLEAR together performs the clear first,
-then the start.
+then the start: START_PENDING and CLEAR_PENDING both read 1 from the write,
+and the start request is raised once the clear has ended.
 
 Where requests meet:
 
@@ -291,9 +315,16 @@ CLEAR while DONE and ``irq_done``     ``irq_done`` falls when the request
                                       reaches the core, and DONE reads 0 once
                                       CLEAR_PENDING reads 0 again
 CLEAR while BUSY                      clears only the flags; the run goes on
+CLEAR while BUSY, the run ending      the clear takes that run's DONE,
+before the clear reaches the core     ``irq_done`` and result copies too. A host
+                                      that needs them writes CLEAR only while
+                                      BUSY reads 0
 core reset during a handshake         the fabric abandons it; START_PENDING and
                                       CLEAR_PENDING fall within three fabric
-                                      cycles, and START_REFUSED is not set
+                                      cycles. The reset sets no START_REFUSED,
+                                      and a refusal that the core made before
+                                      it is set once its acknowledge reaches
+                                      the fabric, and stays
 fabric reset during a handshake       the core half returns to idle within three
                                       core cycles. The core commits a start four
                                       core cycles after it captures the
@@ -302,13 +333,9 @@ fabric reset during a handshake       the core half returns to idle within three
                                       values written before START, and one not
                                       yet committed is dropped with no run and
                                       no START_REFUSED
-AHB access during ``hresetn`` or in   ``ahb_hreadyout`` is 0 from the assertion
-the first cycle after it              of ``hresetn`` until the register file
-                                      leaves its synchronized reset, on the
-                                      second rising edge of ``hclk`` after
-                                      ``hresetn`` rises. A transfer started in
-                                      the first cycle after the reset is held in
-                                      its address phase and then performed
+AHB access during ``hresetn`` or in   held in its data phase and performed once
+the first cycles after it             the register file is out of reset (see
+                                      the register map)
 beat offered during ``rst_n``         not accepted (``s_axis_tready`` is 0)
 STATUS read in the transfer right     BUSY 1 and DONE 0
 after START

@@ -388,22 +388,37 @@ reset synchronizer whose flops have an asynchronous clear: the synchronized
 reset asserts at once and releases on the second rising edge after the port
 rises. These two flops are outside the scan chains. All other registers reset
 synchronously from the synchronized reset, because the ASAP7 scan flops have
-no asynchronous reset. The two scan flops that carry the core-in-reset level
-into the fabric are the exception: they take no reset and keep sampling while
-the fabric is in reset, so the fabric knows from its first cycle after a
-fabric reset whether the core is still in reset. Each reset must stay low for
-at least 5 ns (two fabric cycles). A shorter ``rst_n`` pulse can pass between
-two ``hclk`` edges, and the fabric then misses it and does not abandon a
-handshake in flight. Every clock gate is enabled while its domain is in
-reset, so a gated bank still sees its reset.
+no asynchronous reset, except those that must hold a value through a reset,
+which take none:
 
-The port handshake outputs are forced to their idle values by the
-asynchronously asserted synchronized reset, with the clock running or stopped:
-``s_axis_tready`` = 0, ``m_axis_tvalid`` = 0 and ``irq_done`` = 0 in core
-reset, ``ahb_hreadyout`` = 0 in fabric reset. The bus therefore waits until
-the register file has left its reset, and a transfer that the master starts
-in the first cycle after ``hresetn`` rises is held in its address phase and
-then performed.
+* the two flops that carry the core-in-reset level into the fabric keep
+  sampling while the fabric is in reset, so the fabric knows from its first
+  cycle after a fabric reset whether the core is still in reset;
+* the AHB port's address phase flops (``u_regs``: transfer, direction, map hit
+  and register index) keep following the bus, and a flag marks a data phase
+  that the reset overlaps, so that such a transfer is held and performed after
+  the reset;
+* the core's result words (best energy and step, run cycles, latency) and its
+  start-refused flag, which the fabric copies on its synchronized done and
+  acknowledge, change only outside the core reset, so that a copy taken after
+  a core reset has begun reads a settled value.
+
+``hclk`` may run at 400 MHz or slower. Each reset stays low for at least two
+``hclk`` cycles and at least 5 ns. A shorter ``rst_n`` pulse can pass between
+two ``hclk`` edges, and the fabric then misses it and does not abandon a
+handshake in flight. The clock gate of each bank that takes a reset is enabled
+while its domain is in reset, so the bank still sees its reset.
+
+The stream handshake outputs and the interrupt are forced to their idle
+values by the asynchronously asserted synchronized reset, with the clock
+running or stopped: ``s_axis_tready`` = 0, ``m_axis_tvalid`` = 0 and
+``irq_done`` = 0 in core reset. In fabric reset ``ahb_hreadyout`` is 1, as
+AHB-Lite asks of a slave in reset, except in a data phase of the port: the bus
+can still hand the port a transfer, whose data phase the port extends with
+``ahb_hreadyout`` = 0, a wait state that AHB-Lite allows in a slave's own data
+phase. The transfer is performed once the register file has left its reset,
+so the port performs no transfer while in reset, and the data phase ends on
+the fourth rising edge of ``hclk`` after ``hresetn`` rises.
 
 A reset of one domain alone:
 
@@ -440,8 +455,13 @@ configuration                       held in the fabric while a start is pending,
                                     captured by the core on the synchronized request,
                                     used after four more core cycles unless a fabric
                                     reset has been seen
-results                             held in the core while done is set, captured by
-                                    the fabric on the synchronized done level
+results                             held in the core from done until the next start,
+                                    through a core reset, captured by the fabric on
+                                    the synchronized done level
+start refused                       held in the core from the acknowledge until the
+                                    next committed start, through a core reset,
+                                    taken by the fabric with the synchronized
+                                    acknowledge
 ==================================  ===============================================
 
 
@@ -541,9 +561,12 @@ Verification
 
 The top-level bench (``tb/sbe_engine_tb.sv``) drives the ports as the
 interface describes them and compares every result packet with the reference
-model (``model/sbe_ref_pkg.sv``). Its twelve runs are listed in
-``design.json``. The ``resets``, ``reset_edges`` and ``interface_cases`` runs
-are made of parts, and each part prints its check count. A part also runs
+model (``model/sbe_ref_pkg.sv``). Its fourteen runs are listed in
+``design.json``. The ``resets``, ``reset_edges``, ``interface_cases``,
+``bus_resets`` and ``core_reset_holds`` runs are made of parts, and each part
+prints its check count. The ``bus_resets`` parts drive ``ahb_hready`` from a
+bus with a default slave and one other slave; the others tie it to
+``ahb_hreadyout``. A part also runs
 alone with ``+test=NAME``.
 
 Each reset is tested alone and together with the other, on every interface,
@@ -551,7 +574,7 @@ once asserted in the middle of traffic and once with an access in the first
 cycle after it ends. For the outputs the access is the receiving side: the
 sink holds ``m_axis_tready`` high from the first core cycle, and ``irq_done``
 is sampled in every cycle. The counts are the checks of each part in the bench
-runs of release 1.4 (the ECO's bench, ``runs/release-1.4.rst``).
+runs of release 1.5 (``runs/release-1.5.rst``).
 
 .. list-table:: Bench parts for each reset and interface
    :header-rows: 1
@@ -568,19 +591,19 @@ runs of release 1.4 (the ECO's bench, ``runs/release-1.4.rst``).
      - | in traffic: ``core_reset_mid_frame`` (26), ``stream_reset_edge``
          (3), ``core_clock_stop_reset`` (3), ``null_frame`` (75)
        | first cycle: ``core_reset_first_cycle`` (34),
-         ``core_reset_mid_frame``, ``core_reset_commit`` (516)
+         ``core_reset_mid_frame``, ``core_reset_commit`` (518)
      - | in traffic: ``result_reset_edge`` (7), ``packet_cut`` (28),
          ``packet_cut_beat1`` (32), ``packet_cut_refill`` (63),
          ``sr5_exact`` (31)
        | first cycle: ``core_reset_first_cycle``, ``result_reset_edge``,
          ``packet_cut``
      - | in traffic: ``core_reset_mid_run`` (17), ``start_during_core_reset``
-         (6), ``frames_count`` (49)
+         (6), ``frames_count`` (49), ``core_reset_results`` (213)
        | first cycle: ``core_reset_first_cycle``, ``core_reset_mid_run``
      - | in traffic: ``irq_reset_edge`` (14), ``core_clock_stop_reset``
        | first cycle: ``core_reset_first_cycle``
      - | in traffic: ``core_reset_in_handshake`` (14),
-         ``core_reset_commit``
+         ``core_reset_commit``, ``core_reset_refusal`` (59)
        | first cycle: ``core_reset_first_cycle``, ``core_reset_commit``
    * - fabric alone
      - | in traffic: ``fabric_reset_stream`` (17), ``fabric_reset_commit``
@@ -589,16 +612,18 @@ runs of release 1.4 (the ECO's bench, ``runs/release-1.4.rst``).
      - | in traffic: ``fabric_reset_packet`` (19)
        | first cycle: ``fabric_reset_packet``
      - | in traffic: ``fabric_reset_mid_run`` (15), ``ahb_wait_reset_edge``
-         (5), ``ahb_data_reset_edge`` (2), ``fabric_clock_stop_reset`` (5)
+         (5), ``ahb_data_reset_edge`` (2), ``fabric_clock_stop_reset`` (5),
+         ``fabric_reset_bus_running`` (12), ``fabric_reset_data_phase`` (7)
        | first cycle: ``ahb_reset_release`` (17),
-         ``fabric_reset_first_start`` (36), ``fabric_reset_commit``
+         ``fabric_reset_first_start`` (36), ``fabric_reset_commit``,
+         ``bus_reset_address_phase`` (12)
      - | in traffic: ``fabric_reset_after_run`` (17), ``fabric_reset_packet``
        | first cycle: ``fabric_reset_packet``
      - | in traffic: ``fabric_reset_in_handshake`` (23),
          ``fabric_reset_commit``
        | first cycle: ``fabric_reset_first_start``, ``fabric_reset_commit``
    * - both
-     - | in traffic: ``both_resets_load`` (33), ``both_resets_packet`` (27)
+     - | in traffic: ``both_resets_load`` (34), ``both_resets_packet`` (27)
        | first cycle: both parts
      - | in traffic: ``both_resets_packet``
        | first cycle: both parts
