@@ -603,7 +603,7 @@ runs of release 1.5 (``runs/release-1.5.rst``).
      - | in traffic: ``irq_reset_edge`` (14), ``core_clock_stop_reset``
        | first cycle: ``core_reset_first_cycle``
      - | in traffic: ``core_reset_in_handshake`` (14),
-         ``core_reset_commit``, ``core_reset_refusal`` (59)
+         ``core_reset_commit``, ``core_reset_refusal`` (72)
        | first cycle: ``core_reset_first_cycle``, ``core_reset_commit``
    * - fabric alone
      - | in traffic: ``fabric_reset_stream`` (17), ``fabric_reset_commit``

@@ -171,36 +171,22 @@
   endtask
 
   // The fabric takes the core's refusal flag without a synchronizer, in the
-  // one cycle in which start_request and the synchronized acknowledge are
-  // both high. The bus cannot see that cycle, so this watch reads the
-  // crossing's own signals to know whether the fabric was shown the refusal.
-  bit refusal_watch = 1'b0;
-  int refusal_takes = 0;
-  realtime refusal_take_time = 0.0;
-  logic refusal_core_flag;
-  logic refusal_register;
-
-  always @(posedge hclk) begin
-    if (refusal_watch && dut.u_cdc.start_request === 1'b1 && dut.u_cdc.start_ack_fabric === 1'b1 &&
-        dut.u_cdc.core_reset_fabric !== 1'b1) begin
-      refusal_takes++;
-      refusal_take_time = $realtime;
-      refusal_core_flag = dut.u_cdc.start_refused;
-      #(0.1);
-      refusal_register = dut.u_regs.start_refused;
-    end
-  end
-
-  // A START refused because a coupling frame is open. With lead > 0, rst_n
-  // falls lead ns before the edge at take_offset from the clock alignment.
+  // one cycle in which its start request and the synchronized acknowledge are
+  // both high, and sets START_REFUSED on that edge. A STATUS read whose address
+  // phase is on that edge is the first to show the bit, so back-to-back reads
+  // of a START that no reset disturbs give the edge (take_offset from the
+  // clock alignment). The acknowledge was sampled two fabric edges before it,
+  // so an rst_n that falls after that sample, less than two fabric cycles
+  // before the take edge, reaches the fabric's synchronizer too late to mask
+  // the refusal, and START_REFUSED must then read 1.
   task automatic refusal_trial(real lead, inout real take_offset, inout int takes_seen);
     logic [255:0] payload;
     logic [31:0] status;
     realtime aligned;
-    realtime fall_time;
-    longint reference;
     string name;
     bit reset_trial;
+    int first;
+    longint reference_cycle;
 
     reset_trial = lead > 0.0;
     name = reset_trial ? $sformatf("rst_n %0.2f ns before the refusal edge", lead) : "refusal without a reset";
@@ -209,31 +195,38 @@
     payload = '0;
     for (int b = 0; b < 2; b++) stream_beat(payload, 1'b0);
 
-    align_clocks(reference);
+    align_clocks(reference_cycle);
     aligned = $realtime;
-    refusal_takes = 0;
-    refusal_watch = 1'b1;
-    fall_time = -1.0;
     fork
       begin
         repeat (START_LEAD) @(negedge hclk);
         ahb_write(REG_CTRL, 32'h1);
+        if (!reset_trial) begin
+          for (int k = 0; k < 16; k++) begin
+            ahb_seq_addr[k] = REG_STATUS;
+            ahb_seq_write[k] = 1'b0;
+          end
+          ahb_sequence(16);
+        end
       end
       if (reset_trial) begin
         #(take_offset - lead);
         rst_n = 1'b0;
-        fall_time = $realtime;
         #(6.0);
         rst_n = 1'b1;
       end
     join
     repeat (20) @(negedge hclk);
-    refusal_watch = 1'b0;
 
     if (!reset_trial) begin
-      take_offset = refusal_take_time - aligned;
-      check(refusal_takes == 1, $sformatf("%s: the fabric takes the acknowledge once, %0.2f ns after the alignment",
-                                          name, take_offset));
+      first = -1;
+      for (int k = 0; k < 16; k++) begin
+        if (first < 0 && ahb_seq_rdata[k][ST_START_REFUSED] === 1'b1) first = k;
+      end
+      check(first > 0, $sformatf("%s: back-to-back STATUS reads show START_REFUSED rise (read %0d of 16)", name,
+                                 first));
+      if (first > 0) take_offset = ahb_seq_address_edge[first] - aligned;
+      note($sformatf("%s: START_REFUSED first read on the edge %0.2f ns after the alignment", name, take_offset));
       read_status(status);
       check(status[ST_START_REFUSED] === 1'b1, $sformatf("%s: START_REFUSED reads 1 (STATUS 0x%03h)", name, status));
       for (int b = 2; b < 8; b++) stream_beat(payload, b == 7);
@@ -242,15 +235,15 @@
 
     send_null_frame();
     wait_status(32'h1 << ST_CORE_RESET, 32'h0, 10, $sformatf("%s: core out of reset", name), status);
-    if (refusal_takes > 0) begin
+    if (lead < 2.0 * HCLK_PERIOD - 0.05) begin
       takes_seen++;
-      note($sformatf("%s: taken %0.2f ns after rst_n fell, core flag %b, register %b", name,
-                     refusal_take_time - fall_time, refusal_core_flag, refusal_register));
+      check(status[ST_START_REFUSED] === 1'b1,
+            $sformatf("%s: START_REFUSED reads 1, the reset reaching the fabric after the refusal (STATUS 0x%03h)",
+                      name, status));
     end else begin
-      note($sformatf("%s: the synchronized core reset masked the acknowledge", name));
+      note($sformatf("%s: START_REFUSED %b, the reset may reach the fabric first", name,
+                     status[ST_START_REFUSED]));
     end
-    check(refusal_takes == 0 || status[ST_START_REFUSED] === 1'b1,
-          $sformatf("%s: START_REFUSED reads 1 after the fabric took the refusal (STATUS 0x%03h)", name, status));
   endtask
 
   task automatic test_core_reset_refusal();
@@ -262,8 +255,9 @@
     take_offset = 0.0;
     takes_seen = 0;
     refusal_trial(0.0, take_offset, takes_seen);
-    for (int k = 1; k <= 18; k++) refusal_trial(0.05 * k, take_offset, takes_seen);
-    check(takes_seen > 0, $sformatf("refusal: the fabric took the acknowledge in %0d of 18 reset trials", takes_seen));
+    for (int k = 1; k <= 24; k++) refusal_trial(0.25 * k, take_offset, takes_seen);
+    check(takes_seen == 19, $sformatf("refusal: %0d of 24 reset trials fall within two fabric cycles of the edge",
+                                      takes_seen));
   endtask
 
   task automatic test_core_reset_holds(string only);
