@@ -75,9 +75,7 @@
       "+test=config_race",
       "+test=start_interlock",
       "+test=neg8",
-      "+test=interface_cases",
-      "+test=bus_resets",
-      "+test=core_reset_holds"
+      "+test=interface_cases"
     ]
   },
   "spec": "doc/specification.rst",

@@ -561,12 +561,12 @@ Verification
 
 The top-level bench (``tb/sbe_engine_tb.sv``) drives the ports as the
 interface describes them and compares every result packet with the reference
-model (``model/sbe_ref_pkg.sv``). Its fourteen runs are listed in
-``design.json``. The ``resets``, ``reset_edges``, ``interface_cases``,
-``bus_resets`` and ``core_reset_holds`` runs are made of parts, and each part
-prints its check count. The ``bus_resets`` parts drive ``ahb_hready`` from a
-bus with a default slave and one other slave; the others tie it to
-``ahb_hreadyout``. A part also runs
+model (``model/sbe_ref_pkg.sv``). Its twelve runs are listed in
+``design.json``. The ``resets``, ``reset_edges`` and ``interface_cases`` runs
+are made of parts, and each part prints its check count. Three parts of
+``resets`` (``bus_reset_address_phase``, ``fabric_reset_bus_running`` and
+``fabric_reset_data_phase``) drive ``ahb_hready`` from a bus with a default
+slave and one other slave; the others tie it to ``ahb_hreadyout``. A part also runs
 alone with ``+test=NAME``.
 
 Each reset is tested alone and together with the other, on every interface,

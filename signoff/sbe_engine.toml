@@ -121,7 +121,7 @@ reason = "configuration, held in the fabric while a start is pending and taken b
 scheme = "qualified"
 from = ["u_energy.best_sum*", "u_energy.best_step*", "u_result.run_cycles*", "u_result.latency*", "u_cdc.start_refused*"]
 modes = ["func"]
-reason = "results, which take no reset and change only while a run is in progress outside the core reset, so they hold from done until the next start, through a core reset, and are taken by the fabric when the synchronized done rises; the refusal flag takes no reset and changes only on a committed start, in the cycle that raises the acknowledge, so it holds through a core reset and is settled when the fabric reads it with the synchronized acknowledge (bench run core_reset_holds)"
+reason = "results, which take no reset and change only while a run is in progress outside the core reset, so they hold from done until the next start, through a core reset, and are taken by the fabric when the synchronized done rises; the refusal flag takes no reset and changes only on a committed start, in the cycle that raises the acknowledge, so it holds through a core reset and is settled when the fabric reads it with the synchronized acknowledge (bench parts core_reset_results and core_reset_refusal)"
 
 # Inputs that the register map leaves unread: byte address bits, the htrans
 # bit that tells NONSEQ from SEQ, and the write data above the 16-bit fields

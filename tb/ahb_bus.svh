@@ -508,7 +508,7 @@
   endtask
 
   task automatic test_bus_resets(string only);
-    part_run = "bus_resets";
+    part_run = "resets";
     run_irq = 1'b0;
     if (part_begin(only, "bus_reset_address_phase")) begin
       test_bus_reset_address_phase();

@@ -261,7 +261,7 @@
   endtask
 
   task automatic test_core_reset_holds(string only);
-    part_run = "core_reset_holds";
+    part_run = "resets";
     if (part_begin(only, "core_reset_results")) begin
       test_core_reset_results();
       part_end("core_reset_results");
