@@ -11,6 +11,9 @@ set want_supply_pin_layer M9
 set want_partition_pin_layer M6
 set want_stream_reach_x 30.0
 set want_stream_reach 100.0
+# Cells between a stream pin and its register: the input buffer, and on the
+# finished layout the hold delay cells
+set want_stream_levels 12
 set want_top_chains {4 5}
 set want_tile_chains {0 1 2 3}
 set want_tile_count 8
@@ -285,7 +288,7 @@ proc is_flop {inst} {
 proc port_registers {bterm} {
   set input [expr {[$bterm getIoType] eq "INPUT"}]
   set nets [list [$bterm getNet]]
-  for {set level 0} {$level < 4} {incr level} {
+  for {set level 0} {$level < $::want_stream_levels} {incr level} {
     set found {}
     set next {}
     foreach net $nets {
@@ -383,14 +386,53 @@ foreach net [$block getNets] {
       }
     }
   }
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    foreach shape [$wire getShapes] {
-      if {[shape_level $shape] > [level $want_top_layer]} {
-        incr high_signal
-      }
+}
+
+# Signal routing, read from the DEF's NETS section: the layer of each routed
+# segment and the top layer of each via. A name that is neither a layer nor a
+# via of the kit or the block is a miss, so that no line goes unread.
+set routed_statements 0
+set unknown_names {}
+set def_file [open $::env(DEF)]
+set in_nets 0
+while {[gets $def_file line] >= 0} {
+  if {!$in_nets} {
+    set in_nets [regexp {^NETS } $line]
+    continue
+  }
+  if {[regexp {^END NETS} $line]} {
+    break
+  }
+  foreach {- layer} [regexp -all -inline {(?:ROUTED|NEW|RECT)\s+([A-Za-z]\S*)} $line] {
+    incr routed_statements
+    set tech_layer [$tech findLayer $layer]
+    if {$tech_layer eq "NULL"} {
+      lappend unknown_names $layer
+    } elseif {[$tech_layer getRoutingLevel] > [level $want_top_layer]} {
+      incr high_signal
     }
   }
+  foreach {- name} [regexp -all -inline {\)\s+([A-Za-z_]\S*)} $line] {
+    if {$name in {NEW ROUTED RECT MASK VIRTUAL SHAPE FIXED COVER NOSHIELD}} {
+      continue
+    }
+    set via [$tech findVia $name]
+    if {$via eq "NULL"} {
+      set via [$block findVia $name]
+    }
+    if {$via eq "NULL"} {
+      lappend unknown_names $name
+    } elseif {[[$via getTopLayer] getRoutingLevel] > [level $want_top_layer]} {
+      incr high_signal
+    }
+  }
+}
+close $def_file
+if {!$in_nets} {
+  miss "no NETS section in $::env(DEF)"
+}
+if {[llength $unknown_names] > 0} {
+  miss "[llength $unknown_names] names in the NETS section are no layer or via: [lrange [lsort -unique $unknown_names] 0 4]"
 }
 set missing_supply {}
 foreach net {VDD VSS} {
@@ -404,8 +446,10 @@ if {$high_signal > 0} {
   miss "$high_signal signal shapes above $want_top_layer"
 } elseif {[llength $missing_supply] > 0} {
   miss "no supply straps for [join $missing_supply {, }]"
+} elseif {$routed_statements == 0} {
+  pass "no signal routing in this DEF; $want_supply_layers carry VDD and VSS only"
 } else {
-  pass "no signal shape above $want_top_layer; $want_supply_layers carry VDD and VSS only"
+  pass "no signal shape above $want_top_layer in $routed_statements routed segments; $want_supply_layers carry VDD and VSS only"
 }
 
 # Every M8 strap over a tile lies on a tile strap pin of its own net
@@ -605,8 +649,9 @@ foreach chain [concat $want_tile_chains $want_top_chains] {
         break
       }
       dict set lockups $inst [expr {$chain + 1}]
-      if {$last eq "" || [[$inst findITerm CLK] getNet] ne [[$last findITerm CLK] getNet]} {
-        miss "lockup latch [$inst getName] in chain $chain is not clocked from the net of the flop before it"
+      # After the clock tree the two sit on different leaf nets of the same clock
+      if {$last eq "" || [clock_root $inst] ne $::flop_root($last)} {
+        miss "lockup latch [$inst getName] in chain $chain is not clocked from the clock of the flop before it"
       }
       lappend latches [list $length [$inst getName]]
       set net [[$inst findITerm Q] getNet]
