@@ -234,8 +234,8 @@ mode the tester has 4 ns of the 10 ns period outside the block on each scan
 port, and the other ports keep their functional budgets.
 
 The stream inputs are the thinnest hold margin of the shift mode. The flat
-check of release 1.3 times ``s_axis_tdata[128]`` into
-``u_loader.port_data[128]`` at +0.9 ps at the fast corner, against +8.1 ps on
+check of release 1.5 (signoff-1.5-1) times ``s_axis_tdata[78]`` into
+``u_loader.port_data[78]`` at +1.7 ps at the fast corner, against +7.7 ps on
 the same path in the functional mode. That path is not live while shifting.
 Every stream port register is a scan flop (SDFHx1) on chain 4, right after the
 lockup latch, and with ``scan_en`` high it captures its scan input, never
@@ -243,19 +243,19 @@ lockup latch, and with ``scan_en`` high it captures its scan input, never
 unconditional hold arc beside the two that need ``SE`` low. The tester should
 still hold the functional inputs steady while shifting.
 
-The 7 ps come from the reference register that the hand-off SDC names. The
+The 6 ps come from the reference register that the hand-off SDC names. The
 register nearest to the mean clock arrival is picked in each mode. In the
 shift-mode session that writes the file, ``scan_en`` holds the test enable of
 every clock gate at 1, and the timer then carries only the falling clock edge
 through the gate: the kit's ICGx1 gives the enabled gate a fall-only arc under
 that condition, which the timer takes in place of the unconditional arc that
-carries the rise. The mean therefore counts only the 56 ``core_clk`` registers
+carries the rise. The mean therefore counts only the ``core_clk`` registers
 outside clock gates (the schedule counter, loader control and the
-synchronizers), 224.8 ps at the fast corner, against 232.9 ps over all 2,939
-top registers in the functional mode. The shift-mode budgets count from a
-register that is clocked 7 ps earlier (``u_sched.cycle[4]`` against
-``u_energy.signs[189]``), so every stream input looks 7 ps closer to a hold
-miss. The timing of the chains themselves is not affected, because sign-off's
+synchronizers), 225.2 ps at the fast corner, against 232.1 ps over all top
+``core_clk`` registers in the functional mode. The shift-mode budgets count
+from a register near the lower mean (``u_sched.cycle[0]`` against
+``u_energy.partial[4][21]``), so every stream input's hold looks 6 ps thinner
+in the shift mode. The timing of the chains themselves is not affected, because sign-off's
 and the flat check's shift timing clock every gated register (their worst
 shift hold paths end on gated scan flops).
 
@@ -473,13 +473,15 @@ Several views rest on estimates:
 Cells added by the layout flow
 ------------------------------
 
-From synthesis to the routed netlist the top grows from 8,529 to 14,849
+From synthesis to the routed netlist the top grows from 8,527 to 15,004
 cells and the tile from 9,621 to 10,955. Both figures count what sign-off
 counts (``synth_cells`` and ``placed_cells`` in its report). The tiles are
 left out at the top and the fakeram macros in the tile, and so are the fill,
 decap and tap cells, which have no signal pin and are not in the routed
-netlists. The figures below come from the routed netlists of release 1.3's
-layout (record-1.3, a41bf71), counted by ``make flow-cells``, which runs::
+netlists. The figures below come from the routed netlists of release 1.5's
+top (signoff-1.5-1) and of the tile of release 1.3 (record-1.3, a41bf71),
+which release 1.5 rebuilt unchanged, counted by ``make flow-cells``, which
+runs::
 
     python3 scripts/flow_cells.py build sbe_engine
     python3 scripts/flow_cells.py build sbe_tile
@@ -494,21 +496,21 @@ if its counts differ from sign-off's report.
 =====================================  ======  ======
 ``sbe_engine`` cells                   cells   share
 =====================================  ======  ======
-synthesized cells kept                 8,526   57.4%
-repair buffers, load bus               1,185   8.0%
-repair buffers, sign vector            1,147   7.7%
-repair buffers, schedule broadcast     774     5.2%
-repair buffers, top logic              644     4.3%
+synthesized cells kept                 8,524   56.8%
+repair buffers, load bus               1,168   7.8%
+repair buffers, sign vector            1,130   7.5%
+repair buffers, schedule broadcast     796     5.3%
+repair buffers, top logic              775     5.2%
 port buffers                           593     4.0%
-hold buffers                           575     3.9%
-repair buffers, ring                   570     3.8%
-repair buffers, scan enable and links  321     2.2%
-clock tree                             329     2.2%
-repair buffers, tile results           153     1.0%
-repair buffers, resets                 23      0.2%
-repair buffers, port paths             5       0.0%
+repair buffers, ring                   592     3.9%
+hold buffers                           566     3.8%
+repair buffers, scan enable and links  338     2.3%
+clock tree                             334     2.2%
+repair buffers, tile results           161     1.1%
+repair buffers, resets                 22      0.1%
+repair buffers, port paths             1       0.0%
 tie cells and the scan lockup latch    4       0.0%
-routed cells                           14,849  100%
+routed cells                           15,004  100%
 =====================================  ======  ======
 
 =====================================  ======  ======
@@ -532,8 +534,8 @@ Release 1.2 had 7,739 hold buffers at the top (35% of 22,107 routed cells)
 and 2,787 in the tile (21% of 13,428); ``runs/hold-causes.rst`` gives their
 causes and ``runs/release-1.3.rst`` what removed them.
 
-The top's clock tree holds the 311 buffers of the tree builder, 16 buffers
-that delay the ``hclk`` root to the core clock's mean arrival and 2 that
+The top's clock tree holds the 312 buffers of the tree builder, 18 buffers
+that delay the ``hclk`` root to the core clock's mean arrival and 4 that
 balance the tiles' clock pins. The tile's holds 160 and a leaf buffer for each
 of its 9 macros.
 
@@ -541,13 +543,13 @@ Scan stitching took out the tie cell and buffers that held the scan outputs
 low in synthesis (3 cells at the top and 5 in the tile), and timing repair
 removed 30 synthesized buffers and inverters in the tile. Some cells keep their
 name but change their master, so they leave the count as it is. Scan flops
-took the place of 3,178 flops at the top and 2,093 in the tile, and sizing
+took the place of 3,181 flops at the top and 2,093 in the tile, and sizing
 changed these other cells:
 
 ===========  =======  =========  ===========  ===========  ===========
 level        resized  drive up   drive down   lower Vt     higher Vt
 ===========  =======  =========  ===========  ===========  ===========
-sbe_engine   505      197        35           206          105
+sbe_engine   644      182        30           266          214
 sbe_tile     2,057    115        226          528          1,285
 ===========  =======  =========  ===========  ===========  ===========
 
@@ -561,13 +563,13 @@ limits file. The routed count is reported but has no bar.
 ===========  =======  ==============  =================  ======
 level        planned  sign-off bound  synthesized logic  routed
 ===========  =======  ==============  =================  ======
-sbe_engine   24,000   36,000          8,525              14,849
+sbe_engine   24,000   36,000          8,523              15,004
 sbe_tile     46,000   69,000          9,616              10,955
 ===========  =======  ==============  =================  ======
 
-The routed top is 9,151 cells under its planned 24,000 and the routed tile
+The routed top is 8,996 cells under its planned 24,000 and the routed tile
 35,045 under its 46,000. Under sign-off's bound the top's synthesis has room
-for 27,475 more logic cells and the tile's for 59,384.
+for 27,477 more logic cells and the tile's for 59,384.
 
 Most of the growth at the top is the repeaters of the wires to the eight
 tiles, so a change costs more there than its synthesized cells suggest. Each

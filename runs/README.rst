@@ -40,11 +40,14 @@ route-4 tile            53f262e   route       +49.8     0          +9.0   0     
 route-5 top             53f262e   eco         +10.3     0          +13.7  0          0    1,433        8,460
 route-6 tile, 0.909 ns  2f6f64d   eco         -4.1      n/r        +9.9   0          0    1,447        9,630
 route-6 top, 0.909 ns   2f6f64d   eco         +14.5     0          +7.2   0          0    1,438        8,531
+route-7 top, 0.909 ns   e9de7ed   eco         +6.0      0          +7.7   0          0    n/r          8,527
 ======================  ========  ==========  ========  =========  =====  =========  ===  ===========  =====
 
 The route-6 rows are the flow's own timer after the ECO at a core period of
 0.909 ns; sign-off read the same layouts at +5.3 ps (tile) and +20.9 ps (top)
-of setup and +9.7 and +8.6 ps of hold.
+of setup and +9.7 and +8.6 ps of hold. route-7 top is the new layout run of release 1.5's
+mended RTL, which sign-off read at +6.8 ps of setup and +6.8 ps of hold
+(signoff-1.5-1).
 
 The 100 ps and 200 ps rows were trials of the synthesis margin on the working
 tree of 5a28b62; 44531de keeps 150 ps. From place-5 top on, the top is timed
@@ -199,6 +202,28 @@ release-1.4     6a9fb46  make signoff with SIGNOFF_FLAGS=     SIGNOFF PASS on sb
                                                               pass; 68 min
 ci-1.4          85c1051  .ci/run in a fresh clone, eight      12 passed, 0 failed, 775 s
                          threads, empty HOME
+bench-1.5       4d1db2d  make bench on release 1.4's RTL      the new parts fail: the bus parts 12 of
+                         with the new bus and core-reset      31 checks (writes lost, ID reads 0,
+                         parts                                ``ahb_hreadyout`` low in reset),
+                                                              core_reset_results 3 of 213,
+                                                              core_reset_refusal 11 of 59 (a checker
+                                                              on internal signals, later replaced)
+bench-1.5b      e9de7ed  make bench after the mend            14 runs pass; 11 older checks that held
+                                                              the old behavior rewritten
+signoff-1.5-1   9930340  make signoff THREADS=14, working     FAIL: design on both levels (the bench
+                         build, new top layout                read inside the design; 14 runs, at most
+                                                              12), levels; every other check passes;
+                                                              top +6.8 ps setup and hold; the top's
+                                                              finished floorplan check fails on three
+                                                              faults of the script
+refusal-1.5     5e6cc4b  make sim TEST=core_reset_refusal,    port-only part: 18 of 72 checks fail
+                         before and after the mend            before, none after
+record-1.5      8e547b3  signoff run sbe_engine --record      all pass; 15 figures written
+                         --only size, placement, routing,
+                         slack, constrained, exceptions,
+                         power, bench, coverage
+grade-1.5       8e547b3  make grade-timing (core period       tile +5.6 ps, top +97.8 ps setup; hold
+                         1,000 ps)                            +9.9 and +6.8 ps
 ==============  =======  ===================================  =========================================
 
 engine-drc1 judged the top of c45a750 with the chains by clock that 94fb418
@@ -241,3 +266,4 @@ Records
 * ``hold-causes.rst``: release 1.2's hold buffers by class, with the cause of each and the change it calls for.
 * ``release-1.3.rst``: the release run of release 1.3, the hold buffers by class before and after, and every figure against release 1.2.
 * ``release-1.4.rst``: the reset table's new parts, RS-2 on the bench, the defect that one found and its functional ECO, and the release run.
+* ``release-1.5.rst``: the AHB port around a fabric reset, the core's held words around a core reset, the top's floorplan check in CI and sign-off, the new top layout and the release run.
