@@ -71,8 +71,10 @@ Findings
        ``ahb_hreadyout`` behave alike, and with the clock stopped in reset
        they are undefined.
      - serious
-     - The reset synchronizers assert asynchronously, and the handshake
-       outputs are forced to idle at once.
+     - The reset synchronizers assert asynchronously, and the stream
+       handshake outputs and ``irq_done`` are forced to idle at once;
+       ``ahb_hreadyout`` stays high in reset outside the port's own data
+       phase.
      - ``+test=reset_edges``, with each reset asserted between edges while
        valid and ready are high, and once with the clock stopped. Passes.
    * - LM-2
@@ -256,10 +258,12 @@ exist yet.
        its synchronized reset, so a write in the first cycle after
        ``hresetn`` rose completed with OKAY and was lost.
      - serious
-     - ``ahb_hreadyout`` is low from the assertion of ``hresetn`` until the
-       register file leaves its reset, so the first transfer waits and is
-       then performed.
-     - ``interface_cases``, part ``ahb_reset_release``; ``make reset-x``
+     - A transfer that the bus hands the port while the register file is in
+       reset waits in its data phase (``ahb_hreadyout`` low) until the
+       register file leaves its reset, and is then performed.
+     - ``interface_cases``, part ``ahb_reset_release``; ``resets``, parts
+       ``bus_reset_address_phase``, ``fabric_reset_bus_running`` and
+       ``fabric_reset_data_phase``; ``make reset-x``
    * - SR-4
      - START and the frames come by different paths. A START that overtook
        the last frame ran on a partly loaded problem and gave no error.

@@ -208,7 +208,7 @@ bench-1.5       4d1db2d  make bench on release 1.4's RTL      the new parts fail
                                                               core_reset_results 3 of 213,
                                                               core_reset_refusal 11 of 59 (a checker
                                                               on internal signals, later replaced)
-bench-1.5b      e9de7ed  make bench after the mend            14 runs pass; 11 older checks that held
+bench-1.5b      e9de7ed  make bench after the mend            14 runs pass; 14 older checks that held
                                                               the old behavior rewritten
 signoff-1.5-1   9930340  make signoff THREADS=14, working     FAIL: design on both levels (the bench
                          build, new top layout                read inside the design; 14 runs, at most
@@ -224,6 +224,11 @@ record-1.5      8e547b3  signoff run sbe_engine --record      all pass; 15 figur
                          power, bench, coverage
 grade-1.5       8e547b3  make grade-timing (core period       tile +5.6 ps, top +97.8 ps setup; hold
                          1,000 ps)                            +9.9 and +6.8 ps
+release-1.5     4fb45a6  make signoff with SIGNOFF_FLAGS=     SIGNOFF PASS on sbe_tile and sbe_engine
+                         --release, in a clean clone, 14      with the release bars and the record;
+                         threads                              own checks, the finished top's floorplan
+                                                              check and hand-off pass; 90 min; top
+                                                              DEF and GDS as in the working build
 ==============  =======  ===================================  =========================================
 
 engine-drc1 judged the top of c45a750 with the chains by clock that 94fb418

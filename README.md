@@ -11,20 +11,20 @@ AHB-Lite register file, the schedule generator, the load distributor and the
 energy tracker. One step, in which every oscillator is updated once, takes 256
 core cycles.
 
-![Routed block of release 1.4 (6a9fb46), the functional ECO of release 1.3's layout: eight tiles in a folded ring over the south strip, drawn by make pictures](doc/images/sbe_engine_finish.png)
+![Routed block of release 1.5 (4fb45a6): eight tiles in a folded ring over the south strip, drawn by make pictures](doc/images/sbe_engine_finish.png)
 
-Both levels are **signed off at 1.1 GHz** in release 1.4, commit 6a9fb46: a
-clean clone ran `make signoff THREADS=14 SIGNOFF_FLAGS=--release`
-(release-1.4), and the sign-off command gave SIGNOFF PASS on `sbe_tile`, on
-the frozen top `sbe_engine` and on its functional ECO `sbe_engine_eco` at a
-core period of 0.909 ns, with the release bars, the goals and the record, and
-the project's own checks and the hand-off views passed after them
-(`runs/release-1.4.rst`). Release 1.4 tests each reset against each port on
-the bench, and fixes the one defect that those tests found as a functional
-ECO on release 1.3's routed top: one inverter in, two gates out, every slack as
-before. The tile and the frozen top are release 1.3's layouts, rebuilt to the
-same sums. The same layout times clean at 1.0 ns. Releases 1.3 (f03a1e0), 1.2
-(34601f4), 1.1 (78d8c73) and 1.0 (7122a4a, 1.0 GHz) keep their own records.
+Both levels are **signed off at 1.1 GHz** in release 1.5, commit 4fb45a6: a
+clean clone ran
+`make signoff THREADS=14 SIGNOFF_FLAGS=--release` (release-1.5), and the
+sign-off command gave SIGNOFF PASS on `sbe_tile` and `sbe_engine` at a core
+period of 0.909 ns, with the release bars, the goals and the record, and the
+project's own checks and the hand-off views passed after them
+(`runs/release-1.5.rst`). Release 1.5 mends the AHB port around a fabric
+reset and the result words and refusal flag around a core reset, and its top
+is a new layout run of the mended RTL; the tile is release 1.3's layout,
+rebuilt to the same sums. The same layout times clean at 1.0 ns. Releases
+1.4 (6a9fb46), 1.3 (f03a1e0), 1.2 (34601f4), 1.1 (78d8c73) and 1.0 (7122a4a,
+1.0 GHz) keep their own records.
 
 The core period is one setting, `constraints/core_period.tcl` (909 ps), which
 every SDC of both levels and both modes, synthesis and the layout read; a run
@@ -35,37 +35,36 @@ um) at 48% utilization, and the block is 412.416 x 400.320 um.
 
 ## Targets
 
-The 1.1 GHz column is release 1.4: the tile and the top's figures of the
-record run record-1.3 (commit a41bf71), whose layout release-1.3 and
-release-1.4 rebuilt, and the ECO's figures of record-eco and release-1.4
-(commit 6a9fb46), which equal them unless a row says otherwise. The 1.0 GHz
-column is `make grade-timing` on release 1.3's layout and grade-eco on the
-ECO, with the core period at 1,000 ps and nothing else changed. Earlier
-releases' figures are in their records, and `runs/release-1.4.rst` sets 1.4
-against 1.3.
+The 1.1 GHz column is release 1.5: the tile's figures of the record run
+record-1.3 (commit a41bf71), whose layout release-1.5 rebuilt to the same
+sums, and the top's of record-1.5 and signoff-1.5-1 on the layout that
+release-1.5 signed off. The 1.0 GHz column is `make grade-timing` on the same
+layout (grade-1.5), with the core period at 1,000 ps and nothing else changed.
+Earlier releases' figures are in their records, and `runs/release-1.5.rst`
+sets 1.5 against 1.4.
 
 | target | specification | 1.1 GHz (0.909 ns) | 1.0 GHz (1.0 ns) |
 |---|---|---|---|
-| core clock setup, slow corner | period met | tile +5.6 ps, top +11.1 ps, flat hierarchy +13.5 ps | tile +5.6 ps, top +102.1 ps |
-| hold, fast corner | met | tile +9.9 ps, top +8.1 ps (functional and shift); flat hierarchy with the hand-off SDC +8.1 ps functional and +0.9 ps shift at the fast corner, +15.2 and +4.7 ps at the slow | tile +9.9 ps, top +8.1 ps |
+| core clock setup, slow corner | period met | tile +5.6 ps, top +6.8 ps, flat hierarchy +6.2 ps | tile +5.6 ps, top +97.8 ps |
+| hold, fast corner | met | tile +9.9 ps, top +6.8 ps (functional and shift); flat hierarchy with the hand-off SDC +7.7 ps functional and +1.7 ps shift at the fast corner, +22.6 and +13.2 ps at the slow | tile +9.9 ps, top +6.8 ps |
 | fabric clock | 2.5 ns | met in the top's timing | met |
-| scan shift clock | 10 ns | met; sign-off's worst setup in the shift mode is +403.5 ps, the recovery of `rst_n` into its synchronizer under its 500 ps max-delay bound; the scan chains' own paths have 4.7 ns and more | met |
-| port registers against the mean arrival | within 50 ps | tile 13.9 ps, top 18.5 ps, slow corner | same layout |
+| scan shift clock | 10 ns | met; sign-off's worst setup in the shift mode is +475.1 ps, the recovery of `rst_n` into its synchronizer under its 500 ps max-delay bound | met |
+| port registers against the mean arrival | within 50 ps | tile 13.9 ps, top 22.3 ps, slow corner | same layout |
 | ring hops | one cycle, flop to flop | met, each hop register to register through buffers (`make check-targets`) | met |
 | cycles per step | 256 | 256 (bench, from START to `irq_done`) | 256 |
 | read-to-field latency | 6 cycles or fewer | 5 (LATENCY register) | 5 |
-| bench, coverage, mutants | all runs pass; 90% lines and branches; 26 of 30 and 14 of 20 | 12 runs pass with 2,518 checks on the ECO (every reset against every port, `doc/specification.rst`); top 100% and 100%, tile 98.9% and 98.4%; top 27 of 30 and 20 of 20, tile 27 of 30 and 20 of 20; six survivors not shown (`runs/mutant-proofs.rst`) | same RTL |
+| bench, coverage, mutants | all runs pass; 90% lines and branches; 26 of 30 and 14 of 20 | 12 runs pass with 2,837 checks (every reset against every port, `doc/specification.rst`); top 100% and 100%, tile 98.9% and 98.4%; top 28 of 30 and 20 of 20, tile 27 of 30 and 20 of 20; five survivors not shown (`runs/mutant-proofs.rst`) | same RTL |
 | scan chains | every chain shifts | 4 tile chains and 6 block chains of the finished netlists shift whole (`make scan-shift`) | same layout |
-| reset | no unknown control output | passes on the RTL and the ECO's (`make reset-x`, `make reset-x-eco`) | same RTL |
+| reset | no unknown control output | passes on the RTL (`make reset-x`); `ahb_hreadyout` is unknown from power-up until the first `hclk` edge in reset | same RTL |
 | die area (goal) | tile 16,498 um2, block 166,482 um2 at most | 16,348.3 um2 and 165,098.4 um2 | same layout |
 | tile utilization | 48% | 47.6% routed (cells, taps and macros over the core) | same layout |
 | channels between tiles | 10 um or less | 8.64 um | same layout |
 | static IR drop | 2.5% per rail (1.0% tile, 1.5% top) | tile 0.56%, top 0.79% (estimates, macro power at 1 GHz) | lower |
-| power, workload at TT | none given | tile 47.6 mW, block 382.6 mW (estimates) | lower |
-| SLVT share | 32% of cells or less | tile 20.9%, top 14.1% of the routed cells (2,096 of 14,848 after the ECO) | same layout |
-| DRC, LVS | clean | both levels and the ECO pass (the deck on 36 of 180 tile windows and 345 of 1,722 top windows a run; on release 1.3's layout with four and two more draws 72 tile and 694 top windows, no judged marker, `runs/release-1.3.rst`; no further draw on the ECO) | same layout |
-| placed cells | about 196,000 (23,000 a tile, 12,000 top, estimates) | 102,488 routed logic cells in the block: 10,955 a tile and 14,848 at the top after the ECO (9,621 and 8,529 at synthesis; what the flow adds is in `doc/integration.rst`) | same layout |
-| hold buffers | none given | tile 372, top 575 (release 1.2: 2,787 and 7,739; `runs/release-1.3.rst`) | same layout |
+| power, workload at TT | none given | tile 47.6 mW, block 382.5 mW (estimates) | lower |
+| SLVT share | 32% of cells or less | tile 20.9%, top 10.3% of the routed cells (1,541 of 15,004) | same layout |
+| DRC, LVS | clean | both levels pass (the deck on 36 of 180 tile windows and 345 of 1,722 top windows a run, no judged marker; the tile's layout drew 72 windows in release 1.3, `runs/release-1.3.rst`; no further draw on the new top) | same layout |
+| placed cells | about 196,000 (23,000 a tile, 12,000 top, estimates) | 102,644 routed logic cells in the block: 10,955 a tile and 15,004 at the top (9,621 and 8,527 at synthesis; what the flow adds is in `doc/integration.rst`) | same layout |
+| hold buffers | none given | tile 372, top 566 (release 1.2: 2,787 and 7,739; `runs/release-1.3.rst`) | same layout |
 | SRAM macros | 72 | 72 (9 a tile) | same layout |
 
 The block holds 60% of the estimated cells because each tile has 64
@@ -77,6 +76,58 @@ macro power at 1 GHz from the locked limits, so at 1.1 GHz they are about 10%
 low in the macro share. `runs/` keeps the table of runs and a record of each
 run that decided something; `runs/grade-1.1.rst` follows the 1.1 GHz grade
 from its first look to closure.
+
+## Release 1.5
+
+Release 1.5 is commit 4fb45a6, signed off by the run release-1.5
+(`runs/release-1.5.rst`). It is named by its commit only; the repository
+holds no tag. What changed:
+
+* AHB port around a fabric reset. An address phase that a bus with other
+  slaves completed while the register file was in reset, or in the two `hclk`
+  cycles after it, was dropped and its data phase ended OKAY with no effect,
+  because the address phase flops took the synchronized reset; and
+  `ahb_hreadyout` was held low in reset, against AHB-Lite's rule. The address
+  phase flops now take no reset, a data phase that the reset overlaps waits
+  until the register file is out of reset and is then performed (on the
+  fourth `hclk` edge after `hresetn` rises), and `ahb_hreadyout` is high in
+  reset outside the port's own data phase. Three bench parts drive
+  `ahb_hready` from a bus with a default slave and one other slave; 12 of
+  their 31 checks failed on release 1.4's RTL.
+* Results and START_REFUSED around a core reset. BEST_ENERGY, BEST_STEP,
+  RUN_CYCLES and LATENCY read 0 after a core reset that fell a few ns after a
+  run's end, though STATUS had shown DONE, because the reset cleared the
+  core's words while the fabric could still copy them; the same cause could
+  lose a START_REFUSED. Those words and the core's refusal flag now take no
+  reset and change only outside it. `core_reset_results` and
+  `core_reset_refusal` sweep `rst_n` over the copy; 3 of 213 and 18 of 72
+  checks failed on release 1.4's RTL.
+* The top's floorplan and scan check runs in CI on the placed top and in
+  `make signoff` on the finished top. Its first run on the finished layout
+  found three faults of the script, now mended; the top meets every target.
+* The top is a new layout run of the mended RTL, with release 1.4's
+  functional ECO folded into the sources (`eco/` and its sign-off
+  configuration are gone); the tile is release 1.3's layout. The top's setup
+  is +6.8 ps and its hold +6.8 ps (release 1.4: +11.1 and +8.1), both on the
+  stream inputs.
+* The interface, specification and integration notes state the cases that
+  were open (FRAME_TYPE on a one-beat frame, read-only writes, RUN_CYCLES's
+  edges, START with CLEAR, CLEAR while a run ends, FRAMES after a fabric
+  reset, `hclk` at 400 MHz or slower, capture pulses in scan) and correct the
+  load and run times at 0.909 ns.
+
+Open: nothing is on `tb/pending`. Five mutants survive and are not shown (top
+11 and 31, tile 12, 15 and 27). `ahb_hreadyout` is unknown from power-up until
+the first `hclk` edge in reset, because the port's address phase flops take no
+reset. `core_reset_results` checks a value in 16 of its 25 trials, and only 3
+of them failed before the mend. A core reset clears the Gray frame count in
+one step, which the fabric's FRAMES crossing masks with the synchronized
+core-in-reset level that arrives with it, not before it. RR-11, RR-12 and
+RR-14 rest on the text. DRC ran on sign-off's sample of the new top's windows.
+Figures that rest on the typical-only fakeram views, the top's power and IR
+drop, and the drop figures at 1.1 GHz are estimates. The thinnest margins are
+the stream inputs: top setup +6.8 ps and flat hold +1.7 ps in the shift mode
+at the fast corner, on a path that is not live while shifting.
 
 ## Release 1.4
 
@@ -225,8 +276,8 @@ It checks that the tools are present, runs the sign-off command's function
 checks (lock, design, bench, mutants and coverage), synthesizes both levels
 with the memory-list check, runs the loader's frame count bench, checks the
 tile's floorplan, scan targets and placed netlist against the RTL, places the
-top on the tile's views, and runs early sign-off of both levels on their
-placements. The top's synthesis reads the finished tile's slow view, so the
+top on the tile's views and checks its floorplan and scan targets, and runs
+early sign-off of both levels on their placements. The top's synthesis reads the finished tile's slow view, so the
 synthesis step lays the tile out to GDS first. A clean run took about 15
 minutes on four threads, most of it in mutants, and ends with a line of passed
 and failed counts. The early runs print SIGNOFF PARTIAL, as a run of some
@@ -240,19 +291,20 @@ mutant-proofs` tries the proofs of the surviving mutants in
 `tests/mutants/mutants.txt` (up to ten minutes a mutant at the engine, and it
 exits 1 while any stays undecided), and `make flow-cells` counts the cells
 that the layout added, after a sign-off run. `make signoff` builds both levels from the
-sources to GDS, applies the functional ECO of `eco/` to the finished top,
-runs the sign-off command on the tile, the frozen top and the ECO, then the
-project's own checks and the hand-off views, which come from the ECO's layout
-(`SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`, `SIGNOFF_FLAGS=--release`
-applies the release bars). A whole run takes about an hour and a half on 14
-threads, most of it in the top's DRC, twice.
+sources to GDS, runs the sign-off command on the tile and the top, then the
+project's own checks, the top's floorplan and scan check on its finished
+layout, and the hand-off views (`SIGNOFF_FLAGS=--record` writes
+`runs/signoff.csv`, `SIGNOFF_FLAGS=--release` applies the release bars). A
+whole run took about an hour and a half on 14 threads in the working build, most of
+it in the top's DRC.
 
-The ECO keeps the frozen top's RTL and scripts as they are: `make
-eco-sources` applies each `eco/*.patch` to a copy of `rtl/` and `tb/` in
-`build/eco/src`, `make synth-eco` synthesizes that copy, and `make
-sbe_engine-patch` runs stage `6_patch` on the finished top, which copies the
-input cones of the registers that the patch's `.registers` file lists
-(`flow/lib/patch.tcl`, `scripts/eco_cones.py`).
+The rules for a functional ECO of the finished top stay in the build, unused
+while `eco/` holds no patch: `make eco-sources` applies each `eco/*.patch` to
+a copy of `rtl/` and `tb/` in `build/eco/src`, `make synth-eco` synthesizes
+that copy, and `make sbe_engine-patch` runs stage `6_patch` on the finished
+top, which copies the input cones of the registers that the patch's
+`.registers` file lists (`flow/lib/patch.tcl`, `scripts/eco_cones.py`); such
+an ECO needs its own sign-off configuration, `signoff/sbe_engine_eco.toml`.
 
 The hand-off views of both levels come from
 
@@ -285,7 +337,6 @@ merge, Verilator for CI's tool check, and ImageMagick's `convert` for
 | `tb/` | top-level testbench, the loader's frame count bench, the scan shift and reset benches, and simulation models of the macros and the clock gate |
 | `tests/cases/` | the known-optimum problem and its generator |
 | `design.json`, `designs/` | sources, bench runs and claims of the top and of the tile, as sign-off reads them |
-| `eco/` | functional ECO of the top: RTL and bench patch, and the registers it changes |
 | `constraints/` | SDC by level and mode |
 | `flow/` | layout stages and per-block setup, floorplan, clock and ECO files |
 | `tools/` | everything that names the project's tools |
