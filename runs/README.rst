@@ -229,6 +229,8 @@ release-1.5     4fb45a6  make signoff with SIGNOFF_FLAGS=     SIGNOFF PASS on sb
                          threads                              own checks, the finished top's floorplan
                                                               check and hand-off pass; 90 min; top
                                                               DEF and GDS as in the working build
+ci-1.5          f0a33d6  .ci/run in a fresh clone, 14         13 passed (with the new top-floorplan
+                         threads, empty HOME                  step), 0 failed, 1,448 s
 ==============  =======  ===================================  =========================================
 
 engine-drc1 judged the top of c45a750 with the chains by clock that 94fb418
