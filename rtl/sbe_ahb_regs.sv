@@ -8,10 +8,11 @@
 // STATUS shows BUSY and hides DONE from the START write until the handshake has
 // ended, because the core's new levels reach the fabric only through the
 // synchronizers.
-// The address phase flops take no reset: a transfer that the bus hands over
-// while the register file is in reset is held in its data phase and performed
-// in the cycle after the reset ends. Out of a data phase of its own, the port
-// drives HREADYOUT high, in reset too.
+// The address phase flops take no reset and follow the bus whenever HREADY is
+// high. A transfer that the bus hands over in the last cycle before hresetn
+// rises or while the register file is still in reset after it is held in its
+// data phase and performed once the reset ends. While hresetn is low the top
+// level drives HREADYOUT high, so any data phase then ends with no effect.
 module sbe_ahb_regs (
   input  logic        hclk,
   input  logic        rst_n,
@@ -98,6 +99,9 @@ module sbe_ahb_regs (
   logic        write_stall;
   logic        write_strobe;
   logic        ctrl_write;
+  logic        error_second;
+  logic [1:0]  core_reset_tail;
+  logic        frames_hidden;
 
   logic        start_refused;
   logic        done_seen;
@@ -132,8 +136,17 @@ module sbe_ahb_regs (
                    (busy | start_view) & ~core_reset};
 
   // Frame count from Gray
+  // A core reset clears the count in one step. The cleared bits come through
+  // at least one fabric cycle after CORE_RESET and at most two cycles after it
+  // clears, so FRAMES stays hidden that much longer.
+  always_ff @(posedge hclk) begin
+    core_reset_tail <= {core_reset_tail[0], core_reset};
+  end
+
+  assign frames_hidden = core_reset | core_reset_tail[0] | core_reset_tail[1];
+
   for (genvar bit_index = 0; bit_index < 16; bit_index++) begin : g_frames
-    assign frames[bit_index] = ^frames_gray[15:bit_index] & ~core_reset;
+    assign frames[bit_index] = ^frames_gray[15:bit_index] & ~frames_hidden;
   end
 
   assign forward = write_strobe & (phase_index == address_index);
@@ -204,12 +217,14 @@ module sbe_ahb_regs (
   always_ff @(posedge hclk) begin
     if (!rst_n) begin
       error_first <= 1'b0;
-      ahb_hresp <= 1'b0;
+      error_second <= 1'b0;
     end else begin
       error_first <= held ? phase_valid & ~phase_mapped : address_phase & ~mapped;
-      ahb_hresp <= (held ? phase_valid & ~phase_mapped : address_phase & ~mapped) | error_first;
+      error_second <= (held ? phase_valid & ~phase_mapped : address_phase & ~mapped) | error_first;
     end
   end
+
+  assign ahb_hresp = error_second & rst_n;
 
   // Writes wait for the reset to end and for the handshakes
   assign write_valid = phase_valid & phase_write & phase_mapped & ~held & rst_n;

@@ -3,9 +3,10 @@
 // the core acts once on the synchronized request and acknowledges, and the
 // fabric drops the request when it sees the acknowledge. The core copies the
 // run settings when it first sees a start request and commits the start a few
-// cycles later, unless the fabric was reset meanwhile. Status levels and the
-// Gray frame count cross through two-flop synchronizers, and each half of a
-// handshake falls back to idle while the other domain is in reset.
+// cycles later, unless the fabric was reset meanwhile. Status levels cross
+// through two-flop synchronizers and the Gray frame count through three flops,
+// and each half of a handshake falls back to idle while the other domain is in
+// reset.
 module sbe_cdc (
   // Fabric side
   input  logic        hclk,
@@ -56,6 +57,7 @@ module sbe_cdc (
   logic start_launch;
   logic start_ack_fabric;
   logic clear_ack_fabric;
+  logic [15:0] frames_gray_second;
 
   logic start_request_core;
   logic clear_request_core;
@@ -79,12 +81,23 @@ module sbe_cdc (
                 frame_short_fabric, frame_long_fabric, frame_type_fabric})
   );
 
+  // A core reset clears every bit of the count at once. The count takes one
+  // stage more than the core-in-reset level, so the fabric masks FRAMES before
+  // a cleared bit can come through.
   sbe_sync #(.WIDTH(16)) u_sync_frames (
     .clk      (hclk),
     .rst_n    (fabric_rst_n),
     .async_in (frames_gray),
-    .sync_out (frames_gray_fabric)
+    .sync_out (frames_gray_second)
   );
+
+  always_ff @(posedge hclk) begin
+    if (!fabric_rst_n) begin
+      frames_gray_fabric <= '0;
+    end else begin
+      frames_gray_fabric <= frames_gray_second;
+    end
+  end
 
   // Fabric half
   // START written together with CLEAR waits in start_queued until the clear has finished.
