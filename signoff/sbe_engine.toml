@@ -106,10 +106,18 @@ reason = "core-in-reset level into the fabric's two-flop synchronizer, which kee
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_cdc.start_ack*", "u_cdc.clear_ack*", "u_sched.busy*", "u_result.done*", "u_loader.frame_short*", "u_loader.frame_long*", "u_loader.frame_type*", "u_loader.frames_gray*"]
+from = ["u_cdc.start_ack*", "u_cdc.clear_ack*", "u_sched.busy*", "u_result.done*", "u_loader.frame_short*", "u_loader.frame_long*", "u_loader.frame_type*"]
 gated_by = ["u_fabric_reset.sync_rst_n*"]
 modes = ["func"]
-reason = "handshake acknowledges, the busy, done and frame error levels, and the Gray frame count, which changes one bit at a time (make frame-count), into the fabric's two-flop synchronizers, which the fabric's synchronized reset clears"
+reason = "handshake acknowledges and the busy, done and frame error levels, into the fabric's two-flop synchronizers, which the fabric's synchronized reset clears"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_loader.frames_gray*"]
+gated_by = ["u_fabric_reset.sync_rst_n*"]
+stages = 3
+modes = ["func"]
+reason = "the Gray frame count, which changes one bit at a time in a run of frames (make frame-count), into a three-flop synchronizer that the fabric's synchronized reset clears; a core reset clears several bits at once, and FRAMES reads 0 from the cycle in which the two-flop core-in-reset level arrives, which is no later than the first cleared bit, until two cycles after that level clears, which is no earlier than the last (make frame-count, late-resolving synchronizer model)"
 
 [[crossing]]
 scheme = "qualified"
