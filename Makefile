@@ -235,8 +235,18 @@ pictures: $(BUILD)/sbe_tile/5_finish.png $(BUILD)/sbe_engine/$(FINAL_STAGE_sbe_e
 FRAME_COUNT_FILES = tb/cells/ICGx1_ASAP7_75t_L.v rtl/sbe_pkg.sv rtl/sbe_clock_gate.sv rtl/sbe_loader.sv \
   tb/frame_count_tb.sv
 
+# FRAMES read back to back across core resets, on a synchronizer model whose
+# first stage takes each changed bit one edge late at random
+FRAMES_RESET_FILES = tb/cells/ICGx1_ASAP7_75t_L.v tb/sbe_sync_late.sv $(filter-out rtl/sbe_sync.sv,$(ENGINE_RTL)) \
+  tb/macros/fakeram_256x64.sv tb/macros/fakeram7_64x28.sv tb/frames_reset_tb.sv
+
 frame-count:
-	@THREADS=$(THREADS) tools/frame_count.sh $(BUILD)/frame_count $(FRAME_COUNT_FILES)
+	@status=0; \
+	THREADS=$(THREADS) tools/frame_count.sh $(BUILD)/frame_count frame_count_tb 'FRAME COUNT PASS' \
+	  $(FRAME_COUNT_FILES) || status=1; \
+	THREADS=$(THREADS) tools/frame_count.sh $(BUILD)/frames_reset frames_reset_tb 'FRAMES RESET PASS' \
+	  $(FRAMES_RESET_FILES) || status=1; \
+	exit $$status
 
 # SLVT share, the routed tile's utilization and the ring hops, on each finished level
 CHECK_TARGETS_ENV = TECH_LEF='$(TECH_LEF)' SC_LEFS='$(SC_LEFS)' MACRO_LEFS='$(MACRO_LEFS)'
