@@ -37,7 +37,8 @@ step function signoff run signoff/sbe_engine.toml --only lock,design,bench,mutan
 step synthesis make THREADS="$threads" synth
 step memory-list make check-memory-list
 
-# The loader's Gray frame count, which sign-off does not judge
+# The loader's Gray frame count and FRAMES across core resets, which sign-off
+# does not judge
 step frame-count make THREADS="$threads" frame-count
 
 # The tile's placement (already built by the synthesis step), its floorplan and
