@@ -72,11 +72,16 @@ Findings
        they are undefined.
      - serious
      - The reset synchronizers assert asynchronously, and the stream
-       handshake outputs and ``irq_done`` are forced to idle at once;
-       ``ahb_hreadyout`` stays high in reset outside the port's own data
-       phase.
+       handshake outputs and ``irq_done`` are forced to idle at once.
+       ``ahb_hreadyout`` takes ``hresetn`` itself through one gate, so it is
+       high while ``hresetn`` is low, from power-up too, and ``ahb_hresp`` is
+       low in reset.
      - ``+test=reset_edges``, with each reset asserted between edges while
-       valid and ready are high, and once with the clock stopped. Passes.
+       valid and ready are high, and once with the clock stopped;
+       ``+test=resets``, parts ``single_slave_power_up``,
+       ``single_slave_bus_reset_write`` and
+       ``single_slave_bus_reset_unmapped``; ``make reset-x``, case
+       ``powerup``. Passes.
    * - LM-2
      - ``irq_done`` is 1 and the enable of its bank is low. ``rst_n`` is
        asserted, no clock pulse reaches the flop, and it stays 1 (and X at
@@ -258,12 +263,17 @@ exist yet.
        its synchronized reset, so a write in the first cycle after
        ``hresetn`` rose completed with OKAY and was lost.
      - serious
-     - A transfer that the bus hands the port while the register file is in
-       reset waits in its data phase (``ahb_hreadyout`` low) until the
-       register file leaves its reset, and is then performed.
+     - A transfer that the bus hands the port on the last edge before
+       ``hresetn`` rises, or while the register file is still in reset after
+       it, waits in its data phase (``ahb_hreadyout`` low) until the register
+       file leaves its reset, and is then performed. While ``hresetn`` is low
+       the port drives ``ahb_hreadyout`` high, so a data phase that ends then
+       has no effect: holding it would also hold, on a bus whose HREADY is
+       ``ahb_hreadyout``, the data phase that the flops show at power-up.
      - ``interface_cases``, part ``ahb_reset_release``; ``resets``, parts
-       ``bus_reset_address_phase``, ``fabric_reset_bus_running`` and
-       ``fabric_reset_data_phase``; ``make reset-x``
+       ``bus_reset_address_phase``, ``fabric_reset_bus_running``,
+       ``fabric_reset_data_phase`` and the ``single_slave`` parts; ``make
+       reset-x``
    * - SR-4
      - START and the frames come by different paths. A START that overtook
        the last frame ran on a partly loaded problem and gave no error.

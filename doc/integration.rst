@@ -36,13 +36,21 @@ takes effect at once and is released on the second rising edge of its clock
 after the pin rises. The clock must therefore run for the release, but not for
 the assertion. While a reset is asserted, the handshake outputs sit at their
 idle values even with the clock stopped: ``s_axis_tready``, ``m_axis_tvalid``
-and ``irq_done`` low in core reset, and ``ahb_hreadyout`` high in fabric reset
-outside a data phase of the port. The port's address phase flops take no
-reset, so from power-up ``ahb_hreadyout`` is known from the first ``hclk`` edge
-in reset. A transfer that the bus hands the port during the fabric reset or in
-the two ``hclk`` cycles after it waits in its data phase, with
-``ahb_hreadyout`` low, until the register file is out of reset, and is then
-performed, so the bus must allow wait states there.
+and ``irq_done`` low in core reset. ``ahb_hreadyout`` is high and
+``ahb_hresp`` low while ``hresetn`` is low, from power-up too, and a data phase
+of the port that ends then has no effect. A transfer that the bus hands the
+port on the last ``hclk`` edge before ``hresetn`` rises or on the two edges
+after it waits in its data phase, with ``ahb_hreadyout`` low, until the
+register file is out of reset, and is then performed, so the bus must allow
+wait states there.
+
+``ahb_hreadyout`` takes ``hresetn`` through one gate. The SDC bounds that path
+at 1,400 ps, of which the output budget takes 1,100 ps, so a release of
+``hresetn`` up to 1,100 ps after a rising edge of ``hclk`` reaches the bus in
+time for the next edge. Release ``hresetn`` just after a rising edge of
+``hclk``, as AHB-Lite does. Where the block's ``hresetn`` can fall while its
+masters run, keep them off the port until it has risen, because a transfer
+whose data phase ends in that reset gets OKAY and has no effect.
 
 The domains can be reset one at a time. A core reset aborts a run and shows as
 CORE_RESET in STATUS, and START is refused until it clears. A fabric reset

@@ -188,16 +188,32 @@ Any other offset gives an ERROR response: ``ahb_hreadyout`` low with
 read-only register gets OKAY and has no effect. Bits outside a register's
 fields read 0 and are ignored on write.
 
-In reset the port drives ``ahb_hreadyout`` high, as AHB-Lite asks, except in a
-data phase of its own, which it extends with wait states as any slave may. A
-transfer whose address phase the bus completes while the register file is in
-reset, from the assertion of ``hresetn`` to the second rising edge of ``hclk``
-after it rises, and a transfer whose data phase ``hresetn`` cuts, are held in
-their data phase with ``ahb_hreadyout`` low and performed once the register
-file is out of reset: a write takes effect and a read returns the register
-after the reset, with OKAY, on the fourth rising edge of ``hclk`` after
+While ``hresetn`` is low the port drives ``ahb_hreadyout`` high and
+``ahb_hresp`` low, as AHB-Lite asks of a slave in reset. Both follow the pin
+at once, with ``hclk`` running or stopped and from power-up. A data phase of
+the port that is in progress when ``hresetn`` falls, or that begins while it is
+low, therefore ends on the next rising edge of ``hclk`` with OKAY and has no
+effect: a write changes nothing and a read's data are not valid. After a bus
+reset this is what the master expects, because it has abandoned the transfer.
+
+A transfer whose address phase the bus completes on the last rising edge of
+``hclk`` before ``hresetn`` rises, or on one of the two edges after it while the
+register file is still in reset, waits in its data phase with
+``ahb_hreadyout`` low from the rise of ``hresetn``. It is performed once the
+register file is out of reset: a write takes effect and a read returns the
+register after the reset, with OKAY on the fourth rising edge of ``hclk`` after
 ``hresetn`` rises (ERROR on the fourth and fifth for an unmapped offset). No
-transfer is performed while the register file is in reset.
+transfer is performed while the register file is in reset, and after the reset
+an IDLE gets a zero-wait OKAY.
+
+The port cannot tell a reset of the block alone from a bus reset, so the same
+holds when only the block's ``hresetn`` falls while its masters run. A
+transfer whose data phase ends while ``hresetn`` is low gets OKAY and has no
+effect, on every bus. The port cannot hold such a data phase, because on a bus
+whose HREADY is ``ahb_hreadyout`` it would then also hold the data phase that
+its flops may show at power-up, and complete it after the reset with whatever
+``ahb_hwdata`` is on the bus. A system that resets the block alone must keep
+its masters off the port until ``hresetn`` has risen.
 
 STATUS bits:
 
@@ -217,9 +233,9 @@ bit  name            meaning
 
 Bits 0, 1, 2, 6, 7 and 8 cross from the core as levels through two-flop
 synchronizers, so they follow the core by two to three fabric cycles. After a
-fabric reset, FRAMES and STATUS bits 0, 1, 6, 7 and 8 read 0 until the
-transfer whose address phase is on the fifth rising edge of ``hclk`` after
-``hresetn`` rises. The core-in-reset level keeps crossing while the fabric is
+fabric reset, STATUS bits 0, 1, 6, 7 and 8 read 0 until the transfer whose
+address phase is on the fifth rising edge of ``hclk`` after ``hresetn`` rises,
+and FRAMES reads 0 until the one on the sixth. The core-in-reset level keeps crossing while the fabric is
 in reset, so CORE_RESET is valid from the first transfer after ``hresetn``
 rises. While the core is in
 reset, bits 0, 1, 3, 4, 6, 7 and 8 read 0, and START_REFUSED, which the fabric
@@ -238,10 +254,12 @@ when it falls BUSY and DONE show the accepted run. For a refused start they
 show the levels as they were, with START_REFUSED set. A START written while
 CORE_RESET is set is refused at once and changes neither bit.
 
-FRAMES is kept in the core as a Gray count and crosses through a two-flop
-synchronizer on each bit, so it follows the core by two to three fabric cycles
-and never reads a value that the count did not hold. It reads 0 while
-CORE_RESET is set.
+FRAMES is kept in the core as a Gray count and crosses through a three-flop
+synchronizer on each bit, so it follows the core by three to four fabric
+cycles. It reads 0 while CORE_RESET is set and for two fabric cycles after
+CORE_RESET clears. A core reset clears every bit of the count at once, and
+that window covers the cleared bits on their way, so FRAMES reads a value that
+the count held, or 0, and nothing else.
 
 BEST_ENERGY, BEST_STEP, RUN_CYCLES and LATENCY are copied into the fabric when
 DONE rises, and hold until the next DONE. They are valid while DONE is set. A
@@ -333,9 +351,11 @@ fabric reset during a handshake       the core half returns to idle within three
                                       values written before START, and one not
                                       yet committed is dropped with no run and
                                       no START_REFUSED
-AHB access during ``hresetn`` or in   held in its data phase and performed once
-the first cycles after it             the register file is out of reset (see
-                                      the register map)
+AHB data phase that ends while        OKAY with no effect; a read's data are
+``hresetn`` is low                    not valid (see the register map)
+AHB transfer taken on the last edge   held in its data phase and performed once
+before ``hresetn`` rises or on the    the register file is out of reset (see
+two edges after it                    the register map)
 beat offered during ``rst_n``         not accepted (``s_axis_tready`` is 0)
 STATUS read in the transfer right     BUSY 1 and DONE 0
 after START

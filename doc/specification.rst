@@ -396,8 +396,12 @@ which take none:
   cycle after a fabric reset whether the core is still in reset;
 * the AHB port's address phase flops (``u_regs``: transfer, direction, map hit
   and register index) keep following the bus, and a flag marks a data phase
-  that the reset overlaps, so that such a transfer is held and performed after
-  the reset;
+  that the register file's reset overlaps after ``hresetn`` has risen, so that
+  such a transfer is held and performed after the reset. While ``hresetn`` is
+  low, ``ahb_hreadyout`` is high, so the flops take the bus's IDLE at the first
+  edge and are known from then on;
+* the two flops that carry the core-in-reset level on for FRAMES's mask keep
+  sampling through the fabric reset, like the level itself;
 * the core's result words (best energy and step, run cycles, latency) and its
   start-refused flag, which the fabric copies on its synchronized done and
   acknowledge, change only outside the core reset, so that a copy taken after
@@ -412,13 +416,16 @@ while its domain is in reset, so the bank still sees its reset.
 The stream handshake outputs and the interrupt are forced to their idle
 values by the asynchronously asserted synchronized reset, with the clock
 running or stopped: ``s_axis_tready`` = 0, ``m_axis_tvalid`` = 0 and
-``irq_done`` = 0 in core reset. In fabric reset ``ahb_hreadyout`` is 1, as
-AHB-Lite asks of a slave in reset, except in a data phase of the port: the bus
-can still hand the port a transfer, whose data phase the port extends with
-``ahb_hreadyout`` = 0, a wait state that AHB-Lite allows in a slave's own data
-phase. The transfer is performed once the register file has left its reset,
-so the port performs no transfer while in reset, and the data phase ends on
-the fourth rising edge of ``hclk`` after ``hresetn`` rises.
+``irq_done`` = 0 in core reset. ``ahb_hreadyout`` is 1 and ``ahb_hresp`` 0
+while ``hresetn`` is low, as AHB-Lite asks of a slave in reset. Both take the
+pin itself through one gate, because the synchronized reset stays low for two
+cycles after ``hresetn`` rises, and the port must be able to wait in that
+time. A data phase that ends while ``hresetn`` is low has no effect. A transfer
+whose address phase the bus completes on the last edge before ``hresetn``
+rises or on the two edges after it is held with ``ahb_hreadyout`` = 0, a wait
+state in the port's own data phase, until the register file has left its
+reset, and its data phase ends on the fourth rising edge of ``hclk`` after
+``hresetn`` rises. The port performs no transfer while in reset.
 
 A reset of one domain alone:
 
@@ -433,7 +440,9 @@ A reset of one domain alone:
   that the cut update pass had already written keep their new state, in the
   pass's serpentine order, and the others keep the state of the step before.
 * Fabric reset. The registers return to their reset values and both handshakes
-  return to idle. The core stops nothing: a run goes on to its end and raises
+  return to idle. A data phase of the AHB port that ends while ``hresetn`` is
+  low gets OKAY and has no effect, since the port cannot tell this reset from
+  a bus reset, whose master has abandoned the transfer. The core stops nothing: a run goes on to its end and raises
   ``irq_done`` if it was enabled at its start. Because the reset can clear the
   settings just as the core captures them, the core commits a start only four
   core cycles after the capture, and drops it if the fabric-in-reset
@@ -448,8 +457,9 @@ signal                              scheme
 ==================================  ===============================================
 start and clear requests            four-phase handshake, two-flop synchronizers
 busy, done, core-in-reset, errors   levels, two-flop synchronizers into fabric
-frame count                         Gray count, two-flop synchronizer on each bit
-                                    into fabric
+frame count                         Gray count, three-flop synchronizer on each bit
+                                    into fabric; FRAMES masked from the arrival of
+                                    core-in-reset until two cycles after it clears
 fabric-in-reset                     level, two-flop synchronizer into core
 configuration                       held in the fabric while a start is pending,
                                     captured by the core on the synchronized request,
