@@ -8,13 +8,15 @@
 // STATUS shows BUSY and hides DONE from the START write until the handshake has
 // ended, because the core's new levels reach the fabric only through the
 // synchronizers.
-// The address phase flops take no reset and follow the bus whenever HREADY is
-// high. A transfer that the bus hands over in the last cycle before hresetn
-// rises or while the register file is still in reset after it is held in its
-// data phase and performed once the reset ends. While hresetn is low the top
-// level drives HREADYOUT high, so any data phase then ends with no effect.
+// The address phase flops follow the bus whenever HREADY is high, and only
+// the data phase flag takes hresetn itself. While hresetn is low the port
+// holds no data phase, so HREADYOUT is high and a transfer then has no
+// effect. A transfer that the bus hands over while the register file is still
+// in reset after hresetn rises is held in its data phase and performed once
+// the reset ends.
 module sbe_ahb_regs (
   input  logic        hclk,
+  input  logic        hresetn,
   input  logic        rst_n,
   input  logic        scan_en,
 
@@ -178,8 +180,19 @@ module sbe_ahb_regs (
     .gated_clk   (phase_clk)
   );
 
+  // The flag is cleared asynchronously, so that no data phase left by the bus
+  // or by power-up outlives a reset, even one in which hclk does not run. Any
+  // state that could hold a transfer taken while hresetn is low could equally
+  // be the state in which the flops power up.
+  always_ff @(posedge phase_clk or negedge hresetn) begin
+    if (!hresetn) begin
+      phase_valid <= 1'b0;
+    end else begin
+      phase_valid <= address_phase;
+    end
+  end
+
   always_ff @(posedge phase_clk) begin
-    phase_valid <= address_phase;
     phase_write <= ahb_hwrite;
     phase_mapped <= mapped;
     phase_index <= address_index;
@@ -230,7 +243,7 @@ module sbe_ahb_regs (
   assign write_valid = phase_valid & phase_write & phase_mapped & ~held & rst_n;
   assign write_stall = write_valid & (start_pending | clear_pending);
   assign write_strobe = write_valid & ~start_pending & ~clear_pending;
-  assign ahb_hreadyout = ~(phase_valid & (held | ~rst_n)) & ~error_first & ~write_stall;
+  assign ahb_hreadyout = ~(phase_valid & (held | ~rst_n)) & ~(error_first & rst_n) & ~write_stall;
 
   assign ctrl_write = write_strobe & (phase_index == REG_CTRL);
   assign start_write = ctrl_write & ahb_hwdata[0] & ~core_reset;

@@ -39,7 +39,6 @@ module sbe_engine (
 
   logic         core_rst_n;
   logic         fabric_rst_n;
-  logic         regs_hreadyout;
 
   // Fabric side
   logic         start_write;
@@ -130,14 +129,9 @@ module sbe_engine (
   assign m_axis_tvalid = m_tvalid & core_rst_n;
   assign irq_done = irq & core_rst_n;
 
-  // HREADYOUT follows hresetn itself rather than its synchronizer. A slave
-  // must drive it high throughout a bus reset, and where HREADY is this port's
-  // own output nothing else would end a data phase that the flops hold at
-  // power-up. The port may still wait once hresetn has risen.
-  assign ahb_hreadyout = regs_hreadyout | ~hresetn;
-
   sbe_ahb_regs u_regs (
     .hclk              (hclk),
+    .hresetn           (hresetn),
     .rst_n             (fabric_rst_n),
     .scan_en           (scan_en),
     .ahb_hsel          (ahb_hsel),
@@ -147,7 +141,7 @@ module sbe_engine (
     .ahb_hwdata        (ahb_hwdata),
     .ahb_hready        (ahb_hready),
     .ahb_hrdata        (ahb_hrdata),
-    .ahb_hreadyout     (regs_hreadyout),
+    .ahb_hreadyout     (ahb_hreadyout),
     .ahb_hresp         (ahb_hresp),
     .start_write       (start_write),
     .clear_write       (clear_write),

@@ -79,6 +79,13 @@ modes = ["func"]
 reason = "core reset pin, cleared into its two-flop synchronizer"
 
 [[crossing]]
+scheme = "other"
+from = ["hresetn"]
+to = ["u_regs.phase_valid*"]
+modes = ["func"]
+reason = "fabric reset pin into the AHB port's data phase flag, an asynchronous clear so that no data phase outlives a reset, even with hclk stopped; the flag changes at a release only if an address phase is taken at that edge, which AHB-Lite rules out by releasing hresetn just after an edge, and the SDC keeps the pin within 500 ps of the flag"
+
+[[crossing]]
 scheme = "reset"
 from = ["hresetn"]
 modes = ["func"]
@@ -117,7 +124,7 @@ from = ["u_loader.frames_gray*"]
 gated_by = ["u_fabric_reset.sync_rst_n*"]
 stages = 3
 modes = ["func"]
-reason = "the Gray frame count, which changes one bit at a time in a run of frames (make frame-count), into a three-flop synchronizer that the fabric's synchronized reset clears; a core reset clears several bits at once, and FRAMES reads 0 from the cycle in which the two-flop core-in-reset level arrives, which is no later than the first cleared bit, until two cycles after that level clears, which is no earlier than the last (make frame-count, late-resolving synchronizer model)"
+reason = "the Gray frame count, which changes one bit at a time in a run of frames (make frame-count), into a three-flop synchronizer that the fabric's synchronized reset clears; a core reset clears several bits at once, and FRAMES reads 0 from the cycle in which the two-flop core-in-reset level arrives until two cycles after it clears; the level reaches its synchronizer within about 1.5 ns of rst_n (500 ps to the core reset synchronizer, then the 909 ps crossing bound), well inside the fabric cycle that the count's third stage adds, so the mask is on before the first cleared bit shows and stays on until the last has (make frame-count, late-resolving synchronizer model)"
 
 [[crossing]]
 scheme = "qualified"

@@ -56,16 +56,12 @@ set_output_delay {*}$fabric -min 0 [get_ports {ahb_hrdata* ahb_hreadyout ahb_hre
 set_max_delay -ignore_clock_latency 500 -from [get_ports rst_n] -to [all_registers -async_pins]
 # A release that misses removal only costs the synchronizer one more cycle
 set_false_path -hold -from [get_ports rst_n] -to [all_registers -async_pins]
-# hresetn clears only its synchronizer, which the bound keeps beside the pin
+# hresetn clears its synchronizer and the AHB port's data phase flag, which
+# the bound keeps beside the pin
 set_max_delay -ignore_clock_latency 500 -from [get_ports hresetn] -to [all_registers -async_pins]
-# A release that misses removal only costs the synchronizer one more cycle
+# A release that misses removal only costs the synchronizer one more cycle, and
+# leaves to chance whether the port takes a transfer at that very edge
 set_false_path -hold -from [get_ports hresetn] -to [all_registers -async_pins]
-# hresetn also holds ahb_hreadyout high through one gate, as AHB-Lite asks of
-# a slave in reset. A bus releases it just after a rising edge of hclk, like
-# the other inputs, so the release must reach the pin within the AHB budget.
-set_max_delay -ignore_clock_latency 1400 -from [get_ports hresetn] -to [get_ports ahb_hreadyout]
-# The assertion is asynchronous, so the path has no hold relation
-set_false_path -hold -from [get_ports hresetn] -to [get_ports ahb_hreadyout]
 
 # Crossings between core_clk and fabric_clk
 # Chain 4 takes the fabric_clk flops first, so no scan path runs from core_clk
