@@ -73,9 +73,9 @@ Findings
      - serious
      - The reset synchronizers assert asynchronously, and the stream
        handshake outputs and ``irq_done`` are forced to idle at once.
-       ``ahb_hreadyout`` takes ``hresetn`` itself through one gate, so it is
-       high while ``hresetn`` is low, from power-up too, and ``ahb_hresp`` is
-       low in reset.
+       ``ahb_hreadyout`` is high and ``ahb_hresp`` low in reset, from the
+       port's data phase flag, which ``hresetn`` clears at once, and the
+       synchronized reset, from power-up too.
      - ``+test=reset_edges``, with each reset asserted between edges while
        valid and ready are high, and once with the clock stopped;
        ``+test=resets``, parts ``single_slave_power_up``,
@@ -263,12 +263,11 @@ exist yet.
        its synchronized reset, so a write in the first cycle after
        ``hresetn`` rose completed with OKAY and was lost.
      - serious
-     - A transfer that the bus hands the port on the last edge before
-       ``hresetn`` rises, or while the register file is still in reset after
-       it, waits in its data phase (``ahb_hreadyout`` low) until the register
-       file leaves its reset, and is then performed. While ``hresetn`` is low
-       the port drives ``ahb_hreadyout`` high, so a data phase that ends then
-       has no effect: holding it would also hold, on a bus whose HREADY is
+     - A transfer that the bus hands the port while the register file is
+       still in reset after ``hresetn`` rises waits in its data phase
+       (``ahb_hreadyout`` low) until the register file leaves its reset, and
+       is then performed. One that meets ``hresetn`` itself gets OKAY and has
+       no effect: holding it would also hold, on a bus whose HREADY is
        ``ahb_hreadyout``, the data phase that the flops show at power-up.
      - ``interface_cases``, part ``ahb_reset_release``; ``resets``, parts
        ``bus_reset_address_phase``, ``fabric_reset_bus_running``,

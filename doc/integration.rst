@@ -37,20 +37,18 @@ after the pin rises. The clock must therefore run for the release, but not for
 the assertion. While a reset is asserted, the handshake outputs sit at their
 idle values even with the clock stopped: ``s_axis_tready``, ``m_axis_tvalid``
 and ``irq_done`` low in core reset. ``ahb_hreadyout`` is high and
-``ahb_hresp`` low while ``hresetn`` is low, from power-up too, and a data phase
-of the port that ends then has no effect. A transfer that the bus hands the
-port on the last ``hclk`` edge before ``hresetn`` rises or on the two edges
-after it waits in its data phase, with ``ahb_hreadyout`` low, until the
-register file is out of reset, and is then performed, so the bus must allow
-wait states there.
+``ahb_hresp`` low while ``hresetn`` is low, from power-up too, and a transfer
+that meets that reset has no effect. A transfer that the bus hands the port on
+the two ``hclk`` edges after ``hresetn`` rises waits in its data phase, with
+``ahb_hreadyout`` low, until the register file is out of reset, and is then
+performed, so the bus must allow wait states there.
 
-``ahb_hreadyout`` takes ``hresetn`` through one gate. The SDC bounds that path
-at 1,400 ps, of which the output budget takes 1,100 ps, so a release of
-``hresetn`` up to 1,100 ps after a rising edge of ``hclk`` reaches the bus in
-time for the next edge. Release ``hresetn`` just after a rising edge of
-``hclk``, as AHB-Lite does. Where the block's ``hresetn`` can fall while its
-masters run, keep them off the port until it has risen, because a transfer
-whose data phase ends in that reset gets OKAY and has no effect.
+``hresetn`` also clears the port's data phase flag, within the same 500 ps of
+the pin as its synchronizer. Release it just after a rising edge of ``hclk``,
+as AHB-Lite does: a release close to the next edge leaves it to chance
+whether the port takes a transfer at that edge. Where the block's ``hresetn``
+can fall while its masters run, keep them off the port until it has risen,
+because a transfer that meets that reset gets OKAY and has no effect.
 
 The domains can be reset one at a time. A core reset aborts a run and shows as
 CORE_RESET in STATUS, and START is refused until it clears. A fabric reset

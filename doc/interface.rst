@@ -188,32 +188,32 @@ Any other offset gives an ERROR response: ``ahb_hreadyout`` low with
 read-only register gets OKAY and has no effect. Bits outside a register's
 fields read 0 and are ignored on write.
 
-While ``hresetn`` is low the port drives ``ahb_hreadyout`` high and
-``ahb_hresp`` low, as AHB-Lite asks of a slave in reset. Both follow the pin
-at once, with ``hclk`` running or stopped and from power-up. A data phase of
-the port that is in progress when ``hresetn`` falls, or that begins while it is
-low, therefore ends on the next rising edge of ``hclk`` with OKAY and has no
-effect: a write changes nothing and a read's data are not valid. After a bus
-reset this is what the master expects, because it has abandoned the transfer.
+While ``hresetn`` is low the port holds no data phase: ``ahb_hreadyout`` is
+high and ``ahb_hresp`` low, as AHB-Lite asks of a slave in reset, from the
+moment ``hresetn`` falls, with ``hclk`` running or stopped and from power-up.
+A transfer whose data phase is in progress when ``hresetn`` falls, or whose
+address phase the bus completes while it is low, gets OKAY and has no effect:
+a write changes nothing and a read's data are not valid. After a bus reset
+this is what the master expects, because it has abandoned the transfer.
 
-A transfer whose address phase the bus completes on the last rising edge of
-``hclk`` before ``hresetn`` rises, or on one of the two edges after it while the
-register file is still in reset, waits in its data phase with
-``ahb_hreadyout`` low from the rise of ``hresetn``. It is performed once the
-register file is out of reset: a write takes effect and a read returns the
-register after the reset, with OKAY on the fourth rising edge of ``hclk`` after
-``hresetn`` rises (ERROR on the fourth and fifth for an unmapped offset). No
-transfer is performed while the register file is in reset, and after the reset
-an IDLE gets a zero-wait OKAY.
+A transfer whose address phase the bus completes on the first or second
+rising edge of ``hclk`` after ``hresetn`` rises, while the register file is
+still in reset, waits in its data phase with ``ahb_hreadyout`` low. It is
+performed once the register file is out of reset: a write takes effect and a
+read returns the register after the reset, with OKAY on the fourth rising edge
+of ``hclk`` after ``hresetn`` rises (ERROR on the fourth and fifth for an
+unmapped offset). No transfer is performed while the register file is in
+reset, and after the reset an IDLE gets a zero-wait OKAY.
 
 The port cannot tell a reset of the block alone from a bus reset, so the same
 holds when only the block's ``hresetn`` falls while its masters run. A
-transfer whose data phase ends while ``hresetn`` is low gets OKAY and has no
-effect, on every bus. The port cannot hold such a data phase, because on a bus
-whose HREADY is ``ahb_hreadyout`` it would then also hold the data phase that
-its flops may show at power-up, and complete it after the reset with whatever
-``ahb_hwdata`` is on the bus. A system that resets the block alone must keep
-its masters off the port until ``hresetn`` has risen.
+transfer that meets that reset gets OKAY and has no effect, on every bus. The
+port cannot hold such a transfer, because on a bus whose HREADY is
+``ahb_hreadyout`` any state of the port that held it could also be the state in
+which its flops power up, and the port would then complete a data phase that
+no master holds, with whatever ``ahb_hwdata`` is on the bus. A system that
+resets the block alone must keep its masters off the port until ``hresetn``
+has risen.
 
 STATUS bits:
 
@@ -351,11 +351,13 @@ fabric reset during a handshake       the core half returns to idle within three
                                       values written before START, and one not
                                       yet committed is dropped with no run and
                                       no START_REFUSED
-AHB data phase that ends while        OKAY with no effect; a read's data are
-``hresetn`` is low                    not valid (see the register map)
-AHB transfer taken on the last edge   held in its data phase and performed once
-before ``hresetn`` rises or on the    the register file is out of reset (see
-two edges after it                    the register map)
+AHB transfer that meets ``hresetn``   OKAY with no effect; a read's data are
+(data phase in progress when it       not valid (see the register map)
+falls, or address phase while it is
+low)
+AHB transfer taken on the first or    held in its data phase and performed once
+second edge after ``hresetn`` rises   the register file is out of reset (see
+                                      the register map)
 beat offered during ``rst_n``         not accepted (``s_axis_tready`` is 0)
 STATUS read in the transfer right     BUSY 1 and DONE 0
 after START

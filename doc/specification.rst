@@ -386,20 +386,20 @@ both modes reads; the budgets below that depend on it are given at 909 ps.
 Each reset (``rst_n`` for the core, ``hresetn`` for the fabric) enters a
 reset synchronizer whose flops have an asynchronous clear: the synchronized
 reset asserts at once and releases on the second rising edge after the port
-rises. These two flops are outside the scan chains. All other registers reset
-synchronously from the synchronized reset, because the ASAP7 scan flops have
-no asynchronous reset, except those that must hold a value through a reset,
-which take none:
+rises. These two flops are outside the scan chains, and so is the AHB port's
+data phase flag, which ``hresetn`` itself clears at once, so that no data
+phase outlives a fabric reset, even one in which ``hclk`` does not run. All
+other registers reset synchronously from the synchronized reset, because the
+ASAP7 scan flops have no asynchronous reset, except those that must hold a
+value through a reset, which take none:
 
 * the two flops that carry the core-in-reset level into the fabric keep
   sampling while the fabric is in reset, so the fabric knows from its first
   cycle after a fabric reset whether the core is still in reset;
-* the AHB port's address phase flops (``u_regs``: transfer, direction, map hit
-  and register index) keep following the bus, and a flag marks a data phase
-  that the register file's reset overlaps after ``hresetn`` has risen, so that
-  such a transfer is held and performed after the reset. While ``hresetn`` is
-  low, ``ahb_hreadyout`` is high, so the flops take the bus's IDLE at the first
-  edge and are known from then on;
+* the AHB port's address phase flops (``u_regs``: direction, map hit and
+  register index) keep following the bus, and a flag marks a data phase that
+  the register file's reset overlaps after ``hresetn`` has risen, so that such
+  a transfer is held and performed after the reset;
 * the two flops that carry the core-in-reset level on for FRAMES's mask keep
   sampling through the fabric reset, like the level itself;
 * the core's result words (best energy and step, run cycles, latency) and its
@@ -417,15 +417,14 @@ The stream handshake outputs and the interrupt are forced to their idle
 values by the asynchronously asserted synchronized reset, with the clock
 running or stopped: ``s_axis_tready`` = 0, ``m_axis_tvalid`` = 0 and
 ``irq_done`` = 0 in core reset. ``ahb_hreadyout`` is 1 and ``ahb_hresp`` 0
-while ``hresetn`` is low, as AHB-Lite asks of a slave in reset. Both take the
-pin itself through one gate, because the synchronized reset stays low for two
-cycles after ``hresetn`` rises, and the port must be able to wait in that
-time. A data phase that ends while ``hresetn`` is low has no effect. A transfer
-whose address phase the bus completes on the last edge before ``hresetn``
-rises or on the two edges after it is held with ``ahb_hreadyout`` = 0, a wait
-state in the port's own data phase, until the register file has left its
-reset, and its data phase ends on the fourth rising edge of ``hclk`` after
-``hresetn`` rises. The port performs no transfer while in reset.
+while ``hresetn`` is low, as AHB-Lite asks of a slave in reset, because the
+data phase flag is clear and the ERROR response is gated by the synchronized
+reset, both at once. A transfer that meets the reset has no effect. One whose
+address phase the bus completes on the two edges after ``hresetn`` rises is
+held with ``ahb_hreadyout`` = 0, a wait state in the port's own data phase,
+until the register file has left its reset, and its data phase ends on the
+fourth rising edge of ``hclk`` after ``hresetn`` rises. The port performs no
+transfer while in reset.
 
 A reset of one domain alone:
 
@@ -440,9 +439,9 @@ A reset of one domain alone:
   that the cut update pass had already written keep their new state, in the
   pass's serpentine order, and the others keep the state of the step before.
 * Fabric reset. The registers return to their reset values and both handshakes
-  return to idle. A data phase of the AHB port that ends while ``hresetn`` is
-  low gets OKAY and has no effect, since the port cannot tell this reset from
-  a bus reset, whose master has abandoned the transfer. The core stops nothing: a run goes on to its end and raises
+  return to idle. A transfer of the AHB port that meets the reset gets OKAY
+  and has no effect, since the port cannot tell this reset from a bus reset,
+  whose master has abandoned the transfer. The core stops nothing: a run goes on to its end and raises
   ``irq_done`` if it was enabled at its start. Because the reset can clear the
   settings just as the core captures them, the core commits a start only four
   core cycles after the capture, and drops it if the fabric-in-reset
