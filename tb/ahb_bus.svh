@@ -183,9 +183,9 @@
   end
 
   // Protocol of the engine's port on this bus. A slave drives HREADYOUT high
-  // in reset unless it holds a data phase, and ERROR takes two cycles.
-  int bus_idle_samples = 0;
-  int bus_idle_low = 0;
+  // and HRESP low throughout a reset, and ERROR takes two cycles.
+  int bus_reset_samples = 0;
+  int bus_reset_wrong = 0;
   int bus_errors = 0;
   int bus_error_wrong = 0;
   bit bus_error_first = 1'b0;
@@ -198,9 +198,9 @@
     bit engine_phase;
     if (bus_active) begin
       engine_phase = bus_engine_data_phase();
-      if (hresetn === 1'b0 && !engine_phase) begin
-        bus_idle_samples++;
-        if (ahb_hreadyout !== 1'b1) bus_idle_low++;
+      if (hresetn === 1'b0) begin
+        bus_reset_samples++;
+        if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0) bus_reset_wrong++;
       end
       if (engine_phase && ahb_hresp === 1'b1) begin
         if (ahb_hreadyout !== 1'b1) begin
@@ -234,8 +234,8 @@
     bus_select = SLAVE_DEFAULT;
     bus_other_waits = 0;
     bus_other_left = 0;
-    bus_idle_samples = 0;
-    bus_idle_low = 0;
+    bus_reset_samples = 0;
+    bus_reset_wrong = 0;
     bus_errors = 0;
     bus_error_wrong = 0;
     bus_error_first = 1'b0;
@@ -314,6 +314,22 @@
                     name, bus_response(index), bus_end_edge[index] - rise_edge, bus_address_edge[index] - rise_edge));
   endfunction
 
+  // A data phase that meets hresetn low at an edge ends on that edge, here
+  // end_edge, with OKAY. A write then changes nothing, so its register reads
+  // the reset value 0, and a read's data are not valid.
+  task automatic bus_check_cut(string name, int index, longint end_edge);
+    int back;
+    check(bus_end_edge[index] == end_edge && !bus_error[index],
+          $sformatf("%s: data phase ends OKAY on edge %0d, in reset (%s on edge %0d)", name, end_edge,
+                    bus_response(index), bus_end_edge[index]));
+    if (bus_write[index]) begin
+      bus_access(bus_addr[index], 1'b0, '0, back);
+      check(bus_rdata[back] === 32'h0 && !bus_error[back],
+            $sformatf("%s: the write has no effect (0x%02h reads 0x%08h, written 0x%08h)", name,
+                      bus_addr[index][7:0], bus_rdata[back], bus_wdata[index]));
+    end
+  endtask
+
   task automatic bus_check_effect(string name, int index);
     int back;
     if (bus_write[index]) begin
@@ -339,13 +355,9 @@
     bus_access(BUS_UNMAPPED, 1'b0, '0, index);
     check(bus_error[index] && bus_waits[index] == 1,
           $sformatf("%s: unmapped read answers ERROR after one wait (%0d waits)", part, bus_waits[index]));
-    if (bus_idle_samples > 0) begin
-      check(bus_idle_low == 0,
-            $sformatf("%s: ahb_hreadyout 1 while hresetn is low and the engine holds no data phase (%0d of %0d samples low)",
-                      part, bus_idle_low, bus_idle_samples));
-    end else begin
-      note($sformatf("%s: hresetn was low only in the engine's data phases", part));
-    end
+    check(bus_reset_samples > 0 && bus_reset_wrong == 0,
+          $sformatf("%s: ahb_hreadyout 1 and ahb_hresp 0 at every edge with hresetn low (%0d of %0d samples wrong)",
+                    part, bus_reset_wrong, bus_reset_samples));
     check(bus_errors > 0 && bus_error_wrong == 0,
           $sformatf("%s: ERROR responses in their two-cycle form (%0d seen, %0d wrong)", part, bus_errors,
                     bus_error_wrong));
@@ -424,8 +436,12 @@
                          name, bus_address_edge[index] - fall));
     note($sformatf("%s: hresetn low from edge %0d + 0.05 ns for 6 ns, address phase on edge %0d, data phase ended on edge %0d with %s",
                    name, fall, bus_address_edge[index], bus_end_edge[index], bus_response(index)));
-    bus_check_end(name, index, fall + 2);
-    bus_check_effect(name, index);
+    if (taken_edge == 1) begin
+      bus_check_cut(name, index, fall + 2);
+    end else begin
+      bus_check_end(name, index, fall + 2);
+      bus_check_effect(name, index);
+    end
     bus_other_waits = 0;
   endtask
 
@@ -444,6 +460,7 @@
   // START handshake, and a plain write between its address and data edges
   task automatic test_fabric_reset_data_phase();
     logic [255:0] payload;
+    longint fall_edge;
     longint rise_edge;
     string name;
     int start_index;
@@ -471,16 +488,16 @@
     bus_expect(bus_waits[index] >= 2 && bus_end_edge[index] < 0,
                $sformatf("%s: CSCALE write waits in its data phase (%0d waits)", name, bus_waits[index]));
     #(HCLK_PERIOD * 0.3);
+    fall_edge = bus_edge;
     hresetn = 1'b0;
     #(6.0);
     hresetn = 1'b1;
     rise_edge = bus_edge;
     bus_wait_end(index, 30, name);
-    note($sformatf("%s: START ended with %s; CSCALE write waited %0d edges, ended on edge %0d with %s",
-                   name, bus_response(start_index), bus_waits[index], bus_end_edge[index] - rise_edge,
+    note($sformatf("%s: START ended with %s; hresetn fell after edge %0d and rose after edge %0d; CSCALE write waited %0d edges, ended on edge %0d with %s",
+                   name, bus_response(start_index), fall_edge, rise_edge, bus_waits[index], bus_end_edge[index],
                    bus_response(index)));
-    bus_check_end(name, index, rise_edge);
-    bus_check_effect(name, index);
+    bus_check_cut(name, index, fall_edge + 1);
     for (int b = 1; b < 8; b++) stream_beat(payload, b == 7);
 
     name = "write cut between its address and data edges";
@@ -493,15 +510,15 @@
     end
     bus_expect(bus_address_edge[index] == bus_edge, $sformatf("%s: address phase taken", name));
     #(HCLK_PERIOD * 0.3);
+    fall_edge = bus_edge;
     hresetn = 1'b0;
     #(6.0);
     hresetn = 1'b1;
     rise_edge = bus_edge;
     bus_wait_end(index, 30, name);
-    note($sformatf("%s: address edge %0d, hresetn rose after edge %0d, data phase ended on edge %0d with %s",
-                   name, bus_address_edge[index], rise_edge, bus_end_edge[index], bus_response(index)));
-    bus_check_end(name, index, rise_edge);
-    bus_check_effect(name, index);
+    note($sformatf("%s: address edge %0d, hresetn fell after edge %0d and rose after edge %0d, data phase ended on edge %0d with %s",
+                   name, bus_address_edge[index], fall_edge, rise_edge, bus_end_edge[index], bus_response(index)));
+    bus_check_cut(name, index, fall_edge + 1);
 
     bus_protocol_checks("fabric_reset_data_phase");
     bus_detach();
