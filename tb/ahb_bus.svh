@@ -436,12 +436,9 @@
                          name, bus_address_edge[index] - fall));
     note($sformatf("%s: hresetn low from edge %0d + 0.05 ns for 6 ns, address phase on edge %0d, data phase ended on edge %0d with %s",
                    name, fall, bus_address_edge[index], bus_end_edge[index], bus_response(index)));
-    if (taken_edge == 1) begin
-      bus_check_cut(name, index, fall + 2);
-    end else begin
-      bus_check_end(name, index, fall + 2);
-      bus_check_effect(name, index);
-    end
+    // The address phase meets hresetn low, so the data phase ends on the next
+    // edge, after the rise on edge 3
+    bus_check_cut(name, index, fall + taken_edge + 1);
     bus_other_waits = 0;
   endtask
 
