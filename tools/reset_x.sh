@@ -1,6 +1,6 @@
 #!/bin/bash
 # Four-state reset simulation of the engine RTL: tools/reset_x.sh OUT_DIR FILE..
-# Runs the cases core, fabric and both, each from unknown registers.
+# Runs the cases core, fabric, both and power_up, each from unknown registers.
 set -uo pipefail
 
 out=$1
@@ -9,7 +9,7 @@ mkdir -p "$out"
 printf '%s\n' "$@" > "$out/files.f"
 
 failed=()
-for test_case in core fabric both; do
+for test_case in core fabric both power_up; do
   poppy sim -f "$out/files.f" --top reset_x_tb --timescale 1ns/1ps --threads "${THREADS:-4}" \
     +case=$test_case > "$out/$test_case.log" 2>&1
   status=$?
