@@ -648,3 +648,74 @@ bench, RR-8 to RR-14 from the review.
        first transfer completes.
      - none
 
+
+
+AHB port and frame count across resets (release 1.6)
+----------------------------------------------------
+
+The first form of the release 1.6 mend drove ``ahb_hreadyout`` high from
+``hresetn`` through a gate and gave the frame count a third synchronizer
+stage. One reviewer who had not written it read it against the requirements
+and the specification, worked cases through the RTL and ran short
+simulations of their own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 33 18
+
+   * - ID
+     - Finding
+     - Severity
+     - Fix or answer
+     - Covered by
+   * - RV-1
+     - The sign-off bench still checked release 1.5's port: data phases held
+       through ``hresetn`` with ``ahb_hreadyout`` low and performed after
+       it. Two runs failed (6 and 8 checks).
+     - serious
+     - Each such check now checks the stated outcome; the list is in
+       ``runs/release-1.6.rst``.
+     - ``make bench``, sign-off's bench
+   * - RV-2
+     - A write's data phase is in progress, ``hresetn`` falls and ``hclk``
+       stops before the next edge, then ``hresetn`` rises and ``hclk``
+       restarts with the master idle and 0xBEEF on ``ahb_hwdata``. The
+       address phase flops still hold the write, the port holds it through
+       the register file's reset and performs it on the fourth edge: STEPS
+       reads 0xBEEF. A power-up with ``hclk`` stopped does the same with the
+       flops' arbitrary values, and an unmapped index gives ERROR to an IDLE.
+     - serious
+     - The data phase flag is cleared by ``hresetn`` itself, so no data phase
+       outlives a reset, clocked or not. A transfer that meets ``hresetn``
+       gets OKAY with no effect, and the gate on ``ahb_hreadyout`` is gone.
+     - ``resets``, part ``fabric_clock_stop_reset``; ``make reset-x``, case
+       ``power_up``
+   * - RV-3
+     - The interface held a transfer taken on the last edge before
+       ``hresetn`` rises, and said in the paragraph before that a data phase
+       begun while ``hresetn`` is low has no effect.
+     - minor
+     - That case is gone with RV-2's fix, and the text says so once.
+     - text
+   * - RV-4
+     - The specification said that ``ahb_hresp`` takes the pin through one
+       gate; it is gated by the synchronized reset.
+     - minor
+     - Text corrected.
+     - text
+   * - RV-5
+     - The README still called ``ahb_hreadyout`` unknown from power-up and
+       listed the FRAMES masking as open.
+     - minor
+     - README corrected.
+     - text
+   * - RV-6
+     - The core-in-reset level's assertion (``rst_n`` through the core's
+       reset synchronizer's clear to the fabric's synchronizer) is not a
+       clocked path, so no constraint times it against the count's bits.
+     - minor
+     - The path is bounded by the 500 ps from ``rst_n`` to the clear and by
+       the 909 ps crossing bound from the synchronizer's output, about
+       1.5 ns, inside the fabric cycle that the count's third stage adds. The
+       crossing reason says so; no constraint was added.
+     - ``make frame-count``

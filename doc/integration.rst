@@ -240,9 +240,10 @@ mode the tester has 4 ns of the 10 ns period outside the block on each scan
 port, and the other ports keep their functional budgets.
 
 The stream inputs are the thinnest hold margin of the shift mode. The flat
-check of release 1.5 (signoff-1.5-1) times ``s_axis_tdata[78]`` into
-``u_loader.port_data[78]`` at +1.7 ps at the fast corner, against +7.7 ps on
-the same path in the functional mode. That path is not live while shifting.
+check of release 1.6's layout (``make flat-timing``) times ``s_axis_tdata[2]``
+into ``u_loader.port_data[2]`` at +2.5 ps at the fast corner, where the
+functional mode's worst hold is +8.1 ps. That path is not live while
+shifting.
 Every stream port register is a scan flop (SDFHx1) on chain 4, right after the
 lockup latch, and with ``scan_en`` high it captures its scan input, never
 ``D``. The timer still checks ``D`` because the cell's Liberty gives ``D`` an
@@ -257,10 +258,10 @@ through the gate: the kit's ICGx1 gives the enabled gate a fall-only arc under
 that condition, which the timer takes in place of the unconditional arc that
 carries the rise. The mean therefore counts only the ``core_clk`` registers
 outside clock gates (the schedule counter, loader control and the
-synchronizers), 225.2 ps at the fast corner, against 232.1 ps over all top
+synchronizers), 213.4 ps at the fast corner, against 219.4 ps over all top
 ``core_clk`` registers in the functional mode. The shift-mode budgets count
-from a register near the lower mean (``u_sched.cycle[0]`` against
-``u_energy.partial[4][21]``), so every stream input's hold looks 6 ps thinner
+from a register near the lower mean (``u_cdc.start_wait[0]`` against
+``u_energy.partial[3][19]``), so every stream input's hold looks 6 ps thinner
 in the shift mode. The timing of the chains themselves is not affected, because sign-off's
 and the flat check's shift timing clock every gated register (their worst
 shift hold paths end on gated scan flops).
@@ -479,14 +480,14 @@ Several views rest on estimates:
 Cells added by the layout flow
 ------------------------------
 
-From synthesis to the routed netlist the top grows from 8,527 to 15,004
+From synthesis to the routed netlist the top grows from 8,583 to 14,963
 cells and the tile from 9,621 to 10,955. Both figures count what sign-off
 counts (``synth_cells`` and ``placed_cells`` in its report). The tiles are
 left out at the top and the fakeram macros in the tile, and so are the fill,
 decap and tap cells, which have no signal pin and are not in the routed
-netlists. The figures below come from the routed netlists of release 1.5's
-top (signoff-1.5-1) and of the tile of release 1.3 (record-1.3, a41bf71),
-which release 1.5 rebuilt unchanged, counted by ``make flow-cells``, which
+netlists. The figures below come from the routed netlists of release 1.6's
+top (signoff-1.6-1) and of the tile of release 1.3 (record-1.3, a41bf71),
+which release 1.6 rebuilt unchanged, counted by ``make flow-cells``, which
 runs::
 
     python3 scripts/flow_cells.py build sbe_engine
@@ -502,21 +503,24 @@ if its counts differ from sign-off's report.
 =====================================  ======  ======
 ``sbe_engine`` cells                   cells   share
 =====================================  ======  ======
-synthesized cells kept                 8,524   56.8%
-repair buffers, load bus               1,168   7.8%
-repair buffers, sign vector            1,130   7.5%
-repair buffers, schedule broadcast     796     5.3%
-repair buffers, top logic              775     5.2%
-port buffers                           593     4.0%
-repair buffers, ring                   592     3.9%
-hold buffers                           566     3.8%
-repair buffers, scan enable and links  338     2.3%
-clock tree                             334     2.2%
-repair buffers, tile results           161     1.1%
-repair buffers, resets                 22      0.1%
-repair buffers, port paths             1       0.0%
-tie cells and the scan lockup latch    4       0.0%
-routed cells                           15,004  100%
+synthesized cells kept                 8,580   57.3%
+repair buffers, load bus               1,188   7.9%
+repair buffers, sign vector            1,134   7.6%
+repair buffers, schedule broadcast     803     5.4%
+repair buffers, inside the level       743     5.0%
+port buffers                           594     4.0%
+hold buffers                           580     3.9%
+repair buffers, ring                   563     3.8%
+repair buffers, scan                   287     1.9%
+clock tree, built                      272     1.8%
+repair buffers, results                164     1.1%
+repair buffers, reset                  27      0.2%
+clock tree, hclk root delay            17      0.1%
+clock tree, partition balance          5       0.0%
+tie cells                              3       0.0%
+repair buffers, port paths             2       0.0%
+scan lockup latches                    1       0.0%
+routed cells                           14,963  100%
 =====================================  ======  ======
 
 =====================================  ======  ======
@@ -540,8 +544,8 @@ Release 1.2 had 7,739 hold buffers at the top (35% of 22,107 routed cells)
 and 2,787 in the tile (21% of 13,428); ``runs/hold-causes.rst`` gives their
 causes and ``runs/release-1.3.rst`` what removed them.
 
-The top's clock tree holds the 312 buffers of the tree builder, 18 buffers
-that delay the ``hclk`` root to the core clock's mean arrival and 4 that
+The top's clock tree holds the 272 buffers of the tree builder, 17 buffers
+that delay the ``hclk`` root to the core clock's mean arrival and 5 that
 balance the tiles' clock pins. The tile's holds 160 and a leaf buffer for each
 of its 9 macros.
 
@@ -549,13 +553,13 @@ Scan stitching took out the tie cell and buffers that held the scan outputs
 low in synthesis (3 cells at the top and 5 in the tile), and timing repair
 removed 30 synthesized buffers and inverters in the tile. Some cells keep their
 name but change their master, so they leave the count as it is. Scan flops
-took the place of 3,181 flops at the top and 2,093 in the tile, and sizing
+took the place of 3,198 flops at the top and 2,093 in the tile, and sizing
 changed these other cells:
 
 ===========  =======  =========  ===========  ===========  ===========
 level        resized  drive up   drive down   lower Vt     higher Vt
 ===========  =======  =========  ===========  ===========  ===========
-sbe_engine   644      182        30           266          214
+sbe_engine   558      120        35           82           359
 sbe_tile     2,057    115        226          528          1,285
 ===========  =======  =========  ===========  ===========  ===========
 
@@ -569,13 +573,13 @@ limits file. The routed count is reported but has no bar.
 ===========  =======  ==============  =================  ======
 level        planned  sign-off bound  synthesized logic  routed
 ===========  =======  ==============  =================  ======
-sbe_engine   24,000   36,000          8,523              15,004
+sbe_engine   24,000   36,000          8,579              14,963
 sbe_tile     46,000   69,000          9,616              10,955
 ===========  =======  ==============  =================  ======
 
-The routed top is 8,996 cells under its planned 24,000 and the routed tile
+The routed top is 9,037 cells under its planned 24,000 and the routed tile
 35,045 under its 46,000. Under sign-off's bound the top's synthesis has room
-for 27,477 more logic cells and the tile's for 59,384.
+for 27,421 more logic cells and the tile's for 59,384.
 
 Most of the growth at the top is the repeaters of the wires to the eight
 tiles, so a change costs more there than its synthesized cells suggest. Each

@@ -575,15 +575,19 @@ model (``model/sbe_ref_pkg.sv``). Its twelve runs are listed in
 are made of parts, and each part prints its check count. Three parts of
 ``resets`` (``bus_reset_address_phase``, ``fabric_reset_bus_running`` and
 ``fabric_reset_data_phase``) drive ``ahb_hready`` from a bus with a default
-slave and one other slave; the others tie it to ``ahb_hreadyout``. A part also runs
-alone with ``+test=NAME``.
+slave and one other slave; the others tie it to ``ahb_hreadyout``. The
+``single_slave`` parts reset the master with the block: the run begins with
+``single_slave_power_up``, whose flops start at random values or all ones in
+sign-off's gate-level runs, and the other two cut a write's and an unmapped
+read's data phase with a bus reset. A part also runs alone with
+``+test=NAME``.
 
 Each reset is tested alone and together with the other, on every interface,
 once asserted in the middle of traffic and once with an access in the first
 cycle after it ends. For the outputs the access is the receiving side: the
 sink holds ``m_axis_tready`` high from the first core cycle, and ``irq_done``
 is sampled in every cycle. The counts are the checks of each part in the bench
-runs of release 1.5 (``runs/release-1.5.rst``).
+runs of release 1.6 (``runs/release-1.6.rst``).
 
 .. list-table:: Bench parts for each reset and interface
    :header-rows: 1
@@ -620,9 +624,11 @@ runs of release 1.5 (``runs/release-1.5.rst``).
        | first cycle: ``fabric_reset_stream``
      - | in traffic: ``fabric_reset_packet`` (19)
        | first cycle: ``fabric_reset_packet``
-     - | in traffic: ``fabric_reset_mid_run`` (15), ``ahb_wait_reset_edge``
-         (5), ``ahb_data_reset_edge`` (2), ``fabric_clock_stop_reset`` (5),
-         ``fabric_reset_bus_running`` (12), ``fabric_reset_data_phase`` (7)
+     - | in traffic: ``fabric_reset_mid_run`` (16), ``ahb_wait_reset_edge``
+         (7), ``ahb_data_reset_edge`` (4), ``fabric_clock_stop_reset`` (5),
+         ``fabric_reset_bus_running`` (10), ``fabric_reset_data_phase`` (8),
+         ``single_slave_bus_reset_write`` (20),
+         ``single_slave_bus_reset_unmapped`` (10)
        | first cycle: ``ahb_reset_release`` (17),
          ``fabric_reset_first_start`` (36), ``fabric_reset_commit``,
          ``bus_reset_address_phase`` (12)
@@ -637,7 +643,7 @@ runs of release 1.5 (``runs/release-1.5.rst``).
      - | in traffic: ``both_resets_packet``
        | first cycle: both parts
      - | in traffic: ``both_resets_load``
-       | first cycle: both parts
+       | first cycle: both parts, ``single_slave_power_up`` (8)
      - | in traffic: ``both_resets_load``
        | first cycle: both parts
      - | in traffic: both parts

@@ -41,6 +41,8 @@ route-5 top             53f262e   eco         +10.3     0          +13.7  0     
 route-6 tile, 0.909 ns  2f6f64d   eco         -4.1      n/r        +9.9   0          0    1,447        9,630
 route-6 top, 0.909 ns   2f6f64d   eco         +14.5     0          +7.2   0          0    1,438        8,531
 route-7 top, 0.909 ns   e9de7ed   eco         +6.0      0          +7.7   0          0    n/r          8,527
+route-8 top, 0.909 ns   734b14f   eco         +0.3      0          +7.4   0          0    n/r          n/r
+route-9 top, 0.909 ns   0fdb6e5   eco         +4.7      0          +8.1   0          0    n/r          8,583
 ======================  ========  ==========  ========  =========  =====  =========  ===  ===========  =====
 
 The route-6 rows are the flow's own timer after the ECO at a core period of
@@ -48,6 +50,11 @@ The route-6 rows are the flow's own timer after the ECO at a core period of
 of setup and +9.7 and +8.6 ps of hold. route-7 top is the new layout run of release 1.5's
 mended RTL, which sign-off read at +6.8 ps of setup and +6.8 ps of hold
 (signoff-1.5-1).
+route-8 top is the first layout of release 1.6's mend, with ``hresetn`` ORed
+into ``ahb_hreadyout`` (signoff-1.6-a read +0.6 ps and +4.7 ps), and route-9
+top the layout of the mend as released, with the port's data phase flag
+cleared by ``hresetn``, which sign-off read at +5.9 ps of setup and +7.9 ps of
+hold (signoff-1.6-1).
 
 The 100 ps and 200 ps rows were trials of the synthesis margin on the working
 tree of 5a28b62; 44531de keeps 150 ps. From place-5 top on, the top is timed
@@ -231,6 +238,29 @@ release-1.5     4fb45a6  make signoff with SIGNOFF_FLAGS=     SIGNOFF PASS on sb
                                                               DEF and GDS as in the working build
 ci-1.5          f0a33d6  .ci/run in a fresh clone, 14         13 passed (with the new top-floorplan
                          threads, empty HOME                  step), 0 failed, 1,448 s
+bench-1.6       e56f022  new single-slave parts and reset-x   write part 20 of 20 checks fail, unmapped
+                         case power_up on release 1.5's RTL   9 of 10; power-up part passes from zero
+                         (b0776fb)                            flops, fails from random or all-ones ones
+                                                              in Verilator; power_up 78 of 294
+frames-1.6      a974ea9  FRAMES across 500 core resets on a   release 1.5's RTL: 117 trials read a value
+                         late-resolving synchronizer model,   the count never held; mended RTL: none;
+                         seed 1                               plain synchronizer: none
+signoff-1.6-a   734b14f  signoff run sbe_engine --only        all pass; top +0.6 ps setup, +4.7 ps hold;
+                         timing, crossings, structure on      flat timing +0.1 ps setup
+                         route-8
+review-1.6      2e4725f  one reviewer, own simulations        RV-1 to RV-6 (``doc/design_review.rst``):
+                                                              a cut write was performed after a reset
+                                                              that ``hclk`` did not clock
+signoff-1.6-1   406a740  signoff run sbe_engine -j 14         FAIL on levels alone (the tile's report
+                         --record, working build, route-9     was older than the RTL); 28 checks pass;
+                                                              +5.9 ps setup, +7.9 ps hold; 15 figures
+                                                              written
+grade-1.6       0fdb6e5  make grade-timing (core period       tile +5.6 ps, top +96.9 ps setup; hold
+                         1,000 ps)                            +9.9 and +7.9 ps
+signoff-1.6-2   406a740  signoff run sbe_tile -j 14, working  SIGNOFF PASS, 29 passed; the record
+                         build                                passes on record-1.3's figures
+signoff-1.6-3   406a740  signoff run sbe_engine --only        levels passes on signoff-1.6-2's report
+                         levels
 ==============  =======  ===================================  =========================================
 
 engine-drc1 judged the top of c45a750 with the chains by clock that 94fb418
@@ -274,3 +304,4 @@ Records
 * ``release-1.3.rst``: the release run of release 1.3, the hold buffers by class before and after, and every figure against release 1.2.
 * ``release-1.4.rst``: the reset table's new parts, RS-2 on the bench, the defect that one found and its functional ECO, and the release run.
 * ``release-1.5.rst``: the AHB port around a fabric reset, the core's held words around a core reset, the top's floorplan check in CI and sign-off, the new top layout and the release run.
+* ``release-1.6.rst``: the AHB port after power-up and a bus reset, FRAMES across a core reset, the review, the new top layout and the release run.

@@ -11,19 +11,19 @@ AHB-Lite register file, the schedule generator, the load distributor and the
 energy tracker. One step, in which every oscillator is updated once, takes 256
 core cycles.
 
-![Routed block of release 1.5 (4fb45a6): eight tiles in a folded ring over the south strip, drawn by make pictures](doc/images/sbe_engine_finish.png)
+![Routed block of release 1.6: eight tiles in a folded ring over the south strip, drawn by make pictures](doc/images/sbe_engine_finish.png)
 
-Both levels are **signed off at 1.1 GHz** in release 1.5, commit 4fb45a6: a
-clean clone ran
-`make signoff THREADS=14 SIGNOFF_FLAGS=--release` (release-1.5), and the
-sign-off command gave SIGNOFF PASS on `sbe_tile` and `sbe_engine` at a core
-period of 0.909 ns, with the release bars, the goals and the record, and the
-project's own checks and the hand-off views passed after them
-(`runs/release-1.5.rst`). Release 1.5 mends the AHB port around a fabric
-reset and the result words and refusal flag around a core reset, and its top
-is a new layout run of the mended RTL; the tile is release 1.3's layout,
-rebuilt to the same sums. The same layout times clean at 1.0 ns. Releases
-1.4 (6a9fb46), 1.3 (f03a1e0), 1.2 (34601f4), 1.1 (78d8c73) and 1.0 (7122a4a,
+Both levels pass every sign-off check at 1.1 GHz with the sources of
+release 1.6, on the working build: SIGNOFF PASS on `sbe_tile` (signoff-1.6-2)
+and every check of `sbe_engine` (signoff-1.6-1, whose one failure was the
+levels check against a tile report older than the RTL, passed in
+signoff-1.6-3 once signoff-1.6-2 had run), at a core period of 0.909 ns; the
+project's own checks passed. The clean-clone release run follows in
+`runs/release-1.6.rst`. Release 1.6 mends the AHB port after power-up and a
+bus reset and FRAMES across a core reset, and its top is a new layout run of
+the mended RTL; the tile is release 1.3's layout, rebuilt to the same sums.
+The same layout times clean at 1.0 ns. Releases 1.5 (4fb45a6), 1.4
+(6a9fb46), 1.3 (f03a1e0), 1.2 (34601f4), 1.1 (78d8c73) and 1.0 (7122a4a,
 1.0 GHz) keep their own records.
 
 The core period is one setting, `constraints/core_period.tcl` (909 ps), which
@@ -35,36 +35,36 @@ um) at 48% utilization, and the block is 412.416 x 400.320 um.
 
 ## Targets
 
-The 1.1 GHz column is release 1.5: the tile's figures of the record run
-record-1.3 (commit a41bf71), whose layout release-1.5 rebuilt to the same
-sums, and the top's of record-1.5 and signoff-1.5-1 on the layout that
-release-1.5 signed off. The 1.0 GHz column is `make grade-timing` on the same
-layout (grade-1.5), with the core period at 1,000 ps and nothing else changed.
-Earlier releases' figures are in their records, and `runs/release-1.5.rst`
-sets 1.5 against 1.4.
+The 1.1 GHz column is release 1.6: the tile's figures of the record run
+record-1.3 (commit a41bf71), whose layout every later release rebuilt to the
+same sums, and the top's of signoff-1.6-1 and its record on the new top
+layout. The 1.0 GHz column is `make grade-timing` on the same layout
+(grade-1.6), with the core period at 1,000 ps and nothing else changed.
+Earlier releases' figures are in their records, and `runs/release-1.6.rst`
+sets 1.6 against 1.5.
 
 | target | specification | 1.1 GHz (0.909 ns) | 1.0 GHz (1.0 ns) |
 |---|---|---|---|
-| core clock setup, slow corner | period met | tile +5.6 ps, top +6.8 ps, flat hierarchy +6.2 ps | tile +5.6 ps, top +97.8 ps |
-| hold, fast corner | met | tile +9.9 ps, top +6.8 ps (functional and shift); flat hierarchy with the hand-off SDC +7.7 ps functional and +1.7 ps shift at the fast corner, +22.6 and +13.2 ps at the slow | tile +9.9 ps, top +6.8 ps |
+| core clock setup, slow corner | period met | tile +5.6 ps, top +5.9 ps, flat hierarchy +4.8 ps | tile +5.6 ps, top +96.9 ps |
+| hold, fast corner | met | tile +9.9 ps, top +7.9 ps (functional and shift); flat hierarchy with the hand-off SDC +8.1 ps functional and +2.5 ps shift at the fast corner, +22.1 and +18.8 ps at the slow | tile +9.9 ps, top +7.9 ps |
 | fabric clock | 2.5 ns | met in the top's timing | met |
-| scan shift clock | 10 ns | met; sign-off's worst setup in the shift mode is +475.1 ps, the recovery of `rst_n` into its synchronizer under its 500 ps max-delay bound | met |
-| port registers against the mean arrival | within 50 ps | tile 13.9 ps, top 22.3 ps, slow corner | same layout |
+| scan shift clock | 10 ns | met; sign-off's worst setup in the shift mode is +461.7 ps, the recovery of `rst_n` into its synchronizer under its 500 ps max-delay bound | met |
+| port registers against the mean arrival | within 50 ps | tile 13.9 ps, top 15.9 ps, slow corner | same layout |
 | ring hops | one cycle, flop to flop | met, each hop register to register through buffers (`make check-targets`) | met |
 | cycles per step | 256 | 256 (bench, from START to `irq_done`) | 256 |
 | read-to-field latency | 6 cycles or fewer | 5 (LATENCY register) | 5 |
-| bench, coverage, mutants | all runs pass; 90% lines and branches; 26 of 30 and 14 of 20 | 12 runs pass with 2,837 checks (every reset against every port, `doc/specification.rst`); top 100% and 100%, tile 98.9% and 98.4%; top 28 of 30 and 20 of 20, tile 27 of 30 and 20 of 20; five survivors not shown (`runs/mutant-proofs.rst`) | same RTL |
+| bench, coverage, mutants | all runs pass; 90% lines and branches; 26 of 30 and 14 of 20 | 12 runs pass with 2,879 checks (every reset against every port, `doc/specification.rst`); top 100% and 100%, tile 98.9% and 98.4%; top 28 of 30 and 20 of 20, tile 27 of 30 and 20 of 20; five survivors not shown (`runs/mutant-proofs.rst`) | same RTL |
 | scan chains | every chain shifts | 4 tile chains and 6 block chains of the finished netlists shift whole (`make scan-shift`) | same layout |
-| reset | no unknown control output | passes on the RTL (`make reset-x`); `ahb_hreadyout` is unknown from power-up until the first `hclk` edge in reset | same RTL |
+| reset | no unknown control output | passes on the RTL (`make reset-x`, cases core, fabric, both and power_up); every control output is known from power-up, `ahb_hreadyout` high | same RTL |
 | die area (goal) | tile 16,498 um2, block 166,482 um2 at most | 16,348.3 um2 and 165,098.4 um2 | same layout |
 | tile utilization | 48% | 47.6% routed (cells, taps and macros over the core) | same layout |
 | channels between tiles | 10 um or less | 8.64 um | same layout |
 | static IR drop | 2.5% per rail (1.0% tile, 1.5% top) | tile 0.56%, top 0.79% (estimates, macro power at 1 GHz) | lower |
-| power, workload at TT | none given | tile 47.6 mW, block 382.5 mW (estimates) | lower |
-| SLVT share | 32% of cells or less | tile 20.9%, top 10.3% of the routed cells (1,541 of 15,004) | same layout |
+| power, workload at TT | none given | tile 47.6 mW, block 382.4 mW (estimates) | lower |
+| SLVT share | 32% of cells or less | tile 20.9%, top 8.0% of the routed cells (1,204 of 14,963) | same layout |
 | DRC, LVS | clean | both levels pass (the deck on 36 of 180 tile windows and 345 of 1,722 top windows a run, no judged marker; the tile's layout drew 72 windows in release 1.3, `runs/release-1.3.rst`; no further draw on the new top) | same layout |
-| placed cells | about 196,000 (23,000 a tile, 12,000 top, estimates) | 102,644 routed logic cells in the block: 10,955 a tile and 15,004 at the top (9,621 and 8,527 at synthesis; what the flow adds is in `doc/integration.rst`) | same layout |
-| hold buffers | none given | tile 372, top 566 (release 1.2: 2,787 and 7,739; `runs/release-1.3.rst`) | same layout |
+| placed cells | about 196,000 (23,000 a tile, 12,000 top, estimates) | 102,603 routed logic cells in the block: 10,955 a tile and 14,963 at the top (9,621 and 8,583 at synthesis; what the flow adds is in `doc/integration.rst`) | same layout |
+| hold buffers | none given | tile 372, top 580 (release 1.2: 2,787 and 7,739; `runs/release-1.3.rst`) | same layout |
 | SRAM macros | 72 | 72 (9 a tile) | same layout |
 
 The block holds 60% of the estimated cells because each tile has 64
@@ -76,6 +76,47 @@ macro power at 1 GHz from the locked limits, so at 1.1 GHz they are about 10%
 low in the macro share. `runs/` keeps the table of runs and a record of each
 run that decided something; `runs/grade-1.1.rst` follows the 1.1 GHz grade
 from its first look to closure.
+
+## Release 1.6
+
+Release 1.6 mends two faults of release 1.5 (`runs/release-1.6.rst`):
+
+* AHB port after power-up and a bus reset. On a bus whose HREADY is the
+  port's own `ahb_hreadyout`, the address phase flops could hold a data phase
+  at power-up, or across a bus reset, that no master held: `ahb_hreadyout`
+  stayed low through the reset, and the port then completed that data phase,
+  with ERROR on the master's IDLE or as a write of whatever `ahb_hwdata` was
+  on the bus. The data phase flag is now cleared by `hresetn` itself, so the
+  port holds no data phase while `hresetn` is low, `ahb_hreadyout` is high and
+  `ahb_hresp` low, even with `hclk` stopped, and a transfer that meets the
+  reset gets OKAY and has no effect. Transfers on the two edges after the
+  rise are held and performed as before. The port cannot tell a reset of the
+  block alone from a bus reset, so release 1.5's two cases of a transfer taken
+  while only the block's `hresetn` was low now end the same way, as the
+  interface states. New bench parts on the single-slave bus (a bus reset that
+  cuts a write and one that cuts an unmapped read) fail 29 of their 30 checks
+  on release 1.5's RTL, and the four-state case `power_up` 78 of 294. The
+  bench's power-up part fails there only from random or all-ones flops, as in
+  sign-off's gate-level runs.
+* FRAMES across a core reset. A core reset clears the Gray frame count in one
+  step, and the core-in-reset level that masks FRAMES crossed with the same
+  depth, so a late-resolving synchronizer could show a mix of old and cleared
+  bits. The count now crosses through three flops and FRAMES stays 0 for two
+  fabric cycles after CORE_RESET clears. `make frame-count` reads FRAMES
+  across 500 core resets on a synchronizer model whose first stage takes a
+  changed bit one edge late at random: 117 trials read a value that the count
+  never held on release 1.5's RTL, none on release 1.6's.
+* The top is a new layout run of the mended RTL; the tile is release 1.3's
+  layout. The top's setup is +5.9 ps and its hold +7.9 ps (release 1.5: +6.8
+  and +6.8).
+
+Open: nothing is on `tb/pending`. Five mutants survive and are not shown (top
+11 and 32, tile 12, 15 and 27). RR-11, RR-12 and RR-14 rest on the
+text. DRC ran on sign-off's sample of the new top's windows. Figures that
+rest on the typical-only fakeram views, the top's power and IR drop, and the
+drop figures at 1.1 GHz are estimates. The thinnest margins are the stream
+inputs: top setup +5.9 ps, flat setup +4.8 ps and flat hold +2.5 ps in the
+shift mode at the fast corner, on a path that is not live while shifting.
 
 ## Release 1.5
 
@@ -274,7 +315,8 @@ The test command, which CI runs through `.ci/run`, is
 
 It checks that the tools are present, runs the sign-off command's function
 checks (lock, design, bench, mutants and coverage), synthesizes both levels
-with the memory-list check, runs the loader's frame count bench, checks the
+with the memory-list check, runs the loader's frame count bench and FRAMES
+across core resets on a late-resolving synchronizer model, checks the
 tile's floorplan, scan targets and placed netlist against the RTL, places the
 top on the tile's views and checks its floorplan and scan targets, and runs
 early sign-off of both levels on their placements. The top's synthesis reads the finished tile's slow view, so the
@@ -334,7 +376,7 @@ merge, Verilator for CI's tool check, and ImageMagick's `convert` for
 |---|---|
 | `rtl/` | SystemVerilog of both levels, one module a file |
 | `model/` | bit-exact reference model |
-| `tb/` | top-level testbench, the loader's frame count bench, the scan shift and reset benches, and simulation models of the macros and the clock gate |
+| `tb/` | top-level testbench, the loader's frame count bench, the FRAMES bench across core resets with its synchronizer model, the scan shift and reset benches, and simulation models of the macros and the clock gate |
 | `tests/cases/` | the known-optimum problem and its generator |
 | `design.json`, `designs/` | sources, bench runs and claims of the top and of the tile, as sign-off reads them |
 | `constraints/` | SDC by level and mode |
