@@ -193,8 +193,10 @@ high and ``ahb_hresp`` low, as AHB-Lite asks of a slave in reset, from the
 moment ``hresetn`` falls, with ``hclk`` running or stopped and from power-up.
 A transfer whose data phase is in progress when ``hresetn`` falls, or whose
 address phase the bus completes while it is low, gets OKAY and has no effect:
-a write changes nothing and a read's data are not valid. After a bus reset
-this is what the master expects, because it has abandoned the transfer.
+a write changes nothing and a read's data are not valid. This is so on a bus
+with a default slave, whose HREADY comes from that slave during a bus reset,
+and on a bus whose HREADY is ``ahb_hreadyout``. After a bus reset it is what
+the master expects, because it has abandoned the transfer.
 
 A transfer whose address phase the bus completes on the first or second
 rising edge of ``hclk`` after ``hresetn`` rises, while the register file is
@@ -207,7 +209,7 @@ reset, and after the reset an IDLE gets a zero-wait OKAY.
 
 The port cannot tell a reset of the block alone from a bus reset, so the same
 holds when only the block's ``hresetn`` falls while its masters run. A
-transfer that meets that reset gets OKAY and has no effect, on every bus. The
+transfer that meets that reset gets OKAY and has no effect, on either bus. The
 port cannot hold such a transfer, because on a bus whose HREADY is
 ``ahb_hreadyout`` any state of the port that held it could also be the state in
 which its flops power up, and the port would then complete a data phase that

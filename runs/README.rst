@@ -261,6 +261,11 @@ signoff-1.6-2   406a740  signoff run sbe_tile -j 14, working  SIGNOFF PASS, 29 p
                          build                                passes on record-1.3's figures
 signoff-1.6-3   406a740  signoff run sbe_engine --only        levels passes on signoff-1.6-2's report
                          levels
+release-1.6     3378a20  make signoff with SIGNOFF_FLAGS=     SIGNOFF PASS on sbe_tile and sbe_engine
+                         --release, in a clean clone, 14      with the release bars and the record;
+                         threads                              own checks, the finished top's floorplan
+                                                              check and hand-off pass; 58 min; top
+                                                              DEF and GDS as in the working build
 ==============  =======  ===================================  =========================================
 
 engine-drc1 judged the top of c45a750 with the chains by clock that 94fb418

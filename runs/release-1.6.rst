@@ -1,14 +1,60 @@
 Release 1.6
 ===========
 
-Release 1.6 mends two faults of release 1.5: the AHB port completed, after
-power-up or a bus reset, a data phase that no master held, and FRAMES could
-read a value that the frame count never held across a core reset. The top is
-a new layout run of the mended RTL; the tile is release 1.3's layout, rebuilt
-by the same scripts.
+Release 1.6 is commit 3378a20. It mends two faults of release 1.5: the AHB
+port completed, after power-up or a bus reset, a data phase that no master
+held, and FRAMES could read a value that the frame count never held across a
+core reset. The top is a new layout run of the mended RTL; the tile is release
+1.3's layout, rebuilt by the same scripts. A fresh clone of 3378a20, with an
+empty build folder, ran
 
-On the working build of these sources, sign-off passed every check of both
-levels: SIGNOFF PASS on ``sbe_tile`` (signoff-1.6-2, 29 passed, the record
+::
+
+    make signoff THREADS=14 SIGNOFF_FLAGS=--release
+
+which built both levels from the sources to GDS, signed off the tile and the
+top with the release bars, ran the project's own checks, the top's floorplan
+and scan check on its finished layout and built the hand-off views. make
+exited 0 after 58 minutes (3,452 s). The thread count is pinned at 14. The
+release is named by its commit only; the repository holds no tag.
+
+::
+
+    signoff run signoff/sbe_tile.toml -j 14 --release
+    SIGNOFF PASS sbe_tile: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    signoff run signoff/sbe_engine.toml -j 14 --release
+    SIGNOFF PASS sbe_engine: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Both reports carry ``"release": true`` and nothing in ``not_run``, and
+``tb/pending`` is empty. The goals and the record passed (16 figures at the
+tile from record-1.3, 17 at the top from signoff-1.6-1). The clone
+rebuilt the tile exactly (its hand-off GDS, LEF and netlist have release 1.3's
+sums), and its top's finished DEF and GDS have the sums of the working build
+that signoff-1.6-1 read. The own checks passed after sign-off::
+
+    SCAN SHIFT PASS: 4 chains, 1064 shift cycles
+    SCAN SHIFT PASS: 6 chains, 8400 shift cycles
+    RESET X PASS: case both, 246 checks, 21114 gated edges in reset
+    RESET X PASS: case power_up, 294 checks, 4314 gated edges in reset
+    frame count: 65600 frames, 65600 steps, count 64 at the end, 0 errors
+    frames reset: 500 trials, 0 with a bad read, 0 bad reads, 0 other errors, 20659 reads
+    check_targets: all targets met   (tile and top)
+    check_top_floorplan: all targets met   (finished top)
+    flat timing: all four mode and corner sessions pass
+    memory list: 5 lists and 85 netlists checked
+    hand-off sdc: PASS
+
+Hand-off sums of the top::
+
+    90d5542b8ef501331c9290cc1b86f2b6  sbe_engine.gds
+    0d126030b9e3e4db6fb0e057bdfc4bea  sbe_engine.lef
+    15962439d86238c8d547022b80830ae5  sbe_engine.v
+    a988bc4d7ec74387f7432210d12a9d8b  sbe_engine_slow.lib
+    7ff5a9fffddcbc6d76f95cae4f51ac6b  sbe_engine_slow.spef
+
+Before the release run, on the working build of the same sources:
+
+sign-off passed every check of both levels: SIGNOFF PASS on ``sbe_tile`` (signoff-1.6-2, 29 passed, the record
 within 2% of record-1.3's figures), and on ``sbe_engine`` 28 checks passed with
 ``--record`` (signoff-1.6-1), whose one failure, levels, read a tile report
 older than the RTL and passed once signoff-1.6-2 had run (signoff-1.6-3).

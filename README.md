@@ -13,16 +13,15 @@ core cycles.
 
 ![Routed block of release 1.6: eight tiles in a folded ring over the south strip, drawn by make pictures](doc/images/sbe_engine_finish.png)
 
-Both levels pass every sign-off check at 1.1 GHz with the sources of
-release 1.6, on the working build: SIGNOFF PASS on `sbe_tile` (signoff-1.6-2)
-and every check of `sbe_engine` (signoff-1.6-1, whose one failure was the
-levels check against a tile report older than the RTL, passed in
-signoff-1.6-3 once signoff-1.6-2 had run), at a core period of 0.909 ns; the
-project's own checks passed. The clean-clone release run follows in
-`runs/release-1.6.rst`. Release 1.6 mends the AHB port after power-up and a
-bus reset and FRAMES across a core reset, and its top is a new layout run of
-the mended RTL; the tile is release 1.3's layout, rebuilt to the same sums.
-The same layout times clean at 1.0 ns. Releases 1.5 (4fb45a6), 1.4
+Both levels are **signed off at 1.1 GHz** in release 1.6, commit 3378a20: a
+clean clone ran `make signoff THREADS=14 SIGNOFF_FLAGS=--release`
+(release-1.6), and the sign-off command gave SIGNOFF PASS on `sbe_tile` and
+`sbe_engine` at a core period of 0.909 ns, with the release bars, the goals
+and the record, and the project's own checks and the hand-off views passed
+after them (`runs/release-1.6.rst`). Release 1.6 mends the AHB port after
+power-up and a bus reset and FRAMES across a core reset, and its top is a new
+layout run of the mended RTL; the tile is release 1.3's layout, rebuilt to the
+same sums. The same layout times clean at 1.0 ns. Releases 1.5 (4fb45a6), 1.4
 (6a9fb46), 1.3 (f03a1e0), 1.2 (34601f4), 1.1 (78d8c73) and 1.0 (7122a4a,
 1.0 GHz) keep their own records.
 
@@ -37,8 +36,8 @@ um) at 48% utilization, and the block is 412.416 x 400.320 um.
 
 The 1.1 GHz column is release 1.6: the tile's figures of the record run
 record-1.3 (commit a41bf71), whose layout every later release rebuilt to the
-same sums, and the top's of signoff-1.6-1 and its record on the new top
-layout. The 1.0 GHz column is `make grade-timing` on the same layout
+same sums, and the top's of signoff-1.6-1 and its record on the layout that
+release-1.6 signed off. The 1.0 GHz column is `make grade-timing` on the same layout
 (grade-1.6), with the core period at 1,000 ps and nothing else changed.
 Earlier releases' figures are in their records, and `runs/release-1.6.rst`
 sets 1.6 against 1.5.
@@ -79,7 +78,9 @@ from its first look to closure.
 
 ## Release 1.6
 
-Release 1.6 mends two faults of release 1.5 (`runs/release-1.6.rst`):
+Release 1.6 is commit 3378a20, signed off by the run release-1.6
+(`runs/release-1.6.rst`). It is named by its commit only; the repository
+holds no tag. What changed:
 
 * AHB port after power-up and a bus reset. On a bus whose HREADY is the
   port's own `ahb_hreadyout`, the address phase flops could hold a data phase
@@ -337,8 +338,7 @@ sources to GDS, runs the sign-off command on the tile and the top, then the
 project's own checks, the top's floorplan and scan check on its finished
 layout, and the hand-off views (`SIGNOFF_FLAGS=--record` writes
 `runs/signoff.csv`, `SIGNOFF_FLAGS=--release` applies the release bars). A
-whole run took about an hour and a half on 14 threads in the working build, most of
-it in the top's DRC.
+clean run took 58 minutes on 14 threads (release-1.6).
 
 The rules for a functional ECO of the finished top stay in the build, unused
 while `eco/` holds no patch: `make eco-sources` applies each `eco/*.patch` to
