@@ -266,6 +266,8 @@ release-1.6     3378a20  make signoff with SIGNOFF_FLAGS=     SIGNOFF PASS on sb
                          threads                              own checks, the finished top's floorplan
                                                               check and hand-off pass; 58 min; top
                                                               DEF and GDS as in the working build
+ci-1.6          1abb282  .ci/run in a fresh clone, 14         13 passed, 0 failed, 972 s
+                         threads, empty HOME
 ==============  =======  ===================================  =========================================
 
 engine-drc1 judged the top of c45a750 with the chains by clock that 94fb418

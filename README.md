@@ -321,8 +321,8 @@ across core resets on a late-resolving synchronizer model, checks the
 tile's floorplan, scan targets and placed netlist against the RTL, places the
 top on the tile's views and checks its floorplan and scan targets, and runs
 early sign-off of both levels on their placements. The top's synthesis reads the finished tile's slow view, so the
-synthesis step lays the tile out to GDS first. A clean run took about 24
-minutes on 14 threads (ci-1.5), most of it in mutants, and ends with a line of passed
+synthesis step lays the tile out to GDS first. A clean run took about 16
+minutes on 14 threads (ci-1.6), most of it in mutants, and ends with a line of passed
 and failed counts. The early runs print SIGNOFF PARTIAL, as a run of some
 checks always does. `THREADS` sets the thread count of every target (8 by
 default). `.ci/run` builds in `/var/cache/sbe-ci`, which it empties first, so
