@@ -188,15 +188,24 @@ Any other offset gives an ERROR response: ``ahb_hreadyout`` low with
 read-only register gets OKAY and has no effect. Bits outside a register's
 fields read 0 and are ignored on write.
 
-While ``hresetn`` is low the port holds no data phase: ``ahb_hreadyout`` is
-high and ``ahb_hresp`` low, as AHB-Lite asks of a slave in reset, from the
-moment ``hresetn`` falls, with ``hclk`` running or stopped and from power-up.
-A transfer whose data phase is in progress when ``hresetn`` falls, or whose
-address phase the bus completes while it is low, gets OKAY and has no effect:
-a write changes nothing and a read's data are not valid. This is so on a bus
-with a default slave, whose HREADY comes from that slave during a bus reset,
-and on a bus whose HREADY is ``ahb_hreadyout``. After a bus reset it is what
-the master expects, because it has abandoned the transfer.
+While ``hresetn`` is low the port holds no data phase of its own, and
+``ahb_hreadyout`` is high and ``ahb_hresp`` low, as AHB-Lite asks of a slave
+in reset. They take these values as ``hresetn`` falls, with ``hclk`` running or
+stopped. After power-up the port's response flops are unknown until ``hclk``
+runs: ``ahb_hreadyout`` is high from the first rising edge of ``hclk`` in reset
+and ``ahb_hresp`` low from the second, so ``hclk`` must give two rising edges
+while ``hresetn`` is low at power-up. A transfer whose data phase is in
+progress when ``hresetn`` falls gets OKAY and has no effect: a write changes
+nothing and a read's data are not valid. After a bus reset this is what the
+master expects, because it has abandoned the transfer.
+
+A transfer whose address phase the bus completes while ``hresetn`` is low gets
+the two-cycle ERROR response and has no effect. A master in reset drives IDLE,
+so this happens only where the block's ``hresetn`` falls alone while its
+masters run. It holds on a bus with a default slave and on a bus whose HREADY
+is ``ahb_hreadyout``. The ERROR ends on the second rising edge of ``hclk``
+after the address phase, whether or not ``hresetn`` has risen by then, and a
+master can repeat the transfer once the register file is out of reset.
 
 A transfer whose address phase the bus completes on the first or second
 rising edge of ``hclk`` after ``hresetn`` rises, while the register file is
@@ -204,18 +213,12 @@ still in reset, waits in its data phase with ``ahb_hreadyout`` low. It is
 performed once the register file is out of reset: a write takes effect and a
 read returns the register after the reset, with OKAY on the fourth rising edge
 of ``hclk`` after ``hresetn`` rises (ERROR on the fourth and fifth for an
-unmapped offset). No transfer is performed while the register file is in
-reset, and after the reset an IDLE gets a zero-wait OKAY.
-
-The port cannot tell a reset of the block alone from a bus reset, so the same
-holds when only the block's ``hresetn`` falls while its masters run. A
-transfer that meets that reset gets OKAY and has no effect, on either bus. The
-port cannot hold such a transfer, because on a bus whose HREADY is
-``ahb_hreadyout`` any state of the port that held it could also be the state in
-which its flops power up, and the port would then complete a data phase that
-no master holds, with whatever ``ahb_hwdata`` is on the bus. A system that
-resets the block alone must keep its masters off the port until ``hresetn``
-has risen.
+unmapped offset). If ``hresetn`` falls again while the transfer waits, it gets
+ERROR and has no effect. These ERROR responses are the only cycles in which
+``ahb_hreadyout`` can be low while ``hresetn`` is low. No transfer is performed
+while the register file is in reset, none that the port takes during its reset
+gets OKAY without being performed, and after the reset an IDLE gets a
+zero-wait OKAY.
 
 STATUS bits:
 
@@ -353,10 +356,10 @@ fabric reset during a handshake       the core half returns to idle within three
                                       values written before START, and one not
                                       yet committed is dropped with no run and
                                       no START_REFUSED
-AHB transfer that meets ``hresetn``   OKAY with no effect; a read's data are
-(data phase in progress when it       not valid (see the register map)
-falls, or address phase while it is
-low)
+AHB data phase in progress when       OKAY with no effect; a read's data are
+``hresetn`` falls                     not valid (see the register map)
+AHB address phase while ``hresetn``   two-cycle ERROR with no effect (see the
+is low                                register map)
 AHB transfer taken on the first or    held in its data phase and performed once
 second edge after ``hresetn`` rises   the register file is out of reset (see
                                       the register map)

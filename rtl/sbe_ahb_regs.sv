@@ -9,11 +9,11 @@
 // ended, because the core's new levels reach the fabric only through the
 // synchronizers.
 // The address phase flops follow the bus whenever HREADY is high, and only
-// the data phase flag takes hresetn itself. While hresetn is low the port
-// holds no data phase, so HREADYOUT is high and a transfer then has no
-// effect. A transfer that the bus hands over while the register file is still
-// in reset after hresetn rises is held in its data phase and performed once
-// the reset ends.
+// the data phase flag takes hresetn itself, so the port holds no data phase
+// through a fabric reset. A transfer that the bus hands over while hresetn is
+// low gets the ERROR response, and one handed over while the register file is
+// still in reset after hresetn rises is held in its data phase and performed
+// once the reset ends.
 module sbe_ahb_regs (
   input  logic        hclk,
   input  logic        hresetn,
@@ -102,6 +102,8 @@ module sbe_ahb_regs (
   logic        write_strobe;
   logic        ctrl_write;
   logic        error_second;
+  logic        refusal;
+  logic        refusal_second;
   logic [1:0]  core_reset_tail;
   logic        frames_hidden;
 
@@ -181,9 +183,7 @@ module sbe_ahb_regs (
   );
 
   // The flag is cleared asynchronously, so that no data phase left by the bus
-  // or by power-up outlives a reset, even one in which hclk does not run. Any
-  // state that could hold a transfer taken while hresetn is low could equally
-  // be the state in which the flops power up.
+  // or by power-up outlives a reset, even one in which hclk does not run.
   always_ff @(posedge phase_clk or negedge hresetn) begin
     if (!hresetn) begin
       phase_valid <= 1'b0;
@@ -204,6 +204,17 @@ module sbe_ahb_regs (
 
   always_ff @(posedge hclk) begin
     held <= phase_next & ~rst_n;
+  end
+
+  // Refusal in reset
+  // A held transfer without the data phase flag was taken, or caught, while
+  // hresetn was low. It gets the two-cycle ERROR response with no effect. The
+  // second cycle's flop takes no reset, because the refusal runs in reset, so
+  // after power-up it is known from the second hclk edge.
+  assign refusal = held & ~phase_valid;
+
+  always_ff @(posedge hclk) begin
+    refusal_second <= refusal;
   end
 
   assign read_index = held ? phase_index : address_index;
@@ -237,13 +248,13 @@ module sbe_ahb_regs (
     end
   end
 
-  assign ahb_hresp = error_second & rst_n;
+  assign ahb_hresp = (error_second & rst_n) | refusal | refusal_second;
 
   // Writes wait for the reset to end and for the handshakes
   assign write_valid = phase_valid & phase_write & phase_mapped & ~held & rst_n;
   assign write_stall = write_valid & (start_pending | clear_pending);
   assign write_strobe = write_valid & ~start_pending & ~clear_pending;
-  assign ahb_hreadyout = ~(phase_valid & (held | ~rst_n)) & ~(error_first & rst_n) & ~write_stall;
+  assign ahb_hreadyout = ~(phase_valid & (held | ~rst_n)) & ~refusal & ~(error_first & rst_n) & ~write_stall;
 
   assign ctrl_write = write_strobe & (phase_index == REG_CTRL);
   assign start_write = ctrl_write & ahb_hwdata[0] & ~core_reset;
