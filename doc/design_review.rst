@@ -73,15 +73,17 @@ Findings
      - serious
      - The reset synchronizers assert asynchronously, and the stream
        handshake outputs and ``irq_done`` are forced to idle at once.
-       ``ahb_hreadyout`` is high and ``ahb_hresp`` low in reset, from the
-       port's data phase flag, which ``hresetn`` clears at once, and the
-       synchronized reset, from power-up too.
+       ``ahb_hreadyout`` is high and ``ahb_hresp`` low in reset on an idle
+       bus, from the port's data phase flag, which ``hresetn`` clears at once,
+       and the synchronized reset. After power-up they are known from the
+       second ``hclk`` edge in reset, because the flops of the ERROR response
+       that a transfer taken in reset gets take no reset.
      - ``+test=reset_edges``, with each reset asserted between edges while
        valid and ready are high, and once with the clock stopped;
        ``+test=resets``, parts ``single_slave_power_up``,
        ``single_slave_bus_reset_write`` and
        ``single_slave_bus_reset_unmapped``; ``make reset-x``, case
-       ``powerup``. Passes.
+       ``power_up``. Passes.
    * - LM-2
      - ``irq_done`` is 1 and the enable of its bank is low. ``rst_n`` is
        asserted, no clock pulse reaches the flop, and it stays 1 (and X at
@@ -266,9 +268,9 @@ exist yet.
      - A transfer that the bus hands the port while the register file is
        still in reset after ``hresetn`` rises waits in its data phase
        (``ahb_hreadyout`` low) until the register file leaves its reset, and
-       is then performed. One that meets ``hresetn`` itself gets OKAY and has
-       no effect: holding it would also hold, on a bus whose HREADY is
-       ``ahb_hreadyout``, the data phase that the flops show at power-up.
+       is then performed. One that the bus hands the port while ``hresetn``
+       itself is low gets the two-cycle ERROR response and has no effect, and
+       one whose data phase ``hresetn`` cuts gets OKAY with no effect.
      - ``interface_cases``, part ``ahb_reset_release``; ``resets``, parts
        ``bus_reset_address_phase``, ``fabric_reset_bus_running``,
        ``fabric_reset_data_phase`` and the ``single_slave`` parts; ``make
@@ -686,8 +688,8 @@ simulations of their own.
        flops' arbitrary values, and an unmapped index gives ERROR to an IDLE.
      - serious
      - The data phase flag is cleared by ``hresetn`` itself, so no data phase
-       outlives a reset, clocked or not. A transfer that meets ``hresetn``
-       gets OKAY with no effect, and the gate on ``ahb_hreadyout`` is gone.
+       outlives a reset, clocked or not, and the gate on ``ahb_hreadyout`` is
+       gone.
      - ``resets``, part ``fabric_clock_stop_reset``; ``make reset-x``, case
        ``power_up``
    * - RV-3
