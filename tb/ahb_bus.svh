@@ -10,7 +10,7 @@
   localparam logic [31:0] BUS_OTHER_DATA = 32'hA5A5_0104;
   localparam logic [11:0] BUS_UNMAPPED = 12'h040;
   localparam real BUS_OUTPUT_DELAY = 0.1;
-  localparam int BUS_MAX = 16;
+  localparam int BUS_MAX = 64;
 
   function automatic int bus_decode(logic [11:0] addr);
     if (addr[11:8] == 4'h0) return SLAVE_ENGINE;
@@ -36,10 +36,13 @@
   logic [31:0] bus_rdata [BUS_MAX];
   bit          bus_error [BUS_MAX];
   int          bus_waits [BUS_MAX];
+  bit          bus_first_hresp [BUS_MAX];
+  bit          bus_taken_in_reset [BUS_MAX];
   longint      bus_address_edge [BUS_MAX];
   longint      bus_end_edge [BUS_MAX];
   int bus_count = 0;
   int bus_release = 0;
+  int bus_refusals = 0;
 
   // Master registers
   int bus_next = 0;
@@ -120,7 +123,11 @@
           bus_end_edge[data_index] = bus_edge + 1;
         end
         data_index = address_index;
-        if (address_index >= 0) bus_address_edge[address_index] = bus_edge + 1;
+        if (address_index >= 0) begin
+          bus_address_edge[address_index] = bus_edge + 1;
+          bus_taken_in_reset[address_index] = (hresetn === 1'b0);
+          if (hresetn === 1'b0 && bus_decode(bus_addr[address_index]) == SLAVE_ENGINE) bus_refusals++;
+        end
         if (next < bus_release && next < bus_count) begin
           address_index = next;
           next++;
@@ -135,6 +142,7 @@
         end
         wdata = (data_index >= 0 && bus_write[data_index]) ? bus_wdata[data_index] : '0;
       end else if (data_index >= 0) begin
+        if (bus_waits[data_index] == 0) bus_first_hresp[data_index] = (bus_hresp === 1'b1);
         bus_waits[data_index]++;
       end
 
@@ -183,11 +191,14 @@
   end
 
   // Protocol of the engine's port on this bus. A slave drives HREADYOUT high
-  // and HRESP low throughout a reset, and ERROR takes two cycles.
+  // and HRESP low throughout a reset, except in the ERROR that refuses a
+  // transfer taken while hresetn is low, and ERROR takes two cycles.
   int bus_reset_samples = 0;
   int bus_reset_wrong = 0;
+  int bus_refusal_samples = 0;
   int bus_errors = 0;
   int bus_error_wrong = 0;
+  int bus_refusal_errors = 0;
   bit bus_error_first = 1'b0;
 
   function automatic bit bus_engine_data_phase();
@@ -196,19 +207,29 @@
 
   always @(hclk_sample) begin
     bit engine_phase;
+    bit refusal_phase;
     if (bus_active) begin
       engine_phase = bus_engine_data_phase();
+      refusal_phase = engine_phase && bus_taken_in_reset[bus_data_index];
       if (hresetn === 1'b0) begin
-        bus_reset_samples++;
-        if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0) bus_reset_wrong++;
+        if (refusal_phase) begin
+          bus_refusal_samples++;
+        end else begin
+          bus_reset_samples++;
+          if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0) bus_reset_wrong++;
+        end
       end
       if (engine_phase && ahb_hresp === 1'b1) begin
         if (ahb_hreadyout !== 1'b1) begin
           if (bus_error_first) bus_error_wrong++;
           bus_error_first = 1'b1;
         end else begin
-          if (!bus_error_first) bus_error_wrong++;
-          else bus_errors++;
+          if (!bus_error_first) begin
+            bus_error_wrong++;
+          end else begin
+            bus_errors++;
+            if (refusal_phase) bus_refusal_errors++;
+          end
           bus_error_first = 1'b0;
         end
       end else begin
@@ -234,10 +255,13 @@
     bus_select = SLAVE_DEFAULT;
     bus_other_waits = 0;
     bus_other_left = 0;
+    bus_refusals = 0;
     bus_reset_samples = 0;
     bus_reset_wrong = 0;
+    bus_refusal_samples = 0;
     bus_errors = 0;
     bus_error_wrong = 0;
+    bus_refusal_errors = 0;
     bus_error_first = 1'b0;
     ahb_hsel = 1'b0;
     ahb_haddr = BUS_PARK_ADDR[7:0];
@@ -275,6 +299,8 @@
     bus_rdata[index] = 'x;
     bus_error[index] = 1'b0;
     bus_waits[index] = 0;
+    bus_first_hresp[index] = 1'b0;
+    bus_taken_in_reset[index] = 1'b0;
     bus_address_edge[index] = -1;
     bus_end_edge[index] = -1;
     bus_count++;
@@ -356,11 +382,11 @@
     check(bus_error[index] && bus_waits[index] == 1,
           $sformatf("%s: unmapped read answers ERROR after one wait (%0d waits)", part, bus_waits[index]));
     check(bus_reset_samples > 0 && bus_reset_wrong == 0,
-          $sformatf("%s: ahb_hreadyout 1 and ahb_hresp 0 at every edge with hresetn low (%0d of %0d samples wrong)",
-                    part, bus_reset_wrong, bus_reset_samples));
-    check(bus_errors > 0 && bus_error_wrong == 0,
-          $sformatf("%s: ERROR responses in their two-cycle form (%0d seen, %0d wrong)", part, bus_errors,
-                    bus_error_wrong));
+          $sformatf("%s: ahb_hreadyout 1 and ahb_hresp 0 at every edge with hresetn low outside the refusals (%0d of %0d samples wrong, %0d refusal samples left out)",
+                    part, bus_reset_wrong, bus_reset_samples, bus_refusal_samples));
+    check(bus_errors > 0 && bus_error_wrong == 0 && bus_refusal_errors == bus_refusals,
+          $sformatf("%s: ERROR responses in their two-cycle form (%0d seen, %0d wrong, %0d of %0d refusals among them)",
+                    part, bus_errors, bus_error_wrong, bus_refusal_errors, bus_refusals));
   endtask
 
   // Bus-wide reset released just after edge 0. With early set the master is
@@ -404,42 +430,147 @@
   endtask
 
   // hresetn alone, with the bus running. The other slave holds its data phase
-  // for WAITS edges while the engine's transfer waits in its address phase.
-  // hresetn falls just after edge F, and the other slave's HREADYOUT rises
-  // after edge F (taken_edge 1) or F + 1 (taken_edge 2), so the bus takes the
-  // engine's address phase on that edge of the reset.
-  task automatic bus_running_case(string name, bit write, int taken_edge, logic [31:0] value);
-    localparam int WAITS = 6;
-    longint first;
-    longint ready_rise;
-    longint fall;
-    int other;
-    int index;
+  // for BUS_RUNNING_WAITS edges while the engine's first transfer (first),
+  // queued behind it (other), waits in its address phase. hresetn falls just
+  // after edge F and stays low for hold ns, and the other slave's HREADYOUT
+  // rises after edge F (taken_edge 1) or F + 1 (taken_edge 2), so the bus
+  // takes the engine's address phase on that edge of the reset. rise_edge is
+  // the last edge before hresetn rises.
+  localparam int BUS_RUNNING_WAITS = 6;
 
-    bus_other_waits = WAITS;
-    other = bus_add(BUS_OTHER_ADDR, 1'b0);
-    index = bus_add(write ? {4'h0, REG_CSCALE} : {4'h0, REG_ID}, write, value);
+  task automatic bus_running_reset(string name, int other, int first, int taken_edge, real hold,
+                                   output longint fall, output longint rise_edge);
+    longint start;
+    longint ready_rise;
+
+    bus_other_waits = BUS_RUNNING_WAITS;
     @(bus_tick);
     bus_release = bus_count;
-    first = bus_edge + 1;
-    ready_rise = first + 1 + WAITS;
+    start = bus_edge + 1;
+    ready_rise = start + 1 + BUS_RUNNING_WAITS;
     fall = ready_rise - (taken_edge - 1);
     bus_wait_edge(fall - 1);
     #(HCLK_PERIOD - BUS_OUTPUT_DELAY + 0.05);
     hresetn = 1'b0;
-    #(6.0);
+    #(hold);
     hresetn = 1'b1;
-    bus_wait_end(index, 30, name);
-    bus_expect(bus_address_edge[other] == first + 1 && bus_end_edge[other] == ready_rise + 1 &&
-               bus_address_edge[index] == fall + taken_edge,
+    rise_edge = bus_edge;
+    bus_wait_end(bus_count - 1, 40, name);
+    bus_expect(bus_address_edge[other] == start + 1 && bus_end_edge[other] == ready_rise + 1 &&
+               bus_address_edge[first] == fall + taken_edge,
                $sformatf("%s: other slave's data phase ends and the engine's address phase is taken on edge %0d of the reset",
-                         name, bus_address_edge[index] - fall));
-    note($sformatf("%s: hresetn low from edge %0d + 0.05 ns for 6 ns, address phase on edge %0d, data phase ended on edge %0d with %s",
-                   name, fall, bus_address_edge[index], bus_end_edge[index], bus_response(index)));
-    // The address phase meets hresetn low, so the data phase ends on the next
-    // edge, after the rise on edge 3
-    bus_check_cut(name, index, fall + taken_edge + 1);
+                         name, bus_address_edge[first] - fall));
+    for (int index = first; index < bus_count; index++) begin
+      note($sformatf("%s: hresetn low from edge %0d + 0.05 ns for %0.1f ns, 0x%03h address phase on edge %0d, data phase ended on edge %0d with %s",
+                     name, fall, hold, bus_addr[index], bus_address_edge[index], bus_end_edge[index],
+                     bus_response(index)));
+    end
     bus_other_waits = 0;
+  endtask
+
+  // A transfer taken while hresetn is low gets the two-cycle ERROR, ending on
+  // the second edge after its address phase, and has no effect. With
+  // read_back a refused write's register is read afterwards and must hold
+  // its reset value 0. An OKAY would be allowed only once the register file
+  // is out of reset and with the transfer performed, so the message says
+  // where a wrong OKAY ended.
+  task automatic bus_check_refused(string name, int index, longint rise_edge, bit read_back);
+    int back;
+    logic [31:0] after;
+    longint end_edge;
+    string seen;
+
+    after = 'x;
+    if (read_back && bus_write[index]) begin
+      bus_access(bus_addr[index], 1'b0, '0, back);
+      after = bus_rdata[back];
+    end
+    end_edge = bus_end_edge[index];
+    if (end_edge < 0) seen = "no end";
+    else if (bus_error[index]) seen = $sformatf("ERROR after %0d waits, HRESP %b in the first", bus_waits[index],
+                                                bus_first_hresp[index]);
+    else if (end_edge <= rise_edge) seen = "OKAY with hresetn low";
+    else if (end_edge <= rise_edge + 2) seen = "OKAY with the register file in reset";
+    else if (!bus_write[index]) seen = $sformatf("OKAY after the reset, read data 0x%08h", bus_rdata[index]);
+    else if (!read_back) seen = "OKAY after the reset";
+    else if (after === bus_wdata[index]) seen = "OKAY after the reset, the write performed";
+    else seen = "OKAY after the reset, the write not performed";
+    check(bus_error[index] && bus_waits[index] == 1 && bus_first_hresp[index] &&
+          end_edge == bus_address_edge[index] + 2,
+          $sformatf("%s: two-cycle ERROR ending on the second edge after the address phase (%s, on edge %0d after it)",
+                    name, seen, end_edge - bus_address_edge[index]));
+    if (read_back && bus_write[index]) begin
+      check(after === 32'h0 && !bus_error[back],
+            $sformatf("%s: the refused write has no effect (0x%02h reads 0x%08h after the reset, written 0x%08h)",
+                      name, bus_addr[index][7:0], after, bus_wdata[index]));
+    end
+  endtask
+
+  // A transfer taken on the first or second edge after hresetn rises is held
+  // and ends OKAY on the fourth edge after the rise
+  function automatic void bus_check_held(string name, int index, longint rise_edge);
+    check(bus_end_edge[index] == rise_edge + 4 && !bus_error[index],
+          $sformatf("%s: taken on edge %0d after hresetn rises, held and ended OKAY on the fourth (%s on edge %0d)",
+                    name, bus_address_edge[index] - rise_edge, bus_response(index), bus_end_edge[index] - rise_edge));
+  endfunction
+
+  task automatic bus_running_case(string name, bit write, int taken_edge, logic [31:0] value);
+    longint fall;
+    longint rise_edge;
+    int other;
+    int index;
+
+    other = bus_add(BUS_OTHER_ADDR, 1'b0);
+    index = bus_add(write ? {4'h0, REG_CSCALE} : {4'h0, REG_ID}, write, value);
+    bus_running_reset(name, other, index, taken_edge, 6.0, fall, rise_edge);
+    bus_check_refused(name, index, rise_edge, 1'b1);
+  endtask
+
+  // The master repeats the refused write at once, and its address phase,
+  // taken on the edge that ends the first ERROR, still meets hresetn low. The
+  // read of ID queued behind is taken on the first or second edge after the
+  // rise, so it is held and returns ID.
+  task automatic bus_running_back_to_back(string name, int taken_edge, logic [31:0] value);
+    longint fall;
+    longint rise_edge;
+    int other;
+    int write;
+    int again;
+    int read;
+
+    other = bus_add(BUS_OTHER_ADDR, 1'b0);
+    write = bus_add({4'h0, REG_CSCALE}, 1'b1, value);
+    again = bus_add({4'h0, REG_CSCALE}, 1'b1, value);
+    read = bus_add({4'h0, REG_ID}, 1'b0);
+    bus_running_reset(name, other, write, taken_edge, 11.0, fall, rise_edge);
+    bus_expect(bus_address_edge[again] == fall + taken_edge + 2 && rise_edge == fall + 4,
+               $sformatf("%s: the repeat taken on edge %0d of the reset, hresetn rising after edge 4",
+                         name, bus_address_edge[again] - fall));
+    bus_check_refused({name, ", first write"}, write, rise_edge, 1'b0);
+    bus_check_refused({name, ", repeat"}, again, rise_edge, 1'b1);
+    bus_check_held({name, ", read of ID behind"}, read, rise_edge);
+    bus_check_effect({name, ", read of ID behind"}, read);
+  endtask
+
+  // The master repeats the refused write at once, and the repeat is taken on
+  // the edge that ends the ERROR, the first or second after the rise, so it
+  // is held and takes effect
+  task automatic bus_running_repeat(string name, int taken_edge, logic [31:0] value);
+    longint fall;
+    longint rise_edge;
+    int other;
+    int write;
+    int again;
+
+    other = bus_add(BUS_OTHER_ADDR, 1'b0);
+    write = bus_add({4'h0, REG_CSCALE}, 1'b1, value);
+    again = bus_add({4'h0, REG_CSCALE}, 1'b1, value);
+    bus_running_reset(name, other, write, taken_edge, 6.0, fall, rise_edge);
+    bus_expect(rise_edge == fall + 2, $sformatf("%s: hresetn rises after edge 2 of the reset (edge %0d)", name,
+                                                rise_edge - fall));
+    bus_check_refused({name, ", first write"}, write, rise_edge, 1'b0);
+    bus_check_held({name, ", repeat"}, again, rise_edge);
+    bus_check_effect({name, ", repeat"}, again);
   endtask
 
   task automatic test_fabric_reset_bus_running();
@@ -449,6 +580,10 @@
     bus_running_case("engine reset alone, write of CSCALE taken on edge 2 of the reset", 1'b1, 2, 32'h0000_0B62);
     bus_running_case("engine reset alone, read of ID taken on edge 1 of the reset", 1'b0, 1, '0);
     bus_running_case("engine reset alone, read of ID taken on edge 2 of the reset", 1'b0, 2, '0);
+    bus_running_back_to_back("engine reset alone, write of CSCALE on edge 1 repeated in reset", 1, 32'h0000_0C84);
+    bus_running_back_to_back("engine reset alone, write of CSCALE on edge 2 repeated in reset", 2, 32'h0000_0D95);
+    bus_running_repeat("engine reset alone, write of CSCALE on edge 1 repeated after the rise", 1, 32'h0000_0EA6);
+    bus_running_repeat("engine reset alone, write of CSCALE on edge 2 repeated after the rise", 2, 32'h0000_0FB7);
     bus_protocol_checks("fabric_reset_bus_running");
     bus_detach();
   endtask
