@@ -26,6 +26,7 @@
   // Responses at every edge, sampled just before it: in reset, and after it
   // while the master is idle
   bit single_watch = 1'b0;
+  bit single_power_up = 1'b0;
   int single_reset_edges = 0;
   int single_reset_wrong = 0;
   int single_idle_edges = 0;
@@ -33,10 +34,17 @@
   string single_first_wrong = "";
 
   always @(hclk_sample) begin
+    bit ready_wrong;
+    bit resp_wrong;
     if (single_watch) begin
       if (hresetn === 1'b0) begin
         single_reset_edges++;
-        if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0) begin
+        // After power-up HREADYOUT is known from the first edge in reset and
+        // HRESP from the second. The samples come just before the edges, so
+        // the first is not checked and the second checks HREADYOUT alone.
+        ready_wrong = (ahb_hreadyout !== 1'b1) && !(single_power_up && single_reset_edges == 1);
+        resp_wrong = (ahb_hresp !== 1'b0) && !(single_power_up && single_reset_edges <= 2);
+        if (ready_wrong || resp_wrong) begin
           single_reset_wrong++;
           if (single_first_wrong == "") begin
             single_first_wrong = $sformatf("edge %0d in reset: ahb_hreadyout %b, ahb_hresp %b",
@@ -57,7 +65,8 @@
     end
   end
 
-  task automatic single_watch_start();
+  task automatic single_watch_start(bit power_up = 1'b0);
+    single_power_up = power_up;
     single_reset_edges = 0;
     single_reset_wrong = 0;
     single_idle_edges = 0;
@@ -80,8 +89,9 @@
 
   task automatic single_check_edges(string name, int reset_edges);
     check(single_reset_edges == reset_edges && single_reset_wrong == 0,
-          $sformatf("%s: ahb_hreadyout 1 and ahb_hresp 0 at every edge in reset (%0d of %0d wrong, %0d expected)",
-                    name, single_reset_wrong, single_reset_edges, reset_edges));
+          $sformatf("%s: ahb_hreadyout 1 and ahb_hresp 0 at every edge in reset%s (%0d of %0d wrong, %0d expected)",
+                    name, single_power_up ? " from power-up, HREADYOUT from the first and HRESP from the second" : "",
+                    single_reset_wrong, single_reset_edges, reset_edges));
     check(single_idle_edges == SINGLE_IDLE_EDGES && single_idle_wrong == 0,
           $sformatf("%s: zero-wait OKAY on every IDLE after the reset (%0d of %0d wrong)", name,
                     single_idle_wrong, single_idle_edges));
@@ -96,6 +106,8 @@
     localparam realtime Rise = 14.2ns;
     logic [7:0] registers [5] = '{REG_IRQ_ENABLE, REG_STEPS, REG_DT, REG_RAMP, REG_CSCALE};
     logic [31:0] value;
+    logic ready_second;
+    logic resp_second;
     string name;
 
     name = "power-up";
@@ -106,11 +118,14 @@
     ahb_haddr = REG_STEPS;
     ahb_hwdata = single_next_wdata();
     single_wdata_running = 1'b1;
-    single_watch_start();
-    #0.01;
-    check(hresetn === 1'b0 && ahb_hreadyout === 1'b1 && ahb_hresp === 1'b0,
-          $sformatf("%s: ahb_hreadyout 1 and ahb_hresp 0 at the first hclk edge (%b, %b)", name,
-                    ahb_hreadyout, ahb_hresp));
+    single_watch_start(1'b1);
+    repeat (2) @(hclk_sample);
+    ready_second = ahb_hreadyout;
+    resp_second = ahb_hresp;
+    @(hclk_sample);
+    check(hresetn === 1'b0 && ready_second === 1'b1 && ahb_hreadyout === 1'b1 && ahb_hresp === 1'b0,
+          $sformatf("%s: ahb_hreadyout 1 after the first hclk edge in reset, ahb_hresp 0 after the second (%b%b, then %b%b)",
+                    name, ready_second, resp_second, ahb_hreadyout, ahb_hresp));
 
     #(Rise - $realtime);
     hresetn = 1'b1;
