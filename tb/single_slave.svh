@@ -221,6 +221,337 @@
           "unmapped read after the bus resets gives a two-cycle ERROR response");
   endtask
 
+  // Resets of the block alone: hresetn falls and rises while the master goes
+  // on issuing transfers back to back. A trial counts time from a reference
+  // edge, edge n at n * HCLK_PERIOD, and keeps every change of hresetn out of
+  // the gap between a sample and its edge, so that a sample's hresetn is the
+  // edge's.
+  localparam int SINGLE_TRIAL_EDGES = 64;
+  localparam int SINGLE_REFUSED = 0;
+  localparam int SINGLE_HELD = 1;
+  localparam int SINGLE_CUT = 2;
+  localparam int SINGLE_PLAIN = 3;
+
+  real single_fall [2];
+  real single_rise [2];
+  int single_resets = 0;
+  int single_kind [AHB_SEQ_MAX];
+  int single_address_edge [AHB_SEQ_MAX];
+  int single_end_edge [AHB_SEQ_MAX];
+  logic [31:0] single_expected_data [AHB_SEQ_MAX];
+  logic [31:0] single_model [16];
+
+  bit single_trial_watch = 1'b0;
+  realtime single_trial_zero = 0.0;
+  int single_last_sample = 0;
+  logic single_sample_ready [SINGLE_TRIAL_EDGES];
+  logic single_sample_resp [SINGLE_TRIAL_EDGES];
+  logic single_sample_resetn [SINGLE_TRIAL_EDGES];
+
+  // Sample n comes just before edge n
+  always @(hclk_sample) begin
+    int edge_number;
+    if (single_trial_watch) begin
+      edge_number = int'(($realtime - single_trial_zero) / HCLK_PERIOD);
+      if (edge_number > 0 && edge_number < SINGLE_TRIAL_EDGES) begin
+        single_sample_ready[edge_number] = ahb_hreadyout;
+        single_sample_resp[edge_number] = ahb_hresp;
+        single_sample_resetn[edge_number] = hresetn;
+        single_last_sample = edge_number;
+      end
+    end
+  end
+
+  function automatic bit single_low_at(int edge_number);
+    for (int r = 0; r < single_resets; r++) begin
+      if (edge_number * HCLK_PERIOD > single_fall[r] && edge_number * HCLK_PERIOD < single_rise[r]) return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  // Last edge before the latest rise of hresetn ahead of edge_number, or -1
+  function automatic int single_rise_edge(int edge_number);
+    int rise_edge;
+    rise_edge = -1;
+    for (int r = 0; r < single_resets; r++) begin
+      if (single_rise[r] < edge_number * HCLK_PERIOD) rise_edge = $rtoi(single_rise[r] / HCLK_PERIOD);
+    end
+    return rise_edge;
+  endfunction
+
+  // Outcome of each transfer in ahb_seq_*, from the edge of its address
+  // phase. Taken with hresetn low: ERROR ending on the second edge after it.
+  // Taken on the first or second edge after a rise: held to OKAY on the
+  // fourth edge after the rise, or, if hresetn falls again while it waits
+  // (up to the third edge after the rise), ERROR ending on the second edge
+  // after that fall. Otherwise a zero-wait OKAY. The model keeps the
+  // settings registers, so that every read has an expected value.
+  function automatic void single_expect(int first, int count);
+    int edge_number;
+    int rise_edge;
+    int index;
+
+    foreach (single_model[r]) single_model[r] = 32'h0;
+    single_model[REG_ID[5:2]] = ENGINE_ID;
+    edge_number = first;
+    for (int k = 0; k < count; k++) begin
+      single_address_edge[k] = edge_number;
+      rise_edge = single_rise_edge(edge_number);
+      if (single_low_at(edge_number)) begin
+        single_kind[k] = SINGLE_REFUSED;
+        single_end_edge[k] = edge_number + 2;
+      end else if (rise_edge >= 0 && edge_number - rise_edge <= 2) begin
+        single_kind[k] = SINGLE_HELD;
+        single_end_edge[k] = rise_edge + 4;
+        for (int r = 0; r < single_resets; r++) begin
+          if (single_fall[r] > edge_number * HCLK_PERIOD && single_fall[r] < (rise_edge + 3) * HCLK_PERIOD) begin
+            single_kind[k] = SINGLE_CUT;
+            single_end_edge[k] = $rtoi(single_fall[r] / HCLK_PERIOD) + 2;
+          end
+        end
+      end else begin
+        single_kind[k] = SINGLE_PLAIN;
+        single_end_edge[k] = edge_number + 1;
+      end
+      index = ahb_seq_addr[k][5:2];
+      single_expected_data[k] = 'x;
+      if (single_kind[k] == SINGLE_HELD || single_kind[k] == SINGLE_PLAIN) begin
+        if (ahb_seq_write[k]) single_model[index] = {16'h0, ahb_seq_data[k][15:0]};
+        else single_expected_data[k] = single_model[index];
+      end
+      edge_number = single_end_edge[k];
+    end
+  endfunction
+
+  function automatic string single_transfer(int k);
+    return $sformatf("%s 0x%02h", ahb_seq_write[k] ? "write to" : "read of", ahb_seq_addr[k]);
+  endfunction
+
+  function automatic string single_expected(int k);
+    case (single_kind[k])
+      SINGLE_REFUSED: return $sformatf("taken on edge %0d with hresetn low, two-cycle ERROR ending on edge %0d",
+                                       single_address_edge[k], single_end_edge[k]);
+      SINGLE_HELD: return $sformatf("taken on edge %0d after hresetn rises, held, OKAY on edge %0d",
+                                    single_address_edge[k], single_end_edge[k]);
+      SINGLE_CUT: return $sformatf("held from edge %0d and cut by hresetn, two-cycle ERROR ending on edge %0d",
+                                   single_address_edge[k], single_end_edge[k]);
+      default: return $sformatf("taken on edge %0d, zero-wait OKAY", single_address_edge[k]);
+    endcase
+  endfunction
+
+  task automatic single_set_resets(real fall, real rise, real second_fall = 0.0, real second_rise = 0.0);
+    single_fall[0] = fall;
+    single_rise[0] = rise;
+    single_fall[1] = second_fall;
+    single_rise[1] = second_rise;
+    single_resets = second_fall > 0.0 ? 2 : 1;
+  endtask
+
+  task automatic single_set(int k, logic [7:0] address, bit write, logic [31:0] data = '0);
+    ahb_seq_addr[k] = address;
+    ahb_seq_write[k] = write;
+    ahb_seq_data[k] = data;
+  endtask
+
+  // One trial of the transfers given by single_set and the resets given by
+  // single_set_resets, with the first address phase on edge first
+  task automatic single_block_trial(string name, int first, int count);
+    realtime zero;
+    int end_edge [AHB_SEQ_MAX];
+    int error_cycle [SINGLE_TRIAL_EDGES];
+    int last_end;
+    int reset_samples;
+    int reset_wrong;
+    int error_samples;
+    int error_wrong;
+    int idle_samples;
+    int idle_wrong;
+    logic [7:0] written [$];
+    bit ok;
+
+    single_expect(first, count);
+    foreach (single_sample_ready[n]) begin
+      single_sample_ready[n] = 'x;
+      single_sample_resp[n] = 'x;
+      single_sample_resetn[n] = 'x;
+    end
+    single_last_sample = 0;
+    @(posedge hclk);
+    zero = $realtime;
+    single_trial_zero = zero;
+    single_trial_watch = 1'b1;
+    fork
+      begin
+        for (int r = 0; r < single_resets; r++) begin
+          #(zero + single_fall[r] - $realtime);
+          hresetn = 1'b0;
+          #(zero + single_rise[r] - $realtime);
+          hresetn = 1'b1;
+        end
+      end
+      begin
+        #((first - 1) * HCLK_PERIOD + 0.1);
+        ahb_sequence(count);
+      end
+    join
+
+    for (int k = 0; k < count; k++) end_edge[k] = int'((ahb_seq_address_edge[k] - zero) / HCLK_PERIOD) + 1;
+    last_end = end_edge[count - 1];
+    if (last_end < 0 || last_end + SINGLE_IDLE_EDGES >= SINGLE_TRIAL_EDGES) begin
+      last_end = SINGLE_TRIAL_EDGES - 1 - SINGLE_IDLE_EDGES;
+    end
+    while (single_last_sample < last_end + SINGLE_IDLE_EDGES) @(negedge hclk);
+    single_trial_watch = 1'b0;
+
+    // Each transfer
+    for (int k = 0; k < count; k++) begin
+      // A cut transfer may have waited before its ERROR, whose form the
+      // samples below check
+      if (single_kind[k] == SINGLE_REFUSED) begin
+        ok = ahb_seq_error[k] && ahb_seq_error_first[k] && ahb_seq_waits[k] == 1 && end_edge[k] == single_end_edge[k];
+      end else if (single_kind[k] == SINGLE_CUT) begin
+        ok = ahb_seq_error[k] && end_edge[k] == single_end_edge[k];
+      end else begin
+        ok = !ahb_seq_error[k] && end_edge[k] == single_end_edge[k] &&
+             (ahb_seq_write[k] || ahb_seq_rdata[k] === single_expected_data[k]);
+      end
+      check(ok, $sformatf("%s: %s %s (%s on edge %0d after %0d waits, HRESP %b in the first%s)", name,
+                          single_transfer(k), single_expected(k), ahb_seq_error[k] ? "ERROR" : "OKAY", end_edge[k],
+                          ahb_seq_waits[k], ahb_seq_error_first[k],
+                          ahb_seq_write[k] || single_kind[k] == SINGLE_REFUSED || single_kind[k] == SINGLE_CUT ? "" :
+                            $sformatf(", data 0x%08h, expected 0x%08h", ahb_seq_rdata[k], single_expected_data[k])));
+    end
+
+    // Every sample: the expected ERROR cycles, the rest of the reset, and the
+    // IDLEs after the last transfer
+    foreach (error_cycle[n]) error_cycle[n] = 0;
+    for (int k = 0; k < count; k++) begin
+      if (single_kind[k] == SINGLE_REFUSED || single_kind[k] == SINGLE_CUT) begin
+        error_cycle[single_end_edge[k] - 1] = 1;
+        error_cycle[single_end_edge[k]] = 2;
+      end
+    end
+    reset_samples = 0;
+    reset_wrong = 0;
+    error_samples = 0;
+    error_wrong = 0;
+    idle_samples = 0;
+    idle_wrong = 0;
+    for (int n = 1; n <= last_end + SINGLE_IDLE_EDGES; n++) begin
+      if (error_cycle[n] != 0) begin
+        error_samples++;
+        if (single_sample_ready[n] !== (error_cycle[n] == 2) || single_sample_resp[n] !== 1'b1) error_wrong++;
+      end else if (single_sample_resetn[n] === 1'b0) begin
+        reset_samples++;
+        if (single_sample_ready[n] !== 1'b1 || single_sample_resp[n] !== 1'b0) reset_wrong++;
+      end else if (n > last_end) begin
+        idle_samples++;
+        if (single_sample_ready[n] !== 1'b1 || single_sample_resp[n] !== 1'b0) idle_wrong++;
+      end
+    end
+    check(error_samples > 0 && error_wrong == 0,
+          $sformatf("%s: ahb_hreadyout 0 then 1 with ahb_hresp 1 in every ERROR (%0d of %0d samples wrong)", name,
+                    error_wrong, error_samples));
+    check(reset_samples > 0 && reset_wrong == 0,
+          $sformatf("%s: ahb_hreadyout 1 and ahb_hresp 0 at every other edge with hresetn low (%0d of %0d wrong)",
+                    name, reset_wrong, reset_samples));
+    check(idle_samples == SINGLE_IDLE_EDGES && idle_wrong == 0,
+          $sformatf("%s: zero-wait OKAY on every IDLE after the reset (%0d of %0d wrong)", name, idle_wrong,
+                    idle_samples));
+
+    // Every written register holds its last performed write, or 0
+    for (int k = 0; k < count; k++) begin
+      bit listed;
+      listed = 1'b0;
+      foreach (written[w]) if (written[w] == ahb_seq_addr[k]) listed = 1'b1;
+      if (ahb_seq_write[k] && !listed) written.push_back(ahb_seq_addr[k]);
+    end
+    foreach (written[w]) begin
+      ahb_seq_addr[w] = written[w];
+      ahb_seq_write[w] = 1'b0;
+    end
+    ahb_sequence(written.size());
+    foreach (written[w]) begin
+      check(ahb_seq_rdata[w] === single_model[written[w][5:2]] && !ahb_seq_error[w],
+            $sformatf("%s: 0x%02h reads 0x%08h after the trial (expected 0x%08h, %s)", name, written[w],
+                      ahb_seq_rdata[w], single_model[written[w][5:2]], ahb_seq_error[w] ? "ERROR" : "OKAY"));
+    end
+  endtask
+
+  task automatic single_slave_block_reset();
+    string name;
+
+    // Address phase 12.5 ns after the last edge before the fall. The write
+    // behind it is taken on the edge 0.2 ns before the rise.
+    name = "block reset 30.8 to 47.7 ns, writes from edge 17";
+    single_set_resets(30.8, 47.7);
+    single_set(0, REG_CSCALE, 1'b1, 32'h0000_1A2B);
+    single_set(1, REG_STEPS, 1'b1, 32'h0000_0033);
+    single_set(2, REG_RAMP, 1'b1, 32'h0000_4C5D);
+    single_set(3, REG_RAMP, 1'b0);
+    single_set(4, REG_CSCALE, 1'b0);
+    single_set(5, REG_STEPS, 1'b0);
+    single_block_trial(name, 17, 6);
+
+    // Address phase on the first edge 12.5 ns after the fall. Its ERROR ends
+    // on the first edge after the rise, which takes the read behind it.
+    name = "block reset 30.8 to 47.7 ns, writes from edge 18";
+    single_set_resets(30.8, 47.7);
+    single_set(0, REG_STEPS, 1'b1, 32'h0000_2B3C);
+    single_set(1, REG_ID, 1'b0);
+    single_set(2, REG_CSCALE, 1'b1, 32'h0000_0F0E);
+    single_set(3, REG_CSCALE, 1'b0);
+    single_set(4, REG_STEPS, 1'b0);
+    single_block_trial(name, 18, 5);
+
+    name = "block reset 21.9 to 36.6 ns, three refusals";
+    single_set_resets(21.9, 36.6);
+    single_set(0, REG_STEPS, 1'b1, 32'h0000_3C4D);
+    single_set(1, REG_CSCALE, 1'b1, 32'h0000_5E6F);
+    single_set(2, REG_CSCALE, 1'b0);
+    single_set(3, REG_DT, 1'b1, 32'h0000_0123);
+    single_set(4, REG_DT, 1'b0);
+    single_set(5, REG_STEPS, 1'b0);
+    single_set(6, REG_CSCALE, 1'b0);
+    single_block_trial(name, 10, 7);
+
+    name = "block reset 26.2 to 37.9 ns, from the first edge of the reset";
+    single_set_resets(26.2, 37.9);
+    single_set(0, REG_ID, 1'b0);
+    single_set(1, REG_CSCALE, 1'b1, 32'h0000_6A7B);
+    single_set(2, REG_STEPS, 1'b1, 32'h0000_7B8C);
+    single_set(3, REG_ID, 1'b0);
+    single_set(4, REG_CSCALE, 1'b0);
+    single_set(5, REG_STEPS, 1'b0);
+    single_block_trial(name, 11, 6);
+
+    // A write held from the second edge after the rise is cut in its wait by
+    // a new fall, and its repeat meets hresetn low
+    name = "block resets 30.8 to 47.7 and 53.3 to 61.2 ns, held write cut";
+    single_set_resets(30.8, 47.7, 53.3, 61.2);
+    single_set(0, REG_STEPS, 1'b1, 32'h0000_1111);
+    single_set(1, REG_CSCALE, 1'b1, 32'h0000_2222);
+    single_set(2, REG_RAMP, 1'b1, 32'h0000_3333);
+    single_set(3, REG_RAMP, 1'b1, 32'h0000_3333);
+    single_set(4, REG_ID, 1'b0);
+    single_set(5, REG_RAMP, 1'b0);
+    single_set(6, REG_CSCALE, 1'b0);
+    single_set(7, REG_STEPS, 1'b0);
+    single_block_trial(name, 17, 8);
+
+    // A write held from the first edge after the rise, cut in its second wait
+    name = "block resets 20.8 to 29.1 and 33.5 to 41.3 ns, held write cut";
+    single_set_resets(20.8, 29.1, 33.5, 41.3);
+    single_set(0, REG_CSCALE, 1'b1, 32'h0000_4444);
+    single_set(1, REG_STEPS, 1'b1, 32'h0000_5555);
+    single_set(2, REG_ID, 1'b0);
+    single_set(3, REG_DT, 1'b1, 32'h0000_0666);
+    single_set(4, REG_DT, 1'b0);
+    single_set(5, REG_STEPS, 1'b0);
+    single_set(6, REG_CSCALE, 1'b0);
+    single_block_trial(name, 10, 7);
+  endtask
+
   task automatic test_single_slave_resets(string only);
     part_run = "resets";
     if (part_begin(only, "single_slave_bus_reset_write")) begin
@@ -230,5 +561,9 @@
     if (part_begin(only, "single_slave_bus_reset_unmapped")) begin
       single_slave_bus_reset_unmapped();
       part_end("single_slave_bus_reset_unmapped");
+    end
+    if (part_begin(only, "single_slave_block_reset")) begin
+      single_slave_block_reset();
+      part_end("single_slave_block_reset");
     end
   endtask
