@@ -546,10 +546,10 @@
     bus_expect(bus_address_edge[again] == fall + taken_edge + 2 && rise_edge == fall + 4,
                $sformatf("%s: the repeat taken on edge %0d of the reset, hresetn rising after edge 4",
                          name, bus_address_edge[again] - fall));
-    bus_check_refused({name, ", first write"}, write, rise_edge, 1'b0);
-    bus_check_refused({name, ", repeat"}, again, rise_edge, 1'b1);
-    bus_check_held({name, ", read of ID behind"}, read, rise_edge);
-    bus_check_effect({name, ", read of ID behind"}, read);
+    bus_check_refused($sformatf("%s, first write", name), write, rise_edge, 1'b0);
+    bus_check_refused($sformatf("%s, repeat", name), again, rise_edge, 1'b1);
+    bus_check_held($sformatf("%s, read of ID behind", name), read, rise_edge);
+    bus_check_effect($sformatf("%s, read of ID behind", name), read);
   endtask
 
   // The master repeats the refused write at once, and the repeat is taken on
@@ -568,9 +568,9 @@
     bus_running_reset(name, other, write, taken_edge, 6.0, fall, rise_edge);
     bus_expect(rise_edge == fall + 2, $sformatf("%s: hresetn rises after edge 2 of the reset (edge %0d)", name,
                                                 rise_edge - fall));
-    bus_check_refused({name, ", first write"}, write, rise_edge, 1'b0);
-    bus_check_held({name, ", repeat"}, again, rise_edge);
-    bus_check_effect({name, ", repeat"}, again);
+    bus_check_refused($sformatf("%s, first write", name), write, rise_edge, 1'b0);
+    bus_check_held($sformatf("%s, repeat", name), again, rise_edge);
+    bus_check_effect($sformatf("%s, repeat", name), again);
   endtask
 
   task automatic test_fabric_reset_bus_running();

@@ -289,7 +289,7 @@
   function automatic void single_expect(int first, int count);
     int edge_number;
     int rise_edge;
-    int index;
+    logic [3:0] index;
 
     foreach (single_model[r]) single_model[r] = 32'h0;
     single_model[REG_ID[5:2]] = ENGINE_ID;
