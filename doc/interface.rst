@@ -214,7 +214,8 @@ performed once the register file is out of reset: a write takes effect and a
 read returns the register after the reset, with OKAY on the fourth rising edge
 of ``hclk`` after ``hresetn`` rises (ERROR on the fourth and fifth for an
 unmapped offset). If ``hresetn`` falls again while the transfer waits, it gets
-ERROR and has no effect. These ERROR responses are the only cycles in which
+ERROR ending on the second rising edge of ``hclk`` after the fall, and has no
+effect. These ERROR responses are the only cycles in which
 ``ahb_hreadyout`` can be low while ``hresetn`` is low. No transfer is performed
 while the register file is in reset, none that the port takes during its reset
 gets OKAY without being performed, and after the reset an IDLE gets a

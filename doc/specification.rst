@@ -589,8 +589,11 @@ are made of parts, and each part prints its check count. Three parts of
 slave and one other slave; the others tie it to ``ahb_hreadyout``. The
 ``single_slave`` parts reset the master with the block: the run begins with
 ``single_slave_power_up``, whose flops start at random values or all ones in
-sign-off's gate-level runs, and the other two cut a write's and an unmapped
-read's data phase with a bus reset. A part also runs alone with
+sign-off's gate-level runs, and the next two cut a write's and an unmapped
+read's data phase with a bus reset. ``single_slave_block_reset`` and
+``fabric_reset_bus_running`` reset the block alone while the master goes on
+issuing, and each transfer's expected outcome (refused, held or plain) follows
+from the edge of its address phase. A part also runs alone with
 ``+test=NAME``.
 
 Each reset is tested alone and together with the other, on every interface,
@@ -637,9 +640,10 @@ runs of release 1.6 (``runs/release-1.6.rst``).
        | first cycle: ``fabric_reset_packet``
      - | in traffic: ``fabric_reset_mid_run`` (16), ``ahb_wait_reset_edge``
          (7), ``ahb_data_reset_edge`` (4), ``fabric_clock_stop_reset`` (5),
-         ``fabric_reset_bus_running`` (10), ``fabric_reset_data_phase`` (8),
+         ``fabric_reset_bus_running`` (26), ``fabric_reset_data_phase`` (8),
          ``single_slave_bus_reset_write`` (20),
-         ``single_slave_bus_reset_unmapped`` (10)
+         ``single_slave_bus_reset_unmapped`` (10),
+         ``single_slave_block_reset`` (73)
        | first cycle: ``ahb_reset_release`` (17),
          ``fabric_reset_first_start`` (36), ``fabric_reset_commit``,
          ``bus_reset_address_phase`` (12)
