@@ -102,6 +102,7 @@ module sbe_ahb_regs (
   logic        write_strobe;
   logic        ctrl_write;
   logic        error_second;
+  logic        refused;
   logic        refusal;
   logic        refusal_second;
   logic [1:0]  core_reset_tail;
@@ -207,11 +208,21 @@ module sbe_ahb_regs (
   end
 
   // Refusal in reset
-  // A held transfer without the data phase flag was taken, or caught, while
-  // hresetn was low. It gets the two-cycle ERROR response with no effect. The
-  // second cycle's flop takes no reset, because the refusal runs in reset, so
-  // after power-up it is known from the second hclk edge.
-  assign refusal = held & ~phase_valid;
+  // An address phase that the bus completes while hresetn holds the data
+  // phase flag clear gets the two-cycle ERROR response. The flag clears the
+  // refused flop as soon as it is set, so a data phase that hresetn cuts
+  // later ends as a cut one, with OKAY. Neither flop takes the reset, because
+  // both run in it, so after power-up the response is known from the second
+  // edge.
+  always_ff @(posedge hclk or posedge phase_valid) begin
+    if (phase_valid) begin
+      refused <= 1'b0;
+    end else begin
+      refused <= address_phase;
+    end
+  end
+
+  assign refusal = refused & ~rst_n;
 
   always_ff @(posedge hclk) begin
     refusal_second <= refusal;
@@ -248,7 +259,8 @@ module sbe_ahb_regs (
     end
   end
 
-  assign ahb_hresp = (error_second & rst_n) | refusal | refusal_second;
+  // A reset cuts an ERROR in its first cycle, and the second runs to its end
+  assign ahb_hresp = (error_second & (rst_n | ~error_first)) | refusal | refusal_second;
 
   // Writes wait for the reset to end and for the handshakes
   assign write_valid = phase_valid & phase_write & phase_mapped & ~held & rst_n;
