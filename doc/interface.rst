@@ -188,24 +188,36 @@ Any other offset gives an ERROR response: ``ahb_hreadyout`` low with
 read-only register gets OKAY and has no effect. Bits outside a register's
 fields read 0 and are ignored on write.
 
-While ``hresetn`` is low the port holds no data phase of its own, and
-``ahb_hreadyout`` is high and ``ahb_hresp`` low, as AHB-Lite asks of a slave
-in reset. They take these values as ``hresetn`` falls, with ``hclk`` running or
-stopped. After power-up the port's response flops are unknown until ``hclk``
-runs: ``ahb_hreadyout`` is high from the first rising edge of ``hclk`` in reset
-and ``ahb_hresp`` low from the second, so ``hclk`` must give two rising edges
-while ``hresetn`` is low at power-up. A transfer whose data phase is in
-progress when ``hresetn`` falls gets OKAY and has no effect: a write changes
-nothing and a read's data are not valid. After a bus reset this is what the
-master expects, because it has abandoned the transfer.
+While ``hresetn`` is low and the bus is idle, as in a bus reset, the port
+holds no data phase of its own: ``ahb_hreadyout`` is high and ``ahb_hresp``
+low, as AHB-Lite asks of a slave in reset. They take these values as
+``hresetn`` falls, with ``hclk`` running or stopped, except that an ERROR
+response in its second cycle, or a refusal (below), runs to its end. After
+power-up the port's response flops are unknown until ``hclk`` runs:
+``ahb_hreadyout`` is high from the first rising edge of ``hclk`` in reset and
+``ahb_hresp`` low from the second, so ``hclk`` must give two rising edges while
+``hresetn`` is low at power-up. An ERROR response needs ``hclk`` to end, and
+if ``hclk`` stops during one, the port keeps its outputs until ``hclk`` runs
+again, through a reset too.
 
-A transfer whose address phase the bus completes while ``hresetn`` is low gets
-the two-cycle ERROR response and has no effect. A master in reset drives IDLE,
-so this happens only where the block's ``hresetn`` falls alone while its
-masters run. It holds on a bus with a default slave and on a bus whose HREADY
-is ``ahb_hreadyout``. The ERROR ends on the second rising edge of ``hclk``
-after the address phase, whether or not ``hresetn`` has risen by then, and a
-master can repeat the transfer once the register file is out of reset.
+A transfer whose data phase is in progress when ``hresetn`` falls gets OKAY
+and has no effect: a write changes nothing and a read's data are not valid.
+This holds on a bus with a default slave and on a bus whose HREADY is
+``ahb_hreadyout``, for a transfer that the port holds after a reset (below)
+too, and an ERROR response in its first cycle is cut the same way. After a
+bus reset it is what the master expects, because it has abandoned the
+transfer.
+
+A transfer whose address phase the bus completes while ``hresetn`` is low is
+refused: it gets the two-cycle ERROR response and has no effect, on either
+bus. A master in reset drives IDLE, so only a reset of the block alone while
+its masters run meets this, and then these ERROR responses are the only
+cycles in which ``ahb_hreadyout`` is low while ``hresetn`` is low. The ERROR
+ends on the second rising edge of ``hclk`` after the address phase, whether
+or not ``hresetn`` has risen by then, and a master can repeat the transfer
+once the register file is out of reset. A fall of ``hresetn`` at the edge that
+completes an address phase leaves it to chance whether the transfer is
+refused or its data phase cut.
 
 A transfer whose address phase the bus completes on the first or second
 rising edge of ``hclk`` after ``hresetn`` rises, while the register file is
@@ -213,13 +225,10 @@ still in reset, waits in its data phase with ``ahb_hreadyout`` low. It is
 performed once the register file is out of reset: a write takes effect and a
 read returns the register after the reset, with OKAY on the fourth rising edge
 of ``hclk`` after ``hresetn`` rises (ERROR on the fourth and fifth for an
-unmapped offset). If ``hresetn`` falls again while the transfer waits, it gets
-ERROR ending on the second rising edge of ``hclk`` after the fall, and has no
-effect. These ERROR responses are the only cycles in which
-``ahb_hreadyout`` can be low while ``hresetn`` is low. No transfer is performed
-while the register file is in reset, none that the port takes during its reset
-gets OKAY without being performed, and after the reset an IDLE gets a
-zero-wait OKAY.
+unmapped offset). A new fall of ``hresetn`` before then cuts its data phase as
+above. No transfer is performed while the register file is in reset, a
+transfer taken while ``hresetn`` is low is never ended with OKAY, and after
+the reset an IDLE gets a zero-wait OKAY.
 
 STATUS bits:
 
