@@ -194,13 +194,15 @@ puts $handle [format "tns_ps %.1f" [total_negative_slack -max]]
 close $handle
 
 # Policy checks
-# The flop with an asynchronous clear has no scan twin, so only the reset synchronizers,
-# whose flops are cleared straight from a reset port, may use it.
+# The flop with an asynchronous clear has no scan twin, so only flops cleared straight
+# from a reset port may use it, and the AHB port's refused flop, which its data phase
+# flag clears. The layout keeps all of them off the chains.
 foreach cell [get_cells *] {
   if {[string match DFFASRHQN* [get_property $cell ref_name]]} {
-    set clear [get_full_name [get_nets -of_objects [get_pins [get_full_name $cell]/RESETN]]]
-    if {$clear ni $resets} {
-      lappend wrong_flops "[get_full_name $cell] cleared by $clear"
+    set name [get_full_name $cell]
+    set clear [get_full_name [get_nets -of_objects [get_pins $name/RESETN]]]
+    if {$clear ni $resets && ![string match {u_regs.refused$*} $name]} {
+      lappend wrong_flops "$name cleared by $clear"
     }
   }
 }
