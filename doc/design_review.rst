@@ -269,8 +269,8 @@ exist yet.
        still in reset after ``hresetn`` rises waits in its data phase
        (``ahb_hreadyout`` low) until the register file leaves its reset, and
        is then performed. One that the bus hands the port while ``hresetn``
-       itself is low gets the two-cycle ERROR response and has no effect, and
-       one whose data phase ``hresetn`` cuts gets OKAY with no effect.
+       itself is low is refused with the two-cycle ERROR response (release
+       1.7, RF-1 to RF-9).
      - ``interface_cases``, part ``ahb_reset_release``; ``resets``, parts
        ``bus_reset_address_phase``, ``fabric_reset_bus_running``,
        ``fabric_reset_data_phase`` and the ``single_slave`` parts; ``make
@@ -689,7 +689,8 @@ simulations of their own.
      - serious
      - The data phase flag is cleared by ``hresetn`` itself, so no data phase
        outlives a reset, clocked or not, and the gate on ``ahb_hreadyout`` is
-       gone.
+       gone. Release 1.6 then gave OKAY with no effect to a transfer taken
+       while ``hresetn`` was low; release 1.7 refuses it.
      - ``resets``, part ``fabric_clock_stop_reset``; ``make reset-x``, case
        ``power_up``
    * - RV-3
@@ -721,3 +722,94 @@ simulations of their own.
        1.5 ns, inside the fabric cycle that the count's third stage adds. The
        crossing reason says so; no constraint was added.
      - ``make frame-count``
+
+
+AHB port's refusal in reset (release 1.7)
+-----------------------------------------
+
+The first form of the release 1.7 mend refused a transfer that the port held
+without its data phase flag, and took its in-reset term from the synchronized
+reset. One reviewer who had not written it read it against the requirements
+and the specification, worked cases through the RTL and ran short simulations
+of the register file with the reset synchronizer, on both kinds of bus.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 33 18
+
+   * - ID
+     - Finding
+     - Severity
+     - Fix or answer
+     - Covered by
+   * - RF-1
+     - A write held after ``hresetn`` rose and cut by a bus reset was
+       refused: ``ahb_hreadyout`` went low in the bus reset and, with
+       ``hclk`` stopped, stayed low with ``ahb_hresp`` high, and the master's
+       first IDLE after the reset got ERROR.
+     - serious
+     - The refusal is now decided by the data phase flag itself: the refused
+       flop takes each address phase and the flag clears it as soon as it is
+       set, so a data phase that ``hresetn`` cuts, held or not, ends with OKAY
+       and ``ahb_hreadyout`` high from the fall.
+     - ``resets``, part ``single_slave_block_reset``
+   * - RF-2
+     - A refusal cut by a stop of ``hclk`` and followed by a bus reset keeps
+       ``ahb_hreadyout`` low and ``ahb_hresp`` high through that reset.
+     - serious
+     - Not mended: no state that must run in reset can be cleared by it. The
+       interface and the integration notes require ``hclk`` to run through
+       an ERROR response, which holds the port's outputs until it ends.
+     - text
+   * - RF-3
+     - The in-reset term came from the synchronized reset, which the fall
+       reaches some hundred ps after the data phase flag's clear, so a
+       transfer taken in that window got OKAY with no effect.
+     - serious
+     - Gone with RF-1's fix: the refusal and the flag decide on one flop, and
+       the synchronized reset only gates the refused flop's output.
+     - reasoned; the bench's flops are ideal
+   * - RF-4
+     - A fall close to an edge while a transfer was held could start a
+       refusal with a sliver of a first cycle.
+     - minor
+     - Gone with RF-1's fix.
+     - reasoned
+   * - RF-5
+     - ``hresetn`` falling in the second cycle of an unmapped offset's ERROR
+       dropped ``ahb_hresp``, so a first ERROR cycle was followed by OKAY
+       (release 1.6 did the same).
+     - minor
+     - The second cycle keeps ``ahb_hresp`` high to its end; a reset in the
+       first cycle still cuts the response to OKAY.
+     - ``resets``, part ``single_slave_block_reset``
+   * - RF-6
+     - The documents gave both ERROR and OKAY for a held transfer cut by a
+       new fall.
+     - minor
+     - OKAY with no effect, stated once in the interface.
+     - text
+   * - RF-7
+     - After power-up ``hclk`` must now run for two edges in reset, and the
+       integration notes, the README and the interface still said otherwise
+       in places.
+     - minor
+     - Texts corrected; the interface gives the rule once.
+     - ``resets``, part ``single_slave_power_up``; ``make reset-x``, case
+       ``power_up``
+   * - RF-8
+     - The outcomes were repeated across the documents, and two sentences
+       had lost the bus kinds.
+     - minor
+     - The interface's register map states each outcome for both buses, and
+       the other documents point to it.
+     - text
+   * - RF-9
+     - A release of ``hresetn`` close to an edge that takes a transfer can
+       leave the data phase flag, and with it the refused flop, late to
+       resolve, and that now reaches ``ahb_hresp`` too.
+     - minor
+     - Stated with the release rule in the integration notes (release just
+       after an edge, as AHB-Lite does).
+     - text
+

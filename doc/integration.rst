@@ -34,25 +34,28 @@ Both resets can be driven straight from the chip's reset logic. Inside the
 block each one enters a synchronizer with an asynchronous clear, so the reset
 takes effect at once and is released on the second rising edge of its clock
 after the pin rises. The clock must therefore run for the release, but not for
-the assertion. While a reset is asserted, the handshake outputs sit at their
+the assertion, except at power-up and during an ERROR response of the AHB
+port (below). While a reset is asserted, the handshake outputs sit at their
 idle values even with the clock stopped: ``s_axis_tready``, ``m_axis_tvalid``
 and ``irq_done`` low in core reset. ``ahb_hreadyout`` is high and
 ``ahb_hresp`` low while ``hresetn`` is low and the bus is idle, as in a bus
 reset. After power-up they are known from the second rising edge of ``hclk``
 in reset, so ``hclk`` must give two rising edges while ``hresetn`` is low at
-power-up. A data phase that ``hresetn`` cuts ends with OKAY and no effect. A
-transfer that the bus hands the port while ``hresetn`` is low, which happens
-only where the block is reset alone while its masters run, gets the two-cycle
-ERROR response and has no effect. A transfer that the bus hands the port on
-the two ``hclk`` edges after ``hresetn`` rises waits in its data phase, with
-``ahb_hreadyout`` low, until the register file is out of reset, and is then
-performed, so the bus must allow wait states there.
+power-up, and it must keep running through an ERROR response, which holds the
+port's outputs until it ends. The interface's register map gives the outcome
+of each transfer that meets the reset: a data phase that ``hresetn`` cuts ends
+with OKAY and no effect, and a transfer that the bus hands the port while
+``hresetn`` is low, which happens only where the block is reset alone while
+its masters run, gets the two-cycle ERROR response and has no effect. A
+transfer that the bus hands the port on the two ``hclk`` edges after
+``hresetn`` rises waits in its data phase, with ``ahb_hreadyout`` low, until
+the register file is out of reset, and is then performed, so the bus must
+allow wait states there.
 
 ``hresetn`` also clears the port's data phase flag, within the same 500 ps of
 the pin as its synchronizer. Release it just after a rising edge of ``hclk``,
 as AHB-Lite does: a release close to the next edge leaves it to chance
-whether the port holds a transfer taken at that edge or answers it with
-ERROR.
+whether the port holds a transfer taken at that edge or refuses it.
 
 The domains can be reset one at a time. A core reset aborts a run and shows as
 CORE_RESET in STATUS, and START is refused until it clears. A fabric reset

@@ -398,11 +398,11 @@ value through a reset, which take none:
   cycle after a fabric reset whether the core is still in reset;
 * the AHB port's address phase flops (``u_regs``: direction, map hit and
   register index) keep following the bus, and a flag marks a data phase that
-  the register file's reset overlaps, so that a transfer taken after
-  ``hresetn`` has risen is held and performed after the reset, and one taken
-  while it is low is refused;
-* the flop of the refusal's second ERROR cycle, which must run while
-  ``hresetn`` is low;
+  the register file's reset overlaps after ``hresetn`` has risen, so that such
+  a transfer is held and performed after the reset;
+* the two flops of the port's refusal, which must run while ``hresetn`` is
+  low. The first takes each address phase and is cleared asynchronously by
+  the data phase flag, so it stays off the scan chains too;
 * the two flops that carry the core-in-reset level on for FRAMES's mask keep
   sampling through the fabric reset, like the level itself;
 * the core's result words (best energy and step, run cycles, latency) and its
@@ -421,21 +421,19 @@ values by the asynchronously asserted synchronized reset, with the clock
 running or stopped: ``s_axis_tready`` = 0, ``m_axis_tvalid`` = 0 and
 ``irq_done`` = 0 in core reset. ``ahb_hreadyout`` is 1 and ``ahb_hresp`` 0
 while ``hresetn`` is low and the bus is idle, as AHB-Lite asks of a slave in
-reset, because the data phase flag is clear and the ERROR response of an
-unmapped offset is gated by the synchronized reset, both at once. A data phase
-in progress when ``hresetn`` falls therefore ends with OKAY and has no effect.
-An address phase that the bus completes while ``hresetn`` is low sets the
-held-phase flag but not the data phase flag, and the port answers that pair
-with the two-cycle ERROR response, with no effect. A bus in reset drives IDLE, so
-only a reset of the block alone with its masters running meets this. The
-refusal's flops take no reset, so after power-up ``ahb_hreadyout`` is known
-from the first rising edge of ``hclk`` in reset and ``ahb_hresp`` from the
-second. A transfer whose address phase the bus completes on the two edges
-after ``hresetn`` rises is held with ``ahb_hreadyout`` = 0, a wait state in the
-port's own data phase, until the register file has left its reset, and its
-data phase ends on the fourth rising edge of ``hclk`` after ``hresetn`` rises.
-A new fall of ``hresetn`` during that wait turns it into a refusal. The port
-performs no transfer while in reset.
+reset, because the data phase flag is clear and the first cycle of an
+unmapped offset's ERROR response is gated by the synchronized reset, both at
+once. An address phase that the bus completes while ``hresetn`` holds the data
+phase flag clear sets the refused flop, which the flag would otherwise have
+cleared, and the port answers it with the two-cycle ERROR response, gated by
+the synchronized reset. Because the refusal is decided by the flag itself,
+there is no window between a fall of ``hresetn`` that the flag sees and one
+that the refusal sees. The port's own outcomes for each case are given once,
+in the interface's register map. A transfer whose address phase the bus
+completes on the two edges after ``hresetn`` rises is held with ``ahb_hreadyout`` = 0, a
+wait state in the port's own data phase, until the register file has left its
+reset, and its data phase ends on the fourth rising edge of ``hclk`` after
+``hresetn`` rises. The port performs no transfer while in reset.
 
 A reset of one domain alone:
 
@@ -450,9 +448,8 @@ A reset of one domain alone:
   that the cut update pass had already written keep their new state, in the
   pass's serpentine order, and the others keep the state of the step before.
 * Fabric reset. The registers return to their reset values and both handshakes
-  return to idle. A transfer that the bus hands the AHB port during the reset
-  gets the ERROR response and has no effect, and one whose data phase the
-  reset cuts gets OKAY with no effect. The core stops nothing: a run goes on to its end and raises
+  return to idle. The AHB port refuses a transfer that the bus hands it
+  during the reset, as the interface gives. The core stops nothing: a run goes on to its end and raises
   ``irq_done`` if it was enabled at its start. Because the reset can clear the
   settings just as the core captures them, the core commits a start only four
   core cycles after the capture, and drops it if the fabric-in-reset
