@@ -236,6 +236,7 @@
   real single_rise [2];
   int single_resets = 0;
   int single_kind [AHB_SEQ_MAX];
+  bit single_error [AHB_SEQ_MAX];
   int single_address_edge [AHB_SEQ_MAX];
   int single_end_edge [AHB_SEQ_MAX];
   logic [31:0] single_expected_data [AHB_SEQ_MAX];
@@ -279,46 +280,76 @@
     return rise_edge;
   endfunction
 
+  function automatic bit single_mapped(logic [7:0] address);
+    return address[7:6] == 2'b00 && address[5:2] <= REG_FRAMES[5:2];
+  endfunction
+
+  function automatic bit single_fall_between(int from_edge, int to_edge, output int fall_edge);
+    for (int r = 0; r < single_resets; r++) begin
+      if (single_fall[r] > from_edge * HCLK_PERIOD && single_fall[r] < to_edge * HCLK_PERIOD) begin
+        fall_edge = $rtoi(single_fall[r] / HCLK_PERIOD);
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
   // Outcome of each transfer in ahb_seq_*, from the edge of its address
-  // phase. Taken with hresetn low: ERROR ending on the second edge after it.
-  // Taken on the first or second edge after a rise: held to OKAY on the
-  // fourth edge after the rise, or, if hresetn falls again while it waits
-  // (up to the third edge after the rise), ERROR ending on the second edge
-  // after that fall. Otherwise a zero-wait OKAY. The model keeps the
-  // settings registers, so that every read has an expected value.
+  // phase. Taken with hresetn low: refused, ERROR ending on the second edge
+  // after it. Taken on the first or second edge after a rise: held to the
+  // fourth edge after the rise (ERROR on the fourth and fifth if unmapped).
+  // Otherwise zero-wait OKAY, or the two-cycle ERROR if unmapped. A fall of
+  // hresetn in the data phase cuts the transfer, with OKAY on the first edge
+  // after the fall and no effect, unless the fall comes in the second cycle
+  // of an ERROR, which then runs to its end. The model keeps the settings
+  // registers, cleared by every fall, so that every read has an expected
+  // value.
   function automatic void single_expect(int first, int count);
     int edge_number;
     int rise_edge;
+    int first_cycle_end;
+    int fall_edge;
+    int last_end;
+    int ignored;
     logic [3:0] index;
 
     foreach (single_model[r]) single_model[r] = 32'h0;
     single_model[REG_ID[5:2]] = ENGINE_ID;
     edge_number = first;
+    last_end = first;
     for (int k = 0; k < count; k++) begin
       single_address_edge[k] = edge_number;
+      single_error[k] = !single_mapped(ahb_seq_addr[k]);
       rise_edge = single_rise_edge(edge_number);
       if (single_low_at(edge_number)) begin
         single_kind[k] = SINGLE_REFUSED;
+        single_error[k] = 1'b1;
         single_end_edge[k] = edge_number + 2;
-      end else if (rise_edge >= 0 && edge_number - rise_edge <= 2) begin
-        single_kind[k] = SINGLE_HELD;
-        single_end_edge[k] = rise_edge + 4;
-        for (int r = 0; r < single_resets; r++) begin
-          if (single_fall[r] > edge_number * HCLK_PERIOD && single_fall[r] < (rise_edge + 3) * HCLK_PERIOD) begin
-            single_kind[k] = SINGLE_CUT;
-            single_end_edge[k] = $rtoi(single_fall[r] / HCLK_PERIOD) + 2;
-          end
-        end
       end else begin
-        single_kind[k] = SINGLE_PLAIN;
-        single_end_edge[k] = edge_number + 1;
+        if (rise_edge >= 0 && edge_number - rise_edge <= 2) begin
+          single_kind[k] = SINGLE_HELD;
+          single_end_edge[k] = rise_edge + 4 + single_error[k];
+        end else begin
+          single_kind[k] = SINGLE_PLAIN;
+          single_end_edge[k] = edge_number + 1 + single_error[k];
+        end
+        first_cycle_end = single_end_edge[k] - single_error[k];
+        if (single_fall_between(edge_number, first_cycle_end, fall_edge)) begin
+          single_kind[k] = SINGLE_CUT;
+          single_error[k] = 1'b0;
+          single_end_edge[k] = fall_edge + 1;
+        end
+      end
+      if (single_fall_between(last_end, single_end_edge[k], ignored)) begin
+        foreach (single_model[r]) if (r != REG_ID[5:2]) single_model[r] = 32'h0;
       end
       index = ahb_seq_addr[k][5:2];
       single_expected_data[k] = 'x;
-      if (single_kind[k] == SINGLE_HELD || single_kind[k] == SINGLE_PLAIN) begin
+      if ((single_kind[k] == SINGLE_HELD || single_kind[k] == SINGLE_PLAIN) && !single_error[k]) begin
         if (ahb_seq_write[k]) single_model[index] = {16'h0, ahb_seq_data[k][15:0]};
         else single_expected_data[k] = single_model[index];
       end
+      last_end = single_end_edge[k];
       edge_number = single_end_edge[k];
     end
   endfunction
@@ -328,14 +359,18 @@
   endfunction
 
   function automatic string single_expected(int k);
+    string response;
+    response = single_error[k] ? "ERROR" : "OKAY";
     case (single_kind[k])
       SINGLE_REFUSED: return $sformatf("taken on edge %0d with hresetn low, two-cycle ERROR ending on edge %0d",
                                        single_address_edge[k], single_end_edge[k]);
-      SINGLE_HELD: return $sformatf("taken on edge %0d after hresetn rises, held, OKAY on edge %0d",
-                                    single_address_edge[k], single_end_edge[k]);
-      SINGLE_CUT: return $sformatf("held from edge %0d and cut by hresetn, two-cycle ERROR ending on edge %0d",
-                                   single_address_edge[k], single_end_edge[k]);
-      default: return $sformatf("taken on edge %0d, zero-wait OKAY", single_address_edge[k]);
+      SINGLE_HELD: return $sformatf("taken on edge %0d after hresetn rises, held, %s ending on edge %0d",
+                                    single_address_edge[k], response, single_end_edge[k]);
+      SINGLE_CUT: return $sformatf("taken on edge %0d and cut by hresetn, OKAY on edge %0d", single_address_edge[k],
+                                   single_end_edge[k]);
+      default: return $sformatf("taken on edge %0d, %s", single_address_edge[k],
+                                single_error[k] ? $sformatf("two-cycle ERROR ending on edge %0d", single_end_edge[k]) :
+                                  "zero-wait OKAY");
     endcase
   endfunction
 
@@ -405,20 +440,19 @@
 
     // Each transfer
     for (int k = 0; k < count; k++) begin
-      // A cut transfer may have waited before its ERROR, whose form the
-      // samples below check
-      if (single_kind[k] == SINGLE_REFUSED) begin
-        ok = ahb_seq_error[k] && ahb_seq_error_first[k] && ahb_seq_waits[k] == 1 && end_edge[k] == single_end_edge[k];
-      end else if (single_kind[k] == SINGLE_CUT) begin
-        ok = ahb_seq_error[k] && end_edge[k] == single_end_edge[k];
+      // A held transfer waits before its ERROR, whose form the samples below
+      // check
+      if (single_error[k]) begin
+        ok = ahb_seq_error[k] && end_edge[k] == single_end_edge[k] &&
+             (single_kind[k] == SINGLE_HELD || (ahb_seq_error_first[k] && ahb_seq_waits[k] == 1));
       end else begin
         ok = !ahb_seq_error[k] && end_edge[k] == single_end_edge[k] &&
-             (ahb_seq_write[k] || ahb_seq_rdata[k] === single_expected_data[k]);
+             (ahb_seq_write[k] || single_kind[k] == SINGLE_CUT || ahb_seq_rdata[k] === single_expected_data[k]);
       end
       check(ok, $sformatf("%s: %s %s (%s on edge %0d after %0d waits, HRESP %b in the first%s)", name,
                           single_transfer(k), single_expected(k), ahb_seq_error[k] ? "ERROR" : "OKAY", end_edge[k],
                           ahb_seq_waits[k], ahb_seq_error_first[k],
-                          ahb_seq_write[k] || single_kind[k] == SINGLE_REFUSED || single_kind[k] == SINGLE_CUT ? "" :
+                          ahb_seq_write[k] || single_error[k] || single_kind[k] == SINGLE_CUT ? "" :
                             $sformatf(", data 0x%08h, expected 0x%08h", ahb_seq_rdata[k], single_expected_data[k])));
     end
 
@@ -426,7 +460,7 @@
     // IDLEs after the last transfer
     foreach (error_cycle[n]) error_cycle[n] = 0;
     for (int k = 0; k < count; k++) begin
-      if (single_kind[k] == SINGLE_REFUSED || single_kind[k] == SINGLE_CUT) begin
+      if (single_error[k]) begin
         error_cycle[single_end_edge[k] - 1] = 1;
         error_cycle[single_end_edge[k]] = 2;
       end
