@@ -396,6 +396,7 @@
     int error_cycle [SINGLE_TRIAL_EDGES];
     int last_end;
     int reset_samples;
+    int reset_expected;
     int reset_wrong;
     int error_samples;
     int error_wrong;
@@ -466,12 +467,14 @@
       end
     end
     reset_samples = 0;
+    reset_expected = 0;
     reset_wrong = 0;
     error_samples = 0;
     error_wrong = 0;
     idle_samples = 0;
     idle_wrong = 0;
     for (int n = 1; n <= last_end + SINGLE_IDLE_EDGES; n++) begin
+      if (error_cycle[n] == 0 && single_low_at(n)) reset_expected++;
       if (error_cycle[n] != 0) begin
         error_samples++;
         if (single_sample_ready[n] !== (error_cycle[n] == 2) || single_sample_resp[n] !== 1'b1) error_wrong++;
@@ -486,9 +489,12 @@
     check(error_samples > 0 && error_wrong == 0,
           $sformatf("%s: ahb_hreadyout 0 then 1 with ahb_hresp 1 in every ERROR (%0d of %0d samples wrong)", name,
                     error_wrong, error_samples));
-    check(reset_samples > 0 && reset_wrong == 0,
-          $sformatf("%s: ahb_hreadyout 1 and ahb_hresp 0 at every other edge with hresetn low (%0d of %0d wrong)",
-                    name, reset_wrong, reset_samples));
+    // Refusals back to back can fill a reset
+    if (reset_expected > 0 || reset_samples > 0) begin
+      check(reset_samples == reset_expected && reset_wrong == 0,
+            $sformatf("%s: ahb_hreadyout 1 and ahb_hresp 0 at every other edge with hresetn low (%0d of %0d wrong, %0d expected)",
+                      name, reset_wrong, reset_samples, reset_expected));
+    end
     check(idle_samples == SINGLE_IDLE_EDGES && idle_wrong == 0,
           $sformatf("%s: zero-wait OKAY on every IDLE after the reset (%0d of %0d wrong)", name, idle_wrong,
                     idle_samples));
@@ -586,6 +592,86 @@
     single_block_trial(name, 10, 7);
   endtask
 
+  // hresetn and the port's outputs at a time after the reference edge of
+  // the next trial
+  logic [2:0] single_probe_value;
+
+  task automatic single_probe(real offset);
+    single_probe_value = 'x;
+    wait (single_trial_watch);
+    #(single_trial_zero + offset - $realtime);
+    single_probe_value = {hresetn, ahb_hreadyout, ahb_hresp};
+  endtask
+
+  // Data phases that a reset of the block alone meets, with the master
+  // running: an ERROR in its first or second cycle, a held write or read in
+  // its last cycle, and unmapped offsets refused or held
+  task automatic single_slave_block_reset_cut();
+    string name;
+
+    // ERROR of the read of 0x68 in its first cycle at the fall
+    name = "block reset 28.0 to 38.6 ns, unmapped read in the first ERROR cycle";
+    single_set_resets(28.0, 38.6);
+    single_set(0, REG_CSCALE, 1'b1, 32'h0000_1A1A);
+    single_set(1, SINGLE_UNMAPPED, 1'b0);
+    single_set(2, REG_STEPS, 1'b1, 32'h0000_2B2B);
+    single_set(3, SINGLE_UNMAPPED, 1'b0);
+    single_set(4, SINGLE_UNMAPPED, 1'b0);
+    single_set(5, REG_STEPS, 1'b1, 32'h0000_3C3C);
+    single_set(6, REG_STEPS, 1'b0);
+    single_set(7, REG_CSCALE, 1'b0);
+    single_block_trial(name, 10, 8);
+
+    // The same read with the fall in its second cycle
+    name = "block reset 30.6 to 41.1 ns, unmapped read in the second ERROR cycle";
+    single_set_resets(30.6, 41.1);
+    single_set(0, REG_DT, 1'b1, 32'h0000_0D0D);
+    single_set(1, SINGLE_UNMAPPED, 1'b0);
+    single_set(2, REG_DT, 1'b1, 32'h0000_0E0E);
+    single_set(3, REG_ID, 1'b0);
+    single_set(4, REG_RAMP, 1'b1, 32'h0000_0F0F);
+    single_set(5, REG_RAMP, 1'b0);
+    single_set(6, REG_DT, 1'b0);
+    single_block_trial(name, 10, 7);
+
+    // A write held from the first edge after the rise at 29.1 ns. After
+    // edge 14 it is no longer held and waits only for edge 15, and the new
+    // fall comes in that cycle.
+    name = "block resets 20.8 to 29.1 and 35.6 to 43.4 ns, held write in its last cycle";
+    single_set_resets(20.8, 29.1, 35.6, 43.4);
+    single_set(0, REG_ID, 1'b0);
+    single_set(1, REG_DT, 1'b1, 32'h0000_0777);
+    single_set(2, REG_DT, 1'b0);
+    single_set(3, REG_DT, 1'b1, 32'h0000_0888);
+    single_set(4, REG_DT, 1'b1, 32'h0000_0999);
+    single_set(5, REG_DT, 1'b0);
+    single_set(6, REG_STEPS, 1'b0);
+    fork
+      single_probe(35.4);
+      single_block_trial(name, 10, 7);
+    join
+    check(single_probe_value === 3'b110,
+          $sformatf("%s: the held write's last cycle has begun before the fall (hresetn, ahb_hreadyout, ahb_hresp %b at 35.4 ns)",
+                    name, single_probe_value));
+
+    // A read of ID held from the second edge after the rise, the same way
+    name = "block resets 20.8 to 29.1 and 36.1 to 45.3 ns, held read in its last cycle";
+    single_set_resets(20.8, 29.1, 36.1, 45.3);
+    single_set(0, REG_STEPS, 1'b1, 32'h0000_4D4D);
+    single_set(1, REG_ID, 1'b0);
+    single_set(2, REG_STEPS, 1'b1, 32'h0000_5E5E);
+    single_set(3, REG_ID, 1'b0);
+    single_set(4, REG_STEPS, 1'b1, 32'h0000_6F6F);
+    single_set(5, REG_STEPS, 1'b0);
+    fork
+      single_probe(35.9);
+      single_block_trial(name, 11, 6);
+    join
+    check(single_probe_value === 3'b110,
+          $sformatf("%s: the held read's last cycle has begun before the fall (hresetn, ahb_hreadyout, ahb_hresp %b at 35.9 ns)",
+                    name, single_probe_value));
+  endtask
+
   task automatic test_single_slave_resets(string only);
     part_run = "resets";
     if (part_begin(only, "single_slave_bus_reset_write")) begin
@@ -599,5 +685,9 @@
     if (part_begin(only, "single_slave_block_reset")) begin
       single_slave_block_reset();
       part_end("single_slave_block_reset");
+    end
+    if (part_begin(only, "single_slave_block_reset_cut")) begin
+      single_slave_block_reset_cut();
+      part_end("single_slave_block_reset_cut");
     end
   endtask
