@@ -672,6 +672,106 @@
                     name, single_probe_value));
   endtask
 
+  // A bus reset cuts a write held after an earlier rise of hresetn. A first
+  // bus reset rises 0.5 ns after edge R, the write of STEPS is taken on edge
+  // R + taken_edge, and the bus reset falls 0.5 ns after edge R + 2, while
+  // the write waits. The master is reset with it and drives IDLE. With
+  // stop_clock, hclk stops after the fall for 20 ns and hresetn rises after
+  // the second edge once it runs again.
+  task automatic single_held_cut_trial(string name, int taken_edge, bit stop_clock);
+    longint fall_cycle;
+    int reset_edges;
+    int stopped_samples;
+    int stopped_wrong;
+    logic [31:0] value;
+
+    // First bus reset
+    @(negedge hclk);
+    ahb_hsel = 1'b1;
+    ahb_htrans = 2'b00;
+    ahb_hwrite = 1'b0;
+    ahb_haddr = REG_STEPS;
+    hresetn = 1'b0;
+    repeat (3) @(posedge hclk);
+    #0.5;
+    hresetn = 1'b1;
+
+    // Write taken on edge R + taken_edge
+    if (taken_edge == 2) @(posedge hclk);
+    @(negedge hclk);
+    ahb_htrans = 2'b10;
+    ahb_hwrite = 1'b1;
+    @(hclk_sample);
+    if (ahb_hreadyout !== 1'b1) check(0, $sformatf("%s: address phase taken on edge %0d", name, taken_edge));
+    @(posedge hclk);
+    #0.1;
+    ahb_htrans = 2'b00;
+    ahb_hwrite = 1'b0;
+    ahb_hwdata = SINGLE_WRITE_DATA;
+    if (taken_edge == 1) begin
+      @(posedge hclk);
+      #0.1;
+    end
+
+    // Bus reset 0.5 ns after edge R + 2
+    #0.4;
+    check(ahb_hreadyout === 1'b0 && ahb_hresp === 1'b0,
+          $sformatf("%s: the write waits with ahb_hreadyout low before the fall (%b, %b)", name, ahb_hreadyout,
+                    ahb_hresp));
+    hresetn = 1'b0;
+    fall_cycle = fabric_cycle;
+    single_watch_start();
+    #0.05;
+    check(ahb_hreadyout === 1'b1 && ahb_hresp === 1'b0,
+          $sformatf("%s: ahb_hreadyout 1 and ahb_hresp 0 as hresetn falls (%b, %b)", name, ahb_hreadyout,
+                    ahb_hresp));
+
+    // The master's HWDATA changes only after the first edge in reset, because
+    // the bench's rule check still expects the waiting write's data up to it
+    if (stop_clock) begin
+      hclk_running = 1'b0;
+      stopped_samples = 0;
+      stopped_wrong = 0;
+      repeat (20) begin
+        #1.0;
+        stopped_samples++;
+        if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0) stopped_wrong++;
+      end
+      check(stopped_wrong == 0 && fabric_cycle == fall_cycle,
+            $sformatf("%s: ahb_hreadyout 1 and ahb_hresp 0 while hclk is stopped (%0d of %0d samples wrong, %0d edges)",
+                      name, stopped_wrong, stopped_samples, fabric_cycle - fall_cycle));
+      hclk_running = 1'b1;
+      @(posedge hclk);
+      single_wdata_running = 1'b1;
+      @(posedge hclk);
+    end else begin
+      @(posedge hclk);
+      single_wdata_running = 1'b1;
+      repeat (3) @(posedge hclk);
+    end
+    #0.5;
+    hresetn = 1'b1;
+    reset_edges = int'(fabric_cycle - fall_cycle);
+
+    single_idle_after_reset();
+    single_check_edges(name, reset_edges);
+
+    ahb_seq_addr[0] = REG_STEPS;
+    ahb_seq_write[0] = 1'b0;
+    ahb_sequence(1);
+    value = ahb_seq_rdata[0];
+    check(value === 32'h0 && !ahb_seq_error[0],
+          $sformatf("%s: the write has no effect (STEPS reads 0x%08h, %s)", name, value,
+                    ahb_seq_error[0] ? "ERROR" : "OKAY"));
+  endtask
+
+  task automatic single_slave_bus_reset_held();
+    single_held_cut_trial("bus reset cuts the write held from edge 1 after a rise", 1, 1'b0);
+    single_held_cut_trial("bus reset cuts the write held from edge 2 after a rise", 2, 1'b0);
+    single_held_cut_trial("bus reset with hclk stopped cuts the write held from edge 1 after a rise", 1, 1'b1);
+    single_held_cut_trial("bus reset with hclk stopped cuts the write held from edge 2 after a rise", 2, 1'b1);
+  endtask
+
   task automatic test_single_slave_resets(string only);
     part_run = "resets";
     if (part_begin(only, "single_slave_bus_reset_write")) begin
@@ -689,5 +789,9 @@
     if (part_begin(only, "single_slave_block_reset_cut")) begin
       single_slave_block_reset_cut();
       part_end("single_slave_block_reset_cut");
+    end
+    if (part_begin(only, "single_slave_bus_reset_held")) begin
+      single_slave_bus_reset_held();
+      part_end("single_slave_bus_reset_held");
     end
   endtask
