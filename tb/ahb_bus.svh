@@ -656,6 +656,84 @@
     bus_detach();
   endtask
 
+  // A bus reset that cuts a write held after an earlier rise of hresetn. The
+  // write of STEPS is taken on edge 1 (early) or 2 after the rise, as in
+  // bus_reset_case, and hresetn falls again 0.45 ns after that edge, in the
+  // write's first wait. The master abandons the write, setting HWDATA to 0
+  // at once, and the bus idles on the other slave after the reset. A fall in
+  // a later wait would change HWDATA after a sample with HREADY low, which
+  // the bench's rule check of the master reports.
+  task automatic bus_held_cut_case(string name, bit early, logic [31:0] value);
+    longint zero;
+    longint fall_edge;
+    int index;
+    int back;
+    int reset_wrong;
+    int idle_wrong;
+    logic [1:0] waiting;
+
+    // First bus reset
+    hresetn = 1'b0;
+    repeat (4) @(bus_tick);
+    index = bus_add({4'h0, REG_STEPS}, 1'b1, value);
+    zero = bus_edge + 2;
+    bus_wait_edge(zero - 1);
+    if (early) begin
+      bus_master_early = 1'b1;
+      bus_release = bus_count;
+    end
+    bus_wait_edge(zero);
+    hresetn = 1'b1;
+    bus_release = bus_count;
+    bus_master_early = 1'b0;
+
+    // Second bus reset
+    bus_wait_edge(zero + (early ? 1 : 2));
+    #0.35;
+    waiting = {ahb_hreadyout, ahb_hresp};
+    fall_edge = bus_edge;
+    hresetn = 1'b0;
+    #0.05;
+    check(bus_address_edge[index] == zero + (early ? 1 : 2) && bus_end_edge[index] < 0 && waiting == 2'b00,
+          $sformatf("%s: the write taken on edge %0d after the rise waits with ahb_hreadyout low before the fall (%b, %b)",
+                    name, bus_address_edge[index] - zero, waiting[1], waiting[0]));
+    check(ahb_hreadyout === 1'b1 && ahb_hresp === 1'b0,
+          $sformatf("%s: ahb_hreadyout 1 and ahb_hresp 0 as hresetn falls (%b, %b)", name, ahb_hreadyout,
+                    ahb_hresp));
+    reset_wrong = 0;
+    repeat (4) begin
+      @(hclk_sample);
+      if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0) reset_wrong++;
+    end
+    check(reset_wrong == 0 && bus_edge == fall_edge + 3,
+          $sformatf("%s: ahb_hreadyout 1 and ahb_hresp 0 at the 4 edges of the bus reset (%0d wrong)", name,
+                    reset_wrong));
+    @(bus_tick);
+    hresetn = 1'b1;
+
+    idle_wrong = 0;
+    repeat (8) begin
+      @(hclk_sample);
+      if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0) idle_wrong++;
+    end
+    check(idle_wrong == 0 && bus_end_edge[index] < 0 && bus_next == bus_count,
+          $sformatf("%s: ahb_hreadyout 1 and ahb_hresp 0 at the 8 idle edges after the reset (%0d wrong)", name,
+                    idle_wrong));
+    bus_access({4'h0, REG_STEPS}, 1'b0, '0, back);
+    check(bus_rdata[back] === 32'h0 && !bus_error[back] && bus_waits[back] == 0,
+          $sformatf("%s: the write has no effect (STEPS reads 0x%08h with %s after %0d waits)", name,
+                    bus_rdata[back], bus_response(back), bus_waits[back]));
+  endtask
+
+  task automatic test_bus_reset_held_cut();
+    bring_up();
+    bus_attach(1'b1);
+    bus_held_cut_case("bus reset cuts the write of STEPS held from edge 1", 1'b1, 32'h0000_3579);
+    bus_held_cut_case("bus reset cuts the write of STEPS held from edge 2", 1'b0, 32'h0000_468A);
+    bus_protocol_checks("bus_reset_held_cut");
+    bus_detach();
+  endtask
+
   task automatic test_bus_resets(string only);
     part_run = "resets";
     run_irq = 1'b0;
@@ -670,5 +748,9 @@
     if (part_begin(only, "fabric_reset_data_phase")) begin
       test_fabric_reset_data_phase();
       part_end("fabric_reset_data_phase");
+    end
+    if (part_begin(only, "bus_reset_held_cut")) begin
+      test_bus_reset_held_cut();
+      part_end("bus_reset_held_cut");
     end
   endtask
