@@ -236,6 +236,7 @@
   real single_rise [2];
   int single_resets = 0;
   int single_kind [AHB_SEQ_MAX];
+  bit single_error [AHB_SEQ_MAX];
   int single_address_edge [AHB_SEQ_MAX];
   int single_end_edge [AHB_SEQ_MAX];
   logic [31:0] single_expected_data [AHB_SEQ_MAX];
@@ -279,46 +280,76 @@
     return rise_edge;
   endfunction
 
+  function automatic bit single_mapped(logic [7:0] address);
+    return address[7:6] == 2'b00 && address[5:2] <= REG_FRAMES[5:2];
+  endfunction
+
+  function automatic bit single_fall_between(int from_edge, int to_edge, output int fall_edge);
+    for (int r = 0; r < single_resets; r++) begin
+      if (single_fall[r] > from_edge * HCLK_PERIOD && single_fall[r] < to_edge * HCLK_PERIOD) begin
+        fall_edge = $rtoi(single_fall[r] / HCLK_PERIOD);
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
   // Outcome of each transfer in ahb_seq_*, from the edge of its address
-  // phase. Taken with hresetn low: ERROR ending on the second edge after it.
-  // Taken on the first or second edge after a rise: held to OKAY on the
-  // fourth edge after the rise, or, if hresetn falls again while it waits
-  // (up to the third edge after the rise), ERROR ending on the second edge
-  // after that fall. Otherwise a zero-wait OKAY. The model keeps the
-  // settings registers, so that every read has an expected value.
+  // phase. Taken with hresetn low: refused, ERROR ending on the second edge
+  // after it. Taken on the first or second edge after a rise: held to the
+  // fourth edge after the rise (ERROR on the fourth and fifth if unmapped).
+  // Otherwise zero-wait OKAY, or the two-cycle ERROR if unmapped. A fall of
+  // hresetn in the data phase cuts the transfer, with OKAY on the first edge
+  // after the fall and no effect, unless the fall comes in the second cycle
+  // of an ERROR, which then runs to its end. The model keeps the settings
+  // registers, cleared by every fall, so that every read has an expected
+  // value.
   function automatic void single_expect(int first, int count);
     int edge_number;
     int rise_edge;
+    int first_cycle_end;
+    int fall_edge;
+    int last_end;
+    int ignored;
     logic [3:0] index;
 
     foreach (single_model[r]) single_model[r] = 32'h0;
     single_model[REG_ID[5:2]] = ENGINE_ID;
     edge_number = first;
+    last_end = first;
     for (int k = 0; k < count; k++) begin
       single_address_edge[k] = edge_number;
+      single_error[k] = !single_mapped(ahb_seq_addr[k]);
       rise_edge = single_rise_edge(edge_number);
       if (single_low_at(edge_number)) begin
         single_kind[k] = SINGLE_REFUSED;
+        single_error[k] = 1'b1;
         single_end_edge[k] = edge_number + 2;
-      end else if (rise_edge >= 0 && edge_number - rise_edge <= 2) begin
-        single_kind[k] = SINGLE_HELD;
-        single_end_edge[k] = rise_edge + 4;
-        for (int r = 0; r < single_resets; r++) begin
-          if (single_fall[r] > edge_number * HCLK_PERIOD && single_fall[r] < (rise_edge + 3) * HCLK_PERIOD) begin
-            single_kind[k] = SINGLE_CUT;
-            single_end_edge[k] = $rtoi(single_fall[r] / HCLK_PERIOD) + 2;
-          end
-        end
       end else begin
-        single_kind[k] = SINGLE_PLAIN;
-        single_end_edge[k] = edge_number + 1;
+        if (rise_edge >= 0 && edge_number - rise_edge <= 2) begin
+          single_kind[k] = SINGLE_HELD;
+          single_end_edge[k] = rise_edge + 4 + single_error[k];
+        end else begin
+          single_kind[k] = SINGLE_PLAIN;
+          single_end_edge[k] = edge_number + 1 + single_error[k];
+        end
+        first_cycle_end = single_end_edge[k] - single_error[k];
+        if (single_fall_between(edge_number, first_cycle_end, fall_edge)) begin
+          single_kind[k] = SINGLE_CUT;
+          single_error[k] = 1'b0;
+          single_end_edge[k] = fall_edge + 1;
+        end
+      end
+      if (single_fall_between(last_end, single_end_edge[k], ignored)) begin
+        foreach (single_model[r]) if (r != REG_ID[5:2]) single_model[r] = 32'h0;
       end
       index = ahb_seq_addr[k][5:2];
       single_expected_data[k] = 'x;
-      if (single_kind[k] == SINGLE_HELD || single_kind[k] == SINGLE_PLAIN) begin
+      if ((single_kind[k] == SINGLE_HELD || single_kind[k] == SINGLE_PLAIN) && !single_error[k]) begin
         if (ahb_seq_write[k]) single_model[index] = {16'h0, ahb_seq_data[k][15:0]};
         else single_expected_data[k] = single_model[index];
       end
+      last_end = single_end_edge[k];
       edge_number = single_end_edge[k];
     end
   endfunction
@@ -328,14 +359,18 @@
   endfunction
 
   function automatic string single_expected(int k);
+    string response;
+    response = single_error[k] ? "ERROR" : "OKAY";
     case (single_kind[k])
       SINGLE_REFUSED: return $sformatf("taken on edge %0d with hresetn low, two-cycle ERROR ending on edge %0d",
                                        single_address_edge[k], single_end_edge[k]);
-      SINGLE_HELD: return $sformatf("taken on edge %0d after hresetn rises, held, OKAY on edge %0d",
-                                    single_address_edge[k], single_end_edge[k]);
-      SINGLE_CUT: return $sformatf("held from edge %0d and cut by hresetn, two-cycle ERROR ending on edge %0d",
-                                   single_address_edge[k], single_end_edge[k]);
-      default: return $sformatf("taken on edge %0d, zero-wait OKAY", single_address_edge[k]);
+      SINGLE_HELD: return $sformatf("taken on edge %0d after hresetn rises, held, %s ending on edge %0d",
+                                    single_address_edge[k], response, single_end_edge[k]);
+      SINGLE_CUT: return $sformatf("taken on edge %0d and cut by hresetn, OKAY on edge %0d", single_address_edge[k],
+                                   single_end_edge[k]);
+      default: return $sformatf("taken on edge %0d, %s", single_address_edge[k],
+                                single_error[k] ? $sformatf("two-cycle ERROR ending on edge %0d", single_end_edge[k]) :
+                                  "zero-wait OKAY");
     endcase
   endfunction
 
@@ -361,6 +396,7 @@
     int error_cycle [SINGLE_TRIAL_EDGES];
     int last_end;
     int reset_samples;
+    int reset_expected;
     int reset_wrong;
     int error_samples;
     int error_wrong;
@@ -405,20 +441,19 @@
 
     // Each transfer
     for (int k = 0; k < count; k++) begin
-      // A cut transfer may have waited before its ERROR, whose form the
-      // samples below check
-      if (single_kind[k] == SINGLE_REFUSED) begin
-        ok = ahb_seq_error[k] && ahb_seq_error_first[k] && ahb_seq_waits[k] == 1 && end_edge[k] == single_end_edge[k];
-      end else if (single_kind[k] == SINGLE_CUT) begin
-        ok = ahb_seq_error[k] && end_edge[k] == single_end_edge[k];
+      // A held transfer waits before its ERROR, whose form the samples below
+      // check
+      if (single_error[k]) begin
+        ok = ahb_seq_error[k] && end_edge[k] == single_end_edge[k] &&
+             (single_kind[k] == SINGLE_HELD || (ahb_seq_error_first[k] && ahb_seq_waits[k] == 1));
       end else begin
         ok = !ahb_seq_error[k] && end_edge[k] == single_end_edge[k] &&
-             (ahb_seq_write[k] || ahb_seq_rdata[k] === single_expected_data[k]);
+             (ahb_seq_write[k] || single_kind[k] == SINGLE_CUT || ahb_seq_rdata[k] === single_expected_data[k]);
       end
       check(ok, $sformatf("%s: %s %s (%s on edge %0d after %0d waits, HRESP %b in the first%s)", name,
                           single_transfer(k), single_expected(k), ahb_seq_error[k] ? "ERROR" : "OKAY", end_edge[k],
                           ahb_seq_waits[k], ahb_seq_error_first[k],
-                          ahb_seq_write[k] || single_kind[k] == SINGLE_REFUSED || single_kind[k] == SINGLE_CUT ? "" :
+                          ahb_seq_write[k] || single_error[k] || single_kind[k] == SINGLE_CUT ? "" :
                             $sformatf(", data 0x%08h, expected 0x%08h", ahb_seq_rdata[k], single_expected_data[k])));
     end
 
@@ -426,18 +461,20 @@
     // IDLEs after the last transfer
     foreach (error_cycle[n]) error_cycle[n] = 0;
     for (int k = 0; k < count; k++) begin
-      if (single_kind[k] == SINGLE_REFUSED || single_kind[k] == SINGLE_CUT) begin
+      if (single_error[k]) begin
         error_cycle[single_end_edge[k] - 1] = 1;
         error_cycle[single_end_edge[k]] = 2;
       end
     end
     reset_samples = 0;
+    reset_expected = 0;
     reset_wrong = 0;
     error_samples = 0;
     error_wrong = 0;
     idle_samples = 0;
     idle_wrong = 0;
     for (int n = 1; n <= last_end + SINGLE_IDLE_EDGES; n++) begin
+      if (error_cycle[n] == 0 && single_low_at(n)) reset_expected++;
       if (error_cycle[n] != 0) begin
         error_samples++;
         if (single_sample_ready[n] !== (error_cycle[n] == 2) || single_sample_resp[n] !== 1'b1) error_wrong++;
@@ -452,9 +489,12 @@
     check(error_samples > 0 && error_wrong == 0,
           $sformatf("%s: ahb_hreadyout 0 then 1 with ahb_hresp 1 in every ERROR (%0d of %0d samples wrong)", name,
                     error_wrong, error_samples));
-    check(reset_samples > 0 && reset_wrong == 0,
-          $sformatf("%s: ahb_hreadyout 1 and ahb_hresp 0 at every other edge with hresetn low (%0d of %0d wrong)",
-                    name, reset_wrong, reset_samples));
+    // Refusals back to back can fill a reset
+    if (reset_expected > 0 || reset_samples > 0) begin
+      check(reset_samples == reset_expected && reset_wrong == 0,
+            $sformatf("%s: ahb_hreadyout 1 and ahb_hresp 0 at every other edge with hresetn low (%0d of %0d wrong, %0d expected)",
+                      name, reset_wrong, reset_samples, reset_expected));
+    end
     check(idle_samples == SINGLE_IDLE_EDGES && idle_wrong == 0,
           $sformatf("%s: zero-wait OKAY on every IDLE after the reset (%0d of %0d wrong)", name, idle_wrong,
                     idle_samples));
@@ -552,6 +592,186 @@
     single_block_trial(name, 10, 7);
   endtask
 
+  // hresetn and the port's outputs at a time after the reference edge of
+  // the next trial
+  logic [2:0] single_probe_value;
+
+  task automatic single_probe(real offset);
+    single_probe_value = 'x;
+    wait (single_trial_watch);
+    #(single_trial_zero + offset - $realtime);
+    single_probe_value = {hresetn, ahb_hreadyout, ahb_hresp};
+  endtask
+
+  // Data phases that a reset of the block alone meets, with the master
+  // running: an ERROR in its first or second cycle, a held write or read in
+  // its last cycle, and unmapped offsets refused or held
+  task automatic single_slave_block_reset_cut();
+    string name;
+
+    // ERROR of the read of 0x68 in its first cycle at the fall
+    name = "block reset 28.0 to 38.6 ns, unmapped read in the first ERROR cycle";
+    single_set_resets(28.0, 38.6);
+    single_set(0, REG_CSCALE, 1'b1, 32'h0000_1A1A);
+    single_set(1, SINGLE_UNMAPPED, 1'b0);
+    single_set(2, REG_STEPS, 1'b1, 32'h0000_2B2B);
+    single_set(3, SINGLE_UNMAPPED, 1'b0);
+    single_set(4, SINGLE_UNMAPPED, 1'b0);
+    single_set(5, REG_STEPS, 1'b1, 32'h0000_3C3C);
+    single_set(6, REG_STEPS, 1'b0);
+    single_set(7, REG_CSCALE, 1'b0);
+    single_block_trial(name, 10, 8);
+
+    // The same read with the fall in its second cycle
+    name = "block reset 30.6 to 41.1 ns, unmapped read in the second ERROR cycle";
+    single_set_resets(30.6, 41.1);
+    single_set(0, REG_DT, 1'b1, 32'h0000_0D0D);
+    single_set(1, SINGLE_UNMAPPED, 1'b0);
+    single_set(2, REG_DT, 1'b1, 32'h0000_0E0E);
+    single_set(3, REG_ID, 1'b0);
+    single_set(4, REG_RAMP, 1'b1, 32'h0000_0F0F);
+    single_set(5, REG_RAMP, 1'b0);
+    single_set(6, REG_DT, 1'b0);
+    single_block_trial(name, 10, 7);
+
+    // A write held from the first edge after the rise at 29.1 ns. After
+    // edge 14 it is no longer held and waits only for edge 15, and the new
+    // fall comes in that cycle.
+    name = "block resets 20.8 to 29.1 and 35.6 to 43.4 ns, held write in its last cycle";
+    single_set_resets(20.8, 29.1, 35.6, 43.4);
+    single_set(0, REG_ID, 1'b0);
+    single_set(1, REG_DT, 1'b1, 32'h0000_0777);
+    single_set(2, REG_DT, 1'b0);
+    single_set(3, REG_DT, 1'b1, 32'h0000_0888);
+    single_set(4, REG_DT, 1'b1, 32'h0000_0999);
+    single_set(5, REG_DT, 1'b0);
+    single_set(6, REG_STEPS, 1'b0);
+    fork
+      single_probe(35.4);
+      single_block_trial(name, 10, 7);
+    join
+    check(single_probe_value === 3'b110,
+          $sformatf("%s: the held write's last cycle has begun before the fall (hresetn, ahb_hreadyout, ahb_hresp %b at 35.4 ns)",
+                    name, single_probe_value));
+
+    // A read of ID held from the second edge after the rise, the same way
+    name = "block resets 20.8 to 29.1 and 36.1 to 45.3 ns, held read in its last cycle";
+    single_set_resets(20.8, 29.1, 36.1, 45.3);
+    single_set(0, REG_STEPS, 1'b1, 32'h0000_4D4D);
+    single_set(1, REG_ID, 1'b0);
+    single_set(2, REG_STEPS, 1'b1, 32'h0000_5E5E);
+    single_set(3, REG_ID, 1'b0);
+    single_set(4, REG_STEPS, 1'b1, 32'h0000_6F6F);
+    single_set(5, REG_STEPS, 1'b0);
+    fork
+      single_probe(35.9);
+      single_block_trial(name, 11, 6);
+    join
+    check(single_probe_value === 3'b110,
+          $sformatf("%s: the held read's last cycle has begun before the fall (hresetn, ahb_hreadyout, ahb_hresp %b at 35.9 ns)",
+                    name, single_probe_value));
+  endtask
+
+  // A bus reset cuts a write held after an earlier rise of hresetn. A first
+  // bus reset rises 0.5 ns after edge R, the write of STEPS is taken on edge
+  // R + taken_edge, and the bus reset falls 0.5 ns after edge R + 2, while
+  // the write waits. The master is reset with it and drives IDLE. With
+  // stop_clock, hclk stops after the fall for 20 ns and hresetn rises after
+  // the second edge once it runs again.
+  task automatic single_held_cut_trial(string name, int taken_edge, bit stop_clock);
+    longint fall_cycle;
+    int reset_edges;
+    int stopped_samples;
+    int stopped_wrong;
+    logic [31:0] value;
+
+    // First bus reset
+    @(negedge hclk);
+    ahb_hsel = 1'b1;
+    ahb_htrans = 2'b00;
+    ahb_hwrite = 1'b0;
+    ahb_haddr = REG_STEPS;
+    hresetn = 1'b0;
+    repeat (3) @(posedge hclk);
+    #0.5;
+    hresetn = 1'b1;
+
+    // Write taken on edge R + taken_edge
+    if (taken_edge == 2) @(posedge hclk);
+    @(negedge hclk);
+    ahb_htrans = 2'b10;
+    ahb_hwrite = 1'b1;
+    @(hclk_sample);
+    if (ahb_hreadyout !== 1'b1) check(0, $sformatf("%s: address phase taken on edge %0d", name, taken_edge));
+    @(posedge hclk);
+    #0.1;
+    ahb_htrans = 2'b00;
+    ahb_hwrite = 1'b0;
+    ahb_hwdata = SINGLE_WRITE_DATA;
+    if (taken_edge == 1) begin
+      @(posedge hclk);
+      #0.1;
+    end
+
+    // Bus reset 0.5 ns after edge R + 2
+    #0.4;
+    check(ahb_hreadyout === 1'b0 && ahb_hresp === 1'b0,
+          $sformatf("%s: the write waits with ahb_hreadyout low before the fall (%b, %b)", name, ahb_hreadyout,
+                    ahb_hresp));
+    hresetn = 1'b0;
+    fall_cycle = fabric_cycle;
+    single_watch_start();
+    #0.05;
+    check(ahb_hreadyout === 1'b1 && ahb_hresp === 1'b0,
+          $sformatf("%s: ahb_hreadyout 1 and ahb_hresp 0 as hresetn falls (%b, %b)", name, ahb_hreadyout,
+                    ahb_hresp));
+
+    // The master's HWDATA changes only after the first edge in reset, because
+    // the bench's rule check still expects the waiting write's data up to it
+    if (stop_clock) begin
+      hclk_running = 1'b0;
+      stopped_samples = 0;
+      stopped_wrong = 0;
+      repeat (20) begin
+        #1.0;
+        stopped_samples++;
+        if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0) stopped_wrong++;
+      end
+      check(stopped_wrong == 0 && fabric_cycle == fall_cycle,
+            $sformatf("%s: ahb_hreadyout 1 and ahb_hresp 0 while hclk is stopped (%0d of %0d samples wrong, %0d edges)",
+                      name, stopped_wrong, stopped_samples, fabric_cycle - fall_cycle));
+      hclk_running = 1'b1;
+      @(posedge hclk);
+      single_wdata_running = 1'b1;
+      @(posedge hclk);
+    end else begin
+      @(posedge hclk);
+      single_wdata_running = 1'b1;
+      repeat (3) @(posedge hclk);
+    end
+    #0.5;
+    hresetn = 1'b1;
+    reset_edges = int'(fabric_cycle - fall_cycle);
+
+    single_idle_after_reset();
+    single_check_edges(name, reset_edges);
+
+    ahb_seq_addr[0] = REG_STEPS;
+    ahb_seq_write[0] = 1'b0;
+    ahb_sequence(1);
+    value = ahb_seq_rdata[0];
+    check(value === 32'h0 && !ahb_seq_error[0],
+          $sformatf("%s: the write has no effect (STEPS reads 0x%08h, %s)", name, value,
+                    ahb_seq_error[0] ? "ERROR" : "OKAY"));
+  endtask
+
+  task automatic single_slave_bus_reset_held();
+    single_held_cut_trial("bus reset cuts the write held from edge 1 after a rise", 1, 1'b0);
+    single_held_cut_trial("bus reset cuts the write held from edge 2 after a rise", 2, 1'b0);
+    single_held_cut_trial("bus reset with hclk stopped cuts the write held from edge 1 after a rise", 1, 1'b1);
+    single_held_cut_trial("bus reset with hclk stopped cuts the write held from edge 2 after a rise", 2, 1'b1);
+  endtask
+
   task automatic test_single_slave_resets(string only);
     part_run = "resets";
     if (part_begin(only, "single_slave_bus_reset_write")) begin
@@ -565,5 +785,13 @@
     if (part_begin(only, "single_slave_block_reset")) begin
       single_slave_block_reset();
       part_end("single_slave_block_reset");
+    end
+    if (part_begin(only, "single_slave_block_reset_cut")) begin
+      single_slave_block_reset_cut();
+      part_end("single_slave_block_reset_cut");
+    end
+    if (part_begin(only, "single_slave_bus_reset_held")) begin
+      single_slave_bus_reset_held();
+      part_end("single_slave_bus_reset_held");
     end
   endtask
