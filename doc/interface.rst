@@ -201,7 +201,8 @@ if ``hclk`` stops during one, the port keeps its outputs until ``hclk`` runs
 again, through a reset too.
 
 A transfer whose data phase is in progress when ``hresetn`` falls gets OKAY
-and has no effect: a write changes nothing and a read's data are not valid.
+at the next rising edge of ``hclk`` and has no effect: a write changes nothing
+and a read's data are not valid.
 This holds on a bus with a default slave and on a bus whose HREADY is
 ``ahb_hreadyout``, for a transfer that the port holds after a reset (below)
 too, and an ERROR response in its first cycle is cut the same way. After a

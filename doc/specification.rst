@@ -580,17 +580,21 @@ The top-level bench (``tb/sbe_engine_tb.sv``) drives the ports as the
 interface describes them and compares every result packet with the reference
 model (``model/sbe_ref_pkg.sv``). Its twelve runs are listed in
 ``design.json``. The ``resets``, ``reset_edges`` and ``interface_cases`` runs
-are made of parts, and each part prints its check count. Three parts of
-``resets`` (``bus_reset_address_phase``, ``fabric_reset_bus_running`` and
-``fabric_reset_data_phase``) drive ``ahb_hready`` from a bus with a default
-slave and one other slave; the others tie it to ``ahb_hreadyout``. The
+are made of parts, and each part prints its check count. Four parts of
+``resets`` (``bus_reset_address_phase``, ``fabric_reset_bus_running``,
+``fabric_reset_data_phase`` and ``bus_reset_held_cut``) drive ``ahb_hready``
+from a bus with a default slave and one other slave; the others tie it to
+``ahb_hreadyout``. The
 ``single_slave`` parts reset the master with the block: the run begins with
 ``single_slave_power_up``, whose flops start at random values or all ones in
 sign-off's gate-level runs, and the next two cut a write's and an unmapped
-read's data phase with a bus reset. ``single_slave_block_reset`` and
-``fabric_reset_bus_running`` reset the block alone while the master goes on
-issuing, and each transfer's expected outcome (refused, held or plain) follows
-from the edge of its address phase. A part also runs alone with
+read's data phase with a bus reset. ``single_slave_block_reset``,
+``single_slave_block_reset_cut`` and ``fabric_reset_bus_running`` reset the
+block alone while the master goes on issuing, and each transfer's expected
+outcome (refused, held, cut or plain) follows from the edge of its address
+phase and the times of the reset. ``single_slave_bus_reset_held`` and
+``bus_reset_held_cut`` cut a transfer held after a rise of ``hresetn`` with a
+bus reset, the first also with ``hclk`` stopped in it. A part also runs alone with
 ``+test=NAME``.
 
 Each reset is tested alone and together with the other, on every interface,
@@ -640,7 +644,9 @@ runs of release 1.6 (``runs/release-1.6.rst``).
          ``fabric_reset_bus_running`` (26), ``fabric_reset_data_phase`` (8),
          ``single_slave_bus_reset_write`` (20),
          ``single_slave_bus_reset_unmapped`` (10),
-         ``single_slave_block_reset`` (73)
+         ``single_slave_block_reset`` (73),
+         ``single_slave_block_reset_cut`` (47),
+         ``single_slave_bus_reset_held`` (22), ``bus_reset_held_cut`` (14)
        | first cycle: ``ahb_reset_release`` (17),
          ``fabric_reset_first_start`` (36), ``fabric_reset_commit``,
          ``bus_reset_address_phase`` (12)
