@@ -88,6 +88,9 @@ module sbe_ahb_regs (
 
   logic        phase_clk;
   logic        read_clk;
+  logic        odd_next;
+  logic        even_phase;
+  logic        odd_phase;
   logic        phase_valid;
   logic        phase_write;
   logic        phase_mapped;
@@ -102,7 +105,8 @@ module sbe_ahb_regs (
   logic        write_strobe;
   logic        ctrl_write;
   logic        error_second;
-  logic        refused;
+  logic        even_refused;
+  logic        odd_refused;
   logic        refusal;
   logic        refusal_second;
   logic [1:0]  core_reset_tail;
@@ -183,15 +187,28 @@ module sbe_ahb_regs (
     .gated_clk   (phase_clk)
   );
 
-  // The flag is cleared asynchronously, so that no data phase left by the bus
-  // or by power-up outlives a reset, even one in which hclk does not run.
+  // Data phase flags
+  // Transfers take the even and the odd flag in turn, so the flag of a new
+  // address phase is always clear before its edge. The turn is kept apart
+  // from the flags, which hresetn clears, and returns to even only at an edge
+  // in reset that takes no address phase. The flags are cleared
+  // asynchronously, so that no data phase left by the bus or by power-up
+  // outlives a reset, even one in which hclk does not run.
+  always_ff @(posedge phase_clk) begin
+    odd_next <= address_phase ? ~odd_next : odd_next & rst_n;
+  end
+
   always_ff @(posedge phase_clk or negedge hresetn) begin
     if (!hresetn) begin
-      phase_valid <= 1'b0;
+      even_phase <= 1'b0;
+      odd_phase <= 1'b0;
     end else begin
-      phase_valid <= address_phase;
+      even_phase <= address_phase & ~odd_next;
+      odd_phase <= address_phase & odd_next;
     end
   end
+
+  assign phase_valid = even_phase | odd_phase;
 
   always_ff @(posedge phase_clk) begin
     phase_write <= ahb_hwrite;
@@ -208,21 +225,29 @@ module sbe_ahb_regs (
   end
 
   // Refusal in reset
-  // An address phase that the bus completes while hresetn holds the data
-  // phase flag clear gets the two-cycle ERROR response. The flag clears the
-  // refused flop as soon as it is set, so a data phase that hresetn cuts
-  // later ends as a cut one, with OKAY. Neither flop takes the reset, because
-  // both run in it, so after power-up the response is known from the second
-  // edge.
-  always_ff @(posedge hclk or posedge phase_valid) begin
-    if (phase_valid) begin
-      refused <= 1'b0;
+  // An address phase that hresetn keeps out of its flag gets the two-cycle
+  // ERROR response. Each refused flop takes the address phases of its flag
+  // and is cleared as soon as that flag is set, so the flag alone decides
+  // between a refusal and a data phase that hresetn cuts later, which ends
+  // with OKAY. The refusal's flops run in reset and take none of it, so after
+  // power-up the response is known from the second edge.
+  always_ff @(posedge hclk or posedge even_phase) begin
+    if (even_phase) begin
+      even_refused <= 1'b0;
     end else begin
-      refused <= address_phase;
+      even_refused <= address_phase & ~odd_next;
     end
   end
 
-  assign refusal = refused & ~rst_n;
+  always_ff @(posedge hclk or posedge odd_phase) begin
+    if (odd_phase) begin
+      odd_refused <= 1'b0;
+    end else begin
+      odd_refused <= address_phase & odd_next;
+    end
+  end
+
+  assign refusal = ((even_refused & ~even_phase) | (odd_refused & ~odd_phase)) & ~rst_n;
 
   always_ff @(posedge hclk) begin
     refusal_second <= refusal;

@@ -70,9 +70,9 @@ set partition_power_w 0.0465
 set scan_order_by_leaf 1
 set scan_chain_count 2
 set scan_first_chain 4
-# The reset synchronizers and the AHB port's data phase flag keep their
-# asynchronous clear and stay off the chains
-set scan_exclude_regexp {^u_(core|fabric)_reset\.|^u_regs\.(phase_valid|refused)\$}
+# The reset synchronizers and the AHB port's data phase flags and refused
+# flops keep their asynchronous clear and stay off the chains
+set scan_exclude_regexp {^u_(core|fabric)_reset\.|^u_regs\.(even|odd)_(phase|refused)\$}
 set scan_end_exclude_regexp {(^|\.)stage1(\\?\[|\$|$)}
 # Chains are filled clock by clock, so chain 4 holds the hclk flops, a lockup
 # latch and then clk flops, and chain 5 the rest of the clk flops
