@@ -195,13 +195,13 @@ close $handle
 
 # Policy checks
 # The flop with an asynchronous clear has no scan twin, so only flops cleared straight
-# from a reset port may use it, and the AHB port's refused flop, which its data phase
-# flag clears. The layout keeps all of them off the chains.
+# from a reset port may use it, and the AHB port's two refused flops, which its data
+# phase flags clear. The layout keeps all of them off the chains.
 foreach cell [get_cells *] {
   if {[string match DFFASRHQN* [get_property $cell ref_name]]} {
     set name [get_full_name $cell]
     set clear [get_full_name [get_nets -of_objects [get_pins $name/RESETN]]]
-    if {$clear ni $resets && ![string match {u_regs.refused$*} $name]} {
+    if {$clear ni $resets && ![regexp {^u_regs\.(even|odd)_refused\$} $name]} {
       lappend wrong_flops "$name cleared by $clear"
     }
   }
