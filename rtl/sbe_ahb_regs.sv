@@ -291,7 +291,7 @@ module sbe_ahb_regs (
   assign write_valid = phase_valid & phase_write & phase_mapped & ~held & rst_n;
   assign write_stall = write_valid & (start_pending | clear_pending);
   assign write_strobe = write_valid & ~start_pending & ~clear_pending;
-  assign ahb_hreadyout = ~(phase_valid & (held | ~rst_n)) & ~refusal & ~(error_first & rst_n) & ~write_stall;
+  assign ahb_hreadyout = ~(phase_valid & held) & ~refusal & ~(error_first & rst_n) & ~write_stall;
 
   assign ctrl_write = write_strobe & (phase_index == REG_CTRL);
   assign start_write = ctrl_write & ahb_hwdata[0] & ~core_reset;
