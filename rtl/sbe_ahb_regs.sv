@@ -9,7 +9,7 @@
 // ended, because the core's new levels reach the fabric only through the
 // synchronizers.
 // The address phase flops follow the bus whenever HREADY is high, and only
-// the data phase flag takes hresetn itself, so the port holds no data phase
+// the data phase flags take hresetn itself, so the port holds no data phase
 // through a fabric reset. A transfer that the bus hands over while hresetn is
 // low gets the ERROR response, and one handed over while the register file is
 // still in reset after hresetn rises is held in its data phase and performed

@@ -83,7 +83,7 @@ scheme = "other"
 from = ["hresetn"]
 to = ["u_regs.even_phase*", "u_regs.odd_phase*"]
 modes = ["func"]
-reason = "fabric reset pin into the AHB port's data phase flag, an asynchronous clear so that no data phase outlives a reset, even with hclk stopped; the flag changes at a release only if an address phase is taken at that edge, which AHB-Lite rules out by releasing hresetn just after an edge, and the SDC keeps the pin within 500 ps of the flag; the flag in turn clears the port's refused flop in the same clock domain, so a fall at an edge that takes an address phase leaves to chance whether the transfer is refused or cut, both outcomes that the interface gives"
+reason = "fabric reset pin into the AHB port's two data phase flags, an asynchronous clear so that no data phase outlives a reset, even with hclk stopped; a flag changes at a release only if an address phase is taken at that edge, which AHB-Lite rules out by releasing hresetn just after an edge, and the SDC keeps the pin within 500 ps of the flags; a fall at an edge that takes an address phase leaves to chance whether its flag is set, so the port cuts the transfer or refuses it, both outcomes that the interface gives"
 
 [[crossing]]
 scheme = "reset"

@@ -56,13 +56,13 @@ set_output_delay {*}$fabric -min 0 [get_ports {ahb_hrdata* ahb_hreadyout ahb_hre
 set_max_delay -ignore_clock_latency 500 -from [get_ports rst_n] -to [all_registers -async_pins]
 # A release that misses removal only costs the synchronizer one more cycle
 set_false_path -hold -from [get_ports rst_n] -to [all_registers -async_pins]
-# hresetn clears its synchronizer and the AHB port's data phase flag, and
-# through the flag the port's refused flop, which the bound keeps beside the pin
+# hresetn clears its synchronizer and the AHB port's two data phase flags,
+# which the bound keeps beside the pin
 set_max_delay -ignore_clock_latency 500 -from [get_ports hresetn] -to [all_registers -async_pins]
 # A release that misses removal only costs the synchronizer one more cycle, and
 # leaves to chance whether the port takes a transfer at that very edge. A fall
-# releases the refused flop's clear, so a fall at an edge that takes an address
-# phase leaves to chance whether the port refuses the transfer or cuts it
+# at an edge that takes an address phase likewise leaves to chance whether its
+# flag is set, and so whether the port cuts the transfer or refuses it
 set_false_path -hold -from [get_ports hresetn] -to [all_registers -async_pins]
 
 # Crossings between core_clk and fabric_clk
