@@ -727,11 +727,16 @@ simulations of their own.
 AHB port's refusal in reset (release 1.7)
 -----------------------------------------
 
-The first form of the release 1.7 mend refused a transfer that the port held
-without its data phase flag, and took its in-reset term from the synchronized
-reset. One reviewer who had not written it read it against the requirements
-and the specification, worked cases through the RTL and ran short simulations
-of the register file with the reset synchronizer, on both kinds of bus.
+The release 1.7 mend took three forms. The first refused a transfer that the
+port held without its data phase flag, and took its in-reset term from the
+synchronized reset (RF-1 to RF-9). The second gave the port one refused flop
+that took each address phase and was cleared by the data phase flag (RF-10 to
+RF-16). The third, as released, gives transfers an even and an odd data phase
+flag in turn, each with its own refused flop (RF-17 to RF-19). Each form was
+read by one reviewer who had not written it, against the requirements and the
+specification, with cases worked through the RTL and short simulations of the
+register file with the reset synchronizer on both kinds of bus; the second
+and third reviewers also ran it with delays on the flops' outputs and clears.
 
 .. list-table::
    :header-rows: 1
@@ -748,10 +753,10 @@ of the register file with the reset synchronizer, on both kinds of bus.
        ``hclk`` stopped, stayed low with ``ahb_hresp`` high, and the master's
        first IDLE after the reset got ERROR.
      - serious
-     - The refusal is now decided by the data phase flag itself: the refused
-       flop takes each address phase and the flag clears it as soon as it is
-       set, so a data phase that ``hresetn`` cuts, held or not, ends with OKAY
-       and ``ahb_hreadyout`` high from the fall.
+     - The refusal is decided by the data phase flag of the address phase: a
+       refused flop takes the address phase and the flag clears it as soon as
+       it is set, so a data phase that ``hresetn`` cuts, held or not, ends
+       with OKAY and ``ahb_hreadyout`` high from the fall.
      - ``resets``, part ``single_slave_block_reset``
    * - RF-2
      - A refusal cut by a stop of ``hclk`` and followed by a bus reset keeps
@@ -766,9 +771,10 @@ of the register file with the reset synchronizer, on both kinds of bus.
        reaches some hundred ps after the data phase flag's clear, so a
        transfer taken in that window got OKAY with no effect.
      - serious
-     - Gone with RF-1's fix: the refusal and the flag decide on one flop, and
-       the synchronized reset only gates the refused flop's output.
-     - reasoned; the bench's flops are ideal
+     - The second form still had a window of its own (RF-10); in the third
+       the flag of each address phase alone decides, and the synchronized
+       reset only gates the refused flops' outputs.
+     - the third review's delay model; the bench's flops are ideal
    * - RF-4
      - A fall close to an edge while a transfer was held could start a
        refusal with a sliver of a first cycle.
@@ -811,5 +817,84 @@ of the register file with the reset synchronizer, on both kinds of bus.
      - minor
      - Stated with the release rule in the integration notes (release just
        after an edge, as AHB-Lite does).
+     - text
+   * - RF-10
+     - Second form. The previous transfer's flag still held the one refused
+       flop clear at the edge of a back-to-back address phase. A fall of
+       ``hresetn`` about 135 ps before that edge (the layout's figures)
+       cleared the flag in time but released the refused flop too late, so
+       the transfer got OKAY with no effect.
+     - serious
+     - Transfers take an even and an odd flag in turn, chosen by a turn flop
+       that ``hresetn`` does not clear, and each flag has its own refused
+       flop, so the flag of a new address phase is clear before its edge.
+     - the third review's delay model (no such case in a sweep of the fall in
+       5 ps steps; the second form fails it); the bench's flops are ideal
+   * - RF-11
+     - A release that the flag sees within its recovery time can leave a
+       runt on it that clears the refused flop while the flag settles at 0,
+       so the transfer ends with OKAY and no effect.
+     - minor
+     - Stated with the release rule in the integration notes.
+     - text
+   * - RF-12
+     - The SDC comment claimed that the 500 ps bound reaches the refused flop
+       through the flag's clear, which the timer does not follow, and the
+       crossing reason spoke of one flag.
+     - minor
+     - Both rewritten for the two flags, without the claim.
+     - text
+   * - RF-13
+     - On the two edges after the rise, a held transfer's refused flop
+       switches before its flag clears it, so ``ahb_hresp`` pulses high in a
+       wait state.
+     - minor
+     - Left as it is: no register takes the pulse. The specification says
+       so.
+     - text
+   * - RF-14
+     - The specification left out the ERROR responses under way from the
+       outputs in reset, and the interface said that a stopped ``hclk`` holds
+       an unmapped ERROR's first cycle through a reset, which the reset cuts.
+     - minor
+     - Both corrected.
+     - text
+   * - RF-15
+     - A fall that cuts a wait state raises ``ahb_hreadyout`` at once, and
+       close to an edge it can reach the master and the port on either side
+       of it (release 1.6 did the same).
+     - minor
+     - The integration notes ask for a reset of the block alone to be
+       asserted just after an edge where the masters run.
+     - text
+   * - RF-16
+     - Scan holds ``hresetn`` high, so the refusal logic is not observable in
+       test mode.
+     - minor
+     - Listed; the fault coverage was not measured.
+     - none
+   * - RF-17
+     - Third form. ``ahb_hreadyout``'s wait on a held data phase also took
+       the synchronized reset, which a fall can reach before the flags' clear,
+       so ``ahb_hreadyout`` dipped: an unmapped ERROR's second cycle ended as
+       a wait and then OKAY, and extra wait states appeared in reset.
+     - serious
+     - The wait takes the held flag alone, which is set at the same edge as
+       the flag of a held transfer.
+     - the third review's delay model
+   * - RF-18
+     - With HREADY reaching the port later than the master, a fall 155 to
+       250 ps before an edge that cuts a wait state let the master take an
+       address phase that the port did not see.
+     - serious
+     - The same cause as RF-15, which every form has, because
+       ``ahb_hreadyout`` must rise at once in a bus reset even with ``hclk``
+       stopped; covered by the same rule in the integration notes.
+     - text
+   * - RF-19
+     - The documents still spoke of one refused flop, and the turn flop was
+       missing from the registers that take no reset.
+     - minor
+     - Corrected.
      - text
 

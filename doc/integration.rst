@@ -52,10 +52,16 @@ transfer that the bus hands the port on the two ``hclk`` edges after
 the register file is out of reset, and is then performed, so the bus must
 allow wait states there.
 
-``hresetn`` also clears the port's data phase flag, within the same 500 ps of
-the pin as its synchronizer. Release it just after a rising edge of ``hclk``,
-as AHB-Lite does: a release close to the next edge leaves it to chance
-whether the port holds a transfer taken at that edge or refuses it.
+``hresetn`` also clears the port's two data phase flags, within the same 500
+ps of the pin as its synchronizer. Release it just after a rising edge of
+``hclk``, as AHB-Lite does: a release close to the next edge leaves it to
+chance whether the port holds a transfer taken at that edge or refuses it,
+and a flag that resolves late can even let it end with OKAY and no effect.
+Where the block is reset alone while its masters run, assert ``hresetn`` just
+after a rising edge of ``hclk`` too. A fall that cuts a wait state of the port
+raises ``ahb_hreadyout`` at once, and close to the next edge it could reach
+the master and the port's own ``ahb_hready`` on either side of that edge, so
+that one of them takes the next address phase and the other does not.
 
 The domains can be reset one at a time. A core reset aborts a run and shows as
 CORE_RESET in STATUS, and START is refused until it clears. A fabric reset

@@ -196,9 +196,9 @@ response in its second cycle, or a refusal (below), runs to its end. After
 power-up the port's response flops are unknown until ``hclk`` runs:
 ``ahb_hreadyout`` is high from the first rising edge of ``hclk`` in reset and
 ``ahb_hresp`` low from the second, so ``hclk`` must give two rising edges while
-``hresetn`` is low at power-up. An ERROR response needs ``hclk`` to end, and
-if ``hclk`` stops during one, the port keeps its outputs until ``hclk`` runs
-again, through a reset too.
+``hresetn`` is low at power-up. A refusal or the second cycle of an ERROR
+response needs ``hclk`` to end, and if ``hclk`` stops there, the port keeps
+its outputs until ``hclk`` runs again, through a reset too.
 
 A transfer whose data phase is in progress when ``hresetn`` falls gets OKAY
 at the next rising edge of ``hclk`` and has no effect: a write changes nothing
@@ -218,7 +218,8 @@ ends on the second rising edge of ``hclk`` after the address phase, whether
 or not ``hresetn`` has risen by then, and a master can repeat the transfer
 once the register file is out of reset. A fall of ``hresetn`` at the edge that
 completes an address phase leaves it to chance whether the transfer is
-refused or its data phase cut.
+refused or its data phase cut, and the integration notes ask for a fall just
+after an edge where the masters run.
 
 A transfer whose address phase the bus completes on the first or second
 rising edge of ``hclk`` after ``hresetn`` rises, while the register file is

@@ -386,9 +386,10 @@ both modes reads; the budgets below that depend on it are given at 909 ps.
 Each reset (``rst_n`` for the core, ``hresetn`` for the fabric) enters a
 reset synchronizer whose flops have an asynchronous clear: the synchronized
 reset asserts at once and releases on the second rising edge after the port
-rises. These two flops are outside the scan chains, and so is the AHB port's
-data phase flag, which ``hresetn`` itself clears at once, so that no data
-phase outlives a fabric reset, even one in which ``hclk`` does not run. All
+rises. These two flops are outside the scan chains, and so are the AHB
+port's two data phase flags, which ``hresetn`` itself clears at once, so that
+no data phase outlives a fabric reset, even one in which ``hclk`` does not
+run. All
 other registers reset synchronously from the synchronized reset, because the
 ASAP7 scan flops have no asynchronous reset, except those that must hold a
 value through a reset, which take none:
@@ -400,9 +401,12 @@ value through a reset, which take none:
   register index) keep following the bus, and a flag marks a data phase that
   the register file's reset overlaps after ``hresetn`` has risen, so that such
   a transfer is held and performed after the reset;
-* the two flops of the port's refusal, which must run while ``hresetn`` is
-  low. The first takes each address phase and is cleared asynchronously by
-  the data phase flag, so it stays off the scan chains too;
+* the port's refusal, which must run while ``hresetn`` is low: the turn flop
+  that gives each transfer the even or the odd data phase flag (it returns to
+  even only at an edge in reset that takes no address phase), a refused flop
+  for each flag, and the flop of the second ERROR cycle. The refused flops
+  are cleared asynchronously by their flags, so they stay off the scan chains
+  too;
 * the two flops that carry the core-in-reset level on for FRAMES's mask keep
   sampling through the fabric reset, like the level itself;
 * the core's result words (best energy and step, run cycles, latency) and its
@@ -420,20 +424,21 @@ The stream handshake outputs and the interrupt are forced to their idle
 values by the asynchronously asserted synchronized reset, with the clock
 running or stopped: ``s_axis_tready`` = 0, ``m_axis_tvalid`` = 0 and
 ``irq_done`` = 0 in core reset. ``ahb_hreadyout`` is 1 and ``ahb_hresp`` 0
-while ``hresetn`` is low and the bus is idle, as AHB-Lite asks of a slave in
-reset, because the data phase flag is clear and the first cycle of an
+while ``hresetn`` is low and the bus is idle, outside an ERROR response under
+way, as AHB-Lite asks of a slave in reset, because the data phase flags are clear and the first cycle of an
 unmapped offset's ERROR response is gated by the synchronized reset, both at
-once. An address phase that the bus completes while ``hresetn`` holds the data
-phase flag clear sets the refused flop, which the flag would otherwise have
-cleared, and the port answers it with the two-cycle ERROR response, gated by
-the synchronized reset. Because the refusal is decided by the flag itself,
-there is no window between a fall of ``hresetn`` that the flag sees and one
-that the refusal sees. The port's own outcomes for each case are given once,
-in the interface's register map. A transfer whose address phase the bus
-completes on the two edges after ``hresetn`` rises is held with ``ahb_hreadyout`` = 0, a
-wait state in the port's own data phase, until the register file has left its
-reset, and its data phase ends on the fourth rising edge of ``hclk`` after
-``hresetn`` rises. The port performs no transfer while in reset.
+once. Transfers take the even and the odd data phase flag in turn, so the
+flag of a new address phase is always clear before its edge. Each flag's
+refused flop takes the address phases of that flag and is cleared as soon as
+the flag is set, so an address phase that ``hresetn`` keeps out of its flag
+leaves its refused flop set, and the port answers it with the two-cycle ERROR
+response, gated by the synchronized reset. The one flag decides both, so there
+is no window between a fall of ``hresetn`` that the flag sees and one that the
+refusal sees. On the two edges after ``hresetn`` rises, the refused flop of a
+held transfer switches a few tens of ps before its flag clears it, so
+``ahb_hresp`` pulses high in a cycle in which ``ahb_hreadyout`` is low, and no
+register takes the pulse. The outcomes for each case are given once, in the
+interface's register map. The port performs no transfer while in reset.
 
 A reset of one domain alone:
 
