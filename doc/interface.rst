@@ -202,12 +202,11 @@ its outputs until ``hclk`` runs again, through a reset too.
 
 A transfer whose data phase is in progress when ``hresetn`` falls gets OKAY
 at the next rising edge of ``hclk`` and has no effect: a write changes nothing
-and a read's data are not valid.
-This holds on a bus with a default slave and on a bus whose HREADY is
-``ahb_hreadyout``, for a transfer that the port holds after a reset (below)
-too, and an ERROR response in its first cycle is cut the same way. After a
-bus reset it is what the master expects, because it has abandoned the
-transfer.
+and a read's data are not valid. This holds on a bus with a default slave and
+on a bus whose HREADY is ``ahb_hreadyout``, for a transfer that the port holds
+after a reset (below) too, and an ERROR response in its first cycle is cut
+the same way. After a bus reset it is what the master expects, because it has
+abandoned the transfer.
 
 A transfer whose address phase the bus completes while ``hresetn`` is low is
 refused: it gets the two-cycle ERROR response and has no effect, on either

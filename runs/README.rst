@@ -43,6 +43,9 @@ route-6 top, 0.909 ns   2f6f64d   eco         +14.5     0          +7.2   0     
 route-7 top, 0.909 ns   e9de7ed   eco         +6.0      0          +7.7   0          0    n/r          8,527
 route-8 top, 0.909 ns   734b14f   eco         +0.3      0          +7.4   0          0    n/r          n/r
 route-9 top, 0.909 ns   0fdb6e5   eco         +4.7      0          +8.1   0          0    n/r          8,583
+route-10 top, 0.909 ns  8ab444a   eco         +7.0      0          +8.3   0          0    n/r          8,582
+route-11 top, 0.909 ns  1e659b7   eco         +8.7      0          +8.2   0          0    n/r          8,591
+route-12 top, 0.909 ns  36a4893   eco         +11.8     0          +7.8   0          0    n/r          8,622
 ======================  ========  ==========  ========  =========  =====  =========  ===  ===========  =====
 
 The route-6 rows are the flow's own timer after the ECO at a core period of
@@ -55,6 +58,10 @@ into ``ahb_hreadyout`` (signoff-1.6-a read +0.6 ps and +4.7 ps), and route-9
 top the layout of the mend as released, with the port's data phase flag
 cleared by ``hresetn``, which sign-off read at +5.9 ps of setup and +7.9 ps of
 hold (signoff-1.6-1).
+route-10 to route-12 top are the three forms of release 1.7's refusal in
+reset (``runs/release-1.7.rst``), which sign-off read at +6.5, +10.9 and
++3.6 ps of setup and +6.7, +5.8 and +5.0 ps of hold (signoff-1.7-a to
+signoff-1.7-c). route-12 is the layout of the form as released.
 
 The 100 ps and 200 ps rows were trials of the synthesis margin on the working
 tree of 5a28b62; 44531de keeps 150 ps. From place-5 top on, the top is timed
@@ -268,6 +275,44 @@ release-1.6     3378a20  make signoff with SIGNOFF_FLAGS=     SIGNOFF PASS on sb
                                                               DEF and GDS as in the working build
 ci-1.6          1abb282  .ci/run in a fresh clone, 14         13 passed, 0 failed, 972 s
                          threads, empty HOME
+bench-1.7a      398fca9  new and changed reset parts on       release 1.6's RTL fails
+                         release 1.6's RTL (8c5c66d) and on   fabric_reset_bus_running 19 of 28,
+                         the first form of the mend           single_slave_block_reset 48 of 73,
+                                                              fabric_reset_mid_run 2 of 16; the first
+                                                              form passes
+signoff-1.7-a   8ab444a  signoff run sbe_engine --only        all pass; +6.5 ps setup, +6.7 ps hold
+                         timing, crossings, structure,
+                         electrical on route-10
+review-1.7a     4c43fc4  one reviewer, own simulations of     RF-1 to RF-9: a held transfer cut by a
+                         the first form                       bus reset was refused, with
+                                                              ``ahb_hreadyout`` low in the bus reset
+bench-1.7b      08fa18f  the second round of parts on the     the first form fails 38 of 755 checks,
+                         first form and the second form       all in the four refusal parts; the
+                                                              second form passes 12 runs, 3,051
+                                                              checks
+signoff-1.7-b   1e659b7  the same --only run on route-11      all pass; +10.9 ps setup, +5.8 ps hold
+review-1.7b     3fef081  one reviewer, own simulations of     RF-10 to RF-16: with delays on the
+                         the second form with a delay model   flops, a fall about 135 ps before a
+                                                              back-to-back edge ends the transfer with
+                                                              OKAY and no effect
+review-1.7c     08a97fe  one reviewer, a sweep of the fall    no transfer taken with its flag clear
+                         in 5 ps steps on a delay model of    ends with OKAY (the second form fails
+                         the third form                       the same model); RF-17 to RF-19, the
+                                                              first mended in b5db32f
+bench-1.7c      b5db32f  make bench, make reset-x on the      12 runs pass, 3,051 checks; reset-x
+                         form as released                     passes (core 74, fabric 90, both 246,
+                                                              power_up 294 checks)
+release16-1.7   08fa18f  make sim TEST=resets on release      100 of 753 checks fail, in
+                         1.6's RTL with the final bench       fabric_reset_bus_running (19 of 28),
+                                                              fabric_reset_mid_run (2 of 16),
+                                                              single_slave_block_reset (47 of 73) and
+                                                              single_slave_block_reset_cut (32 of 47)
+signoff-1.7-c   36a4893  the same --only run on route-12      all pass; +3.6 ps setup, +5.0 ps hold
+signoff-1.7-2   44586d8  signoff run sbe_tile -j 14, working  SIGNOFF PASS, 29 passed; the record
+                         build                                passes on record-1.3's figures
+signoff-1.7-1   dd92915  signoff run sbe_engine -j 14         SIGNOFF PASS, 29 passed; +3.6 ps setup,
+                         --record, working build, route-12    +5.0 ps hold; 15 figures written;
+                                                              mutants 28 of 30 and 20 of 20
 ==============  =======  ===================================  =========================================
 
 engine-drc1 judged the top of c45a750 with the chains by clock that 94fb418
