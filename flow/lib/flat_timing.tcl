@@ -183,15 +183,16 @@ proc report_number {command} {
   }
   return $value
 }
-set setup_wns [report_number {report_worst_slack -max -digits 1}]
-set setup_tns [report_number {report_tns -max -digits 1}]
-set hold_wns [report_number {report_worst_slack -min -digits 1}]
-set hold_tns [report_number {report_tns -min -digits 1}]
+# Judged at 1 fs, because a slack of -0.04 ps reads as -0.0 at one digit
+set setup_wns [report_number {report_worst_slack -max -digits 3}]
+set setup_tns [report_number {report_tns -max -digits 3}]
+set hold_wns [report_number {report_worst_slack -min -digits 3}]
+set hold_tns [report_number {report_tns -min -digits 3}]
 proc failing_ends {delay} {
   llength [find_timing_paths -path_delay $delay -slack_max 0 -group_path_count 1000000 -endpoint_path_count 1]
 }
-note [format "setup: WNS %+.1f ps, TNS %.1f ps, %d failing ends" $setup_wns $setup_tns [failing_ends max]]
-note [format "hold: WNS %+.1f ps, TNS %.1f ps, %d failing ends" $hold_wns $hold_tns [failing_ends min]]
+note [format "setup: WNS %+.2f ps, TNS %.2f ps, %d failing ends" $setup_wns $setup_tns [failing_ends max]]
+note [format "hold: WNS %+.2f ps, TNS %.2f ps, %d failing ends" $hold_wns $hold_tns [failing_ends min]]
 if {$setup_wns < 0} {
   lappend failures "setup misses by [expr {-$setup_wns}] ps"
 }
