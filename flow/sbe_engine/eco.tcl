@@ -6,9 +6,10 @@
 set eco_setup_margin 20
 
 # The top's input paths fit between fast-corner hold and slow-corner setup with
-# little to spare at 909 ps, and sign-off read the flow's internal hold paths up
-# to 3 ps worse, so the hold margin is smaller than the setup one
-set eco_hold_margin 8
+# little to spare at 909 ps. The hand-off SDC's shift mode reads the stream
+# inputs' hold up to 16 ps worse than the flow does, and the flat check holds
+# the layout to it, so the hold margin is as large as setup allows
+set eco_hold_margin 16
 
 
 # The top repairs most of its hold on extracted wires, here, after the round's
