@@ -253,17 +253,18 @@ mode the tester has 4 ns of the 10 ns period outside the block on each scan
 port, and the other ports keep their functional budgets.
 
 The stream inputs are the thinnest hold margin of the shift mode. The flat
-check of release 1.6's layout (``make flat-timing``) times ``s_axis_tdata[2]``
-into ``u_loader.port_data[2]`` at +2.5 ps at the fast corner, where the
-functional mode's worst hold is +8.1 ps. That path is not live while
-shifting.
+check of release 1.7's layout (``make flat-timing``) times
+``s_axis_tdata[249]`` into ``u_loader.port_data[249]`` at +0.2 ps at the fast
+corner, where the functional mode's worst hold is +8.9 ps, and the layout's
+ECO keeps 16 ps of hold margin so that it does not go below zero. That path
+is not live while shifting.
 Every stream port register is a scan flop (SDFHx1) on chain 4, right after the
 lockup latch, and with ``scan_en`` high it captures its scan input, never
 ``D``. The timer still checks ``D`` because the cell's Liberty gives ``D`` an
 unconditional hold arc beside the two that need ``SE`` low. The tester should
 still hold the functional inputs steady while shifting.
 
-The 6 ps come from the reference register that the hand-off SDC names. The
+The difference comes from the reference register that the hand-off SDC names. The
 register nearest to the mean clock arrival is picked in each mode. In the
 shift-mode session that writes the file, ``scan_en`` holds the test enable of
 every clock gate at 1, and the timer then carries only the falling clock edge
@@ -271,11 +272,11 @@ through the gate: the kit's ICGx1 gives the enabled gate a fall-only arc under
 that condition, which the timer takes in place of the unconditional arc that
 carries the rise. The mean therefore counts only the ``core_clk`` registers
 outside clock gates (the schedule counter, loader control and the
-synchronizers), 213.4 ps at the fast corner, against 219.4 ps over all top
+synchronizers), 213.0 ps at the fast corner, against 223.2 ps over all top
 ``core_clk`` registers in the functional mode. The shift-mode budgets count
-from a register near the lower mean (``u_cdc.start_wait[0]`` against
-``u_energy.partial[3][19]``), so every stream input's hold looks 6 ps thinner
-in the shift mode. The timing of the chains themselves is not affected, because sign-off's
+from a register near the lower mean (``u_loader.load_valid[2]`` against
+``u_loader.frames_gray[3]``), so every stream input's hold looks about 10 ps
+thinner in the shift mode (6 ps in release 1.6's layout). The timing of the chains themselves is not affected, because sign-off's
 and the flat check's shift timing clock every gated register (their worst
 shift hold paths end on gated scan flops).
 
@@ -493,14 +494,14 @@ Several views rest on estimates:
 Cells added by the layout flow
 ------------------------------
 
-From synthesis to the routed netlist the top grows from 8,583 to 14,963
+From synthesis to the routed netlist the top grows from 8,614 to 15,994
 cells and the tile from 9,621 to 10,955. Both figures count what sign-off
 counts (``synth_cells`` and ``placed_cells`` in its report). The tiles are
 left out at the top and the fakeram macros in the tile, and so are the fill,
 decap and tap cells, which have no signal pin and are not in the routed
-netlists. The figures below come from the routed netlists of release 1.6's
-top (signoff-1.6-1) and of the tile of release 1.3 (record-1.3, a41bf71),
-which release 1.6 rebuilt unchanged, counted by ``make flow-cells``, which
+netlists. The figures below come from the routed netlists of release 1.7's
+top (signoff-1.7-3) and of the tile of release 1.3 (record-1.3, a41bf71),
+which release 1.7 rebuilt unchanged, counted by ``make flow-cells``, which
 runs::
 
     python3 scripts/flow_cells.py build sbe_engine
@@ -516,24 +517,23 @@ if its counts differ from sign-off's report.
 =====================================  ======  ======
 ``sbe_engine`` cells                   cells   share
 =====================================  ======  ======
-synthesized cells kept                 8,580   57.3%
-repair buffers, load bus               1,188   7.9%
-repair buffers, sign vector            1,134   7.6%
-repair buffers, schedule broadcast     803     5.4%
-repair buffers, inside the level       743     5.0%
-port buffers                           594     4.0%
-hold buffers                           580     3.9%
-repair buffers, ring                   563     3.8%
-repair buffers, scan                   287     1.9%
-clock tree, built                      272     1.8%
-repair buffers, results                164     1.1%
-repair buffers, reset                  27      0.2%
+synthesized cells kept                 8,610   53.8%
+hold buffers                           1,490   9.3%
+repair buffers, load bus               1,169   7.3%
+repair buffers, sign vector            1,160   7.3%
+repair buffers, schedule broadcast     823     5.1%
+repair buffers, inside the level       699     4.4%
+port buffers                           594     3.7%
+repair buffers, ring                   577     3.6%
+repair buffers, scan                   347     2.2%
+clock tree, built                      299     1.9%
+repair buffers, results                182     1.1%
+repair buffers, reset                  19      0.1%
 clock tree, hclk root delay            17      0.1%
-clock tree, partition balance          5       0.0%
-tie cells                              3       0.0%
-repair buffers, port paths             2       0.0%
+tie cells                              4       0.0%
+clock tree, partition balance          3       0.0%
 scan lockup latches                    1       0.0%
-routed cells                           14,963  100%
+routed cells                           15,994  100%
 =====================================  ======  ======
 
 =====================================  ======  ======
@@ -557,9 +557,11 @@ Release 1.2 had 7,739 hold buffers at the top (35% of 22,107 routed cells)
 and 2,787 in the tile (21% of 13,428); ``runs/hold-causes.rst`` gives their
 causes and ``runs/release-1.3.rst`` what removed them.
 
-The top's clock tree holds the 272 buffers of the tree builder, 17 buffers
-that delay the ``hclk`` root to the core clock's mean arrival and 5 that
-balance the tiles' clock pins. The tile's holds 160 and a leaf buffer for each
+Release 1.7's top keeps 16 ps of hold margin in its ECO for the shift mode's
+stream inputs (see the scan chains), which took its hold buffers from 580 in
+release 1.6 to 1,490. The top's clock tree holds the 299 buffers of the tree
+builder, 17 buffers that delay the ``hclk`` root to the core clock's mean
+arrival and 3 that balance the tiles' clock pins. The tile's holds 160 and a leaf buffer for each
 of its 9 macros.
 
 Scan stitching took out the tie cell and buffers that held the scan outputs
@@ -586,21 +588,21 @@ limits file. The routed count is reported but has no bar.
 ===========  =======  ==============  =================  ======
 level        planned  sign-off bound  synthesized logic  routed
 ===========  =======  ==============  =================  ======
-sbe_engine   24,000   36,000          8,579              14,963
+sbe_engine   24,000   36,000          8,610              15,994
 sbe_tile     46,000   69,000          9,616              10,955
 ===========  =======  ==============  =================  ======
 
-The routed top is 9,037 cells under its planned 24,000 and the routed tile
+The routed top is 8,006 cells under its planned 24,000 and the routed tile
 35,045 under its 46,000. Under sign-off's bound the top's synthesis has room
-for 27,421 more logic cells and the tile's for 59,384.
+for 27,390 more logic cells and the tile's for 59,384.
 
 Most of the growth at the top is the repeaters of the wires to the eight
 tiles, so a change costs more there than its synthesized cells suggest. Each
 further bit of the ring adds about nine repeaters at the top (570 on 65 bits
 over eight hops), and each further bit of the load bus about 15 (1,185 on 77
 bits), because it reaches all eight tiles. Each further stream input bit
-brings a port buffer and about one hold cell (337 hold buffers on the top's
-port inputs), since the derates on the clock path that its register does not
+brings a port buffer and about one hold cell (239 hold buffers on the top's
+port paths), since the derates on the clock path that its register does not
 share with the reference register leave it short of hold without one.
 
 

@@ -46,6 +46,7 @@ route-9 top, 0.909 ns   0fdb6e5   eco         +4.7      0          +8.1   0     
 route-10 top, 0.909 ns  8ab444a   eco         +7.0      0          +8.3   0          0    n/r          8,582
 route-11 top, 0.909 ns  1e659b7   eco         +8.7      0          +8.2   0          0    n/r          8,591
 route-12 top, 0.909 ns  36a4893   eco         +11.8     0          +7.8   0          0    n/r          8,622
+route-13 top, 0.909 ns  bf442be   eco         +2.2      0          +16.0  0          0    n/r          8,614
 ======================  ========  ==========  ========  =========  =====  =========  ===  ===========  =====
 
 The route-6 rows are the flow's own timer after the ECO at a core period of
@@ -61,7 +62,11 @@ hold (signoff-1.6-1).
 route-10 to route-12 top are the three forms of release 1.7's refusal in
 reset (``runs/release-1.7.rst``), which sign-off read at +6.5, +10.9 and
 +3.6 ps of setup and +6.7, +5.8 and +5.0 ps of hold (signoff-1.7-a to
-signoff-1.7-c). route-12 is the layout of the form as released.
+signoff-1.7-c). route-13 is route-12's synthesis and placement with the ECO's
+hold margin at 16 ps instead of 8, because the flat check's shift mode read
+route-12's stream inputs at -3.1 ps of hold (flat-1.7-a); sign-off read it at
++2.4 ps of setup and +8.4 ps of hold (signoff-1.7-3). It is the layout that
+release 1.7 signs off.
 
 The 100 ps and 200 ps rows were trials of the synthesis margin on the working
 tree of 5a28b62; 44531de keeps 150 ps. From place-5 top on, the top is timed
@@ -312,6 +317,15 @@ signoff-1.7-2   44586d8  signoff run sbe_tile -j 14, working  SIGNOFF PASS, 29 p
                          build                                passes on record-1.3's figures
 signoff-1.7-1   dd92915  signoff run sbe_engine -j 14         SIGNOFF PASS, 29 passed; +3.6 ps setup,
                          --record, working build, route-12    +5.0 ps hold; 15 figures written;
+                                                              mutants 28 of 30 and 20 of 20
+flat-1.7-a      cdb5218  make flat-timing on route-12         FAIL: shift mode, fast corner, hold
+                                                              -3.1 ps on 107 stream inputs
+                                                              (``s_axis_tdata[63]``)
+flat-1.7-b      bf442be  make flat-timing on the ECO with     hold margin 13 ps: -0.04 ps, which the
+                         hold margins of 13 and 16 ps         check passed as -0.0 until 626e0c8;
+                                                              16 ps: +0.19 ps, every mode passes
+signoff-1.7-3   bf442be  signoff run sbe_engine -j 14         SIGNOFF PASS, 29 passed; +2.4 ps setup,
+                         --record, working build, route-13    +8.4 ps hold; 15 figures written;
                                                               mutants 28 of 30 and 20 of 20
 ==============  =======  ===================================  =========================================
 

@@ -1,19 +1,19 @@
 name,figure,value
 sbe_engine,bench_cycles_per_step,256
 sbe_engine,bench_read_to_field_cycles,5
-sbe_engine,cell_area_um2,2312.26
+sbe_engine,cell_area_um2,2364.06
 sbe_engine,core_area_um2,91159
 sbe_engine,die_area_um2,165098
 sbe_engine,excepted_endpoints,492
 sbe_engine,exceptions,15
-sbe_engine,hold_slack_ns,0.005011
+sbe_engine,hold_slack_ns,0.008422
 sbe_engine,max_delays_ns,1.409
 sbe_engine,period_ns,0.909
-sbe_engine,power_mw,382.505
-sbe_engine,setup_slack_ns,0.003569
+sbe_engine,power_mw,382.502
+sbe_engine,setup_slack_ns,0.002443
 sbe_engine,synth_cells,8614
 sbe_engine,timed_endpoints,16678
-sbe_engine,wire_length_um,399598
+sbe_engine,wire_length_um,400214
 sbe_tile,bench_cycles_per_step,256
 sbe_tile,bench_read_to_field_cycles,5
 sbe_tile,cell_area_um2,1728.58

@@ -11,19 +11,20 @@ AHB-Lite register file, the schedule generator, the load distributor and the
 energy tracker. One step, in which every oscillator is updated once, takes 256
 core cycles.
 
-![Routed block of release 1.6: eight tiles in a folded ring over the south strip, drawn by make pictures](doc/images/sbe_engine_finish.png)
+![Routed block of release 1.7: eight tiles in a folded ring over the south strip, drawn by make pictures](doc/images/sbe_engine_finish.png)
 
-Both levels are **signed off at 1.1 GHz** in release 1.6, commit 3378a20: a
-clean clone ran `make signoff THREADS=14 SIGNOFF_FLAGS=--release`
-(release-1.6), and the sign-off command gave SIGNOFF PASS on `sbe_tile` and
-`sbe_engine` at a core period of 0.909 ns, with the release bars, the goals
-and the record, and the project's own checks and the hand-off views passed
-after them (`runs/release-1.6.rst`). Release 1.6 mends the AHB port after
-power-up and a bus reset and FRAMES across a core reset, and its top is a new
-layout run of the mended RTL; the tile is release 1.3's layout, rebuilt to the
-same sums. The same layout times clean at 1.0 ns. Releases 1.5 (4fb45a6), 1.4
-(6a9fb46), 1.3 (f03a1e0), 1.2 (34601f4), 1.1 (78d8c73) and 1.0 (7122a4a,
-1.0 GHz) keep their own records.
+Both levels are **signed off at 1.1 GHz** in release 1.7, by the run
+release-1.7, in which a clean clone ran `make signoff THREADS=14
+SIGNOFF_FLAGS=--release` and the sign-off command gave SIGNOFF PASS on
+`sbe_tile` and `sbe_engine` at a core period of 0.909 ns, with the release
+bars, the goals and the record, and the project's own checks and the hand-off
+views passed after them (`runs/release-1.7.rst`). Release 1.7 makes the AHB
+port refuse, with ERROR, a transfer that the bus hands it while only the
+block is in reset, and its top is a new layout run of the mended RTL; the
+tile is release 1.3's layout, rebuilt to the same sums. The same layout times
+clean at 1.0 ns. Releases 1.6 (3378a20), 1.5 (4fb45a6), 1.4 (6a9fb46), 1.3
+(f03a1e0), 1.2 (34601f4), 1.1 (78d8c73) and 1.0 (7122a4a, 1.0 GHz) keep their
+own records.
 
 The core period is one setting, `constraints/core_period.tcl` (909 ps), which
 every SDC of both levels and both modes, synthesis and the layout read; a run
@@ -34,36 +35,36 @@ um) at 48% utilization, and the block is 412.416 x 400.320 um.
 
 ## Targets
 
-The 1.1 GHz column is release 1.6: the tile's figures of the record run
+The 1.1 GHz column is release 1.7: the tile's figures of the record run
 record-1.3 (commit a41bf71), whose layout every later release rebuilt to the
-same sums, and the top's of signoff-1.6-1 and its record on the layout that
-release-1.6 signed off. The 1.0 GHz column is `make grade-timing` on the same layout
-(grade-1.6), with the core period at 1,000 ps and nothing else changed.
-Earlier releases' figures are in their records, and `runs/release-1.6.rst`
-sets 1.6 against 1.5.
+same sums, and the top's of signoff-1.7-3 and its record on the layout that
+release-1.7 signed off. The 1.0 GHz column is `make grade-timing` on the same layout
+(grade-1.7), with the core period at 1,000 ps and nothing else changed.
+Earlier releases' figures are in their records, and `runs/release-1.7.rst`
+sets 1.7 against 1.6.
 
 | target | specification | 1.1 GHz (0.909 ns) | 1.0 GHz (1.0 ns) |
 |---|---|---|---|
-| core clock setup, slow corner | period met | tile +5.6 ps, top +5.9 ps, flat hierarchy +4.8 ps | tile +5.6 ps, top +96.9 ps |
-| hold, fast corner | met | tile +9.9 ps, top +7.9 ps (functional and shift); flat hierarchy with the hand-off SDC +8.1 ps functional and +2.5 ps shift at the fast corner, +22.1 and +18.8 ps at the slow | tile +9.9 ps, top +7.9 ps |
+| core clock setup, slow corner | period met | tile +5.6 ps, top +2.4 ps, flat hierarchy +9.7 ps | tile +5.6 ps, top +93.4 ps |
+| hold, fast corner | met | tile +9.9 ps, top +8.4 ps (functional and shift); flat hierarchy with the hand-off SDC +8.9 ps functional and +0.2 ps shift at the fast corner, +23.4 and +9.5 ps at the slow | tile +9.9 ps, top +8.4 ps |
 | fabric clock | 2.5 ns | met in the top's timing | met |
-| scan shift clock | 10 ns | met; sign-off's worst setup in the shift mode is +461.7 ps, the recovery of `rst_n` into its synchronizer under its 500 ps max-delay bound | met |
-| port registers against the mean arrival | within 50 ps | tile 13.9 ps, top 15.9 ps, slow corner | same layout |
+| scan shift clock | 10 ns | met; sign-off's worst setup in the shift mode is +483.5 ps, the recovery of `rst_n` into its synchronizer under its 500 ps max-delay bound | met |
+| port registers against the mean arrival | within 50 ps | tile 13.9 ps, top 22.7 ps, slow corner | same layout |
 | ring hops | one cycle, flop to flop | met, each hop register to register through buffers (`make check-targets`) | met |
 | cycles per step | 256 | 256 (bench, from START to `irq_done`) | 256 |
 | read-to-field latency | 6 cycles or fewer | 5 (LATENCY register) | 5 |
-| bench, coverage, mutants | all runs pass; 90% lines and branches; 26 of 30 and 14 of 20 | 12 runs pass with 2,879 checks (every reset against every port, `doc/specification.rst`); top 100% and 100%, tile 98.9% and 98.4%; top 28 of 30 and 20 of 20, tile 27 of 30 and 20 of 20; five survivors not shown (`runs/mutant-proofs.rst`) | same RTL |
+| bench, coverage, mutants | all runs pass; 90% lines and branches; 26 of 30 and 14 of 20 | 12 runs pass with 3,051 checks (every reset against every port, `doc/specification.rst`); top 100% and 100%, tile 98.9% and 98.4%; top 28 of 30 and 20 of 20, tile 27 of 30 and 20 of 20; five survivors not shown (`runs/mutant-proofs.rst`) | same RTL |
 | scan chains | every chain shifts | 4 tile chains and 6 block chains of the finished netlists shift whole (`make scan-shift`) | same layout |
-| reset | no unknown control output | passes on the RTL (`make reset-x`, cases core, fabric, both and power_up); every control output is known from power-up, `ahb_hreadyout` high | same RTL |
+| reset | no unknown control output | passes on the RTL (`make reset-x`, cases core, fabric, both and power_up); every control output is known after reset, and after power-up `ahb_hreadyout` is known from the first `hclk` edge in reset and `ahb_hresp` from the second | same RTL |
 | die area (goal) | tile 16,498 um2, block 166,482 um2 at most | 16,348.3 um2 and 165,098.4 um2 | same layout |
 | tile utilization | 48% | 47.6% routed (cells, taps and macros over the core) | same layout |
 | channels between tiles | 10 um or less | 8.64 um | same layout |
 | static IR drop | 2.5% per rail (1.0% tile, 1.5% top) | tile 0.56%, top 0.79% (estimates, macro power at 1 GHz) | lower |
-| power, workload at TT | none given | tile 47.6 mW, block 382.4 mW (estimates) | lower |
-| SLVT share | 32% of cells or less | tile 20.9%, top 8.0% of the routed cells (1,204 of 14,963) | same layout |
+| power, workload at TT | none given | tile 47.6 mW, block 382.5 mW (estimates) | lower |
+| SLVT share | 32% of cells or less | tile 20.9%, top 10.5% of the routed cells (1,674 of 15,994) | same layout |
 | DRC, LVS | clean | both levels pass (the deck on 36 of 180 tile windows and 345 of 1,722 top windows a run, no judged marker; the tile's layout drew 72 windows in release 1.3, `runs/release-1.3.rst`; no further draw on the new top) | same layout |
-| placed cells | about 196,000 (23,000 a tile, 12,000 top, estimates) | 102,603 routed logic cells in the block: 10,955 a tile and 14,963 at the top (9,621 and 8,583 at synthesis; what the flow adds is in `doc/integration.rst`) | same layout |
-| hold buffers | none given | tile 372, top 580 (release 1.2: 2,787 and 7,739; `runs/release-1.3.rst`) | same layout |
+| placed cells | about 196,000 (23,000 a tile, 12,000 top, estimates) | 103,634 routed logic cells in the block: 10,955 a tile and 15,994 at the top (9,621 and 8,614 at synthesis; what the flow adds is in `doc/integration.rst`) | same layout |
+| hold buffers | none given | tile 372, top 1,490 (release 1.6: 580, before the ECO kept 16 ps for the shift mode; release 1.2: 2,787 and 7,739) | same layout |
 | SRAM macros | 72 | 72 (9 a tile) | same layout |
 
 The block holds 60% of the estimated cells because each tile has 64
@@ -75,6 +76,57 @@ macro power at 1 GHz from the locked limits, so at 1.1 GHz they are about 10%
 low in the macro share. `runs/` keeps the table of runs and a record of each
 run that decided something; `runs/grade-1.1.rst` follows the 1.1 GHz grade
 from its first look to closure.
+
+## Release 1.7
+
+Release 1.7 is signed off by the run release-1.7 (`runs/release-1.7.rst`).
+It is named by its commit only; the repository holds no tag. What changed:
+
+* AHB port in a reset of the block alone. In release 1.6 a transfer that the
+  bus handed the port while only the block's `hresetn` was low, with its
+  masters running, completed with OKAY and had no effect, on a bus with a
+  default slave and on a bus whose HREADY is `ahb_hreadyout`. The port now
+  refuses such a transfer with the two-cycle ERROR response, so a master
+  never takes a lost write as done or a read's data as valid. Transfers take
+  an even and an odd data phase flag in turn, each with a refused flop that
+  takes its address phases and is cleared as soon as its flag is set, so the
+  one flag of an address phase decides between a refusal and a data phase
+  that `hresetn` cuts later. A cut data phase, a held one included, still
+  ends with OKAY and no effect, as a master that a bus reset abandons
+  expects, and an unmapped offset's ERROR keeps its second cycle through a
+  reset. A bus in reset drives IDLE, so nothing is refused there and
+  `ahb_hreadyout` stays high. The refusal's flops run in reset and take no
+  reset, so after power-up `ahb_hreadyout` is known from the first `hclk`
+  edge in reset and `ahb_hresp` from the second, and `hclk` must give two
+  edges in the power-up reset and run through an ERROR response. Two earlier
+  forms of the mend were read by reviewers and failed (RF-1 to RF-19 in
+  `doc/design_review.rst`).
+* Tests. `fabric_reset_bus_running` requires ERROR for the cases in which
+  release 1.6 gave OKAY, and the new parts `single_slave_block_reset`,
+  `single_slave_block_reset_cut`, `single_slave_bus_reset_held` and
+  `bus_reset_held_cut` reset the block alone with the master issuing, cut
+  unmapped ERRORs, and cut held transfers with a bus reset on both buses.
+  On release 1.6's RTL, 100 of the `resets` run's 753 checks fail, all in
+  these parts and `fabric_reset_mid_run`.
+* The top is a new layout run of the mended RTL; the tile is release 1.3's
+  layout. Its ECO keeps 16 ps of hold margin, so that the stream inputs meet
+  hold in the flat check's shift mode (1,490 hold buffers, 580 before). The
+  top's setup is +2.4 ps and its hold +8.4 ps (release 1.6: +5.9 and +7.9 ps).
+
+Open: nothing is on `tb/pending`. Five mutants survive and are not shown (top
+11 and 32, tile 12, 15 and 27). RR-11, RR-12 and RR-14 rest on the
+text. A refusal that `hclk` stops keeps its outputs through a following
+reset (RF-2), and a fall of `hresetn` that cuts a wait state raises
+`ahb_hreadyout` at once, so a master and the port can take it on either side
+of a close edge (RF-15, RF-18); the integration notes ask for `hclk` through
+an ERROR response and for a reset of the block alone to be asserted just
+after an edge. The bench's flops are ideal, so the timing at a fall close to
+an edge rests on the reviewers' delay models. DRC ran on sign-off's sample
+of the new top's windows. Figures that rest on the typical-only fakeram
+views, the top's power and IR drop, and the drop figures at 1.1 GHz are
+estimates. The thinnest margins are the top's setup, +2.4 ps on `scan_in[0]`
+into tile 0, and the stream inputs' hold in the flat check's shift mode at
+the fast corner, +0.2 ps, on a path that is not live while shifting.
 
 ## Release 1.6
 
