@@ -327,6 +327,14 @@ flat-1.7-b      bf442be  make flat-timing on the ECO with     hold margin 13 ps:
 signoff-1.7-3   bf442be  signoff run sbe_engine -j 14         SIGNOFF PASS, 29 passed; +2.4 ps setup,
                          --record, working build, route-13    +8.4 ps hold; 15 figures written;
                                                               mutants 28 of 30 and 20 of 20
+ci-1.7          c9456cb  .ci/run in a fresh clone, 4          13 passed, 0 failed, 1,845 s
+                         threads, empty HOME
+release-1.7     c9456cb  make signoff with SIGNOFF_FLAGS=     SIGNOFF PASS on sbe_tile and sbe_engine
+                         --release, in a clean clone, 11      with the release bars and the record;
+                         threads                              own checks, the finished top's floorplan
+                                                              check and hand-off pass; 81 min beside
+                                                              ci-1.7; top DEF and GDS as in the
+                                                              working build
 ==============  =======  ===================================  =========================================
 
 engine-drc1 judged the top of c45a750 with the chains by clock that 94fb418

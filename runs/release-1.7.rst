@@ -1,10 +1,58 @@
 Release 1.7
 ===========
 
-Release 1.7 mends one fault of release 1.6: a transfer that the bus handed
-the AHB port while only the block's ``hresetn`` was low, with its masters
-running, completed with OKAY and had no effect. The top is a new layout run of
-the mended RTL; the tile is release 1.3's layout, rebuilt by the same scripts.
+Release 1.7 is commit c9456cb. It mends one fault of release 1.6: a transfer
+that the bus handed the AHB port while only the block's ``hresetn`` was low,
+with its masters running, completed with OKAY and had no effect. The top is a
+new layout run of the mended RTL; the tile is release 1.3's layout, rebuilt
+by the same scripts.
+A fresh clone of c9456cb, with an empty build folder, ran
+
+::
+
+    make signoff THREADS=11 SIGNOFF_FLAGS=--release
+
+which built both levels from the sources to GDS, signed off the tile and the
+top with the release bars, ran the project's own checks, the top's floorplan
+and scan check on its finished layout and built the hand-off views. make
+exited 0 after 81 minutes (4,889 s), with CI (ci-1.7, 4 threads) running
+beside it for its first 31. The thread count is pinned at 11. The release is
+named by its commit only; the repository holds no tag.
+
+::
+
+    SIGNOFF PASS sbe_tile: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS sbe_engine: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Both reports carry ``"release": true`` and nothing in ``not_run``, and
+``tb/pending`` is empty. The goals and the record passed (the tile's figures
+from record-1.3, the top's from signoff-1.7-3). The clone rebuilt the tile
+exactly (its hand-off GDS has release 1.3's sum), and its top's finished DEF
+and GDS have the sums of the working build that signoff-1.7-3 read. The own
+checks passed after sign-off::
+
+    SCAN SHIFT PASS: 4 chains, 1064 shift cycles
+    SCAN SHIFT PASS: 6 chains, 8400 shift cycles
+    RESET X PASS: case both, 246 checks, 21114 gated edges in reset
+    RESET X PASS: case power_up, 294 checks, 4092 gated edges in reset
+    frame count: 65600 frames, 65600 steps, count 64 at the end, 0 errors
+    frames reset: 500 trials, 0 with a bad read, 0 bad reads, 0 other errors, 20659 reads
+    check_targets: all targets met   (tile and top)
+    check_top_floorplan: all targets met   (finished top)
+    flat timing: shift mode, fast corner: hold WNS +0.19 ps (every mode and corner passes)
+    memory list: 5 lists and 85 netlists checked
+    hand-off sdc: PASS
+
+Hand-off sums of the top::
+
+    0f502385eb6154b194b1fb725c18f201  sbe_engine.gds
+    0d126030b9e3e4db6fb0e057bdfc4bea  sbe_engine.lef
+    3f224e1deaaebd3d944a6d0e8de224f3  sbe_engine.v
+    0536bc259a016d6b878a82b0c84608f9  sbe_engine_slow.lib
+    f25f5c11f9020b418c36a3567a45bab3  sbe_engine_slow.spef
+
+CI ran in a fresh clone of c9456cb with an empty HOME (ci-1.7): 13 passed,
+0 failed, 1,845 s on 4 threads.
 
 
 The port in a reset of the block alone

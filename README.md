@@ -13,8 +13,8 @@ core cycles.
 
 ![Routed block of release 1.7: eight tiles in a folded ring over the south strip, drawn by make pictures](doc/images/sbe_engine_finish.png)
 
-Both levels are **signed off at 1.1 GHz** in release 1.7, by the run
-release-1.7, in which a clean clone ran `make signoff THREADS=14
+Both levels are **signed off at 1.1 GHz** in release 1.7, commit c9456cb:
+in the run release-1.7 a clean clone ran `make signoff THREADS=11
 SIGNOFF_FLAGS=--release` and the sign-off command gave SIGNOFF PASS on
 `sbe_tile` and `sbe_engine` at a core period of 0.909 ns, with the release
 bars, the goals and the record, and the project's own checks and the hand-off
@@ -79,8 +79,9 @@ from its first look to closure.
 
 ## Release 1.7
 
-Release 1.7 is signed off by the run release-1.7 (`runs/release-1.7.rst`).
-It is named by its commit only; the repository holds no tag. What changed:
+Release 1.7 is commit c9456cb, signed off by the run release-1.7
+(`runs/release-1.7.rst`). It is named by its commit only; the repository
+holds no tag. What changed:
 
 * AHB port in a reset of the block alone. In release 1.6 a transfer that the
   bus handed the port while only the block's `hresetn` was low, with its
