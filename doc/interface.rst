@@ -343,8 +343,7 @@ START while the result waits on       refused; the packet goes on
 START while CORE_RESET is set         refused at once by the fabric, no request
 CLEAR while CORE_RESET is set         START_REFUSED cleared at once, no
                                       request (CLEAR_PENDING stays 0); START
-                                      and CLEAR together leave START_REFUSED
-                                      set
+                                      and CLEAR together set START_REFUSED
 CLEAR while DONE and ``irq_done``     ``irq_done`` falls when the request
                                       reaches the core, and DONE reads 0 once
                                       CLEAR_PENDING reads 0 again

@@ -599,15 +599,19 @@ block alone while the master goes on issuing, and each transfer's expected
 outcome (refused, held, cut or plain) follows from the edge of its address
 phase and the times of the reset. ``single_slave_bus_reset_held`` and
 ``bus_reset_held_cut`` cut a transfer held after a rise of ``hresetn`` with a
-bus reset, the first also with ``hclk`` stopped in it. A part also runs alone with
-``+test=NAME``.
+bus reset, the first also with ``hclk`` stopped in it. In ``interface_cases``,
+``start_refused_sticky`` (102 checks) sets START_REFUSED in the fabric and in
+the core, then writes CTRL without CLEAR, every register with HWDATA[1] high
+and two unmapped offsets, starts an accepted run and refuses another start,
+and reads STATUS after each, before it clears the flag with CLEAR and with
+START and CLEAR together. A part also runs alone with ``+test=NAME``.
 
 Each reset is tested alone and together with the other, on every interface,
 once asserted in the middle of traffic and once with an access in the first
 cycle after it ends. For the outputs the access is the receiving side: the
 sink holds ``m_axis_tready`` high from the first core cycle, and ``irq_done``
 is sampled in every cycle. The counts are the checks of each part in the bench
-runs of release 1.6 (``runs/release-1.6.rst``).
+runs of release 1.8 (``runs/release-1.8.rst``).
 
 .. list-table:: Bench parts for each reset and interface
    :header-rows: 1
