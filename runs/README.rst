@@ -66,7 +66,10 @@ signoff-1.7-c). route-13 is route-12's synthesis and placement with the ECO's
 hold margin at 16 ps instead of 8, because the flat check's shift mode read
 route-12's stream inputs at -3.1 ps of hold (flat-1.7-a); sign-off read it at
 +2.4 ps of setup and +8.4 ps of hold (signoff-1.7-3). It is the layout that
-release 1.7 signs off.
+releases 1.7 and 1.8 sign off. layout-1.8 rebuilt both levels from the
+sources of 6a98e8d in an empty build folder (4 minutes on 10 threads), with
+route-13's sums for the top's DEF and GDS and release 1.3's for the tile's
+GDS.
 
 The 100 ps and 200 ps rows were trials of the synthesis margin on the working
 tree of 5a28b62; 44531de keeps 150 ps. From place-5 top on, the top is timed
@@ -335,6 +338,17 @@ release-1.7     c9456cb  make signoff with SIGNOFF_FLAGS=     SIGNOFF PASS on sb
                                                               check and hand-off pass; 81 min beside
                                                               ci-1.7; top DEF and GDS as in the
                                                               working build
+bench-1.8       6a98e8d  make bench                           12 runs pass, 3,153 checks;
+                                                              ``start_refused_sticky`` 102
+fault-1.8       6a98e8d  make sim TEST=start_refused_sticky   22 of 134 checks fail
+                         with ``refused_next``'s hold term
+                         cleared on any CTRL write or
+                         HWDATA[1] (scratch RTL)
+signoff-1.8     9e78239  make signoff THREADS=14              SIGNOFF PASS on both levels, tile 28 and
+                         SIGNOFF_FLAGS=--record, working      top 29 passed; the record as release
+                         build                                1.7's; own checks pass; mutants 28 of 30
+                                                              and 20 of 20 (top), 27 of 30 and 20 of
+                                                              20 (tile); 26 min
 ==============  =======  ===================================  =========================================
 
 engine-drc1 judged the top of c45a750 with the chains by clock that 94fb418
@@ -379,3 +393,5 @@ Records
 * ``release-1.4.rst``: the reset table's new parts, RS-2 on the bench, the defect that one found and its functional ECO, and the release run.
 * ``release-1.5.rst``: the AHB port around a fabric reset, the core's held words around a core reset, the top's floorplan check in CI and sign-off, the new top layout and the release run.
 * ``release-1.6.rst``: the AHB port after power-up and a bus reset, FRAMES across a core reset, the review, the new top layout and the release run.
+* ``release-1.7.rst``: the AHB port's refusal in a reset of the block alone, its three forms, the new top layout and the release run.
+* ``release-1.8.rst``: the bench part that holds START_REFUSED, the fault it kills and the release run.

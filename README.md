@@ -11,20 +11,19 @@ AHB-Lite register file, the schedule generator, the load distributor and the
 energy tracker. One step, in which every oscillator is updated once, takes 256
 core cycles.
 
-![Routed block of release 1.7: eight tiles in a folded ring over the south strip, drawn by make pictures](doc/images/sbe_engine_finish.png)
+![Routed block of releases 1.7 and 1.8: eight tiles in a folded ring over the south strip, drawn by make pictures](doc/images/sbe_engine_finish.png)
 
-Both levels are **signed off at 1.1 GHz** in release 1.7, commit c9456cb:
-in the run release-1.7 a clean clone ran `make signoff THREADS=11
+Both levels are **signed off at 1.1 GHz** in release 1.8, by the run
+release-1.8, in which a clean clone ran `make signoff THREADS=14
 SIGNOFF_FLAGS=--release` and the sign-off command gave SIGNOFF PASS on
 `sbe_tile` and `sbe_engine` at a core period of 0.909 ns, with the release
 bars, the goals and the record, and the project's own checks and the hand-off
-views passed after them (`runs/release-1.7.rst`). Release 1.7 makes the AHB
-port refuse, with ERROR, a transfer that the bus hands it while only the
-block is in reset, and its top is a new layout run of the mended RTL; the
-tile is release 1.3's layout, rebuilt to the same sums. The same layout times
-clean at 1.0 ns. Releases 1.6 (3378a20), 1.5 (4fb45a6), 1.4 (6a9fb46), 1.3
-(f03a1e0), 1.2 (34601f4), 1.1 (78d8c73) and 1.0 (7122a4a, 1.0 GHz) keep their
-own records.
+views passed after them (`runs/release-1.8.rst`). Release 1.8 adds a bench
+part that holds START_REFUSED through every write that must leave it set; its
+RTL and both layouts are release 1.7's, rebuilt to the same sums. The same
+layout times clean at 1.0 ns. Releases 1.7 (c9456cb), 1.6 (3378a20), 1.5
+(4fb45a6), 1.4 (6a9fb46), 1.3 (f03a1e0), 1.2 (34601f4), 1.1 (78d8c73) and 1.0
+(7122a4a, 1.0 GHz) keep their own records.
 
 The core period is one setting, `constraints/core_period.tcl` (909 ps), which
 every SDC of both levels and both modes, synthesis and the layout read; a run
@@ -35,13 +34,14 @@ um) at 48% utilization, and the block is 412.416 x 400.320 um.
 
 ## Targets
 
-The 1.1 GHz column is release 1.7: the tile's figures of the record run
+The 1.1 GHz column is release 1.8: the tile's figures of the record run
 record-1.3 (commit a41bf71), whose layout every later release rebuilt to the
 same sums, and the top's of signoff-1.7-3 and its record on the layout that
-release-1.7 signed off. The 1.0 GHz column is `make grade-timing` on the same layout
-(grade-1.7), with the core period at 1,000 ps and nothing else changed.
-Earlier releases' figures are in their records, and `runs/release-1.7.rst`
-sets 1.7 against 1.6.
+release-1.7 signed off, which signoff-1.8 read again with the same record.
+The bench, coverage and mutant figures are signoff-1.8's. The 1.0 GHz column
+is `make grade-timing` on the same layout (grade-1.7), with the core period
+at 1,000 ps and nothing else changed. Earlier releases' figures are in their
+records, and `runs/release-1.7.rst` sets 1.7 against 1.6.
 
 | target | specification | 1.1 GHz (0.909 ns) | 1.0 GHz (1.0 ns) |
 |---|---|---|---|
@@ -53,7 +53,7 @@ sets 1.7 against 1.6.
 | ring hops | one cycle, flop to flop | met, each hop register to register through buffers (`make check-targets`) | met |
 | cycles per step | 256 | 256 (bench, from START to `irq_done`) | 256 |
 | read-to-field latency | 6 cycles or fewer | 5 (LATENCY register) | 5 |
-| bench, coverage, mutants | all runs pass; 90% lines and branches; 26 of 30 and 14 of 20 | 12 runs pass with 3,051 checks (every reset against every port, `doc/specification.rst`); top 100% and 100%, tile 98.9% and 98.4%; top 28 of 30 and 20 of 20, tile 27 of 30 and 20 of 20; five survivors not shown (`runs/mutant-proofs.rst`) | same RTL |
+| bench, coverage, mutants | all runs pass; 90% lines and branches; 26 of 30 and 14 of 20 | 12 runs pass with 3,153 checks (every reset against every port, `doc/specification.rst`); top 100% and 100%, tile 98.9% and 98.4%; top 28 of 30 and 20 of 20, tile 27 of 30 and 20 of 20; five survivors not shown (`runs/mutant-proofs.rst`) | same RTL |
 | scan chains | every chain shifts | 4 tile chains and 6 block chains of the finished netlists shift whole (`make scan-shift`) | same layout |
 | reset | no unknown control output | passes on the RTL (`make reset-x`, cases core, fabric, both and power_up); every control output is known after reset, and after power-up `ahb_hreadyout` is known from the first `hclk` edge in reset and `ahb_hresp` from the second | same RTL |
 | die area (goal) | tile 16,498 um2, block 166,482 um2 at most | 16,348.3 um2 and 165,098.4 um2 | same layout |
@@ -76,6 +76,26 @@ macro power at 1 GHz from the locked limits, so at 1.1 GHz they are about 10%
 low in the macro share. `runs/` keeps the table of runs and a record of each
 run that decided something; `runs/grade-1.1.rst` follows the 1.1 GHz grade
 from its first look to closure.
+
+## Release 1.8
+
+Release 1.8 is signed off by the run release-1.8 (`runs/release-1.8.rst`).
+It is named by its commit only; the repository holds no tag. What changed:
+
+* Tests. A register file that cleared START_REFUSED on any CTRL write, or on
+  HWDATA[1] high in any data phase, passed every bench run, because no part
+  wrote such a value while the flag was set and then read STATUS. The new
+  part `start_refused_sticky` of the `interface_cases` run sets the flag in a
+  core reset and by a core refusal, writes CTRL without CLEAR, every register
+  with HWDATA[1] high and two unmapped offsets, starts an accepted run and
+  refuses another start, and reads STATUS after each, before CLEAR clears the
+  flag. On that fault it fails 22 of 134 checks; on the RTL it passes 102.
+* The interface's request table says that START and CLEAR written together
+  in a core reset set START_REFUSED.
+
+The RTL, the constraints and both layouts are release 1.7's, and so are its
+timing, power and layout figures and its open items, listed under release
+1.7 below.
 
 ## Release 1.7
 
