@@ -349,6 +349,13 @@ signoff-1.8     9e78239  make signoff THREADS=14              SIGNOFF PASS on bo
                          build                                1.7's; own checks pass; mutants 28 of 30
                                                               and 20 of 20 (top), 27 of 30 and 20 of
                                                               20 (tile); 26 min
+ci-1.8          9a0bfe3  .ci/run in a fresh clone, 4          13 passed, 0 failed, 809 s
+                         threads, empty HOME
+release-1.8     9a0bfe3  make signoff with SIGNOFF_FLAGS=     SIGNOFF PASS on sbe_tile and sbe_engine
+                         --release, in a clean clone, 11      with the release bars and the record;
+                         threads                              own checks, the finished top's floorplan
+                                                              check and hand-off pass; 34 min beside
+                                                              ci-1.8; top DEF and GDS as in release 1.7
 ==============  =======  ===================================  =========================================
 
 engine-drc1 judged the top of c45a750 with the chains by clock that 94fb418

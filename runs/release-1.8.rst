@@ -11,7 +11,45 @@ and the finished files have release 1.7's sums::
     0f502385eb6154b194b1fb725c18f201  build/sbe_engine/5_finish.gds
     8b99f2f224432c23de9ddf91a2a557f6  build/sbe_tile/5_finish.gds
 
-The release run in a clean clone is given below, once it has run.
+Release 1.8 is commit 9a0bfe3. A fresh clone of it, with an empty build
+folder, ran
+
+::
+
+    make signoff THREADS=11 SIGNOFF_FLAGS=--release
+
+which built both levels from the sources to GDS, signed off the tile and the
+top with the release bars, ran the project's own checks, the top's floorplan
+and scan check on its finished layout and built the hand-off views. make
+exited 0 after 34 minutes (2,032 s), with CI (ci-1.8, 4 threads) running
+beside it for its first 13. The thread count is pinned at 11. The release is
+named by its commit only; the repository holds no tag.
+
+::
+
+    SIGNOFF PASS sbe_tile: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS sbe_engine: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Both reports carry ``"release": true`` and nothing in ``not_run``, and
+``tb/pending`` is empty. The goals and the record passed. The clone's
+finished top DEF and GDS and the tile's GDS have the sums above, and the
+hand-off files have release 1.7's sums. The own checks passed after
+sign-off::
+
+    SCAN SHIFT PASS: 4 chains, 1064 shift cycles
+    SCAN SHIFT PASS: 6 chains, 8400 shift cycles
+    RESET X PASS: case both, 246 checks, 21114 gated edges in reset
+    RESET X PASS: case power_up, 294 checks, 4092 gated edges in reset
+    frame count: 65600 frames, 65600 steps, count 64 at the end, 0 errors
+    frames reset: 500 trials, 0 with a bad read, 0 bad reads, 0 other errors, 20659 reads
+    check_targets: all targets met   (tile and top)
+    check_top_floorplan: all targets met   (finished top)
+    flat timing: shift mode, fast corner: hold WNS +0.19 ps (every mode and corner passes)
+    memory list: PASS
+    hand-off sdc: PASS
+
+CI ran in a fresh clone of 9a0bfe3 with an empty HOME (ci-1.8): 13 passed,
+0 failed, 809 s on 4 threads.
 
 
 START_REFUSED

@@ -13,8 +13,8 @@ core cycles.
 
 ![Routed block of releases 1.7 and 1.8: eight tiles in a folded ring over the south strip, drawn by make pictures](doc/images/sbe_engine_finish.png)
 
-Both levels are **signed off at 1.1 GHz** in release 1.8, by the run
-release-1.8, in which a clean clone ran `make signoff THREADS=14
+Both levels are **signed off at 1.1 GHz** in release 1.8, commit 9a0bfe3:
+in the run release-1.8 a clean clone ran `make signoff THREADS=11
 SIGNOFF_FLAGS=--release` and the sign-off command gave SIGNOFF PASS on
 `sbe_tile` and `sbe_engine` at a core period of 0.909 ns, with the release
 bars, the goals and the record, and the project's own checks and the hand-off
@@ -79,7 +79,8 @@ from its first look to closure.
 
 ## Release 1.8
 
-Release 1.8 is signed off by the run release-1.8 (`runs/release-1.8.rst`).
+Release 1.8 is commit 9a0bfe3, signed off by the run release-1.8
+(`runs/release-1.8.rst`).
 It is named by its commit only; the repository holds no tag. What changed:
 
 * Tests. A register file that cleared START_REFUSED on any CTRL write, or on
@@ -394,8 +395,8 @@ across core resets on a late-resolving synchronizer model, checks the
 tile's floorplan, scan targets and placed netlist against the RTL, places the
 top on the tile's views and checks its floorplan and scan targets, and runs
 early sign-off of both levels on their placements. The top's synthesis reads the finished tile's slow view, so the
-synthesis step lays the tile out to GDS first. A clean run took about 16
-minutes on 14 threads (ci-1.6), most of it in mutants, and ends with a line of passed
+synthesis step lays the tile out to GDS first. A clean run took about 14
+minutes on 4 threads beside a release run (ci-1.8), most of it in mutants, and ends with a line of passed
 and failed counts. The early runs print SIGNOFF PARTIAL, as a run of some
 checks always does. `THREADS` sets the thread count of every target (8 by
 default). `.ci/run` builds in `/var/cache/sbe-ci`, which it empties first, so
@@ -411,7 +412,7 @@ sources to GDS, runs the sign-off command on the tile and the top, then the
 project's own checks, the top's floorplan and scan check on its finished
 layout, and the hand-off views (`SIGNOFF_FLAGS=--record` writes
 `runs/signoff.csv`, `SIGNOFF_FLAGS=--release` applies the release bars). A
-clean run took 58 minutes on 14 threads (release-1.6).
+clean run took 34 minutes on 11 threads with CI beside it (release-1.8).
 
 The rules for a functional ECO of the finished top stay in the build, unused
 while `eco/` holds no patch: `make eco-sources` applies each `eco/*.patch` to
